@@ -1,0 +1,142 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no part in it and who had only the
+requirements and the architecture. Findings DR-1 to DR-13 come from that review. A second review of the architecture
+found the cases DR-14 to DR-17 in the miss path and the order rules. The Specification chapter carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - The order check sits in cycle 6, and ingress stopped only when the miss tracker was full. Up to six messages
+       accepted after the last free entry reached the check with nowhere to wait, and were dropped, reordered or
+       left the pipeline hung.
+     - Blocker
+     - Fixed. Ingress accepts a message only when a staging slot and a wait record are reserved for it and for every
+       message between acceptance and the order check, so the pipeline never stalls behind the check.
+     - A bench run that fills the wait capacity at one message per cycle and checks order and loss, and the
+       pipeline model.
+   * - DR-2
+     - ``rst_n`` alone in mid-traffic. An AW accepted before the reset, whose W beat waits on ``axi_wready``, is
+       abandoned, the next message's W beat completes it in another guest's queue, and a stale fill response on a
+       reused fetch slot installs a wrong ST entry.
+     - Blocker
+     - Fixed. ``rst_n`` is the reset of every core-clock interface, so each neighbour is reset with the core as
+       ARESETn requires, and nothing issued before a reset is answered after it.
+     - Bench runs that pulse ``rst_n`` while ``axi_wready`` is held low after an AW and while fills are
+       outstanding, with the neighbour models reset by it, and an access in the first cycle after the reset.
+   * - DR-3
+     - Hits held behind one guest's miss took miss-tracker entries. Fifteen hits of guest A filled the tracker,
+       stopped guest B and left one fetch in flight instead of 16.
+     - Major
+     - Fixed. Fetch slots and waiting messages are kept apart, and the waiting records are bounded by the 128
+       staging slots.
+     - A bench run in which guest A misses while guest B hits, reporting B's throughput and the fetches in flight,
+       and a miss-throughput run at a stated fill latency.
+   * - DR-4
+     - The platform's SRAM views charge 1.345 pJ on every clock edge without an enable condition. That adds 43 mW
+       for the 16 clock pins at 1 GHz to the 18 mW of macro power, and 4.3 mW in shift where leakage is expected.
+     - Major
+     - Fixed. The build uses run-time copies of the six views without the clock-pin energy, and adds 1.5 mW a
+       memory in the functional power run only.
+     - The power figures of the functional and shift sign-off runs.
+   * - DR-5
+     - ``reg_rst_n`` during a long core access (invalidate all). The register side restarts, raises a request for a
+       new write and takes the late acknowledge of the old access, so the new write is acknowledged but never done.
+     - Major
+     - Fixed. After ``reg_rst_n`` the register side raises no request until the core shows that no access is in
+       progress.
+     - A bench run that pulses ``reg_rst_n`` during invalidate all, writes a queue register in the first cycle
+       after the reset and reads it back.
+   * - DR-6
+     - In capture ``clk`` and ``reg_clk`` rose together with hold cut on their crossings, so about 65 crossing bits
+       could take the value launched by the same pulse and the test patterns would miscompare.
+     - Major
+     - Fixed. In capture ``reg_clk`` rises 5.0 ns after ``clk``, and the chain description gives the pulse order.
+     - The capture-mode constraints as read by sign-off, and the chain description.
+   * - DR-7
+     - With the checkerboard bump map each rail's bumps are 70.7 um apart and a die corner is 79 um from a VSS
+       bump. A sheet estimate at 1.6 W/mm2 gives about 3.0% on VSS with a stock mesh, over the 2.4% limit.
+     - Major
+     - Fixed. M8 and M9 are sized for about half the stock sheet resistance, the grid is proved at placement with
+       the router's static analysis on the bump sources, and copies are placed at 100 um multiples so that each
+       sees the same map.
+     - IR drop at placement in the trial run, and the sign-off IR check in the functional and shift runs.
+   * - DR-8
+     - The cell-count limit of 96,000 lets the size check pass up to 144,000 cells, three times the requirement.
+     - Major
+     - No change. The limit is a ceiling on the synthesized count. The planned size stays at 48,000 cells, reached
+       by setting ``MISS_ENTRIES`` at trial synthesis and recorded with that run.
+     - The per-unit cell count of the trial synthesis, in the run records and the specification's budget table.
+   * - DR-9
+     - The architecture allowed about 900 ps of logic a cycle. After clock to output, setup, uncertainty and OCV
+       about 780 ps remain, and about 710 ps for a stage that ends at a SRAM pin.
+     - Minor
+     - Fixed. The budget is restated, and the stage-2 compare and select must fit the 710 ps.
+     - Placed timing at SS with scan, clock gates, OCV and uncertainty.
+   * - DR-10
+     - The first shift groups gave group 0 about 14% and group 3 about 31% of the flops, outside the 20% to 30%
+       range.
+     - Minor
+     - Fixed. The groups are ingress with the ST and CD caches, the stage-2 cache with BIST and the write master,
+       the miss tracker, and the queue writer with the register file.
+     - The group shares reported by the floorplan and scan check in CI.
+   * - DR-11
+     - The 550 ps input budget on ``axi_*`` is stated in the requirements for outputs only.
+     - Minor
+     - No change. The reason for it, a far fabric port, applies to the ready and response inputs as well, and the
+       write master registers them at the port.
+     - The sign-off constraint check and the slack on the ``axi_*`` inputs.
+   * - DR-12
+     - The stage table left the SRAM edges open. Read as the rest of the architecture needs it, a queue-state read
+       could miss three pending write-backs while the bypass covered two. With three queues in rotation, message 3
+       of queue 0 reads the index that message 0 writes on the same edge and overwrites its entry.
+     - Major
+     - Fixed. Each SRAM's read and write edges are stated, and the bypass depth is derived from them.
+     - A bench run with messages to one queue spaced 1, 2, 3 and 4 cycles apart, and the pipeline model.
+   * - DR-13
+     - The pipeline had no stall, so ``axi_awready`` or ``axi_wready`` held low in cycle 10 left a message with
+       nowhere to go after its queue index had been written back.
+     - Major
+     - Fixed. AW or W back-pressure stalls the whole hit pipeline with SRAM outputs held in their registers, and
+       ingress stops.
+     - A bench run with long and random ``axi_awready`` and ``axi_wready`` back-pressure that checks order, loss
+       and the producer index.
+   * - DR-14
+     - A fill replaces the entry that a message matched between the message's tag read and its data read, so the
+       message takes another descriptor's data. A fetch issued after an earlier fetch of the same descriptor has
+       freed its slot installs a second copy, and two ways match one key.
+     - Blocker
+     - Fixed. A message sees a set wholly before or wholly after a fill, and a fill that finds its descriptor in the
+       set rewrites that way.
+     - The pipeline model.
+   * - DR-15
+     - A message misses in the ST cache and waits on the unknown list. A later message of the same queue hits, joins
+       its VMID's list as the first entry, and leaves at once because its descriptors are known, so it is written
+       first.
+     - Blocker
+     - Fixed. A list head leaves only when no earlier message is on the unknown list, and a message whose ST entry
+       returns is placed ahead of the later messages of its VMID.
+     - The pipeline model and the message model.
+   * - DR-16
+     - A replayed message misses again because its descriptor was evicted after the fill. It then either joins the
+       tail of its list behind later messages of its queue, or misses on every replay under eviction pressure and
+       never completes.
+     - Major
+     - Fixed. A replay carries the descriptors that its fetches returned and is not looked up again, and replays
+       enter ahead of new messages.
+     - The pipeline model.
+   * - DR-17
+     - An invalidation removes its entries and is acknowledged while messages already past the lookup still carry
+       the old descriptors, and a fill outstanding at the command installs an old descriptor after the sweep.
+     - Major
+     - Fixed. An invalidation stops ingress and waits until every accepted message has its write response or has
+       been dropped and no fetch is outstanding, then sweeps, and is acknowledged after the sweep.
+     - The message model.

@@ -1,0 +1,10 @@
+Balustrade-GQR
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

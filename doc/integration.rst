@@ -1,0 +1,205 @@
+Integration
+===========
+
+Balustrade-GQR is delivered as one hard block, ``gqr_top``, placed eight times on the server processor, once for each
+I/O root-complex group. Each copy has a core clock, a register clock, two resets, four interfaces on four edges and
+a scan interface for the chip's test controller. The Interface chapter gives the behaviour at every port and the
+register map, and the Specification chapter gives the design behind them.
+
+Clocks
+------
+
+Every clock that the block uses enters as a port of its own, and the block divides none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Source and relation
+   * - ``clk``
+     - 1.0 GHz in the functional mode, 100 MHz in capture
+     - The core clock of the cmd, prq, fill and AXI interfaces, shared with their neighbours.
+   * - ``reg_clk``
+     - 200 MHz in the functional mode, 100 MHz in test
+     - The register requester's clock, asynchronous to ``clk``. In test it is driven by the test controller with the
+       phases given below.
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 100 MHz in shift
+     - The test controller's shift clocks, held low outside shift.
+
+The block's timing assumes a 50% duty cycle, 30 ps of setup uncertainty and 8 ps of hold uncertainty on every clock.
+The four group clocks are built inside the block from ``clk`` and the shift clocks, so the chip's clock tree ends at
+the ``clk`` port.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released asynchronously. Each is synchronized
+inside the block, takes effect within three cycles of its clock and ends two to three cycles after the port rises.
+
+``rst_n`` is the reset of the core and of every core-clock interface. The command-queue fetcher on ``cmd_*``, the
+root complex on ``prq_*``, the fill responder on ``fill_*`` and the AXI slave on ``axi_*`` must be reset by the same
+reset, as AXI requires of ARESETn, because transfers in flight at a core reset are abandoned on both sides and
+nothing issued before it is answered after it. After ``rst_n`` is released the block initializes its caches and queue
+state for at most 200 cycles, and its ports stay closed until then.
+
+``reg_rst_n`` resets the register side alone and may be driven independently of ``rst_n``. The register requester
+should be reset with it. A register access in progress when either reset is asserted is handled as the Interface
+chapter gives, so software needs no recovery step beyond waiting for the acknowledge.
+
+Ports and budgets
+-----------------
+
+The port budgets count from the mean clock arrival at the block's port registers. The registers on port paths are
+clocked within 5% of the period or 30 ps of that mean. Hold is checked with no external delay, and every port is
+timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``cmd_*``, ``prq_*``
+     - West
+     - 260
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``fill_*``
+     - North
+     - 314
+     - ``clk``
+     - 500 ps
+     - 450 ps
+   * - ``axi_*``
+     - East
+     - 382
+     - ``clk``
+     - 550 ps
+     - 550 ps
+   * - ``reg_*``
+     - South
+     - 80
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
+     - South
+     - 40
+     - As the mode selects
+     - 40% of the period
+     - 40% of the period
+
+The input delay is the part of the cycle that the neighbour and the wires between take before the block's input
+register, and the output delay is the part that they need after the block's output register. The ingress ready
+outputs come from flops. The AXI ready and response inputs are registered at the port.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``reg_clk``, described with its timing in the Interface
+chapter. The requester holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the rise of ``reg_req`` until
+``reg_ack`` rises, and starts the next request only after ``reg_ack`` has fallen. Inside the block the request and
+the acknowledge each cross between ``reg_clk`` and ``clk`` through a two-flop synchronizer, and the held data is
+qualified by them, so the chip needs no synchronizer of its own on this port. An access takes a few core cycles plus
+the synchronizer delays in each direction, and longer when it waits for the pipeline or an invalidation.
+
+Test controller
+---------------
+
+The block has full scan in 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, whose lengths differ by at most
+one flop. ``test_mode`` is high for the whole test. ``scan_en`` is high in shift and low in capture, and the test
+controller stops every clock while ``scan_en`` changes.
+
+In shift the flops form four groups and the register side. Each group is clocked by its own shift clock, and the
+controller staggers them to spread the shift current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock in shift
+     - Rising edge in each 10 ns period
+     - Flops
+   * - ``scan_clk0``
+     - 0
+     - Group 0
+   * - ``scan_clk1``
+     - 2.5 ns
+     - Group 1
+   * - ``scan_clk2``
+     - 5.0 ns
+     - Group 2
+   * - ``scan_clk3``
+     - 7.5 ns
+     - Group 3
+   * - ``reg_clk``
+     - 7.5 ns, with ``scan_clk3``
+     - The register side
+
+A chain that passes from one group to the next, or from group 3 to the register side, does so through a lockup
+latch, so the controller needs no extra shift cycle for it. The first cell of a chain captures ``scan_in`` on the
+rising edge of its own group's clock, and ``scan_out`` changes after the rising edge of the clock of the chain's last
+cell. The scan flops have an inverted output, so a chain may invert its data. While ``test_mode`` is high the resets
+come straight from ``rst_n`` and ``reg_rst_n``, and the controller holds both inactive and ``clk`` low while it
+shifts.
+
+Capture is not staggered. The controller gives one pulse of ``clk`` and, 5.0 ns later, one pulse of ``reg_clk``,
+and holds the shift clocks low. Every crossing between the two clocks then captures the value launched by the other
+clock's earlier pulse.
+
+The chain description is part of the hand-off. For each chain it gives the ports, the length, the groups and clocks
+it passes, its lockup latches, its polarity and its cell order, and it gives the capture pulse order. The test
+patterns are generated from it and the netlist.
+
+The memories are tested by the block's own memory BIST, which is started through the ``MBIST`` register as the
+Interface chapter gives.
+
+Placement and bumps
+-------------------
+
+The block's supply comes from bumps at 50 um pitch over it, at (25 + 50i, 25 + 50j) um from the die's lower-left
+corner, VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square pad on M9. The map repeats every
+100 um, so every copy is placed at a multiple of 100 um on the chip's bump grid, neither rotated nor mirrored, with a
+VDD bump 25 um above and right of its lower-left corner. Every copy then sees the map that the block was signed off
+with.
+
+Power and IR drop
+-----------------
+
+The block is signed off for static IR drop within 2.4% per rail at its measured power, which is 3% at 1.25 times
+that power. Its sources are the M9 straps under its bump pads, so that figure covers the drop inside the block only.
+The drops of the levels add, so the chip's budget for the package, the bumps and its own grid must be set apart from
+the block's.
+
+The functional power is estimated at about 40 mW a copy, with 18 mW of it in the twelve SRAMs. That is about
+1.6 W/mm2 over the block. The SRAM figures are estimates, because the macros have typical views only.
+
+Hand-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed block with its macros merged
+   * - LEF
+     - The abstract, with pins, obstructions and power pads
+   * - Liberty
+     - Port timing of the block at the slow and fast corners
+   * - Netlist
+     - The routed netlist with scan chains and lockup latches
+   * - SPEF
+     - The extracted parasitics of the routed block
+   * - SDC
+     - Constraints for the ``func``, ``shift`` and ``capture`` modes
+   * - Chain description
+     - The chains, groups, clocks, lockup latches, polarity, cell order and capture pulse order
+   * - IR maps
+     - Static IR drop of the functional and shift workloads
