@@ -480,8 +480,16 @@ registers reset to zero with ``rst_n`` unless listed otherwise.
      - RO
      - [15:0] write index ``WIDX``: writes issued to the queue
 
-``QBASE`` in the write address is ``{QBASE_HI[15:0], QBASE_LO[31:6]}``. The error log keeps the first error until
-software clears it.
+``QBASE`` in the write address is ``{QBASE_HI[15:0], QBASE_LO[31:6]}``. Writes to read-only registers are ignored
+and answered without ``reg_err``. ``INV`` and ``INV_SSID`` read back the last value written.
+
+The error log keeps the first error until software clears it. ``ERR_COUNT`` counts every error of causes 1 to 7,
+including one that only sets LOST. A write to ``ERR_LOG0`` clears VALID and LOST only, and the other fields of the
+log are meaningful only while VALID is 1 and only for the causes listed with them. ``STATUS.IDLE`` does not depend
+on ``CTRL.ENABLE``.
+
+Writing ``QCFG``, ``QBASE_LO``, ``QBASE_HI`` or ``QCONS`` never changes ``QWIDX``, ``QPROD`` or ``QSTAT``. Only a core
+reset and the end of a memory test clear them.
 
 Register accesses that reach the pipeline
 -----------------------------------------
@@ -501,8 +509,9 @@ So once software sees the acknowledge, no message uses an old descriptor and no 
 install one. Fills that were outstanding at the command are used by the messages that wait on them and removed with
 the rest.
 
-``MBIST`` starts the memory test only when ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1; otherwise the write is
-answered with ``reg_err`` and nothing starts. The test runs a March test over all twelve memories, one after
+``MBIST`` starts the memory test only when ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and no test is running;
+otherwise a write with bit 0 set is answered with ``reg_err`` and nothing starts. A write with bit 0 clear does
+nothing. The test runs a March test over all twelve memories, one after
 another, and overwrites them. When it ends the caches and queue state are initialized as after a core reset,
 ``MBIST.DONE`` rises and ``MBIST.FAIL`` and the failing-memory mask show the result. Queue register accesses and
 ``INV`` writes made during the test wait until it ends. Memory index order in the mask (bits 16 upward): ST tag 0,
