@@ -114,8 +114,9 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
        message takes another descriptor's data. A fetch issued after an earlier fetch of the same descriptor has
        freed its slot installs a second copy, and two ways match one key.
      - Blocker
-     - Fixed. A message sees a set wholly before or wholly after a fill, and a fill that finds its descriptor in the
-       set rewrites that way.
+     - Fixed. A fill is a probe and a write in the pipeline. The write changes tags and data on the edges at which a
+       message reads them, the fetching slot stays matchable until the write reaches stage 6, and no fill installs a
+       descriptor that its probe found present.
      - The pipeline model.
    * - DR-15
      - A message misses in the ST cache and waits on the unknown list. A later message of the same queue hits, joins
@@ -130,8 +131,8 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
        tail of its list behind later messages of its queue, or misses on every replay under eviction pressure and
        never completes.
      - Major
-     - Fixed. A replay carries the descriptors that its fetches returned and is not looked up again, and replays
-       enter ahead of new messages.
+     - Fixed. The fetch slot keeps each descriptor as it returns, and a replay carries the VMID and queue number into
+       stage 7 without a second lookup, ahead of every operation in the front stages.
      - The pipeline model.
    * - DR-17
      - An invalidation removes its entries and is acknowledged while messages already past the lookup still carry

@@ -73,6 +73,10 @@ Units
      -
      - 1
 
+The ingress unit also holds the cache sweep (``gqr_cache_sweep``), which initializes and invalidates the caches,
+and the key store of every staging slot. The miss tracker holds the fetch slots (``gqr_fetch_slots``) and a
+round-robin picker (``gqr_pick``).
+
 ``MISS_ENTRIES`` is 16. It moves the size of the block more than any other parameter, and values from 8 to 24 are
 allowed. Miss throughput follows from it as ``MISS_ENTRIES`` fetches per fill latency.
 
@@ -143,87 +147,127 @@ of setup and hold, so every figure that depends on a macro's timing or power is 
 macros come without a simulation model, and the register files with a model whose ports do not match their LEF, so
 the project writes its own models from the LEF pins.
 
-The platform's views charge 1.345 pJ on every clock edge whether or not the memory is enabled. That is 2.69 mW a
-clock pin at 1 GHz and 43 mW for the 16 clock pins, against 1.5 mW for a memory enabled every cycle and leakage alone
-for an idle one. The build therefore makes run-time copies of the six views, outside the repository, with the
-clock-pin energy removed and the timing unchanged. The flow and sign-off read these copies. The functional power run
+The platform's views charge 1.345 pJ on every rising and falling clock edge whether or not the memory is enabled. That
+is 2.69 mW a clock pin at 1 GHz and 43 mW for the 16 clock pins, against 1.5 mW for a memory enabled every cycle and
+leakage alone for an idle one. The build therefore makes run-time copies of the six views, outside the repository, with
+the clock-pin energy removed and the timing unchanged. The flow and sign-off read these copies. The functional power run
 adds 1.5 mW for every memory, because its workload reads every cache each cycle, and the shift run adds nothing.
 
 The wrappers share one timing rule. The macro samples its enables, address and write data on the rising edge of its
 clock. The wrapper's output register captures the macro's output on every edge at which ``hold`` is low. A read whose
-address is presented during cycle t is therefore sampled at the edge that ends t and appears on the wrapper's output
-during cycle t + 2. The macro's own output changes only on a read, so a read held by a stall survives as long as the
-enable stays low, and every unit gates its enables with the stall. A register file that reads and writes one address
-on the same edge returns the old word.
+address is driven during cycle t is therefore sampled at the edge that ends t and is seen by logic in cycle t + 2.
+The macro's own output changes only on a read, so a read held by a stall survives as long as no new read is issued,
+and every unit gates its enables with the stall. A register file that reads and writes one address on the same edge
+returns the old word.
+
+Cache organization
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cache
+     - Set index
+     - Tag
+     - Tag words
+     - Entry
+   * - ST, 64 sets
+     - ``SID[5:0] ^ SID[11:6]``
+     - ``SID[15:6]``, 10 bits, with a valid bit
+     - ``u_st_tag0`` holds ways 0 and 1, ``u_st_tag1`` ways 2 and 3, 14 bits a way
+     - ``u_st_data`` at ``{set, way}``: VMID [15:0], S2BASE [51:16], CDPTR [95:52]
+   * - CD, 128 sets
+     - ``SID[6:0] ^ SSID[6:0]``
+     - ``{SID[15:0], SSID[19:7]}``, 29 bits, with a valid bit
+     - ``u_cd_tag0`` holds ways 0 and 1, ``u_cd_tag1`` ways 2 and 3, 32 bits a way
+     - ``u_cd_data0`` (ways 0 and 1) and ``u_cd_data1`` (ways 2 and 3) at ``{set, way[0]}``: QUEUE [5:0],
+       ASID [21:6], S1BASE [57:22]
+   * - Stage-2, 32 entries
+     - None
+     - VMID and ``IPA[47:12]`` in flops, with a valid bit
+     - None
+     - ``u_s2_data`` at the entry number: PPN [35:0]
+
+The CD tag holds the whole SID, so an invalidation by stream matches tag bits 28:13 alone, and ``SSID[6:0]`` is
+recovered from the set index. Only valid descriptors are cached, so a set valid bit means a valid descriptor. Every
+cache fills the lowest-numbered invalid way or entry, and otherwise the way that a round-robin counter of its own
+names (2 bits for the ST and CD caches, 5 bits for the stage-2 cache). The counter advances on each fill into a full
+set.
 
 Hit pipeline
 ------------
 
-Cycle 0 is the cycle in which a message is accepted (valid and ready high). Edge n is the rising edge of ``clk``
-that ends cycle n. A message that hits, with nothing else contending, presents its write address
-(``axi_awvalid`` high) by cycle 12. The stages below reach it in cycle 10, and the two spare cycles are kept for
-stages that timing closure may add.
+Cycle 0 is the cycle in which a message is taken into a port's skid buffer (valid and ready high). Edge n is the
+rising edge of ``clk`` that starts cycle n. A message that hits, with nothing else contending, presents its write
+address (``axi_awvalid`` high) in cycle 11, one cycle inside the limit of 12.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Work
-     - Memory access
+     - Memory edges
    * - 1
-     - Arbitration, staging slot taken from the free list, key and ST and CD indexes formed, payload passed to the
-       staging buffer
-     - ``u_stg0``, ``u_stg1`` written
+     - The op arbiter picks one operation. A message takes a staging slot, its payload goes to the staging buffer and
+       its key to the key store, and the ST and CD set indexes are formed.
+     - ``u_stg*`` written at edge 2
    * - 2
-     - ST and CD tag reads
-     - ``u_st_tag*``, ``u_cd_tag*`` read, address sampled at edge 2
+     - Tag address and enable driven from the stage-2 register
+     - ``u_st_tag*`` and ``u_cd_tag*`` sampled at edge 3
    * - 3
-     - Tags registered
-     - Tag outputs registered at edge 3
+     - Tag output from the macros
+     - Tag outputs registered at edge 4
    * - 4
-     - Four-way compares, way select, data addresses formed
-     - ``u_st_data``, ``u_cd_data*`` address sampled at edge 4
+     - Four-way compares on the registered tags, hit way, data address formed in the same cycle
+     - ``u_st_data`` and ``u_cd_data*`` sampled at edge 5
    * - 5
-     - ST and CD data reads
-     - Data outputs registered at edge 5
+     - Data output from the macros
+     - Data outputs registered at edge 6
    * - 6
-     - VMID and queue number taken from the data, order check
-     -
+     - VMID, bases and queue number taken from the registered data, order check, merge with a fetch slot
+     - The operation enters stage 7 at edge 7
    * - 7
-     - Queue-state read
-     - ``u_qs*`` read, address sampled at edge 7
+     - Queue-state address driven from the stage-7 register
+     - ``u_qs*`` sampled at edge 8
    * - 8
-     - Queue state registered
-     - Queue-state output registered at edge 8
+     - Queue-state output from the macros
+     - Queue state registered at edge 9
    * - 9
-     - Bypass from the two messages ahead, write address, full check, queue-state write-back
-     - ``u_qs*`` written at edge 9
+     - Bypass from the two operations ahead, queue checks (disabled, VMID, full), write address, write-back
+     - ``u_qs*`` written at edge 10
    * - 10
-     - ``axi_awvalid`` with the address, payload read from staging for the W beat
-     - ``u_stg*`` read, address sampled at edge 10
+     - Write request to the write master
+     -
+   * - 11
+     - ``axi_awvalid`` high with the address
+     -
 
-Every SRAM output is registered before any compare. The payload is written into the staging buffer once, and only
-its slot number travels with the lookup. Each message becomes one single-beat write of 16 bytes, with ``axi_awid``
-equal to the queue number so that the responses of one queue return in order, as the Interface chapter gives.
+Every SRAM output is registered before any compare. The stage-4 path from the registered tags through the compare
+and way select into the data macros' address pins ends at a SRAM pin, so it has the 710 ps budget. The payload is
+written into the staging buffer once, and only its slot number travels with the lookup. Each message becomes one
+single-beat write of 16 bytes, with ``axi_awid`` equal to the queue number so that the responses of one queue return
+in order, as the Interface chapter gives.
 
 Queue-state bypass
 ~~~~~~~~~~~~~~~~~~
 
-A message reads its queue's state with the address sampled at edge R and writes it back at edge W, here R = 7 and
-W = 9. A message d cycles ahead writes back at edge W - d of the later message's frame. The read misses that write
+A message reads its queue's state with the address sampled at edge R and writes it back at edge W, here R = 8 and
+W = 10. A message d cycles ahead writes back at edge W - d of the later message's cycles. The read misses that write
 when W - d is not earlier than R, because a register file returns the old word when a read and a write of one
-address share an edge. The read therefore misses the write-backs of the W - R messages ahead of it, two in this
-table, and the bypass in cycle 9 takes the state from both of them, the nearer first. The depth follows from the
-edges, so any stage that timing closure adds between R and W adds one to it. The bench sends messages to one queue
-spaced 1, 2, 3 and 4 cycles apart to cover every case.
+address share an edge. The read therefore misses the write-backs of the W - R operations ahead of it, two in this
+table, and stage 9 takes the state from the registers of stages 10 and 11, the nearer first. The depth follows from
+the edges, so a stage added between R and W adds one to it. The bench sends messages to one queue spaced 1, 2, 3 and
+4 cycles apart to cover every case.
 
 Stall
 ~~~~~
 
-Back-pressure on AW or W stalls the hit pipeline as a whole. The queue writer derives the stall from its own
-registered state, so it leaves a flop. While it is high no stage advances, every SRAM enable is held low, SRAM
-outputs stay in their output registers, and stage 1 takes nothing, so ingress stops once its skid buffers are full.
-The credit rule of the order check is unchanged by a stall, since a stall moves no message.
+Back-pressure on AW or W stalls the hit pipeline as a whole. The queue writer derives ``stall`` from its own
+registered state, so it leaves a flop. The front stages hold on ``stall`` and also for one cycle on ``replay_go``,
+when a waiting message takes stage 7 (see Replay). While the front holds, no stage of cycles 1 to 6 advances, stage 1
+takes nothing, the SRAM enables of stages 2 and 4 are low and the wrappers keep their registered outputs. Stage 7
+holds only on ``stall``. Ingress stops once its skid buffers are full. A stall moves no message, so the credit rule
+of the order check is unchanged by it.
 
 Miss path
 ---------
@@ -234,30 +278,68 @@ A lookup can need up to three fetches, one after another.
 2. The stage-2 entry for the CD's guest-physical address, since the CD table pointer is guest-physical.
 3. The CD itself, at the physical address that the stage-2 entry gives.
 
-Each fetch is one fill request and one 256-bit response tagged with its fetch slot. Up to ``MISS_ENTRIES`` fetches
-are in flight. A fetch for a descriptor that a slot is already fetching is merged with it and issues no request. The
-stage-2 cache is looked up only on this path. Its 32 comparators of about 52 bits (VMID and ``IPA[47:12]``) take one
-key, which is registered once for each group of entries to split the fan-out, and the compare and select drive the
-address of ``u_s2_data`` in the same cycle.
+The miss tracker has ``MISS_ENTRIES`` fetch slots. Each slot serves one key (SID and SSID), walks it through the ST,
+stage-2 and CD steps that it needs, and holds the VMID, S2BASE, CDPTR, ``IPA[47:4]`` and PPN as they become known. A
+slot has at most one fetch outstanding, and ``fill_req_id`` is its number. Each fetch is one fill request and one
+256-bit response, from which the descriptor is taken at the offset recorded when the request left. Fill responses
+are taken one at a time into a 256-bit register, and ``fill_rsp_ready`` comes from a flop.
 
-A fill enters the lookup pipeline at stage 1 as an operation of its own and stops at stage 6. Stage 1 takes, in
-order of priority, a cache initialization or invalidation step, a fill, a replayed message, a queue-register access
-and a new message.
+The stage-2 cache is looked up only on this path. Its 32 comparators of about 52 bits each take one key, which is
+registered once for each group of entries to split the fan-out, and the compare and select drive the address of
+``u_s2_data`` in the same cycle, within the 710 ps budget.
 
-Wait lists
-~~~~~~~~~~
+Merging
+~~~~~~~
 
-Waiting messages are kept apart from the fetch slots, so a guest whose messages wait holds no more slots than it has
-fetches. A waiting message keeps its payload in its staging slot. Its record holds the staging slot, the key, the
-VMID and queue number once they are known, and its state. The records sit in lists kept in arrival order, one for
-each VMID that has a waiting message and one, the unknown list, for messages whose VMID is not known yet. The 128
-staging slots bound the number of waiting messages.
+Every descriptor is fetched once while a slot holds it or fetches it.
+
+* A message whose key equals a slot's key joins that slot.
+* An ST miss with no slot of its key takes a new slot. The slot copies the ST entry from a slot of the same SID that
+  holds it, or waits on the slot that is fetching it.
+* A stage-2 miss joins the same way a slot that holds or fetches the same VMID and IPA page.
+
+A fill's result, or its error, is handed in one cycle to every slot merged on it. A message that finds no free slot
+waits without one. Such messages are served one at a time, in turn, as slots free, either by joining the slot of
+their key or by taking a free slot, which first looks the key up again through the pipeline. While such messages
+exist, new misses take no free slot.
+
+A slot completes when its CD is known, or its fetch has failed, and its own ST install has reached stage 6. One slot
+completes in a cycle. Its result (VMID and queue number, or a drop cause) reaches every message waiting on it in the
+next cycle, and the slot is free from then on. A failed or invalid fill ends the slot and every slot merged on it,
+with drop cause 1 (ST entry not valid), 2 (CD not valid), 3 (stage-2 entry not valid) or 4 (fill error).
+
+Fills
+~~~~~
+
+The tag macros have no write mask, so an ST or CD fill is a read, modify and write of its set that takes two
+operations in the pipeline. Both enter at stage 1, ahead of queue-register accesses and messages.
+
+1. The probe reads the set in stage 2. In stage 4 the cache finds whether the descriptor is already present, in
+   which case nothing is written, and otherwise chooses the victim way and forms the new tag word. It keeps them
+   with the fill data in a read-modify-write register of its own.
+2. The write writes the tag word in stage 2 and the entry in stage 4, on the edges at which a message reads tags and
+   data. Stage 1 holds the write until the probe has left stages 2 and 3, so the write never reaches stage 2 before
+   the probe has left stage 4.
+
+A message ahead of the write therefore reads the old tags and the old data, and a message behind it the new tags
+and the new data, never a tag of one and the data of another. The slot that fetched the descriptor stays matchable
+until the write reaches stage 6, so a message that read the set before the new tag was written finds the slot and
+joins it, and every later message hits. No fill installs a descriptor that its probe found present, so no two ways
+ever match one key. Each cache has one fill in the pipeline at a time. The next probe may follow a write at once,
+so a fill takes two slots and at least four cycles. A stage-2 fill compares and writes in one cycle, so it cannot
+install a second copy either.
 
 Order rules
 ~~~~~~~~~~~
 
-Messages of one queue are written in the order in which the arbiter takes them. These rules keep that order while
-hits of other guests pass misses.
+Messages of one queue are written in the order in which the arbiter takes them, and hits of other guests pass
+misses. Waiting messages are kept apart from the fetch slots, so a guest whose messages wait holds no more slots than
+it has fetches. A waiting message keeps its payload in its staging slot, and its record is indexed by that slot, so
+the ingress credit for a staging slot also reserves the record. The 36-bit key of each slot is kept in the key store
+of the ingress unit. A record holds its list, its state (ready, waiting on a slot, needing a slot, or dropped with a
+cause), the VMID and queue number once known, and its place in its list. The records sit in lists kept in arrival
+order, one for each VMID that has a waiting message and one, the unknown list, for messages whose VMID is not known
+yet. The rules that keep the order are these.
 
 1. A message that misses in the ST cache joins the unknown list. A message that misses in the CD cache or needs a
    stage-2 fetch joins its VMID's list.
@@ -268,27 +350,24 @@ hits of other guests pass misses.
 4. The head of a list leaves when its descriptors are known and no message that arrived before it is on the unknown
    list. A message that hits while an ST miss waits ahead of it is therefore held in its VMID's list until the ST
    miss has moved ahead of it.
-5. A message that leaves re-enters the pipeline with the descriptors that its fetches returned, or that a merged
-   fetch returned, and is not looked up again. An eviction between the fill and the re-entry therefore cannot make
-   it miss a second time, and it keeps its place. Replays enter ahead of new messages and queue-register accesses,
-   so a steady stream of hits cannot starve them.
-6. Ingress accepts a message only when a staging slot and a wait record are reserved for it and for every message
-   already between acceptance and the order check. The pipeline then never stalls behind the order check.
+5. A message that leaves re-enters the pipeline with the VMID and queue number that its slot returned, and is not
+   looked up again. An eviction between the fill and the re-entry therefore cannot make it miss a second time, and
+   it keeps its place.
+6. Ingress accepts a message only when a staging slot, and with it a wait record, is reserved for it and for every
+   message already between acceptance and the order check. The pipeline then never stalls behind the order check.
 7. A queue belongs to the one VMID that software writes with the queue's base. A message whose CD names a queue of
    another VMID is dropped and logged.
 
 An ST miss therefore orders every later message behind it until its ST entry returns, because its guest is not known
 yet. Hits of other guests pass misses until the staging buffer is full.
 
-Fills and lookups on one set
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Replay
+~~~~~~
 
-A fill can meet a message in one set in two ways. It can replace the entry that a message matched between the
-message's tag read and its data read, and a second fetch of one descriptor, issued after the first fetch's slot was
-freed, can install a second copy in another way. Two rules exclude both. A message reads a set's tags and data as they
-were before a fill, or both as they are after it, never a tag of one and the data of another. A fill compares its
-descriptor with the set and rewrites the way that already holds it instead of choosing a victim, so no two ways ever
-match one key.
+A message that leaves its list enters stage 7 directly, with its staging slot, VMID and queue number. The miss
+tracker raises ``replay_go`` from a flop, and in that cycle the front stages 1 to 6 hold while stage 7 takes the
+replay. A replay therefore goes ahead of every operation in the front stages, and a steady stream of hits cannot
+starve it.
 
 Drops and invalidation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -298,11 +377,32 @@ descriptors are invalid, or whose fill returns an error, is dropped and logged. 
 not cached. A message dropped in the lookup or by the miss tracker frees its staging slot through the queue writer,
 which counts and logs it.
 
-Cache invalidation (all, by stream, by stream and substream, stage-2 by VMID) is a register command. It first stops
-ingress and waits until every message accepted before it has its write response or has been dropped and no fetch is
-outstanding. Only then are the selected entries removed, and the command is acknowledged when the sweep ends. Fetches
-outstanding when the command arrives are used by the messages that wait on them and removed with the rest, so no
-message uses an old descriptor after the acknowledge and no fetch from before the command installs one.
+Cache invalidation (all, by stream, by stream and substream, stage-2 by VMID) is a register command. Ingress ready
+falls at once. The sweep then waits until the front and the back have both been idle on two cycles in a row, which
+means that every earlier message has been written or dropped, no slot is busy and no fetch is outstanding. Only then
+are the selected entries removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Sweep
+   * - 0, all
+     - Every ST and CD tag word is cleared and every stage-2 entry invalidated.
+   * - 1, by stream
+     - The ST set of SID is read and rewritten, and all 128 CD sets are read and rewritten without the ways whose tag
+       SID matches.
+   * - 2, by stream and substream
+     - The CD set of SID and SSID is read and rewritten without the matching way.
+   * - 3, stage-2 by VMID
+     - The stage-2 entries of VMID are invalidated in one cycle.
+
+The command is acknowledged when the sweep ends, and ingress reopens once the request falls. Fetches outstanding
+when the command arrives are used by the messages that wait on them and removed with the rest, so no message uses an
+old descriptor after the acknowledge and no fetch from before the command installs one.
+
+After a core reset and after the memory test the sweep writes zero into every ST and CD tag word (128 operations,
+with the ST words written for indexes below 64) and clears the stage-2 valid bits, which takes about 130 cycles.
 
 Resets
 ------
@@ -618,9 +718,9 @@ proved at placement with the router's static analysis on the bump sources, befor
 
 Supply enters from bumps at 50 um pitch over the block. The bump sites are at (25 + 50i, 25 + 50j) um from the die's
 lower-left corner, VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square pad on M9, and the
-sign-off sources are the M9 straps of its net under that pad. Each rail's bumps are 70.7 um apart on the diagonal,
-and a die corner lies 79 um from the nearest bump of one rail. Chip integration places the copies at multiples of 100 um on the bump grid, so every copy sees
-this map.
+sign-off sources are the M9 straps of its net under that pad. Each rail's bumps are 70.7 um apart on the diagonal, and a
+die corner lies 79 um from the nearest bump of one rail. Chip integration places the copies at multiples of 100 um on
+the bump grid, so every copy sees this map.
 
 Budgets
 -------
