@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+
+
+def strip_outputs(netlist, top, ports):
+    """Turns the named output ports of the top into plain wires, as the reference lacks them."""
+    text = netlist.read_text()
+    header = re.search(rf"module\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
+    if not header:
+        raise SystemExit(f"{netlist}: no module {top}")
+    names = [name.strip() for name in header.group(1).split(",")]
+    kept = [name for name in names if name.split("[")[0].strip("\\ ") not in ports]
+    if len(kept) == len(names):
+        raise SystemExit(f"{netlist}: none of {', '.join(ports)} is a port of {top}")
+    text = text[:header.start(1)] + ", ".join(kept) + text[header.end(1):]
+    for port in ports:
+        text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?{re.escape(port)}\s*;)", r"\1wire\2", text, flags=re.M)
+        if not count:
+            raise SystemExit(f"{netlist}: no output declaration of {port}")
+    netlist.write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Job file of the equivalence check between the RTL and a netlist.")
+    parser.add_argument("--dir", required=True, type=pathlib.Path, help="real folder of the check; inputs lie in in/")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True, help="netlist, relative to --dir")
+    parser.add_argument("--reference", required=True, help="reference of gatesyn ref, relative to --dir")
+    parser.add_argument("--stages", required=True, help="stages of the synthesis, relative to --dir")
+    parser.add_argument("--findings", required=True, help="findings of gatesyn ref, relative to --dir")
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--clocks", nargs="+", default=["clk", "reg_clk", "scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"])
+    parser.add_argument("--held", nargs="+", default=["scan_en=0"])
+    parser.add_argument("--removed", nargs="+", default=["scan_out"])
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--wall", type=int, default=3600)
+    arguments = parser.parse_args()
+
+    folder = arguments.dir.resolve()
+    strip_outputs(folder / arguments.netlist, arguments.top, arguments.removed)
+
+    # an x of the reference that comes from text which leaves the value free may take any value
+    findings = (folder / arguments.findings).read_text().split()
+    free_values = {"x", "undriven", "full_case", "parallel_case"} & set(findings)
+    golden_x = "dont_care" if free_values else "free"
+
+    boxes = f"{arguments.reference}.boxes"
+    held = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in arguments.held))
+    libs = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in arguments.libs)
+    clocks = ", ".join(f"'{clock}'" for clock in arguments.clocks)
+    lines = [
+        "input_paths:",
+        f"  - ['{arguments.reference}', '{boxes}']",
+        f"  - ['{arguments.netlist}', '{boxes}']",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
+        f"liberty_files: [{libs}]",
+        "mode: replace",
+        f"golden_x: {golden_x}",
+        "coarse_cells: true",
+        f"clock: [{clocks}]",
+        "control_rule: off",
+        f"constants: {{{held}}}",
+        f"hints: ['{arguments.stages}']",
+        f"threads: {arguments.threads}",
+        f"budget_wall_s: {arguments.wall}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    (folder / "job.yaml").write_text("\n".join(lines) + "\n")
+    print(f"{folder / 'job.yaml'}: golden_x {golden_x}, held {held}, without {', '.join(arguments.removed)}")
+
+
+if __name__ == "__main__":
+    main()
