@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+THREADS ?= 4
+DESIGN ?= design.json
+SIGNOFF_CONFIG ?= signoff/gqr.toml
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLAVOURS := LVT RVT SLVT
+MEMORIES := fakeram7_64x28 fakeram_256x128 fakeram7_128x64 fakeram_32x46 fakeregfile_64x64 fakeregfile_128x64
+MEMORY_VIEWS := $(MEMORIES:%=build/views/%.lib)
+SLOW_LIBS := $(foreach flavour,$(FLAVOURS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)))
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MEMORY_LEFS := $(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Synthesis may use no cell that the flow bars, no flip-flop without a scan twin and no latch.
+BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+include tools/tools.mk
+
+RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN) files)
+RTL_INCLUDES = $(shell python3 scripts/design_files.py $(DESIGN) inc)
+RTL_TOP = $(shell python3 scripts/design_files.py $(DESIGN) top)
+
+SYNTH_DIR := build/synth
+FLOW_WORK := build/flow
+RESULTS := $(FLOW_WORK)/results/asap7/gqr/base
+LOGS := $(FLOW_WORK)/logs/asap7/gqr/base
+REPORTS := $(FLOW_WORK)/reports/asap7/gqr/base
+STAMPS := $(FLOW_WORK)/stamps
+PLACED_DEF := $(RESULTS)/3_place.def
+CHAINS := $(FLOW_WORK)/scan_chains.json
+EQUIV_DIR := $(realpath build)/flow/eqcheck
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS) \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*'
+
+.DELETE_ON_ERROR:
+
+.PHONY: views synth floorplan place early check-floorplan eqcheck ci-flow FORCE
+FORCE:
+
+# A stage restarts when the content of its inputs changes: its stamp holds their hashes and is
+# rewritten only when they differ.
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# memory views
+views: $(MEMORY_VIEWS)
+$(MEMORY_VIEWS) &: scripts/sram_views.py
+	python3 scripts/sram_views.py --source $(LIB_DIR) --out build/views $(MEMORIES)
+
+# synthesis
+$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/*.sdc $(MEMORY_VIEWS),$(FLAVOURS) $(BARRED_CELLS),$(MEMORY_VIEWS)))
+synth: $(SYNTH_DIR)/gqr_top.v
+$(SYNTH_DIR)/gqr_top.v: $(STAMPS)/synth.sha $(MEMORY_VIEWS)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TOP='$(RTL_TOP)' SYNTH_FILES='$(RTL_FILES)' \
+	SYNTH_INCLUDES='$(RTL_INCLUDES)' SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MEMORY_VIEWS)' \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS='$(CELL_LEFS) $(MEMORY_LEFS)' SYNTH_DONT_USE='$(BARRED_CELLS)' \
+	SYNTH_SDC=constraints/gqr_func.sdc $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# layout: netlist in
+$(eval $(call content_stamp,netlist,$(SYNTH_DIR)/gqr_top.v constraints/*.sdc flow/config.mk $(MEMORY_VIEWS),,$(SYNTH_DIR)/gqr_top.v))
+$(RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/gqr_top.v $(RESULTS)/1_2_yosys.v
+	cp constraints/gqr_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/1_synth.log
+
+# floorplan: outline, memories, scan flops, taps, power grid, bump sources
+$(eval $(call content_stamp,floorplan,flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/bump_sources.py))
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(RESULTS)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl
+	python3 scripts/bump_sources.py $(RESULTS)/2_floorplan.def --supply 0.63 \
+	    --vsrc-dir $(FLOW_WORK)/sources --toml signoff/gqr_power.toml
+
+# placement: pins, global placement, chains, repair, legal placement and its checks
+$(eval $(call content_stamp,place,flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_checks.tcl))
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) do-place
+	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/3_*.log
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(PNR_RUN) flow/write_def.tcl
+	cp $(RESULTS)/scan_chains.json $(CHAINS)
+
+# checks on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(CHAINS) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
+
+# equivalence of the placed netlist with the RTL, scan held off and scan outputs left out
+eqcheck: $(PLACED_DEF)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	ODB_FILE=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/in/placed.v $(PNR_RUN) flow/write_netlist.tcl
+	$(REF_RUN) --top $(RTL_TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MEMORY_VIEWS)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	python3 $(EQUIV_JOB) --dir $(EQUIV_DIR) --top $(RTL_TOP) --netlist in/placed.v --reference in/ref.v \
+	    --stages in/stages --findings in/ref.found --libs $(SLOW_LIBS) $(MEMORY_VIEWS) --threads $(THREADS) \
+	    --wall $(EQUIV_WALL_S)
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck

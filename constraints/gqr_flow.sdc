@@ -1,0 +1,26 @@
+# clocks
+create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+create_clock -name reg_clk -period 5000 -waveform {0 2500} [get_ports reg_clk]
+create_clock -name scan_clk0 -period 10000 -waveform {0 5000} [get_ports scan_clk0]
+create_clock -name scan_clk1 -period 10000 -waveform {2500 7500} [get_ports scan_clk1]
+create_clock -name scan_clk2 -period 10000 -waveform {5000 10000} [get_ports scan_clk2]
+create_clock -name scan_clk3 -period 10000 -waveform {7500 12500} [get_ports scan_clk3]
+create_clock -name reg_clk_shift -period 10000 -waveform {7500 12500} -add [get_ports reg_clk]
+
+# modes
+# Layout times the functional and shift clocks in one session with scan_en and test_mode free, so that
+# repair covers both; the group multiplexers pass either clk or a shift clock, never both.
+set_clock_groups -physically_exclusive -group {clk reg_clk} \
+    -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3 reg_clk_shift}
+
+source constraints/gqr_margins.sdc
+source constraints/gqr_func_interfaces.sdc
+
+# test controls
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk] -max 400 $test_controls
+set_input_delay {*}[at_mean_arrival clk] -min 0 $test_controls
+# scan_en and test_mode change only while the tester holds the clocks, so their trees take five cycles
+# of clk; every scan enable and test multiplexer stays timed.
+set_multicycle_path 5 -setup -from $test_controls
+set_multicycle_path 4 -hold -from $test_controls

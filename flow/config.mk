@@ -1,0 +1,54 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = gqr_top
+export DESIGN_NICKNAME = gqr
+export PLATFORM = asap7
+
+# netlist and constraints
+# The netlist comes from the project's synthesis. Layout times functional and shift clocks together.
+export SDC_FILE = $(PROJECT_DIR)/constraints/gqr_flow.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# corners: slow and fast, with the memories' run-time views in both
+MEMORIES = fakeram7_64x28 fakeram_256x128 fakeram7_128x64 fakeram_32x46 fakeregfile_64x64 fakeregfile_128x64
+MEMORY_VIEWS = $(foreach memory,$(MEMORIES),$(PROJECT_DIR)/build/views/$(memory).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_VIEWS)
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+
+# floorplan
+# Core 180.036 x 136.08 um (3334 sites, 504 rows), 2.16 um from the die's edge on every side.
+export DIE_AREA = 0 0 184.356 140.4
+export CORE_AREA = 2.16 2.16 182.196 138.24
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export TNS_END_PERCENT = 100
+
+# placement checks: drop at the slow corner's supply, 1.5 mW in every memory, against 2.4% of the supply
+export GQR_SUPPLY_V = $(WC_VOLTAGE)
+export GQR_MEMORY_POWER_W = 1.5e-3
+export GQR_IR_LIMIT_PCT = 2.4
+export GQR_SOURCES_DIR = $(PROJECT_DIR)/build/flow/sources
+
+# repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
