@@ -61,6 +61,8 @@ module gqr_axi_writer #(
   logic [DEPTH-1:0]      data_low_select;
   logic [DEPTH-1:0]      data_high_select;
   logic [DEPTH-1:0]      entry_upper_next;
+  logic                  strobe_low;
+  logic                  strobe_high;
   logic [COUNT_BITS-1:0] address_count;
   logic [COUNT_BITS-1:0] data_count;
   logic [COUNT_BITS-1:0] address_count_next;
@@ -117,6 +119,8 @@ module gqr_axi_writer #(
       data_select <= DEPTH'(1);
       data_low_select <= '0;
       data_high_select <= '0;
+      strobe_low <= 1'b0;
+      strobe_high <= 1'b0;
       address_count <= '0;
       data_count <= '0;
       axi_awvalid <= 1'b0;
@@ -131,6 +135,8 @@ module gqr_axi_writer #(
       data_select <= data_select_next;
       data_low_select <= data_select_next & ~entry_upper_next;
       data_high_select <= data_select_next & entry_upper_next;
+      strobe_low <= |(data_select_next & ~entry_upper_next);
+      strobe_high <= |(data_select_next & entry_upper_next);
       address_count <= address_count_next;
       data_count <= data_count_next;
       axi_awvalid <= address_count_next != '0;
@@ -180,7 +186,7 @@ module gqr_axi_writer #(
 
   // data channel
   assign axi_wdata = {data_high, data_low};
-  assign axi_wstrb = {{16{|data_high_select}}, {16{|data_low_select}}};
+  assign axi_wstrb = {{16{strobe_high}}, {16{strobe_low}}};
   assign axi_wlast = 1'b1;
 
   // write responses, registered at the port
