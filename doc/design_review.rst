@@ -51,8 +51,9 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - ``reg_rst_n`` during a long core access (invalidate all). The register side restarts, raises a request for a
        new write and takes the late acknowledge of the old access, so the new write is acknowledged but never done.
      - Major
-     - Fixed. After ``reg_rst_n`` the register side raises no request until the core shows that no access is in
-       progress.
+     - Fixed. After ``reg_rst_n`` the register side takes no request until the core shows neither acknowledge nor
+       busy on two samples, with its synchronizers reset to one, which holds while ``clk`` runs at least twice as
+       fast as ``reg_clk``.
      - A bench run that pulses ``reg_rst_n`` during invalidate all, writes a queue register in the first cycle
        after the reset and reads it back.
    * - DR-6
@@ -99,14 +100,16 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
        could miss three pending write-backs while the bypass covered two. With three queues in rotation, message 3
        of queue 0 reads the index that message 0 writes on the same edge and overwrites its entry.
      - Major
-     - Fixed. Each SRAM's read and write edges are stated, and the bypass depth is derived from them.
+     - Fixed. Each SRAM's read and write edges are stated. The queue-state read at the end of cycle 7 misses the
+       write-backs of the two operations ahead, and the bypass takes them from the stage-10 and stage-11 state
+       registers.
      - A bench run with messages to one queue spaced 1, 2, 3 and 4 cycles apart, and the pipeline model.
    * - DR-13
      - The pipeline had no stall, so ``axi_awready`` or ``axi_wready`` held low in cycle 10 left a message with
        nowhere to go after its queue index had been written back.
      - Major
-     - Fixed. AW or W back-pressure stalls the whole hit pipeline with SRAM outputs held in their registers, and
-       ingress stops.
+     - Fixed. AW or W back-pressure fills the write master's three-entry buffer, and a registered stall then holds
+       the whole hit pipeline with SRAM outputs in their registers, and ingress stops.
      - A bench run with long and random ``axi_awready`` and ``axi_wready`` back-pressure that checks order, loss
        and the producer index.
    * - DR-14

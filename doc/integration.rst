@@ -32,11 +32,17 @@ The block's timing assumes a 50% duty cycle, 30 ps of setup uncertainty and 8 ps
 The four group clocks are built inside the block from ``clk`` and the shift clocks, so the chip's clock tree ends at
 the ``clk`` port.
 
+In the functional mode ``clk`` must run at least twice as fast as ``reg_clk``, because the register port's protection
+against a register-side reset relies on the core taking up a request within about one ``reg_clk`` cycle. At 1 GHz
+against 200 MHz the margin is about 2.5 times.
+
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released asynchronously. Each is synchronized
-inside the block, takes effect within three cycles of its clock and ends two to three cycles after the port rises.
+``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released asynchronously. Each is shifted into two
+flops of its own clock, so its clock must run while the port is low. A reset takes effect within three cycles of its
+clock and ends two to three cycles after the port rises. At power-up each port must be held low for at least three
+cycles of its running clock.
 
 ``rst_n`` is the reset of the core and of every core-clock interface. The command-queue fetcher on ``cmd_*``, the
 root complex on ``prq_*``, the fill responder on ``fill_*`` and the AXI slave on ``axi_*`` must be reset by the same

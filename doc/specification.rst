@@ -75,17 +75,19 @@ Units
 
 The ingress unit also holds the cache sweep (``gqr_cache_sweep``), which initializes and invalidates the caches,
 and the key store of every staging slot. The miss tracker holds the fetch slots (``gqr_fetch_slots``) and a
-round-robin picker (``gqr_pick``).
+round-robin picker (``gqr_pick``). The queue writer holds the staging slot pool (``gqr_slot_pool``), and the write
+master the per-queue counts of writes without a response (``gqr_pending_writes``).
 
 ``MISS_ENTRIES`` is 16. It moves the size of the block more than any other parameter, and values from 8 to 24 are
 allowed. Miss throughput follows from it as ``MISS_ENTRIES`` fetches per fill latency.
 
 Clock multiplexers, clock gates, synchronizers and every SRAM sit behind wrappers. ``gqr_clock_mux`` selects a group
-clock (``u_clock_mux0`` to ``u_clock_mux3``), ``gqr_clock_gate`` gates a clock and takes ``scan_en`` on its test
-enable, ``gqr_sync`` is a two-flop synchronizer, and ``gqr_reset_sync`` synchronizes a reset port
-(``u_core_reset`` on ``clk``, ``u_reg_reset`` on ``reg_clk``). Each macro type has its own SRAM wrapper, which holds
-the BIST multiplexer, the test gating of the enables, the output register and the scan observe and bypass logic.
-The macro inside each wrapper is named ``u_macro``.
+clock (``u_clock_mux0`` to ``u_clock_mux3``). ASAP7 has no two-input multiplexer cell, so it is an ``AO22x2`` cell
+(``u_mux``) with an inverter on the select. ``gqr_clock_gate`` is an ``ICGx1`` cell (``u_icg``) that takes ``scan_en``
+on its test enable. ``gqr_sync`` is a two-flop synchronizer with a synchronous reset to a chosen value, and
+``gqr_reset_sync`` synchronizes a reset port (``u_core_reset`` on ``clk``, ``u_reg_reset`` on ``reg_clk``). Each macro
+type has its own SRAM wrapper, which holds the BIST multiplexer, the test gating of the enables, the output register and
+the scan observe and bypass logic. The macro inside each wrapper is named ``u_macro``.
 
 Memories
 ~~~~~~~~
@@ -197,9 +199,10 @@ set.
 Hit pipeline
 ------------
 
-Cycle 0 is the cycle in which a message is taken into a port's skid buffer (valid and ready high). Edge n is the
-rising edge of ``clk`` that starts cycle n. A message that hits, with nothing else contending, presents its write
-address (``axi_awvalid`` high) in cycle 11, one cycle inside the limit of 12.
+Cycle 0 is the cycle in which a message is taken into a port's skid buffer (valid and ready high). A memory access
+in cycle n has its address and enable driven during cycle n and is sampled by the macro at the end of cycle n. A
+message that hits, with nothing else contending, presents its write address (``axi_awvalid`` high) in cycle 11, one
+cycle inside the limit of 12.
 
 .. list-table::
    :header-rows: 1
@@ -208,66 +211,152 @@ address (``axi_awvalid`` high) in cycle 11, one cycle inside the limit of 12.
      - Work
      - Memory edges
    * - 1
-     - The op arbiter picks one operation. A message takes a staging slot, its payload goes to the staging buffer and
-       its key to the key store, and the ST and CD set indexes are formed.
-     - ``u_stg*`` written at edge 2
+     - The op arbiter picks one operation. A message takes the offered staging slot, its payload goes to the
+       staging buffer and its key to the key store, and the ST and CD set indexes are formed.
+     - ``u_stg*`` written at the end of cycle 1
    * - 2
      - Tag address and enable driven from the stage-2 register
-     - ``u_st_tag*`` and ``u_cd_tag*`` sampled at edge 3
+     - ``u_st_tag*`` and ``u_cd_tag*`` sampled at the end of cycle 2
    * - 3
      - Tag output from the macros
-     - Tag outputs registered at edge 4
+     - Tag outputs registered at the end of cycle 3
    * - 4
      - Four-way compares on the registered tags, hit way, data address formed in the same cycle
-     - ``u_st_data`` and ``u_cd_data*`` sampled at edge 5
+     - ``u_st_data`` and ``u_cd_data*`` sampled at the end of cycle 4
    * - 5
      - Data output from the macros
-     - Data outputs registered at edge 6
+     - Data outputs registered at the end of cycle 5
    * - 6
      - VMID, bases and queue number taken from the registered data, order check, merge with a fetch slot
-     - The operation enters stage 7 at edge 7
+     -
    * - 7
      - Queue-state address driven from the stage-7 register
-     - ``u_qs*`` sampled at edge 8
+     - ``u_qs*`` sampled at the end of cycle 7
    * - 8
-     - Queue-state output from the macros
-     - Queue state registered at edge 9
+     - Bypass selects formed and registered, queue-register write decoded, staging address driven
+     - ``u_qs*`` output registered and ``u_stg*`` sampled at the end of cycle 8
    * - 9
-     - Bypass from the two operations ahead, queue checks (disabled, VMID, full), write address, write-back
-     - ``u_qs*`` written at edge 10
+     - Queue state from the memory or the bypass, queue checks (disabled, VMID, full), new state, write-back
+     - ``u_qs*`` written and ``u_stg*`` output registered at the end of cycle 9
    * - 10
-     - Write request to the write master
-     -
+     - Write address and data formed, write pushed into the write master's buffer
+     - Staging slot freed at the end of cycle 10
    * - 11
-     - ``axi_awvalid`` high with the address
+     - ``axi_awvalid`` and ``axi_wvalid`` high from the buffer
      -
 
-Every SRAM output is registered before any compare. The stage-4 path from the registered tags through the compare
-and way select into the data macros' address pins ends at a SRAM pin, so it has the 710 ps budget. The payload is
-written into the staging buffer once, and only its slot number travels with the lookup. Each message becomes one
-single-beat write of 16 bytes, with ``axi_awid`` equal to the queue number so that the responses of one queue return
-in order, as the Interface chapter gives.
+Every SRAM output is registered before any compare. Two paths in the table end at SRAM pins and have the 710 ps
+budget: the stage-4 path from the registered tags through the compare and way select into the data macros' address
+pins, and the stage-9 path from the queue-state output through the bypass select and the full check into the
+queue-state write pins. The payload is written into the staging buffer once, and only its slot number travels with
+the lookup. Each message becomes one single-beat write of 16 bytes, with ``axi_awid`` equal to the queue number so
+that the responses of one queue return in order, as the Interface chapter gives. When the write buffer is empty the
+address and the data beat of a write are offered in the same cycle.
 
 Queue-state bypass
 ~~~~~~~~~~~~~~~~~~
 
-A message reads its queue's state with the address sampled at edge R and writes it back at edge W, here R = 8 and
-W = 10. A message d cycles ahead writes back at edge W - d of the later message's cycles. The read misses that write
-when W - d is not earlier than R, because a register file returns the old word when a read and a write of one
-address share an edge. The read therefore misses the write-backs of the W - R operations ahead of it, two in this
-table, and stage 9 takes the state from the registers of stages 10 and 11, the nearer first. The depth follows from
-the edges, so a stage added between R and W adds one to it. The bench sends messages to one queue spaced 1, 2, 3 and
-4 cycles apart to cover every case.
+Every operation that reaches stage 9 reads its queue's state at the end of cycle R = 7 and writes it back at the end
+of cycle W = 9. The operation k places ahead writes back at the end of the later operation's cycle W - k. The read
+misses that write when W - k is not earlier than R, because a register file returns the old word when a read and a
+write of one address share an edge. The read therefore misses exactly the write-backs of the W - R = 2 operations
+ahead of it. The nearer one (k = 1) writes after the read, and the farther one (k = 2) writes on the read's own edge.
+When the later operation is in stage 9 those two are in stages 10 and 11, so stage 9 takes the state from the
+stage-10 or stage-11 state register when the queue numbers match, the nearer first. The match flags are formed in
+stage 8 and registered. The depth follows from the edges, so a stage added between R and W adds one to it. A stall
+does not change the depth, because reads and write-backs happen only at edges that advance the pipeline. The bench
+sends messages to one queue spaced 1, 2, 3 and 4 cycles apart, which exercise the nearer bypass, the farther bypass,
+a write on the edge before the read, and no overlap.
 
 Stall
 ~~~~~
 
-Back-pressure on AW or W stalls the hit pipeline as a whole. The queue writer derives ``stall`` from its own
-registered state, so it leaves a flop. The front stages hold on ``stall`` and also for one cycle on ``replay_go``,
-when a waiting message takes stage 7 (see Replay). While the front holds, no stage of cycles 1 to 6 advances, stage 1
-takes nothing, the SRAM enables of stages 2 and 4 are low and the wrappers keep their registered outputs. Stage 7
-holds only on ``stall``. Ingress stops once its skid buffers are full. A stall moves no message, so the credit rule
-of the order check is unchanged by it.
+Back-pressure on AW or W stalls the hit pipeline as a whole. The write master derives ``stall`` from its own
+registered state (see Write master), so it leaves a flop, and the ready inputs never reach it. While ``stall`` is
+high no stage advances, every SRAM enable is low, the wrappers keep their registered outputs, and an edge does
+nothing. The front stages also hold for one cycle on ``replay_go``, when a waiting message takes stage 7 (see
+Replay). Stage 1 takes nothing while the front holds, and ingress stops once its skid buffers are full. A stall moves
+no message, so the credit rule of the order check is unchanged by it.
+
+Queue writer
+------------
+
+The queue state sits in ``u_qs0`` and ``u_qs1``, one word for each queue, at the queue number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - ``u_qs0``
+     - 41:0
+     - QBASE, address bits 47:6 (``QBASE_LO[31:6]`` in 25:0, ``QBASE_HI[15:0]`` in 41:26)
+   * - ``u_qs0``
+     - 57:42
+     - VMID
+   * - ``u_qs0``
+     - 61:58
+     - LOG2SIZE
+   * - ``u_qs0``
+     - 62
+     - ENABLE
+   * - ``u_qs1``
+     - 15:0
+     - WIDX
+   * - ``u_qs1``
+     - 31:16
+     - QCONS
+   * - ``u_qs1``
+     - 47:32
+     - DROPS
+   * - ``u_qs1``
+     - 48
+     - OVERFLOW
+
+The unlisted bits are written as zero and never read. A queue is full when ``(WIDX - QCONS) mod 2^16`` has a bit set
+at or above bit LOG2SIZE. In stage 9 a message that passes the checks advances WIDX by one, a message for a full
+queue advances DROPS (saturating) and sets OVERFLOW, and a queue-register write updates its field. The write index is
+masked by 2\ :sup:`LOG2SIZE` - 1 to form the address. A queue-register access is answered in the cycle after it
+leaves stage 10.
+
+After a core reset, and from the second cycle after the memory test releases the memories, the queue writer writes
+zero into all 64 words of both memories, one word a cycle, so every queue is disabled with every field zero after 64
+cycles. The staging buffer is not initialized, because a slot is read only after stage 1 has written it.
+
+The staging buffer holds message bits 63:0 in ``u_stg0`` and bits 127:64 in ``u_stg1``, one word for each slot. The
+slot pool (``gqr_slot_pool``) keeps the set of free slots and offers the lowest one. A slot returns to the pool when
+its message leaves stage 10, written or dropped at the queue checks, or when the front reports a drop, up to two
+returns a cycle, and it can be offered again one cycle later. The free count that the ingress credit rule reads is
+registered and counts every slot held by no message, the offered one included.
+
+Write master
+------------
+
+The write master (``gqr_axi_writer``) keeps a write buffer of three entries, each with the queue number, address bits
+47:4 and the 128-bit message. The address and data channels have their own pointers and counts. An entry is offered
+on AW while it is the oldest without an address transfer, and its data beat while it is the oldest without a data
+transfer and its address is offered in the same cycle or has been transferred, so a beat never precedes its address.
+An entry is free when both transfers are done. ``axi_awvalid``, ``axi_wvalid`` and ``axi_wstrb`` come from
+registers, ``axi_awid``, ``axi_awaddr`` and each half of ``axi_wdata`` are one gate level after registers, and the
+other AW fields and ``axi_wlast`` are constants.
+
+The stall is a register, set for the next cycle when the occupancy plus this cycle's push reaches 3, or when the
+writes without a response plus this cycle's push reach 127. The occupancy is the larger of the two channel counts.
+Pops are left out of the rule so that the ready inputs reach only the pointers, counts and valid registers. When the
+stall is low the occupancy after the edge is at most 2, so the next push fits. With a slave that is always ready an
+entry lives one cycle, the stall never rises and writes go out at one a cycle.
+
+``axi_bready`` is a register, high from the cycle after both the queue state and the caches are initialized until
+the next core reset. ``axi_bvalid``, ``axi_bid`` and ``axi_bresp`` are registered at the port, and in the next cycle
+a response lowers its queue's pending count and is reported to the register file. Any non-zero ``axi_bresp`` is
+logged as cause 7.
+
+The producer index is not stored. ``QPROD`` is WIDX less the queue's pending writes, counted per queue in
+``gqr_pending_writes`` (64 counts of 7 bits, each behind its own clock gate), raised by a push into the buffer and
+lowered by a registered response. The stall rule keeps the total below 128, so no count overflows, and a slave that
+holds more than 127 responses back slows the pipeline. A read of ``QPROD`` takes WIDX from stage 10 after the bypass
+and the pending count of the same cycle, so it is exact, and the subtraction is made in the following cycle.
 
 Miss path
 ---------
@@ -404,13 +493,43 @@ old descriptor after the acknowledge and no fetch from before the command instal
 After a core reset and after the memory test the sweep writes zero into every ST and CD tag word (128 operations,
 with the ST words written for indexes below 64) and clears the stage-2 valid bits, which takes about 130 cycles.
 
+Register access
+---------------
+
+The register port (``gqr_reg_port``) takes a request on ``reg_clk`` and passes it to the core through a two-flop
+synchronizer. When the core side takes the request it copies the held fields into ``clk`` registers, whose enable
+comes straight from the synchronizer, so every crossing ends on registers inside the port. The answer returns the
+same way, with the read data and error copied into ``reg_clk`` registers enabled by the synchronized acknowledge.
+``reg_rdata`` and ``reg_err`` reset to zero.
+
+The register side's acknowledge and busy synchronizers reset to one, and every transfer and every register-side
+reset ends in a flush state that waits until the core shows neither acknowledge nor busy. A new request is taken only
+on a second idle sample. Both signals are checked because their two synchronizers can resolve on different edges.
+This protection relies on the core taking up a request within about one ``reg_clk`` cycle, so ``clk`` must run at
+least twice as fast as ``reg_clk``. At 1 GHz against 200 MHz the margin is about 2.5 times.
+
+The register file (``gqr_reg_core``) handles one access at a time. A register below offset 0x800 is answered in the
+cycle after the access arrives. A queue register waits until the core is ready and no memory test runs, then asks
+stage 1 for a pipeline slot and is answered when it returns from stage 10. An ``INV`` write stores its fields, waits
+in the same way, starts the invalidation and is answered when the sweep ends.
+
+A memory test starts from a ``MBIST`` write only when ingress is disabled, the block is idle and no test or
+re-initialization is in progress. The memories belong to the test from its start until the test's busy signal has
+risen and fallen. The core then stays not ready for four cycles and until both the queue state and the caches are
+initialized again, and only then does ``MBIST.DONE`` rise. ``STATUS.IDLE`` is taken from the front and back idle
+signals on two cycles in a row. The counters take their events through a register, so they lag the events by two
+cycles. The error log records the first error of a cycle in the order queue-check drop, front drop, response error,
+and sets LOST when more than one arrives.
+
 Resets
 ------
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register side. Both are active low and asynchronous at the ports.
-Each goes through a two-flop synchronizer of its own clock and is then used as a synchronous reset, because no ASAP7
-scan flop has an asynchronous reset. A reset takes effect within three cycles of its clock after the port falls and
-ends two to three cycles after it rises. With ``test_mode`` high the synchronizer outputs are replaced by the ports.
+Each is shifted into two flops of its own clock and then used as a synchronous reset, because no ASAP7 scan flop has
+an asynchronous reset. The two flops have no reset themselves, so assertion also passes both of them, and the clock
+must run while the port is low. A reset takes effect within three cycles of its clock after the port falls and ends
+two to three cycles after it rises. At power-up the reset is unknown until two edges have passed with the port low.
+With ``test_mode`` high the synchronizer output is the port itself.
 
 .. list-table::
    :header-rows: 1
@@ -418,11 +537,13 @@ ends two to three cycles after it rises. With ``test_mode`` high the synchronize
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The pipeline, the wait lists, the fetch slots, the staging buffer, the error log, the counters and every core
-       register are reset. After the reset ends the core clears the three caches and the state of all 64 queues,
-       which takes at most 200 cycles, and the ports stay closed until then. The register side keeps running. A
-       register access in progress is held by the register side, issued again once the core is ready, carried out
-       on the reset state and acknowledged.
+     - The pipeline, the wait lists, the fetch slots, the staging slot pool, the error log, the counters and every
+       core register are reset. After the reset ends the sweep clears the cache tags in about 130 cycles while the
+       queue writer clears the state of all 64 queues in 64, and the ports stay closed until both are done, at most
+       200 cycles. The register side keeps running. A register access in progress is held by the register side,
+       issued again once the core is ready, carried out on the reset state and acknowledged. An access that the core
+       takes in the first cycle of the reset completes on the edge that resets both sides, and nothing of it is
+       kept.
    * - ``reg_rst_n`` alone
      - The register side is reset and ``reg_ack`` falls. The core keeps running, and a core access in progress
        finishes there, but its acknowledge is discarded. The register side raises no new request until the core
@@ -582,25 +703,37 @@ Memories in test
 ~~~~~~~~~~~~~~~~
 
 While ``scan_en`` is high every SRAM's chip and write enables are held off, so shift neither writes nor reads a
-memory. While ``test_mode`` is high every SRAM input bit reaches a scan flop, the wrapper's output register captures
-a bypass value instead of the macro's output, and the logic fed by a SRAM is driven from those scan flops. The
-memories themselves are tested by ``gqr_mbist``.
+memory. While ``test_mode`` is high the wrapper's output register captures a bypass value instead of the macro's
+output. For a single-port macro the value is the write data XOR the concatenation of write enable, chip enable and
+address, zero-extended, and for a register file the write data XOR the read enable, write enable, read address and
+write address. The value is taken after the BIST multiplexer and the scan gating, so every macro input bit and the
+multiplexer reach a scan flop, and the logic fed by a memory is driven from the output register, which is a scan
+flop. The 870 output-register flops of the twelve wrappers are the units' SRAM output registers. The memories
+themselves are tested by ``gqr_mbist``.
 
 Resets in test
 ~~~~~~~~~~~~~~
 
 While ``test_mode`` is high the reset synchronizers pass ``rst_n`` and ``reg_rst_n`` straight through, so the tester
-controls both resets from the ports. Every reset acts through the functional data input of a flop, so a reset port
-does not disturb shift.
+controls both resets from the ports in capture. Every reset acts through the functional data input of a flop. The
+tester holds both resets inactive and ``clk`` low while it shifts.
 
 Memory BIST
 ~~~~~~~~~~~
 
-``gqr_mbist`` runs a March test over all twelve memories, one after another, and overwrites them. Software starts it
-through the ``MBIST`` register with ingress disabled and the block idle, and reads a pass or fail result and a mask
-of failing memories, as the Interface chapter gives. While it runs it owns every SRAM through the wrapper's BIST
-multiplexer, and the units leave their enables low. When it ends the caches and queue state are initialized as after
-a core reset. A bench run executes it on the final netlist.
+``gqr_mbist`` runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) on each memory, first with a solid
+background and then with a checkerboard in which bit j of word a is inverted when j and a differ in their lowest bit.
+It tests the memories one after another in the order of the failing-memory mask, with 20 operations a word, so a run
+takes 31,420 cycles (31.4 us at 1 GHz) and overwrites every memory. Software starts it through the ``MBIST`` register
+with ingress disabled and the block idle, and reads a pass or fail result and the mask, as the Interface chapter
+gives. A start while a run is in progress is ignored, and a core reset stops a run at once.
+
+While it runs the test owns every SRAM through the wrappers' BIST multiplexers, and the units leave their enables
+low. The wrappers' output registers then capture on every cycle and ignore ``hold``, so a pipeline stall cannot hide
+a read. Each read word is registered, compared with the expected value and reduced into four width groups, masked by
+the width of the memory under test. Between memories the test drains its pipeline before it changes the select. When
+it ends the caches and queue state are initialized as after a core reset. A bench run executes it on the final
+netlist.
 
 Shift and capture sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
