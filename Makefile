@@ -41,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 .DELETE_ON_ERROR:
 
-.PHONY: views synth floorplan place early check-floorplan eqcheck ci-flow FORCE
+.PHONY: views synth floorplan place place-timing early check-floorplan eqcheck ci-flow FORCE
 FORCE:
 
 # A stage restarts when the content of its inputs changes: its stamp holds their hashes and is
@@ -95,9 +95,17 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(PNR_RUN) flow/write_def.tcl
 	cp $(RESULTS)/scan_chains.json $(CHAINS)
 
+# setup and hold of each mode on the placed design
+place-timing: $(PLACED_DEF)
+	for mode in func shift capture; do \
+	    SLOW_LIBS='$(SLOW_LIBS) $(MEMORY_VIEWS)' ODB_FILE=$(RESULTS)/3_place.odb MODE_SDC=constraints/gqr_$$mode.sdc \
+	    REPORT=$(REPORTS)/3_place_timing_$$mode.rpt $(PNR_RUN) flow/mode_timing.tcl > $(LOGS)/3_place_timing_$$mode.log || exit 1; \
+	    head -3 $(REPORTS)/3_place_timing_$$mode.rpt | sed "s/^/$$mode /"; \
+	done
+
 # checks on the placed design
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(CHAINS) \

@@ -34,12 +34,10 @@ set_output_delay {*}[at_mean_arrival reg_clk] -max 2000 $register_outputs
 set_output_delay {*}[at_mean_arrival reg_clk] -min 0 $register_outputs
 
 # resets
-set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival reg_clk] -max 2000 [get_ports reg_rst_n]
-set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports reg_rst_n]
-# rst_n and reg_rst_n are asynchronous at the ports and enter through two-flop synchronizers,
-# so they are bounded by the crossing limit and have no hold check.
+# rst_n and reg_rst_n are asynchronous at the ports and enter through two-flop synchronizers, so
+# they are timed from the clock edge itself, bounded by the crossing limit, and have no hold check.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival reg_clk] 0 [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
