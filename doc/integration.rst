@@ -6,6 +6,15 @@ I/O root-complex group. Each copy has a core clock, a register clock, two resets
 a scan interface for the chip's test controller. The Interface chapter gives the behaviour at every port and the
 register map, and the Specification chapter gives the design behind them.
 
+Outline
+-------
+
+The die is 184.356 x 140.4 um, with the core 2.16 um inside it on every side. Signals route on M1 to M7 inside the
+block, and M8 and M9 carry its power grid. Pins on the west and east edges are on M4 and pins on the north and south
+edges on M5. The south edge shares its length with the memories that stand on it, so its ports are grouped in three
+gaps, measured from the core's lower-left corner: the register port at x 116 to 139 um, the clocks, resets and test
+controls at x 82 to 97 um, and the scan inputs and outputs at x 50 to 63 um.
+
 Clocks
 ------
 

@@ -682,19 +682,24 @@ left out, and the miss tracker's count moves most with ``MISS_ENTRIES``.
 Chains
 ~~~~~~
 
-The chains are stitched after global placement. Every scan flop is ordered by group (0, 1, 2, 3, then the
-``reg_clk`` flops) and by placement within a group, and the list is cut into 16 chains whose lengths differ by at
-most one flop. The longest chain sets the shift time of a pattern (E0-286 "VLSI Test", Indian Institute of Science,
-lecture 1, section "Scan Pattern"), and the limit is 2%, so the one-flop rule meets it with room to spare.
+Synthesis uses no flop without a scan twin and no latch, and the flops are swapped for scan flops after the floorplan.
+The chains are stitched after the first global placement. Each scan flop's group is found by tracing its clock back to a
+group multiplexer or to ``reg_clk``. The flops are ordered by group (0, 1, 2, 3, then the ``reg_clk`` flops) and, within
+a group, in bands 5.4 um high taken alternately west to east and east to west. The list is cut into 16 chains whose
+lengths differ by at most one flop. The longest chain sets the shift time of a pattern (E0-286 "VLSI Test", Indian
+Institute of Science, lecture 1, section "Scan Pattern"), and the limit is 2%, so the one-flop rule meets it with room
+to spare.
 
 A chain that passes from group g to group g + 1, or from group 3 to the ``reg_clk`` flops, does so through one
 lockup latch (``DLLx1``), open while the launching clock is low. Group g + 1 rises 2.5 ns after group g, so without
-the latch it would capture the bit that group g has just launched. The latch is closed from group g's rising edge
-to its falling edge at 5.0 ns, so group g + 1 captures the old bit, and the latch opens 2.5 ns after that capture.
+the latch it would capture the bit that group g has just launched. The latch is closed while the launching clock is
+high, for 5.0 ns from its rising edge, so group g + 1 captures the old bit, and the latch opens 2.5 ns after that
+capture.
 At the crossing into the ``reg_clk`` flops, which rise with ``scan_clk3``, the latch gives half a period of hold
 margin. No chain passes from a later group to an earlier one. Because each group holds more than one chain's length,
 a chain crosses at most one group boundary, and the block has at most four lockup latches. A latch adds no shift
-cycle. No chain ends on the first stage of a synchronizer, so that a first stage drives only its second stage.
+cycle. No chain ends on the first stage of a synchronizer, so that a first stage drives only its second stage. Where a
+chain would, that flop changes places with the nearest earlier flop of its group in the same chain.
 
 The ASAP7 scan flop has only an inverted output, so a chain inverts its data once for each flop it passes. The chain
 description records each chain's polarity with its cell order.
@@ -750,9 +755,12 @@ Floorplan
 ---------
 
 Utilization is the area of the standard cells (taps included, fill and decap not) and macros over the core area, and
-it is 56% on the routed block. The outline is a rectangle no more elongated than 1.4:1. The estimate in the budgets
-below gives a core of about 180 x 136 um (1.32:1). The outline is set from the trial netlist's area and is fixed at
-RTL freeze.
+it is 56% on the routed block. The outline is a rectangle no more elongated than 1.4:1, set from the netlist's area
+and fixed at RTL freeze. The die is 184.356 x 140.4 um. The core is 180.036 x 136.08 um (3,334 sites by 504 rows,
+1.32:1), 2.16 um inside the die on every side. Every coordinate below is measured from the core's lower-left corner.
+
+Each interface takes the edge nearest the logic behind it. The macros stand on the south edge, so the south ports
+are placed in the gaps between them.
 
 .. list-table::
    :header-rows: 1
@@ -760,18 +768,31 @@ RTL freeze.
    * - Edge
      - Ports
      - Pins
+     - Place
    * - West
      - ``cmd_*``, ``prq_*``
      - 260
+     - Whole edge, M4
    * - North
      - ``fill_*``
      - 314
+     - Whole edge, M5
    * - East
      - ``axi_*``
      - 382
+     - Whole edge, M4
    * - South
-     - ``reg_*`` (``reg_clk`` and ``reg_rst_n`` included), ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
-     - 120
+     - ``reg_*``, ``reg_clk`` and ``reg_rst_n`` included
+     - 80
+     - x 116 to 139, M5, beside the queue writer and register file
+   * - South
+     - ``clk``, ``rst_n``, ``scan_clk0`` to ``scan_clk3``, ``scan_en``, ``test_mode``
+     - 8
+     - x 82 to 97, M5, under the clock multiplexers in the CD channel
+   * - South
+     - ``scan_in``, ``scan_out``
+     - 32
+     - x 50 to 63, M5, between the ST and CD memories
 
 The block has 1,076 signal pins.
 
@@ -779,7 +800,8 @@ Macros
 ~~~~~~
 
 Every SRAM has its pins on its west edge on M4, and the macros block M1 to M4. The tall macros stand on the south
-edge in facing pairs, so that data flows from west to east.
+edge in facing pairs, so that data flows from west to east. The placement is fixed before the cells are placed, and
+rows keep 2 um from every macro.
 
 .. list-table::
    :header-rows: 1
@@ -801,9 +823,9 @@ edge in facing pairs, so that data flows from west to east.
      - R0
      - The CD channel
    * - ``u_stg0``, ``u_stg1``, ``u_qs0``, ``u_qs1``, stacked
-     - (140, 0) upwards
+     - (140, 0), (140, 33.6), (140, 67.2), (140, 95.2)
      - R0
-     - The queue writer, x 115 to 140
+     - The queue writer, x 114.7 to 140
    * - ``u_s2_data``
      - (110, 118)
      - R0
@@ -844,16 +866,53 @@ cross the channels and pass over the macros on M5 to M7.
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails, M5 and M6 straps that also reach
-the macros' M4 power pins, M7 straps, and M8 and M9 meshes. M8 and M9 are sized for about half the stock sheet
-resistance, because a sheet estimate at 1.6 W/mm2 gives about 3% drop on VSS with a stock-width mesh. The grid is
-proved at placement with the router's static analysis on the bump sources, before the clock tree is built.
+Signals route on M1 to M7, and M8 and M9 carry power. Each row below gives one net's straps, and the two nets
+alternate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails along the cell rows
+   * - M5
+     - 0.12
+     - 2.16
+     - Straps over the rows and over the macros, which take them on their M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps
+   * - M7
+     - 0.544
+     - 10.8
+     - Straps
+   * - M8
+     - 2.0
+     - 6.75
+     - Mesh
+   * - M9
+     - 3.2
+     - 10.8
+     - Mesh, with the bump pads
+
+The rails are thin, about 50 ohm/um, so the M5 straps stand 2.16 um apart and no cell is more than about a micron of
+rail from a strap. A sheet estimate at 1.6 W/mm2 gives about 3% drop on VSS with a stock mesh of 1.6 um straps at
+10.8 um. M8 and M9 therefore carry twice that metal for each micron of width, which halves their sheet resistance.
+M8 is at its 2 um width limit and takes a shorter pitch instead. The grid is proved at placement with the router's
+static analysis on the bump sources, at the slow corner's supply with 1.5 mW in every memory, against the 2.4% limit
+and before the clock tree is built.
 
 Supply enters from bumps at 50 um pitch over the block. The bump sites are at (25 + 50i, 25 + 50j) um from the die's
-lower-left corner, VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square pad on M9, and the
-sign-off sources are the M9 straps of its net under that pad. Each rail's bumps are 70.7 um apart on the diagonal, and a
-die corner lies 79 um from the nearest bump of one rail. Chip integration places the copies at multiples of 100 um on
-the bump grid, so every copy sees this map.
+lower-left corner, VDD where i + j is even and VSS where it is odd, which gives 4 x 3 sites on this die. Each bump is
+a 20 um square pad on M9, and the sign-off sources are the M9 straps of its net under that pad. Each rail's bumps are
+70.7 um apart on the diagonal, and a die corner lies 79 um from the nearest bump of one rail. Chip integration places
+the copies at multiples of 100 um on the bump grid, so every copy sees this map.
 
 Budgets
 -------
