@@ -374,8 +374,8 @@ slot has at most one fetch outstanding, and ``fill_req_id`` is its number. Each 
 are taken one at a time into a 256-bit register, and ``fill_rsp_ready`` comes from a flop.
 
 The stage-2 cache is looked up only on this path. Its 32 comparators of about 52 bits each take one key, which is
-registered once for each group of entries to split the fan-out, and the compare and select drive the address of
-``u_s2_data`` in the same cycle, within the 710 ps budget.
+registered four times, once for each group of eight entries, to split the fan-out, and the compare and select drive the
+address of ``u_s2_data`` in the same cycle, within the 710 ps budget.
 
 Merging
 ~~~~~~~
@@ -410,13 +410,13 @@ operations in the pipeline. Both enter at stage 1, ahead of queue-register acces
    data. Stage 1 holds the write until the probe has left stages 2 and 3, so the write never reaches stage 2 before
    the probe has left stage 4.
 
-A message ahead of the write therefore reads the old tags and the old data, and a message behind it the new tags
-and the new data, never a tag of one and the data of another. The slot that fetched the descriptor stays matchable
-until the write reaches stage 6, so a message that read the set before the new tag was written finds the slot and
-joins it, and every later message hits. No fill installs a descriptor that its probe found present, so no two ways
-ever match one key. Each cache has one fill in the pipeline at a time. The next probe may follow a write at once,
-so a fill takes two slots and at least four cycles. A stage-2 fill compares and writes in one cycle, so it cannot
-install a second copy either.
+A message ahead of the write therefore reads the old tags and the old data, and a message behind it the new tags and the
+new data, never a tag of one and the data of another. The slot that fetched the descriptor stays matchable until the
+write reaches stage 6, so a message that read the set before the new tag was written finds the slot and joins it, and
+every later message hits. No fill installs a descriptor that its probe found present, so no two ways ever match one key.
+Each cache has one fill in the pipeline at a time. The next probe may follow a write at once, so a fill takes two
+pipeline operations and at least four cycles. A stage-2 fill compares and writes in one cycle, so it cannot install a
+second copy either.
 
 Order rules
 ~~~~~~~~~~~
