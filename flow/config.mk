@@ -19,9 +19,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_VIEWS)
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 
 # floorplan
-# Core 180.036 x 136.08 um (3334 sites, 504 rows), 2.16 um from the die's edge on every side.
-export DIE_AREA = 0 0 184.356 140.4
-export CORE_AREA = 2.16 2.16 182.196 138.24
+# Core 236.682 x 179.55 um (4383 sites, 665 rows), 2.16 um from the die's edge on every side: the trial
+# netlist's cells with scan flops and 15% for the clock tree and repair, taps and memories at 56%.
+export DIE_AREA = 0 0 241.002 183.870
+export CORE_AREA = 2.16 2.16 238.842 181.710
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -1,6 +1,7 @@
 # memories
-# Lower-left corners are measured from the core's corner. The tall memories stand on the south edge in
-# facing pairs with their pins (west edge, M4) towards the logic that serves them.
+# Lower-left corners are measured from the core's corner on the first cut's core of 180 x 136 um and
+# stretched to the core's size; memories that abut keep their offsets. The tall memories stand on the
+# south edge in facing pairs with their pins (west edge, M4) towards the logic that serves them.
 set placements {
     u_st_data  {32 0}      R0
     u_st_tag0  {32 84}     R0
@@ -20,6 +21,9 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
+set stretch_x [expr {[ord::dbu_to_microns [$core dx]] / 180.0}]
+set stretch_y [expr {[ord::dbu_to_microns [$core dy]] / 136.0}]
+set abutting {u_st_tag0 u_st_tag1 u_cd_tag0 u_cd_tag1 u_stg1 u_qs0 u_qs1}
 
 set memories {}
 foreach inst [$block getInsts] {
@@ -34,6 +38,10 @@ foreach {wrapper corner orientation} $placements {
         utl::error FLW 911 "wrapper $wrapper holds [llength $found] memories, not one"
     }
     lassign $corner x y
+    set x [expr {$x * $stretch_x}]
+    if {$wrapper ni $abutting} {
+        set y [expr {$y * $stretch_y}]
+    }
     place_macro -macro_name [lindex $found 0] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
         -orientation $orientation
 }

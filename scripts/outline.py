@@ -15,7 +15,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=0.56)
     parser.add_argument("--aspect", type=float, default=1.32, help="width over height")
-    parser.add_argument("--growth", type=float, default=0.10,
+    parser.add_argument("--growth", type=float, default=0.15,
                         help="share of cell area that the clock tree and repair add after placement")
     parser.add_argument("--tap_pitch", type=float, default=25.0)
     parser.add_argument("--margin", type=float, default=2.16, help="die edge to core, um")
