@@ -9,11 +9,12 @@ register map, and the Specification chapter gives the design behind them.
 Outline
 -------
 
-The die is 184.356 x 140.4 um, with the core 2.16 um inside it on every side. Signals route on M1 to M7 inside the
-block, and M8 and M9 carry its power grid. Pins on the west and east edges are on M4 and pins on the north and south
-edges on M5. The south edge shares its length with the memories that stand on it, so its ports are grouped in three
-gaps, measured from the core's lower-left corner: the register port at x 116 to 139 um, the clocks, resets and test
-controls at x 82 to 97 um, and the scan inputs and outputs at x 50 to 63 um.
+The die is 241.002 x 183.87 um, with the core 2.16 um inside it on every side, and it is fixed at RTL freeze. Signals
+route on M1 to M7 inside the block, and M8 and M9 carry its power grid. Pins on the west and east edges are on M4 and
+pins on the north and south edges on M5. The south edge shares its length with the memories that stand on it, so its
+ports are grouped in three gaps, measured from the core's lower-left corner: the scan inputs and outputs between about x
+60 and 83 um, the clocks, resets and test controls between about x 102 and 128 um, and the register port between about x
+147 and 183 um.
 
 Clocks
 ------
@@ -177,11 +178,11 @@ Interface chapter gives.
 Placement and bumps
 -------------------
 
-The block's supply comes from bumps at 50 um pitch over it, at (25 + 50i, 25 + 50j) um from the die's lower-left
-corner, VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square pad on M9. The map repeats every
-100 um, so every copy is placed at a multiple of 100 um on the chip's bump grid, neither rotated nor mirrored, with a
-VDD bump 25 um above and right of its lower-left corner. Every copy then sees the map that the block was signed off
-with.
+The block's supply comes from bumps at 50 um pitch over it, at (25 + 50i, 25 + 50j) um from the die's lower-left corner,
+VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square pad on M9. The die holds 5 x 4 sites, ten
+on each rail. The map repeats every 100 um, so every copy is placed at a multiple of 100 um on the chip's bump grid,
+neither rotated nor mirrored, with a VDD bump 25 um above and right of its lower-left corner. Every copy then sees the
+map that the block was signed off with.
 
 Power and IR drop
 -----------------

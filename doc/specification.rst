@@ -755,12 +755,13 @@ Floorplan
 ---------
 
 Utilization is the area of the standard cells (taps included, fill and decap not) and macros over the core area, and
-it is 56% on the routed block. The outline is a rectangle no more elongated than 1.4:1, set from the netlist's area
-and fixed at RTL freeze. The die is 184.356 x 140.4 um. The core is 180.036 x 136.08 um (3,334 sites by 504 rows,
+it is 56% on the routed block. The outline is a rectangle no more elongated than 1.4:1, and it is fixed at RTL freeze.
+It is sized from the trial netlist's cell area, with the scan flops, 15% for the clock tree and repair, the taps and
+the memories, at 56%. The die is 241.002 x 183.87 um. The core is 236.682 x 179.55 um (4,383 sites by 665 rows,
 1.32:1), 2.16 um inside the die on every side. Every coordinate below is measured from the core's lower-left corner.
 
 Each interface takes the edge nearest the logic behind it. The macros stand on the south edge, so the south ports
-are placed in the gaps between them.
+are placed in the gaps between them, found from the placed macros and kept 1 um clear of each.
 
 .. list-table::
    :header-rows: 1
@@ -784,15 +785,15 @@ are placed in the gaps between them.
    * - South
      - ``reg_*``, ``reg_clk`` and ``reg_rst_n`` included
      - 80
-     - x 116 to 139, M5, beside the queue writer and register file
+     - Between ``u_cd_data1`` and ``u_stg0``, M5, beside the queue writer and register file
    * - South
      - ``clk``, ``rst_n``, ``scan_clk0`` to ``scan_clk3``, ``scan_en``, ``test_mode``
      - 8
-     - x 82 to 97, M5, under the clock multiplexers in the CD channel
+     - Between ``u_cd_data0`` and ``u_cd_data1``, M5, under the clock multiplexers in the CD channel
    * - South
      - ``scan_in``, ``scan_out``
      - 32
-     - x 50 to 63, M5, between the ST and CD memories
+     - Between ``u_st_data`` and ``u_cd_data0``, M5
 
 The block has 1,076 signal pins.
 
@@ -800,8 +801,9 @@ Macros
 ~~~~~~
 
 Every SRAM has its pins on its west edge on M4, and the macros block M1 to M4. The tall macros stand on the south
-edge in facing pairs, so that data flows from west to east. The placement is fixed before the cells are placed, and
-rows keep 2 um from every macro.
+edge in facing pairs, so that data flows from west to east. The places were first set on a core of 180 x 136 um and
+are stretched to the core in x, and in y for the macros that do not sit on another, so the stacks keep their
+offsets. The placement is fixed before the cells are placed, and rows keep 2 um from every macro.
 
 .. list-table::
    :header-rows: 1
@@ -811,23 +813,23 @@ rows keep 2 um from every macro.
      - Orientation
      - Pins face
    * - ``u_st_data``, ``u_st_tag0`` and ``u_st_tag1`` above it
-     - (32, 0), (32, 84), (32, 90)
+     - (42.1, 0), (42.1, 84), (42.1, 90)
      - R0
      - The ST logic west of them, next to ingress
    * - ``u_cd_data0``, ``u_cd_tag0`` above it
-     - (64, 0), (64, 84)
+     - (84.2, 0), (84.2, 84)
      - MY
-     - The CD channel, x 80.7 to 98
+     - The CD channel
    * - ``u_cd_data1``, ``u_cd_tag1`` above it
-     - (98, 0), (98, 84)
+     - (128.9, 0), (128.9, 84)
      - R0
      - The CD channel
    * - ``u_stg0``, ``u_stg1``, ``u_qs0``, ``u_qs1``, stacked
-     - (140, 0), (140, 33.6), (140, 67.2), (140, 95.2)
+     - (184.1, 0), (184.1, 33.6), (184.1, 67.2), (184.1, 95.2)
      - R0
-     - The queue writer, x 114.7 to 140
+     - The queue-writer channel
    * - ``u_s2_data``
-     - (110, 118)
+     - (144.6, 155.8)
      - R0
      - The stage-2 tags and miss tracker in the north band
 
@@ -839,29 +841,29 @@ rows keep 2 um from every macro.
      - Width (um)
      - Contents
    * - ST logic
-     - 0 to 32
-     - 32.0
+     - 0 to 42.1
+     - 42.1
      - Ingress and the ST cache logic
    * - Between ST and CD
-     - 48.7 to 64
-     - 15.3
-     - Feed-through and repair
+     - 58.8 to 84.2
+     - 25.4
+     - The scan ports at its south end
    * - CD channel
-     - 80.7 to 98
-     - 17.3
-     - The CD cache logic, facing both CD columns
+     - 100.9 to 128.9
+     - 28.0
+     - The CD cache logic and the clock multiplexers, facing both CD columns
    * - Queue writer
-     - 114.7 to 140
-     - 25.3
+     - 145.6 to 184.1
+     - 38.5
      - The queue writer, facing the four register files
    * - East band
-     - 148.4 to 180
-     - 31.6
+     - 192.4 to 236.7
+     - 44.2
      - The write master, under its pins
 
-The miss tracker and the fill logic take the north band, above the macro columns (y from 105.6 um) and under the
-fill pins. Every channel is at least 15 um wide so that its rows get tap cells. The 256-bit fill and write buses
-cross the channels and pass over the macros on M5 to M7.
+The miss tracker and the fill logic take the north band, above the macro columns (y from 123.2 um at the register files
+and 105.6 um at the CD tags) and under the fill pins. Every channel is at least 15 um wide so that its rows get tap
+cells. The 256-bit fill and write buses cross the channels and pass over the macros on M5 to M7.
 
 Power grid
 ~~~~~~~~~~
@@ -909,10 +911,10 @@ static analysis on the bump sources, at the slow corner's supply with 1.5 mW in 
 and before the clock tree is built.
 
 Supply enters from bumps at 50 um pitch over the block. The bump sites are at (25 + 50i, 25 + 50j) um from the die's
-lower-left corner, VDD where i + j is even and VSS where it is odd, which gives 4 x 3 sites on this die. Each bump is
-a 20 um square pad on M9, and the sign-off sources are the M9 straps of its net under that pad. Each rail's bumps are
-70.7 um apart on the diagonal, and a die corner lies 79 um from the nearest bump of one rail. Chip integration places
-the copies at multiples of 100 um on the bump grid, so every copy sees this map.
+lower-left corner, VDD where i + j is even and VSS where it is odd, which gives 5 x 4 sites on this die, ten on each
+rail. Each bump is a 20 um square pad on M9, and the sign-off sources are the M9 straps of its net under that pad. Each
+rail's bumps are 70.7 um apart on the diagonal, and a die corner lies 79 um from the nearest bump of one rail. Chip
+integration places the copies at multiples of 100 um on the bump grid, so every copy sees this map.
 
 Budgets
 -------
@@ -973,12 +975,16 @@ Area
      - Area (um2)
    * - Macros: 2 x 87.8 + 3 x 1,404.5 + 2 x 361.2 + 68.1 + 2 x 234.1 + 2 x 280.9
      - 6,210
-   * - Standard cells after scan, clock tree and repair (estimate)
+   * - Standard cells after scan, clock tree and repair, first estimate
      - 7,500
-   * - Core at 56%: (6,210 + 7,500) / 0.56
+   * - Core at 56%: (6,210 + 7,500) / 0.56, first estimate
      - 24,480
+   * - Core of the outline, 236.682 x 179.55 um
+     - 42,496
 
-A core of 180 x 136 um gives 24,480 um2.
+The first estimate gave a core of 180 x 136 um. The trial netlist is far larger than the budget, so the outline is
+sized from it. At 56% the outline's core holds 23,798 um2, of which 17,588 um2 is left for standard cells after the
+macros.
 
 Timing
 ~~~~~~
@@ -1015,13 +1021,14 @@ The stage-2 compare and select into ``u_s2_data`` must fit the 710 ps. The SRAMs
 1,257 macro input pins, so the SRAM clock pins are clocked about 60 ps ahead of the registers that drive them. That
 turns the hold requirement into margin, and costs the 60 ps in the table on the paths into the SRAMs.
 
-Hold buffers, counted over both modes, must stay under 8% of the cell area, about 600 um2 at the estimated area. SLVT
+Hold buffers, counted over both modes, must stay under 8% of the cell area, about 1,400 um2 at the 17,588 um2 that
+the outline leaves for cells. SLVT
 cells must make up at most 35% of the instances.
 
 Chains
 ~~~~~~
 
-10,750 flops in 16 chains give chains of about 672 flops. 2% of that is 13 flops, against the one flop of
+The budget's 10,750 flops in 16 chains give chains of about 672 flops. 2% of that is 13 flops, against the one flop of
 difference that the stitching allows.
 
 Power and IR drop
