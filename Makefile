@@ -25,6 +25,11 @@ RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN) files)
 RTL_INCLUDES = $(shell python3 scripts/design_files.py $(DESIGN) inc)
 RTL_TOP = $(shell python3 scripts/design_files.py $(DESIGN) top)
 
+# the constraints that synthesis and layout read
+SHARED_SDC := constraints/gqr_margins.sdc constraints/gqr_func_interfaces.sdc constraints/gqr_scan_ports.sdc
+SYNTH_SDC := constraints/gqr_func.sdc $(SHARED_SDC)
+FLOW_SDC := constraints/gqr_flow.sdc $(SHARED_SDC)
+
 SYNTH_DIR := build/synth
 FLOW_WORK := build/flow
 RESULTS := $(FLOW_WORK)/results/asap7/gqr/base
@@ -59,17 +64,17 @@ $(MEMORY_VIEWS) &: scripts/sram_views.py
 	python3 scripts/sram_views.py --source $(LIB_DIR) --out build/views $(MEMORIES)
 
 # synthesis
-$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/*.sdc $(MEMORY_VIEWS),$(FLAVOURS) $(BARRED_CELLS),$(MEMORY_VIEWS)))
+$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(MEMORY_VIEWS),$(FLAVOURS) $(BARRED_CELLS),$(MEMORY_VIEWS)))
 synth: $(SYNTH_DIR)/gqr_top.v
 $(SYNTH_DIR)/gqr_top.v: $(STAMPS)/synth.sha $(MEMORY_VIEWS)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TOP='$(RTL_TOP)' SYNTH_FILES='$(RTL_FILES)' \
 	SYNTH_INCLUDES='$(RTL_INCLUDES)' SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MEMORY_VIEWS)' \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS='$(CELL_LEFS) $(MEMORY_LEFS)' SYNTH_DONT_USE='$(BARRED_CELLS)' \
-	SYNTH_SDC=constraints/gqr_func.sdc $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_SDC=$(firstword $(SYNTH_SDC)) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # layout: netlist in
-$(eval $(call content_stamp,netlist,$(SYNTH_DIR)/gqr_top.v constraints/*.sdc flow/config.mk $(MEMORY_VIEWS),,$(SYNTH_DIR)/gqr_top.v))
+$(eval $(call content_stamp,netlist,$(SYNTH_DIR)/gqr_top.v $(FLOW_SDC) flow/config.mk $(MEMORY_VIEWS),,$(SYNTH_DIR)/gqr_top.v))
 $(RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/gqr_top.v $(RESULTS)/1_2_yosys.v

@@ -9,43 +9,35 @@ create_clock -name reg_clk -period 10000 -waveform {7500 12500} [get_ports reg_c
 # Shift mode: each group clock follows its own shift clock and the synchronizers are bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds clk low and both resets inactive while it shifts.
+# The tester holds clk low, both resets inactive and every functional input steady while it shifts;
+# the data pins then serve no chain, and an input that feeds several groups has no single shift edge.
 set_case_analysis 0 [get_ports clk]
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+set_case_analysis 0 [get_ports {cmd_valid cmd_data[*] prq_valid prq_data[*] fill_req_ready fill_rsp_valid fill_rsp_id[*]
+    fill_rsp_data[*] fill_rsp_err axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*] reg_req reg_write reg_addr[*]
+    reg_wdata[*]}]
 
 source constraints/gqr_margins.sdc
 source /opt/signoff/sdc.tcl
 
-# ingress on the first shift clock
-set ingress_inputs [get_ports {cmd_valid cmd_data[*] prq_valid prq_data[*]}]
+# ingress outputs on the first shift clock
 set ingress_outputs [get_ports {cmd_ready prq_ready}]
-set_input_delay {*}[at_mean_arrival scan_clk0] -max 4000 $ingress_inputs
-set_input_delay {*}[at_mean_arrival scan_clk0] -min 0 $ingress_inputs
 set_output_delay {*}[at_mean_arrival scan_clk0] -max 4000 $ingress_outputs
 set_output_delay {*}[at_mean_arrival scan_clk0] -min 0 $ingress_outputs
 
-# write master on the second
-set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*]}]
+# write master outputs on the second
 set axi_outputs [get_ports {axi_awvalid axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*]
     axi_awlock axi_awcache[*] axi_awprot[*] axi_awqos[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready}]
-set_input_delay {*}[at_mean_arrival scan_clk1] -max 4000 $axi_inputs
-set_input_delay {*}[at_mean_arrival scan_clk1] -min 0 $axi_inputs
 set_output_delay {*}[at_mean_arrival scan_clk1] -max 4000 $axi_outputs
 set_output_delay {*}[at_mean_arrival scan_clk1] -min 0 $axi_outputs
 
-# fill port on the third
-set fill_inputs [get_ports {fill_req_ready fill_rsp_valid fill_rsp_id[*] fill_rsp_data[*] fill_rsp_err}]
+# fill port outputs on the third
 set fill_outputs [get_ports {fill_req_valid fill_req_addr[*] fill_req_id[*] fill_rsp_ready}]
-set_input_delay {*}[at_mean_arrival scan_clk2] -max 4000 $fill_inputs
-set_input_delay {*}[at_mean_arrival scan_clk2] -min 0 $fill_inputs
 set_output_delay {*}[at_mean_arrival scan_clk2] -max 4000 $fill_outputs
 set_output_delay {*}[at_mean_arrival scan_clk2] -min 0 $fill_outputs
 
-# register port on reg_clk
-set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+# register port outputs on reg_clk
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
-set_input_delay {*}[at_mean_arrival reg_clk] -max 4000 $register_inputs
-set_input_delay {*}[at_mean_arrival reg_clk] -min 0 $register_inputs
 set_output_delay {*}[at_mean_arrival reg_clk] -max 4000 $register_outputs
 set_output_delay {*}[at_mean_arrival reg_clk] -min 0 $register_outputs
 
