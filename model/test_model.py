@@ -1,0 +1,197 @@
+import pathlib
+import sys
+
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import gen_cases  # noqa: E402
+import gqr_model as gm  # noqa: E402
+
+
+def number(value):
+    return int(value, 0) if isinstance(value, str) else int(value)
+
+
+def stream_block():
+    """One stream (SID 5, VMID 0x101) with its CD table at guest page 0x1000, mapped to physical page 0x3001."""
+    block = gm.Block()
+    block.write_register(gm.REGISTERS["ST_BASE_LO"], 0x40000000)
+    block.memory.write(0x40000050, 16, gm.st_entry(1, 0x101, 0x80000, 0x100000))
+    block.memory.write(0x80008000, 8, gm.s2_entry(1, 0x3001))
+    block.memory.write(0x03001020, 16, gm.cd_entry(1, 3))
+    block.write_register(gm.register_address("QBASE_HI", 3), 0xA000)
+    block.write_register(gm.register_address("QCFG", 3), (0x101 << 16) | (2 << 4) | 1)
+    block.write_register(gm.REGISTERS["CTRL"], 1)
+    return block
+
+
+# descriptor addresses, worked by hand from the interface specification
+def test_descriptor_addresses():
+    st = gm.st_entry(1, 0x101, 0x80000, 0x100000)
+    assert gm.st_address(0x40000000, 5) == 0x40000050
+    assert gm.ipa_of(st, 2) == 0x1000020
+    assert gm.s2_address(st, 0x1000020) == 0x80000000 + 0x1000 * 8
+    assert gm.cd_address(gm.s2_entry(1, 0x3001), 0x1000020) == 0x3001020
+
+
+def test_addresses_wrap_at_48_bits():
+    st = gm.st_entry(1, 1, (1 << 36) - 1, (1 << 44) - 1)
+    assert gm.st_address(0xFFFFFFFFFFF0, 2) == 0x10
+    assert gm.ipa_of(st, 1) == 0
+    assert gm.s2_address(st, 0x5000) == 0xFFFFFFFFF028
+    assert gm.s2_address(st, 0x300000) == 0x800
+
+
+def test_descriptor_fields():
+    st = gm.st_entry(1, 0xBEEF, 0x123456789, 0xABCDEF12345, other=(1 << 128) - 1)
+    assert st & 1 == 1
+    assert (st >> 16) & 0xFFFF == 0xBEEF
+    assert (st >> 48) & ((1 << 36) - 1) == 0x123456789
+    assert st >> 84 == 0xABCDEF12345
+    assert (st >> 32) & 0xFFFF == 0xFFFF
+    cd = gm.cd_entry(1, 45, asid=0x1234, s1base=0xFFFFFFFFF)
+    assert (cd >> 8) & 63 == 45
+    assert cd >> 76 == 0xFFFFFFFFF
+
+
+def test_hit_writes_and_halves():
+    block = stream_block()
+    first = block.message(0, 5 | (2 << 16) | (0xAB << 36))
+    second = block.message(0, 5 | (2 << 16) | (0xCD << 36))
+    assert first.write.address == 0xA00000000000
+    assert first.write.strobe == 0x0000FFFF
+    assert first.write.data == 5 | (2 << 16) | (0xAB << 36)
+    assert second.write.address == 0xA00000000010
+    assert second.write.strobe == 0xFFFF0000
+    assert second.write.data == (5 | (2 << 16) | (0xCD << 36)) << 128
+    assert block.fetch_count == 3
+
+
+def test_full_queue_and_qcons():
+    block = stream_block()
+    outcomes = [block.message(0, 5 | (2 << 16) | (i << 36)) for i in range(6)]
+    assert [o.write is not None for o in outcomes] == [True] * 4 + [False] * 2
+    assert outcomes[4].cause == gm.QUEUE_FULL
+    block.drain()
+    assert block.read_register(gm.register_address("QSTAT", 3))[0] == 0x10002
+    assert block.read_register(gm.register_address("QPROD", 3))[0] == 4
+    assert block.read_register(gm.REGISTERS["ERR_LOG0"])[0] & 1 == 0
+    block.write_register(gm.register_address("QCONS", 3), 1)
+    assert block.message(1, 5 | (2 << 16)).write.address == 0xA00000000000
+    assert block.message(1, 5 | (2 << 16)).cause == gm.QUEUE_FULL
+
+
+def test_queue_checks_in_order():
+    block = stream_block()
+    block.write_register(gm.register_address("QCFG", 3), (0x202 << 16) | (2 << 4) | 0)
+    assert block.message(0, 5 | (2 << 16)).cause == gm.QUEUE_DISABLED
+    block.write_register(gm.register_address("QCFG", 3), (0x202 << 16) | (2 << 4) | 1)
+    assert block.message(0, 5 | (2 << 16)).cause == gm.WRONG_VMID
+
+
+def test_error_log_fields():
+    block = stream_block()
+    block.message(0, 9 | (7 << 16))
+    block.drain()
+    value, mask, err = block.read_register(gm.REGISTERS["ERR_LOG0"])
+    assert (value, mask & 0xFFFF00FF, err) == (0x00090011, 0xFFFF00FF, False)
+    block.message(0, 9 | (7 << 16))
+    block.drain()
+    assert block.read_register(gm.REGISTERS["ERR_LOG0"])[0] == 0x00090013
+    assert block.read_register(gm.REGISTERS["ERR_COUNT"])[0] == 2
+    block.write_register(gm.REGISTERS["ERR_LOG0"], 0)
+    assert block.read_register(gm.REGISTERS["ERR_LOG0"])[0] & 3 == 0
+
+
+def test_two_errors_in_one_group_leave_the_log_uncertain():
+    block = stream_block()
+    block.message(0, 9 | (7 << 16))
+    block.message(0, 10 | (7 << 16))
+    block.drain()
+    value, mask, _ = block.read_register(gm.REGISTERS["ERR_LOG0"])
+    assert value & 3 == 3
+    assert mask & 0xFFFF0070 == 0
+
+
+def test_registers_reset_and_reserved_bits():
+    block = gm.Block()
+    assert block.read_register(gm.REGISTERS["ID"])[0] == 0x47515201
+    assert block.read_register(gm.REGISTERS["CONFIG"])[0] == 0x8010
+    block.write_register(gm.REGISTERS["CTRL"], 0xFFFFFFFE)
+    assert block.read_register(gm.REGISTERS["CTRL"])[0] == 0
+    block.write_register(gm.REGISTERS["ST_BASE_LO"], 0xFFFFFFFF)
+    block.write_register(gm.REGISTERS["ST_BASE_HI"], 0xFFFFFFFF)
+    assert block.st_base == 0xFFFFFFFFFFF0
+    block.write_register(gm.register_address("QBASE_LO", 63), 0xFFFFFFFF)
+    assert block.read_register(gm.register_address("QBASE_LO", 63))[0] == 0xFFFFFFC0
+    assert block.write_register(0x81C, 1) is True
+    assert block.read_register(0x054) == (0, 0xFFFFFFFF, True)
+
+
+def test_invalidation_refetches():
+    block = stream_block()
+    block.message(0, 5 | (2 << 16))
+    assert block.fetch_count == 3
+    block.message(0, 5 | (2 << 16))
+    assert block.fetch_count == 3
+    block.write_register(gm.REGISTERS["INV_SSID"], 2)
+    block.write_register(gm.REGISTERS["INV"], (5 << 16) | 2)
+    block.message(0, 5 | (2 << 16))
+    assert block.fetch_count == 4
+    block.write_register(gm.REGISTERS["INV"], 0)
+    block.message(0, 5 | (2 << 16))
+    assert block.fetch_count == 7
+
+
+def test_fill_error_is_fetched_again():
+    block = stream_block()
+    block.fill_errors.add(0x03001020 >> 5)
+    assert block.message(0, 5 | (2 << 16)).cause == gm.FILL_ERROR
+    block.drain()
+    block.fill_errors.clear()
+    assert block.message(0, 5 | (2 << 16)).write is not None
+    assert block.fetch_count == 4
+
+
+# the directed cases against their hand-computed expectations
+@pytest.mark.parametrize("case", gen_cases.load_cases(), ids=lambda case: case["name"])
+def test_case_expectations(case):
+    run = gen_cases.CaseRun(0, case).run()
+    expect = case.get("expect", {})
+    if "writes" in expect:
+        got = [(w.queue, w.address) for w in run.block.writes]
+        assert got == [(number(w["queue"]), number(w["address"])) for w in expect["writes"]]
+    if "drops" in expect:
+        counted = {}
+        for outcome in run.block.outcomes:
+            if outcome.write is None:
+                counted[str(outcome.cause)] = counted.get(str(outcome.cause), 0) + 1
+        assert counted == expect["drops"]
+
+
+def test_generated_include_is_current():
+    assert gen_cases.OUTPUT.read_text() == gen_cases.render(gen_cases.run_cases())
+
+
+def test_generator_refuses_a_free_order():
+    case = {
+        "name": "both_ports",
+        "st_base": "0x40000000",
+        "memory": {"streams": [{"sid": 5, "vmid": "0x101", "s2base": "0x80000", "cdptr": "0x100000"}],
+                   "stage2": [{"sid": 5, "ssid": 0, "ppn": "0x3001"}], "cds": [{"sid": 5, "ssid": 2, "queue": 3}]},
+        "queues": [{"queue": 3, "base": "0xA00000000000", "vmid": "0x101"}],
+        "steps": [{"messages": [{"port": "cmd", "sid": 5, "ssid": 2}, {"port": "prq", "sid": 5, "ssid": 2}]},
+                  {"drain": True}],
+    }
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.CaseRun(0, case).run()
+
+
+def test_generator_refuses_a_register_write_in_flight():
+    case = {
+        "name": "write_in_flight",
+        "steps": [{"message": {"port": "cmd", "sid": 1, "ssid": 0}}, {"write": "CTRL", "value": 0}],
+    }
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.CaseRun(0, case).run()

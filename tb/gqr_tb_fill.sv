@@ -1,0 +1,177 @@
+module gqr_tb_fill (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         judge,
+  input  logic         fill_req_valid,
+  output logic         fill_req_ready,
+  input  logic [47:5]  fill_req_addr,
+  input  logic [4:0]   fill_req_id,
+  output logic         fill_rsp_valid,
+  input  logic         fill_rsp_ready,
+  output logic [4:0]   fill_rsp_id,
+  output logic [255:0] fill_rsp_data,
+  output logic         fill_rsp_err
+);
+  import gqr_tb_pkg::*;
+
+  // settings
+  logic [63:0] random_state = 64'd2;
+  int latency = 20;
+  int latency_spread = 0;
+  int req_ready_percent = 100;
+  int rsp_gap_percent = 0;
+  bit in_order = 1'b0;
+  bit hold = 1'b0;
+  bit hold_line_active = 1'b0;
+  logic [42:0] hold_line = '0;
+
+  // fetch slots as seen from the port
+  bit busy [MISS_ENTRIES];
+  logic [42:0] slot_line [MISS_ENTRIES];
+  longint unsigned slot_due [MISS_ENTRIES];
+  longint unsigned slot_order [MISS_ENTRIES];
+
+  // statistics
+  longint unsigned cycle = 0;
+  longint unsigned requests = 0;
+  longint unsigned responses = 0;
+  longint unsigned request_serial = 0;
+  int outstanding = 0;
+  int max_outstanding = 0;
+  longint unsigned outstanding_sum = 0;
+  longint unsigned last_response_cycle = 0;
+  logic [42:0] last_request_line = '0;
+  int errors = 0;
+
+  logic req_ready_q = 1'b0;
+  logic rsp_valid_q = 1'b0;
+  logic [4:0] rsp_id_q = '0;
+  logic [255:0] rsp_data_q = '0;
+  logic rsp_err_q = 1'b0;
+  logic [4:0] rsp_slot = '0;
+  logic last_req_valid = 1'b0;
+  logic [47:5] last_req_addr = '0;
+  logic [4:0] last_req_id = '0;
+
+  // inputs of the block change on the falling edge, half a cycle from the edge that samples them
+  always @(negedge clk) begin
+    fill_req_ready <= req_ready_q;
+    fill_rsp_valid <= rsp_valid_q;
+    fill_rsp_id <= rsp_id_q;
+    fill_rsp_data <= rsp_data_q;
+    fill_rsp_err <= rsp_err_q;
+  end
+
+  function automatic int draw(int range);
+    random_state = next_random(random_state);
+    return int'(random_state[31:0] % 32'(range));
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH ERROR fill at %0t: %s", $realtime, text);
+  endfunction
+
+  function automatic bit busy_line(logic [42:0] line);
+    for (int i = 0; i < MISS_ENTRIES; i++)
+      if (busy[i] && slot_line[i] == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void clear_statistics();
+    max_outstanding = outstanding;
+    outstanding_sum = 0;
+  endfunction
+
+  function automatic void pick_response();
+    int choice;
+    int eligible;
+    choice = -1;
+    eligible = 0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      if (busy[i] && slot_due[i] <= cycle && !(hold_line_active && slot_line[i] == hold_line)) begin
+        eligible++;
+        if (in_order) begin
+          if (choice < 0 || slot_order[i] < slot_order[choice])
+            choice = i;
+        end else if (draw(eligible) == 0) begin
+          choice = i;
+        end
+      end
+    end
+    if (choice >= 0) begin
+      rsp_valid_q <= 1'b1;
+      rsp_id_q <= 5'(choice);
+      rsp_slot <= 5'(choice);
+      rsp_data_q <= tables.read_line(slot_line[choice]);
+      rsp_err_q <= tables.line_has_error(slot_line[choice]);
+    end else begin
+      rsp_valid_q <= 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      for (int i = 0; i < MISS_ENTRIES; i++)
+        busy[i] = 1'b0;
+      outstanding = 0;
+      requests <= 0;
+      responses <= 0;
+      req_ready_q <= 1'b0;
+      rsp_valid_q <= 1'b0;
+      rsp_err_q <= 1'b0;
+      last_req_valid <= 1'b0;
+    end else begin
+      bit taken;
+
+      // request channel
+      if (judge && last_req_valid && fill_req_valid !== 1'b1)
+        fail("fill_req_valid fell before the request was taken");
+      if (judge && last_req_valid && (fill_req_addr !== last_req_addr || fill_req_id !== last_req_id))
+        fail("fill request changed before it was taken");
+      if (judge && fill_req_valid === 1'b1 && req_ready_q) begin
+        if (fill_req_id >= MISS_ENTRIES)
+          fail($sformatf("fill_req_id %0d beyond the fetch slots", fill_req_id));
+        else if (busy[fill_req_id])
+          fail($sformatf("fill slot %0d reused before its response", fill_req_id));
+        else begin
+          busy[fill_req_id] = 1'b1;
+          slot_line[fill_req_id] = fill_req_addr;
+          slot_due[fill_req_id] = cycle + 64'(latency) + (latency_spread > 0 ? 64'(draw(latency_spread + 1)) : 64'd0);
+          slot_order[fill_req_id] = request_serial;
+          request_serial <= request_serial + 1;
+          outstanding++;
+          if (outstanding > max_outstanding)
+            max_outstanding = outstanding;
+        end
+        requests <= requests + 1;
+        last_request_line <= fill_req_addr;
+      end
+      if (judge && fill_req_valid !== 1'b0 && fill_req_valid !== 1'b1)
+        fail("fill_req_valid unknown");
+      last_req_valid <= judge && fill_req_valid === 1'b1 && !req_ready_q;
+      last_req_addr <= fill_req_addr;
+      last_req_id <= fill_req_id;
+      req_ready_q <= req_ready_percent >= 100 || draw(100) < req_ready_percent;
+
+      // response channel
+      taken = rsp_valid_q && fill_rsp_ready === 1'b1;
+      if (taken) begin
+        busy[rsp_slot] = 1'b0;
+        outstanding--;
+        responses <= responses + 1;
+        last_response_cycle <= cycle;
+      end
+      if (!rsp_valid_q || taken) begin
+        if (hold || (rsp_gap_percent > 0 && draw(100) < rsp_gap_percent))
+          rsp_valid_q <= 1'b0;
+        else
+          pick_response();
+      end
+      outstanding_sum <= outstanding_sum + 64'(outstanding);
+    end
+  end
+endmodule

@@ -1,0 +1,320 @@
+  // write cycle of every message, for checks of order across queues
+  bit record_writes = 1'b0;
+  longint unsigned written_at [logic [127:0]];
+
+  always @(posedge clk) begin
+    if (record_writes && write_seen && rst_n)
+      written_at[write_addr[4] ? write_data[255:128] : write_data[127:0]] = cycle;
+  end
+
+  function automatic longint unsigned write_cycle(logic [127:0] message);
+    if (written_at.exists(message))
+      return written_at[message];
+    return 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  task automatic send_message(int port, logic [127:0] message);
+    if (port == 0)
+      u_cmd.push(message);
+    else
+      u_prq.push(message);
+  endtask
+
+  // cases found in a second review of the plan
+  task automatic test_review();
+    bring_up();
+    program_world();
+    make_keys(8, 2, 40);
+    warm_keys();
+    record_writes = 1'b1;
+    review_fill_against_hit();
+    review_miss_then_hit();
+    review_replay_not_starved();
+    review_invalidate_waits();
+    check_counters("review");
+  endtask
+
+  // a fill for another CD of the same set lands between a hit's tag read and data read
+  task automatic review_fill_against_hit();
+    logic [15:0] sid;
+    logic [19:0] target_ssid [4];
+    logic [5:0] target_queue [4];
+    logic [19:0] intruder_ssid [$];
+    int intruder;
+    sid = 16'd800;
+    make_stream(sid, 6);
+    for (int n = 0; n < 4; n++) begin
+      target_ssid[n] = 20'h22 + 20'(128 * n);
+      target_queue[n] = 6'(6 + 8 * n);
+      make_cd(sid, target_ssid[n], target_queue[n]);
+    end
+    set_fill(30, 0);
+    for (int n = 0; n < 4; n++)
+      send_alone(0, sid, target_ssid[n]);
+    intruder = 4;
+    for (int offset = -6; offset <= 8; offset++) begin
+      for (int t = 0; t < 4; t++) begin
+        logic [19:0] ssid;
+        logic [47:0] line;
+        longint unsigned previous;
+        longint unsigned taken;
+        ssid = 20'h22 + 20'(128 * intruder);
+        intruder++;
+        intruder_ssid.push_back(ssid);
+        make_cd(sid, ssid, (intruder % 2 == 0) ? 6'd38 : 6'd46);
+        send_alone(0, sid, target_ssid[t]);
+        line = cd_address(sid, ssid);
+        u_fill.hold_line = line[47:5];
+        u_fill.hold_line_active = 1'b1;
+        previous = u_board.writes_seen;
+        send(1, sid, ssid);
+        wait_request(line, 600);
+        cycles(32);
+        taken = accepted[0];
+        if (offset < 0) begin
+          u_fill.hold_line_active = 1'b0;
+          cycles(-offset);
+          send(0, sid, target_ssid[t]);
+        end else begin
+          send(0, sid, target_ssid[t]);
+          wait_accepted(0, taken + 1, 200);
+          cycles(offset);
+          u_fill.hold_line_active = 1'b0;
+        end
+        wait_written(previous + 2, 2000);
+      end
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 4; n++)
+        send(pass, sid, target_ssid[n]);
+      foreach (intruder_ssid[i])
+        send(i % 2, sid, intruder_ssid[i]);
+    end
+    drain("fill against a hit");
+    check_counters("fill against a hit");
+  endtask
+
+  // a miss, then a hit of the same guest and queue right behind it
+  task automatic review_miss_then_hit();
+    logic [15:0] sa;
+    logic [15:0] sb;
+    logic [5:0] queue;
+    logic [127:0] first;
+    logic [127:0] second;
+    sa = 16'd810;
+    sb = 16'd811;
+    queue = 6'd10;
+    make_stream(sa, 2);
+    make_stream(sb, 2);
+    make_cd(sa, 20'd2, queue);
+    make_cd(sb, 20'd2, queue);
+    make_cd(sb, 20'd4, queue);
+    make_cd(sb, 20'd6, 6'd18);
+    set_fill(60, 0);
+    send_alone(0, sb, 20'd2);
+
+    // ST miss, then a hit on the same port in the next cycle
+    first = make_message(sa, 20'd2);
+    second = make_message(sb, 20'd2);
+    send_message(0, first);
+    send_message(0, second);
+    drain("ST miss then hit");
+    if (write_cycle(first) >= write_cycle(second))
+      fail("a hit passed an ST miss of its own queue");
+
+    // CD miss, then a hit of the same queue, and a hit of the guest's other queue
+    first = make_message(sb, 20'd4);
+    second = make_message(sb, 20'd2);
+    send_message(1, first);
+    send_message(1, second);
+    send(1, sb, 20'd6);
+    drain("CD miss then hit");
+    if (write_cycle(first) >= write_cycle(second))
+      fail("a hit passed a CD miss of its own queue");
+
+    // the same guest's hit on its other queue waits behind the miss as well
+    make_cd(sb, 20'd8, queue);
+    first = make_message(sb, 20'd8);
+    second = make_message(sb, 20'd6);
+    send_message(0, first);
+    send_message(0, second);
+    drain("CD miss then a hit of the guest's other queue");
+    if (write_cycle(first) >= write_cycle(second))
+      fail("a hit passed a waiting message of its own guest");
+
+    // an ST miss holds back every later message, even of another guest
+    make_stream(16'd812, 5);
+    make_cd(16'd812, 20'd2, 6'd5);
+    first = make_message(16'd812, 20'd2);
+    second = make_message(key_sid[1], key_ssid[1]);
+    send_message(0, first);
+    send_message(0, second);
+    drain("ST miss then another guest");
+    if (write_cycle(first) >= write_cycle(second))
+      fail($sformatf("a message of another guest, accepted after one that missed in the ST cache, was written first (cycles %0d and %0d)",
+                     write_cycle(second), write_cycle(first)));
+    check_counters("miss then hit");
+  endtask
+
+  // A and C wait in one guest's list; A's fill returns while other guests hit every cycle
+  task automatic review_replay_not_starved();
+    logic [15:0] sid;
+    logic [5:0] queue;
+    logic [127:0] a;
+    logic [127:0] c;
+    logic [127:0] later [$];
+    logic [47:0] a_line;
+    logic [47:0] c_line;
+    longint unsigned fill_cycle;
+    int others [$];
+    int waited;
+    sid = 16'd820;
+    queue = 6'd11;
+    make_stream(sid, 3);
+    make_cd(sid, 20'd2, queue);
+    make_cd(sid, 20'd4, queue);
+    make_cd(sid, 20'd6, queue);
+    set_fill(40, 0);
+    send_alone(1, sid, 20'd2);
+    for (int k = 0; k < key_sid.size(); k++)
+      if (guest_of_queue(key_queue[k]) != 3)
+        others.push_back(k);
+    for (int i = 0; i < 1500; i++)
+      send_key(0, others[draw(others.size())]);
+    cycles(20);
+    a_line = cd_address(sid, 20'd4);
+    c_line = cd_address(sid, 20'd6);
+    u_fill.hold_line = c_line[47:5];
+    u_fill.hold_line_active = 1'b1;
+    a = make_message(sid, 20'd4);
+    c = make_message(sid, 20'd6);
+    send_message(1, a);
+    send_message(1, c);
+    for (int i = 0; i < 5; i++) begin
+      later.push_back(make_message(sid, 20'd2));
+      send_message(1, later[i]);
+    end
+    wait_request(a_line, 400);
+    waited = 0;
+    while (u_fill.busy_line(a_line[47:5]) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    fill_cycle = cycle;
+    waited = 0;
+    while (write_cycle(a) == 64'hFFFF_FFFF_FFFF_FFFF && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_cmd.backlog() == 0)
+      fail("the other guests' hits ran out before the replay was judged");
+    if (write_cycle(a) == 64'hFFFF_FFFF_FFFF_FFFF)
+      fail("a message whose fill returned was not written while other guests hit");
+    else
+      figure("review_replay_cycles", real'(write_cycle(a) - fill_cycle));
+    cycles(100);
+    u_fill.hold_line_active = 1'b0;
+    u_cmd.flush();
+    drain("replay under hits");
+    if (!(write_cycle(a) < write_cycle(c) && write_cycle(c) < write_cycle(later[0])))
+      fail("a waiting guest's messages were written out of arrival order");
+    check_counters("replay under hits");
+  endtask
+
+  // invalidation by stream with a message of the stream waiting on its CD
+  task automatic review_invalidate_waits();
+    logic [15:0] sid;
+    logic [5:0] queue;
+    logic [127:0] message;
+    logic [47:0] line;
+    sid = 16'd830;
+    queue = 6'd12;
+    make_stream(sid, 4);
+    make_cd(sid, 20'd2, queue);
+    make_cd(sid, 20'd4, queue);
+    set_fill(10, 0);
+    send_alone(0, sid, 20'd2);
+    set_fill(300, 0);
+    u_axi.b_latency = 150;
+    message = make_message(sid, 20'd4);
+    watch(message, queue);
+    send_message(0, message);
+    line = cd_address(sid, 20'd4);
+    wait_request(line, 300);
+    invalidate(1, sid, 20'd0);
+    if (!watch_responded)
+      fail("the invalidation was acknowledged before the waiting message's write response");
+    else if (watch_response_time > u_reg.ack_time)
+      fail("the invalidation was acknowledged before the waiting message's write response");
+    axi_defaults();
+    set_fill(10, 0);
+    send(0, sid, 20'd2);
+    drain("invalidation with a waiting message");
+    check_counters("invalidation with a waiting message");
+  endtask
+
+  // random traffic, drops, errors, invalidations and back-pressure together
+  task automatic test_random();
+    int keys;
+    logic [15:0] streams [$];
+    bring_up();
+    program_world();
+    program_queue(40, queue_base(40), 4'd3, guest_vmid[0], 1'b1);
+    program_queue(63, queue_base(63), 4'd15, guest_vmid[7], 1'b0);
+    make_keys(12, 3, 40);
+    for (int s = 0; s < 12; s++)
+      streams.push_back(key_sid[3 * s]);
+    add_key(key_sid[0], 20'd300, 6'd40);
+    add_key(key_sid[21], 20'd302, 6'd63);
+    add_key(key_sid[3], 20'd304, 6'd2);
+    keys = key_sid.size();
+    set_st(16'd900, 1'b0, guest_vmid[0], guest_s2base[0], 44'h500);
+    tables.set_error(cd_address(key_sid[6], 20'd310), 1'b1);
+    warm_keys();
+    check_counters("random start");
+    clear_log();
+
+    u_fill.req_ready_percent = 70;
+    u_fill.rsp_gap_percent = 20;
+    u_axi.aw_ready_percent = 75;
+    u_axi.w_ready_percent = 70;
+    u_axi.b_latency = 1;
+    u_axi.b_latency_spread = 20;
+    u_axi.error_percent = 2;
+    u_cmd.gap_percent = 10;
+    u_prq.gap_percent = 20;
+    for (int round = 0; round < 5; round++) begin
+      set_fill(5 + draw(60), draw(40));
+      for (int i = 0; i < 400; i++) begin
+        int pick;
+        int port;
+        pick = draw(100);
+        port = draw(2);
+        if (pick < 80) begin
+          send_key(port, draw(keys));
+        end else if (pick < 90) begin
+          logic [15:0] sid;
+          logic [19:0] ssid;
+          sid = streams[draw(streams.size())];
+          ssid = 20'(2 * (200 + draw(800)));
+          if (!tables.cd_valid(sid, ssid))
+            make_cd(sid, ssid, queue_of_guest(guest_of_sid(sid)));
+          send(port, sid, ssid);
+        end else if (pick < 95) begin
+          send(port, 16'd900, 20'(draw(16)));
+        end else begin
+          send(port, key_sid[6], 20'd310);
+        end
+      end
+      fork
+        begin
+          cycles(100 + draw(300));
+          invalidate(draw(4), (draw(2) == 0) ? key_sid[draw(keys)] : guest_vmid[draw(GUESTS)], key_ssid[draw(keys)]);
+        end
+      join
+      drain($sformatf("random round %0d", round));
+      check_counters($sformatf("random round %0d", round));
+      clear_log();
+      write_register(queue_register(40, REG_QCONS), {16'd0, u_board.queue_widx[40]});
+    end
+  endtask
