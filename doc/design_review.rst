@@ -21,8 +21,8 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Blocker
      - Fixed. Ingress accepts a message only when a staging slot and a wait record are reserved for it and for every
        message between acceptance and the order check, so the pipeline never stalls behind the check.
-     - A bench run that fills the wait capacity at one message per cycle and checks order and loss, and the
-       pipeline model.
+     - ``+test=miss``, which fills the waiting capacity at one message a cycle behind an ST miss and checks order
+       and loss.
    * - DR-2
      - ``rst_n`` alone in mid-traffic. An AW accepted before the reset, whose W beat waits on ``axi_wready``, is
        abandoned, the next message's W beat completes it in another guest's queue, and a stale fill response on a
@@ -30,23 +30,23 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Blocker
      - Fixed. ``rst_n`` is the reset of every core-clock interface, so each neighbour is reset with the core as
        ARESETn requires, and nothing issued before a reset is answered after it.
-     - Bench runs that pulse ``rst_n`` while ``axi_wready`` is held low after an AW and while fills are
-       outstanding, with the neighbour models reset by it, and an access in the first cycle after the reset.
+     - ``+test=resets``, which pulses ``rst_n`` while ``axi_wready`` is held low after an AW and while fills are
+       outstanding, with the neighbour models reset by it, and makes an access in the first cycle after the reset.
    * - DR-3
      - Hits held behind one guest's miss took miss-tracker entries. Fifteen hits of guest A filled the tracker,
        stopped guest B and left one fetch in flight instead of 16.
      - Major
      - Fixed. Fetch slots and waiting messages are kept apart, and the waiting records are bounded by the 128
        staging slots.
-     - A bench run in which guest A misses while guest B hits, reporting B's throughput and the fetches in flight,
-       and a miss-throughput run at a stated fill latency.
+     - ``+test=miss``, in which guest A misses while the other guests hit, reporting their throughput and the
+       fetches in flight, and which measures miss throughput at a stated fill latency.
    * - DR-4
      - The platform's SRAM views charge 1.345 pJ on every clock edge without an enable condition. That adds 43 mW
        for the 16 clock pins at 1 GHz to the 18 mW of macro power, and 4.3 mW in shift where leakage is expected.
      - Major
      - Fixed. The build uses run-time copies of the six views without the clock-pin energy, and adds 1.5 mW a
        memory in the functional power run only.
-     - The power figures of the functional and shift sign-off runs.
+     - The sign-off power figures of the ``func`` workload and of shift.
    * - DR-5
      - ``reg_rst_n`` during a long core access (invalidate all). The register side restarts, raises a request for a
        new write and takes the late acknowledge of the old access, so the new write is acknowledged but never done.
@@ -54,14 +54,14 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Fixed. After ``reg_rst_n`` the register side takes no request until the core shows neither acknowledge nor
        busy on two samples, with its synchronizers reset to one, which holds while ``clk`` runs at least twice as
        fast as ``reg_clk``.
-     - A bench run that pulses ``reg_rst_n`` during invalidate all, writes a queue register in the first cycle
-       after the reset and reads it back.
+     - ``+test=resets``, which pulses ``reg_rst_n`` during an invalidation of all, writes a queue register in the
+       first cycle after the reset and reads it back.
    * - DR-6
      - In capture ``clk`` and ``reg_clk`` rose together with hold cut on their crossings, so about 65 crossing bits
        could take the value launched by the same pulse and the test patterns would miscompare.
      - Major
      - Fixed. In capture ``reg_clk`` rises 5.0 ns after ``clk``, and the chain description gives the pulse order.
-     - The capture-mode constraints as read by sign-off, and the chain description.
+     - The ``capture`` mode's constraints as read by sign-off, and the chain description.
    * - DR-7
      - With the checkerboard bump map each rail's bumps are 70.7 um apart and a die corner is 79 um from a VSS
        bump. A sheet estimate at 1.6 W/mm2 gives about 3.0% on VSS with a stock mesh, over the 2.4% limit.
@@ -103,15 +103,16 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Fixed. Each SRAM's read and write edges are stated. The queue-state read at the end of cycle 7 misses the
        write-backs of the two operations ahead, and the bypass takes them from the stage-10 and stage-11 state
        registers.
-     - A bench run with messages to one queue spaced 1, 2, 3 and 4 cycles apart, and the pipeline model.
+     - ``+test=spacing``, with messages to one queue spaced 1 to 8 cycles apart, among other queues and under write
+       back-pressure.
    * - DR-13
      - The pipeline had no stall, so ``axi_awready`` or ``axi_wready`` held low in cycle 10 left a message with
        nowhere to go after its queue index had been written back.
      - Major
      - Fixed. AW or W back-pressure fills the write master's three-entry buffer, and a registered stall then holds
        the whole hit pipeline with SRAM outputs in their registers, and ingress stops.
-     - A bench run with long and random ``axi_awready`` and ``axi_wready`` back-pressure that checks order, loss
-       and the producer index.
+     - ``+test=backpressure``, with long and random ``axi_awready`` and ``axi_wready`` back-pressure, checking
+       order, loss and the producer index.
    * - DR-14
      - A fill replaces the entry that a message matched between the message's tag read and its data read, so the
        message takes another descriptor's data. A fetch issued after an earlier fetch of the same descriptor has
@@ -120,7 +121,8 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Fixed. A fill is a probe and a write in the pipeline. The write changes tags and data on the edges at which a
        message reads them, the fetching slot stays matchable until the write reaches stage 6, and no fill installs a
        descriptor that its probe found present.
-     - The pipeline model.
+     - ``+test=review``, which lands a fill for another CD of the set at every offset from 6 cycles before to 8
+       after a hit.
    * - DR-15
      - A message misses in the ST cache and waits on the unknown list. A later message of the same queue hits, joins
        its VMID's list as the first entry, and leaves at once because its descriptors are known, so it is written
@@ -128,7 +130,8 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Blocker
      - Fixed. A list head leaves only when no earlier message is on the unknown list, and a message whose ST entry
        returns is placed ahead of the later messages of its VMID.
-     - The pipeline model and the message model.
+     - ``+test=review``, with an ST miss followed by a hit of the same queue, of the same guest's other queue and of
+       another guest.
    * - DR-16
      - A replayed message misses again because its descriptor was evicted after the fill. It then either joins the
        tail of its list behind later messages of its queue, or misses on every replay under eviction pressure and
@@ -136,11 +139,12 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Major
      - Fixed. The fetch slot keeps each descriptor as it returns, and a replay carries the VMID and queue number into
        stage 7 without a second lookup, ahead of every operation in the front stages.
-     - The pipeline model.
+     - ``+test=review``, in which a waiting message's fill returns while other guests hit every cycle.
    * - DR-17
      - An invalidation removes its entries and is acknowledged while messages already past the lookup still carry
        the old descriptors, and a fill outstanding at the command installs an old descriptor after the sweep.
      - Major
      - Fixed. An invalidation stops ingress and waits until every accepted message has its write response or has
        been dropped and no fetch is outstanding, then sweeps, and is acknowledged after the sweep.
-     - The message model.
+     - ``+test=review``, with an invalidation by stream while a message of the stream waits on its CD, and
+       ``+test=errors``, with each kind of invalidation written while fetches are outstanding.

@@ -265,8 +265,8 @@ When the later operation is in stage 9 those two are in stages 10 and 11, so sta
 stage-10 or stage-11 state register when the queue numbers match, the nearer first. The match flags are formed in
 stage 8 and registered. The depth follows from the edges, so a stage added between R and W adds one to it. A stall
 does not change the depth, because reads and write-backs happen only at edges that advance the pipeline. The bench
-sends messages to one queue spaced 1, 2, 3 and 4 cycles apart, which exercise the nearer bypass, the farther bypass,
-a write on the edge before the read, and no overlap.
+run ``+test=spacing`` sends messages to one queue spaced 1 to 8 cycles apart. Spacings 1 and 2 exercise the nearer
+and the farther bypass, 3 a write on the edge before the read, and the longer ones no overlap.
 
 Stall
 ~~~~~
@@ -554,8 +554,8 @@ With ``test_mode`` high the synchronizer output is the port itself.
 ``rst_n`` is also the reset of every core-clock interface (ingress, fill and AXI), so the neighbour on each of them is
 reset with the core, as AXI requires of ARESETn. Transfers in flight at a core reset are abandoned on both sides, and
 nothing issued before the reset is answered after it. No port accepts a transfer while the logic behind it is in
-reset or initializing. The bench tests each reset alone in mid-traffic and an access in the first cycle after each
-reset ends.
+reset or initializing. The bench run ``+test=resets`` applies each reset alone in mid-traffic and makes an access in
+the first cycle after each reset ends.
 
 Clocks and modes
 ----------------
@@ -733,12 +733,12 @@ takes 31,420 cycles (31.4 us at 1 GHz) and overwrites every memory. Software sta
 with ingress disabled and the block idle, and reads a pass or fail result and the mask, as the Interface chapter
 gives. A start while a run is in progress is ignored, and a core reset stops a run at once.
 
-While it runs the test owns every SRAM through the wrappers' BIST multiplexers, and the units leave their enables
-low. The wrappers' output registers then capture on every cycle and ignore ``hold``, so a pipeline stall cannot hide
-a read. Each read word is registered, compared with the expected value and reduced into four width groups, masked by
-the width of the memory under test. Between memories the test drains its pipeline before it changes the select. When
-it ends the caches and queue state are initialized as after a core reset. A bench run executes it on the final
-netlist.
+While it runs the test owns every SRAM through the wrappers' BIST multiplexers, and the units leave their enables low.
+The wrappers' output registers then capture on every cycle and ignore ``hold``, so a pipeline stall cannot hide a read.
+Each read word is registered, compared with the expected value and reduced into four width groups, masked by the width
+of the memory under test. Between memories the test drains its pipeline before it changes the select. When it ends the
+caches and queue state are initialized as after a core reset. The bench run ``+test=mbist`` starts it from the register
+and checks the block afterwards, and sign-off repeats the bench on the final netlist.
 
 Shift and capture sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
