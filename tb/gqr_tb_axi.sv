@@ -183,14 +183,13 @@ module gqr_tb_axi (
           fail("write address withdrawn or changed before axi_awready");
         if (last_w_wait && (axi_wvalid !== 1'b1 || axi_wdata !== last_wdata || axi_wstrb !== last_wstrb))
           fail("write data withdrawn or changed before axi_wready");
-        if (axi_awvalid === 1'b1 && (axi_awlen !== 8'd0 || axi_awsize !== 3'd4 || axi_awburst !== 2'd1
-            || axi_awlock !== 1'b0 || axi_awcache !== 4'b0011 || axi_awprot !== 3'd0 || axi_awqos !== 4'd0))
-          fail($sformatf("write address attributes len %0d size %0d burst %0d lock %0d cache %0d prot %0d qos %0d",
-                         axi_awlen, axi_awsize, axi_awburst, axi_awlock, axi_awcache, axi_awprot, axi_awqos));
+        // the attributes and wlast are constant, so they are held to their values in every cycle
+        if (axi_awlen !== 8'd0 || axi_awsize !== 3'd4 || axi_awburst !== 2'd1 || axi_awlock !== 1'b0
+            || axi_awcache !== 4'b0011 || axi_awprot !== 3'd0 || axi_awqos !== 4'd0 || axi_wlast !== 1'b1)
+          fail($sformatf("write attributes len %0d size %0d burst %0d lock %0d cache %0d prot %0d qos %0d last %0d",
+                         axi_awlen, axi_awsize, axi_awburst, axi_awlock, axi_awcache, axi_awprot, axi_awqos, axi_wlast));
         if (axi_awvalid === 1'b1 && axi_awaddr[3:0] !== 4'd0)
           fail($sformatf("write address %h not 16-byte aligned", axi_awaddr));
-        if (axi_wvalid === 1'b1 && axi_wlast !== 1'b1)
-          fail("axi_wlast low on a single-beat write");
       end
 
       aw_take = judge && axi_awvalid === 1'b1 && awready_q;

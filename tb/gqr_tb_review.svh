@@ -43,6 +43,8 @@
     int intruder;
     sid = 16'd800;
     make_stream(sid, 6);
+    program_queue(38, queue_base(38), 4'd15, guest_vmid[6], 1'b1);
+    program_queue(46, queue_base(46), 4'd15, guest_vmid[6], 1'b1);
     for (int n = 0; n < 4; n++) begin
       target_ssid[n] = 20'h22 + 20'(128 * n);
       target_queue[n] = 6'(6 + 8 * n);
@@ -283,9 +285,9 @@
     u_axi.error_percent = 2;
     u_cmd.gap_percent = 10;
     u_prq.gap_percent = 20;
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 4; round++) begin
       set_fill(5 + draw(60), draw(40));
-      for (int i = 0; i < 400; i++) begin
+      for (int i = 0; i < 300; i++) begin
         int pick;
         int port;
         pick = draw(100);

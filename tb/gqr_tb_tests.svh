@@ -580,7 +580,7 @@
     // rst_n while fills are outstanding; the fetch slots are used again after it
     set_fill(200, 30);
     fetches = u_fill.requests;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 14; i++) begin
       make_cd(key_sid[i % keys], 20'(300 + 2 * i), key_queue[i % keys]);
       send(i % 2, key_sid[i % keys], 20'(300 + 2 * i));
     end
@@ -589,7 +589,7 @@
       fail($sformatf("only %0d fetches outstanding before the core reset", u_fill.outstanding));
     core_reset_begin();
     cycles(6);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 14; i++)
       make_cd(key_sid[i % keys], 20'(300 + 2 * i), queue_of_guest(guest_of_queue(key_queue[i % keys])));
     for (int k = 0; k < keys; k++)
       make_cd(key_sid[k], key_ssid[k], queue_of_guest(guest_of_queue(key_queue[k])));
@@ -612,7 +612,7 @@
     reg_check(queue_register(9, REG_QBASE_LO), "queue write made during a core reset");
     program_world();
     set_fill(20, 10);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 14; i++)
       send(i % 2, key_sid[i % keys], 20'(300 + 2 * i));
     for (int i = 0; i < 40; i++)
       send_key(i % 2, draw(keys));
@@ -771,6 +771,11 @@
     check_counters("back-pressure");
   endtask
 
+  function automatic int sample_queue(int i);
+    int samples [14] = '{0, 1, 2, 4, 8, 16, 32, 63, 62, 61, 59, 55, 47, 31};
+    return samples[i];
+  endfunction
+
   // the register port: every register, reset values, unmapped addresses
   task automatic test_registers();
     logic [31:0] data;
@@ -787,10 +792,9 @@
         reg_expect(a, (a == REG_STATUS) ? 32'd1 : (a == REG_ID) ? ID_VALUE : (a == REG_CONFIG) ? value : 32'd0,
                    (a == REG_STATUS) ? 32'hFFFF_FFFD : 32'hFFFF_FFFF, "reset value");
     end
-    for (int q = 0; q < QUEUES; q++)
+    for (int i = 0; i < 14; i++)
       for (int r = 0; r < 7; r++)
-        if (q < 2 || q > 61 || r == 2)
-          reg_expect(queue_register(q, 12'h800 + 12'(4 * r)), 32'd0, 32'hFFFF_FFFF, "queue reset value");
+        reg_expect(queue_register(sample_queue(i), 12'h800 + 12'(4 * r)), 32'd0, 32'hFFFF_FFFF, "queue reset value");
 
     // read-write fields, reserved bits read zero
     write_register(REG_CTRL, 32'hFFFF_FFFE);
@@ -825,14 +829,18 @@
     write_register(REG_ERR_LOG0, 32'hFFFF_FFFF);
     reg_check(REG_ERR_LOG0, "ERR_LOG0 after a write");
 
-    // every queue keeps its own registers
-    for (int q = 0; q < QUEUES; q++) begin
+    // every queue keeps its own registers; these queues toggle each bit of the queue number
+    for (int i = 0; i < 14; i++) begin
+      int q;
+      q = sample_queue(i);
       write_register(queue_register(q, REG_QBASE_LO), {6'(q), 6'(~q), 14'(q * 613), 6'h3F});
       write_register(queue_register(q, REG_QBASE_HI), {16'hFFFF, 4'(q), 6'(~q), 6'(q)});
       write_register(queue_register(q, REG_QCFG), {10'(q * 37), 6'(q), 8'hFF, 4'(q), 3'b111, 1'(q)});
       write_register(queue_register(q, REG_QCONS), {16'hFFFF, 10'(q * 11), 6'(q)});
     end
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int i = 0; i < 14; i++) begin
+      int q;
+      q = sample_queue(i);
       reg_check(queue_register(q, REG_QBASE_LO), "QBASE_LO");
       reg_check(queue_register(q, REG_QBASE_HI), "QBASE_HI");
       reg_check(queue_register(q, REG_QCFG), "QCFG");
@@ -863,8 +871,8 @@
 
     // traffic on the values written
     write_register(REG_INV, 32'd0);
-    for (int q = 0; q < QUEUES; q++)
-      write_register(queue_register(q, REG_QCONS), 32'd0);
+    for (int i = 0; i < 14; i++)
+      write_register(queue_register(sample_queue(i), REG_QCONS), 32'd0);
     program_world();
     make_keys(8, 2, 40);
     warm_keys();

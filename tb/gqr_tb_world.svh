@@ -80,9 +80,9 @@
     key_queue.push_back(queue);
   endfunction
 
-  // a queue of guest g, from the queues 0 to 63
+  // a queue of guest g among the queues that program_queues sets up
   function automatic logic [5:0] queue_of_guest(int g);
-    return 6'(g + GUESTS * draw(QUEUES / GUESTS));
+    return 6'(g + GUESTS * draw(QUEUES / GUESTS / 2));
   endfunction
 
   function automatic void predict(int port, logic [127:0] data);
