@@ -479,8 +479,9 @@ module gqr_ingress #(
   logic [35:0] key_store [128];
 
   for (genvar i = 0; i < 128; i++) begin : g_key
-    logic key_clock;
-    logic key_enable;
+    logic        key_clock;
+    logic        key_enable;
+    logic [35:0] key_q;
     assign key_enable = take_msg && (alloc_slot == 7'(i));
     gqr_clock_gate u_key_gate (
       .clk         (clk),
@@ -489,8 +490,9 @@ module gqr_ingress #(
       .clk_gated   (key_clock)
     );
     always_ff @(posedge key_clock) begin
-      key_store[i] <= head[35:0];
+      key_q <= head[35:0];
     end
+    assign key_store[i] = key_q;
   end
 
   assign key_sid_a = key_store[key_slot_a][15:0];
