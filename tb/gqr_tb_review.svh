@@ -1,25 +1,3 @@
-  // write cycle of every message, for checks of order across queues
-  bit record_writes = 1'b0;
-  longint unsigned written_at [logic [127:0]];
-
-  always @(posedge clk) begin
-    if (record_writes && write_seen && rst_n)
-      written_at[write_addr[4] ? write_data[255:128] : write_data[127:0]] = cycle;
-  end
-
-  function automatic longint unsigned write_cycle(logic [127:0] message);
-    if (written_at.exists(message))
-      return written_at[message];
-    return 64'hFFFF_FFFF_FFFF_FFFF;
-  endfunction
-
-  task automatic send_message(int port, logic [127:0] message);
-    if (port == 0)
-      u_cmd.push(message);
-    else
-      u_prq.push(message);
-  endtask
-
   // cases found in a second review of the plan
   task automatic test_review();
     bring_up();

@@ -1,3 +1,31 @@
+  // write cycle of every message, for checks of order across queues
+  bit record_writes = 1'b0;
+  longint unsigned written_at [logic [127:0]];
+
+  int accepted_on [logic [127:0]];
+
+  always @(posedge clk) begin
+    if (record_writes && write_seen && rst_n)
+      written_at[write_addr[4] ? write_data[255:128] : write_data[127:0]] = cycle;
+    if (record_writes && rst_n && cmd_valid === 1'b1 && cmd_ready === 1'b1)
+      accepted_on[cmd_data] = 0;
+    if (record_writes && rst_n && prq_valid === 1'b1 && prq_ready === 1'b1)
+      accepted_on[prq_data] = 1;
+  end
+
+  function automatic longint unsigned write_cycle(logic [127:0] message);
+    if (written_at.exists(message))
+      return written_at[message];
+    return 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  task automatic send_message(int port, logic [127:0] message);
+    if (port == 0)
+      u_cmd.push(message);
+    else
+      u_prq.push(message);
+  endtask
+
   // a message watched for its write and its response
   logic [127:0] watch_message = '0;
   longint unsigned watch_written_cycle = 0;
@@ -201,6 +229,7 @@
     // the waiting capacity, filled at one message a cycle behind an ST miss
     begin
       logic [15:0] x_sid;
+      logic [127:0] first;
       longint unsigned start_total;
       longint unsigned held_total;
       set_fill(900, 0);
@@ -208,7 +237,9 @@
       make_stream(x_sid, 3);
       make_cd(x_sid, 20'd4, queue_of_guest(3));
       start_total = accepted[0] + accepted[1];
-      send(0, x_sid, 20'd4);
+      record_writes = 1'b1;
+      first = make_message(x_sid, 20'd4);
+      send_message(0, first);
       for (int i = 0; i < 150; i++) begin
         send_key(0, draw(keys));
         send_key(1, draw(keys));
@@ -225,6 +256,12 @@
         fail("ingress ready with the staging buffer full");
       set_fill(20, 0);
       drain("waiting capacity");
+      // messages of the same port behind the ST miss must not pass it
+      foreach (written_at[message])
+        if (message[127:96] > first[127:96] && accepted_on.exists(message) && accepted_on[message] == 0
+            && written_at[message] < write_cycle(first))
+          fail($sformatf("message %h, accepted behind an ST miss on its port, was written before it", message));
+      record_writes = 1'b0;
       check_counters("waiting capacity");
     end
   endtask
