@@ -1,16 +1,17 @@
 module gqr_pending_writes #(
   parameter int QUEUES = 64,
-  parameter int COUNT_BITS = 7
+  parameter int COUNT_BITS = 7,
+  parameter int QUEUE_BITS = $clog2(QUEUES)
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
   input  logic                          scan_en,
 
   input  logic                          issue,
-  input  logic [$clog2(QUEUES)-1:0]     issue_queue,
+  input  logic [QUEUE_BITS-1:0]         issue_queue,
   output logic [COUNT_BITS-1:0]         issue_queue_count,
   input  logic                          complete,
-  input  logic [$clog2(QUEUES)-1:0]     complete_queue
+  input  logic [QUEUE_BITS-1:0]         complete_queue
 );
 
   logic [QUEUES-1:0][COUNT_BITS-1:0] count;
@@ -24,8 +25,14 @@ module gqr_pending_writes #(
   assign issue_queue_count = count[issue_queue];
   assign issue_next = issue_queue_count + COUNT_BITS'(1);
   assign complete_next = count[complete_queue] - COUNT_BITS'(1);
-  assign issue_hit = QUEUES'(issue) << issue_queue;
-  assign complete_hit = QUEUES'(complete) << complete_queue;
+
+  // decoded by compare, so that an unknown queue number without its strobe leaves every enable low
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      issue_hit[q] = issue && issue_queue == QUEUE_BITS'(q);
+      complete_hit[q] = complete && complete_queue == QUEUE_BITS'(q);
+    end
+  end
 
   // A queue's counter is clocked only when it changes. An issue and a completion of one queue in the same cycle
   // cancel, so that counter is not clocked at all.

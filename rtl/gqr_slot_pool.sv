@@ -34,8 +34,14 @@ module gqr_slot_pool #(
   end
 
   assign refill = take || !alloc_valid;
-  assign pick_mask = (SLOTS'(refill) & SLOTS'(|available)) << pick_slot;
-  assign release_mask = (SLOTS'(release_a) << release_a_slot) | (SLOTS'(release_b) << release_b_slot);
+
+  // decoded by compare, so that an unknown slot number without its strobe changes nothing
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      pick_mask[i] = refill && available[i] && pick_slot == SLOT_BITS'(i);
+      release_mask[i] = (release_a && release_a_slot == SLOT_BITS'(i)) || (release_b && release_b_slot == SLOT_BITS'(i));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
