@@ -269,14 +269,15 @@ specification, section "Write transactions", with the values above.
 Order
 -----
 
-Messages that go to one queue are written in the order in which the ingress arbiter takes them. Messages from one
-port keep their acceptance order. Between the two ports the order of two messages for one queue is free, since the
-skid buffers and the arbiter decide it.
+Messages that go to one queue are written in the order in which the ingress arbiter takes them, so messages from
+one port to one queue keep their acceptance order. Between the two ports the order of two messages for one queue is
+free, since the skid buffers and the arbiter decide it.
 
 A message whose descriptors are cached (a hit) passes messages of other guests that wait on a fetch. Messages of the
-guest (VMID) of a waiting message wait behind it, and while the ST entry of some waiting message is not yet known,
-every later message waits behind that message, since its guest is not known. Only the staging buffer limits how
-many messages wait.
+guest (VMID) of a waiting message wait behind it and are written after it. While the ST entry of a waiting message
+is not yet known its guest is not known, so every later message waits until that ST entry has returned, whatever
+its own descriptors. From then on only the later messages of its guest stay behind it, and a later message of
+another guest may be written before it. Only the staging buffer limits how many messages wait.
 
 Drops
 -----
@@ -532,7 +533,8 @@ Requests that meet
    * - A message that hits while an earlier message of its VMID waits on a fetch
      - It waits behind it, and both are written in arrival order.
    * - A message while an earlier message waits on its ST entry
-     - It waits behind it, whatever its own descriptors.
+     - It waits until that ST entry has returned, whatever its own descriptors. It is then written after the
+       earlier message if both have one VMID, and in either order otherwise.
    * - A hit and a fill for one cache set
      - A message reads the tags and data as they were before the fill, or both as they are after it, never a mix.
        A fill never installs a second copy of a descriptor that the cache already holds.
