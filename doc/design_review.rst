@@ -128,8 +128,9 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
        its VMID's list as the first entry, and leaves at once because its descriptors are known, so it is written
        first.
      - Blocker
-     - Fixed. A list head leaves only when no earlier message is on the unknown list, and a message whose ST entry
-       returns is placed ahead of the later messages of its VMID.
+     - Fixed. While the unknown list holds a message, every later message joins its tail, and only its head
+       leaves, to the tail of its VMID's list once the ST entry has returned. A later message of the same guest
+       therefore always follows the ST miss.
      - ``+test=review``, with an ST miss followed by a hit of the same queue, of the same guest's other queue and of
        another guest.
    * - DR-16

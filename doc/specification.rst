@@ -377,6 +377,10 @@ The stage-2 cache is looked up only on this path. Its 32 comparators of about 52
 registered four times, once for each group of eight entries, to split the fan-out, and the compare and select drive the
 address of ``u_s2_data`` in the same cycle, within the 710 ps budget.
 
+Stage 1 takes one operation a cycle, in this order of priority: a step of the cache sweep for initialization or
+invalidation, a fill's probe or write, the second lookup of a waiting message that found no free fetch slot, a
+queue-register access, and a new message. A replay does not pass stage 1 (see Replay).
+
 Merging
 ~~~~~~~
 
@@ -424,39 +428,42 @@ Order rules
 Messages of one queue are written in the order in which the arbiter takes them, and hits of other guests pass
 misses. Waiting messages are kept apart from the fetch slots, so a guest whose messages wait holds no more slots than
 it has fetches. A waiting message keeps its payload in its staging slot, and its record is indexed by that slot, so
-the ingress credit for a staging slot also reserves the record. The 36-bit key of each slot is kept in the key store
-of the ingress unit. A record holds its list, its state (ready, waiting on a slot, needing a slot, or dropped with a
-cause), the VMID and queue number once known, and its place in its list. The records sit in lists kept in arrival
-order, one for each VMID that has a waiting message and one, the unknown list, for messages whose VMID is not known
-yet. The rules that keep the order are these.
+the ingress credit for a staging slot also reserves the record and all 128 messages can wait. The 36-bit key of each
+slot is kept in the key store of the ingress unit. A record holds its list, its state (ready, waiting on a fetch
+slot, needing a fetch slot, or dropped with a cause), the VMID and queue number once known, the fetch slot it waits
+on, and the next record of its list. The records form linked lists in arrival order, one for each VMID that has a
+waiting message and one, the unknown list, for messages whose VMID is not known yet. The rules that keep the order
+are these.
 
-1. A message that misses in the ST cache joins the unknown list. A message that misses in the CD cache or needs a
-   stage-2 fetch joins its VMID's list.
-2. A message that hits joins its VMID's list when that list is not empty or when the unknown list is not empty.
-   Otherwise it goes on to the queue writer.
-3. When the ST entry of a message on the unknown list returns, the message moves to its VMID's list, ahead of every
-   message of that VMID that arrived after it.
-4. The head of a list leaves when its descriptors are known and no message that arrived before it is on the unknown
-   list. A message that hits while an ST miss waits ahead of it is therefore held in its VMID's list until the ST
-   miss has moved ahead of it.
-5. A message that leaves re-enters the pipeline with the VMID and queue number that its slot returned, and is not
-   looked up again. An eviction between the fill and the re-entry therefore cannot make it miss a second time, and
-   it keeps its place.
+1. The order check in stage 6 passes a hit on to stage 7 only when the unknown list is empty and no waiting message
+   has its VMID. Any other message becomes a waiting message, ready to replay if it hit.
+2. While the unknown list holds a message, every later message that does not pass joins the tail of the unknown
+   list, whatever its descriptors. Otherwise a message that misses in the ST cache joins the unknown list, and any
+   other message joins the tail of its VMID's list.
+3. Only the head of the unknown list leaves it. It moves to the tail of its VMID's list once the VMID is known, from
+   its own record or from the ST entry that its fetch slot holds, or it leaves as a drop. The later messages of the
+   unknown list follow it in turn, so every VMID's list stays in arrival order.
+4. The heads of the VMID lists that are ready or dropped are picked in turn, one a cycle. A picked head replays or is
+   dropped, and it stays at the head of its list until it has entered stage 7.
+5. A replay carries the VMID and queue number that its fetch slot returned and is not looked up again. An eviction
+   between the fill and the replay therefore cannot make it miss a second time, and it keeps its place.
 6. Ingress accepts a message only when a staging slot, and with it a wait record, is reserved for it and for every
    message already between acceptance and the order check. The pipeline then never stalls behind the order check.
 7. A queue belongs to the one VMID that software writes with the queue's base. A message whose CD names a queue of
    another VMID is dropped and logged.
 
-An ST miss therefore orders every later message behind it until its ST entry returns, because its guest is not known
-yet. Hits of other guests pass misses until the staging buffer is full.
+An ST miss therefore holds every later message until its ST entry has returned, because its guest is not known
+until then. From then on only the later messages of its guest stay behind it, and a later message of another guest
+may be written first, since it cannot name a queue of that guest without being dropped. Hits of other guests pass
+misses until the staging buffer is full.
 
 Replay
 ~~~~~~
 
-A message that leaves its list enters stage 7 directly, with its staging slot, VMID and queue number. The miss
-tracker raises ``replay_go`` from a flop, and in that cycle the front stages 1 to 6 hold while stage 7 takes the
-replay. A replay therefore goes ahead of every operation in the front stages, and a steady stream of hits cannot
-starve it.
+A message that leaves its list enters stage 7 directly, with its staging slot, VMID and queue number. The pick of a
+ready head is registered, and ``replay_go`` follows from it. In that cycle the front stages 1 to 6 hold while stage 7
+takes the replay, so a replay goes ahead of every operation in the front stages and a steady stream of hits cannot
+starve it. A dropped head leaves its list in the same way and is reported to the queue writer, one drop a cycle.
 
 Drops and invalidation
 ~~~~~~~~~~~~~~~~~~~~~~
