@@ -52,8 +52,9 @@ module gqr_axi_writer #(
 
   // write buffer
   logic [5:0]            entry_queue [DEPTH];
-  logic [47:4]           entry_addr [DEPTH];
+  logic [47:5]           entry_addr [DEPTH];
   logic [127:0]          entry_data [DEPTH];
+  logic [DEPTH-1:0]      entry_upper;
   logic [DEPTH-1:0]      fill_select;
   logic [DEPTH-1:0]      address_select;
   logic [DEPTH-1:0]      data_select;
@@ -90,7 +91,7 @@ module gqr_axi_writer #(
     for (int i = 0; i < DEPTH; i++) begin
       if (push && fill_select[i]) begin
         entry_queue[i] <= write_queue;
-        entry_addr[i] <= write_addr;
+        entry_addr[i] <= write_addr[47:5];
         entry_data[i] <= write_data;
       end
     end
@@ -106,9 +107,10 @@ module gqr_axi_writer #(
   // outputs leave one gate after them.
   assign data_select_next = data_pop ? {data_select[DEPTH-2:0], data_select[DEPTH-1]} : data_select;
 
+  // address bit 4 of each entry, kept apart with a reset so that the half selects are known from reset on
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_upper_next[i] = (push && fill_select[i]) ? write_addr[4] : entry_addr[i][4];
+      entry_upper_next[i] = (push && fill_select[i]) ? write_addr[4] : entry_upper[i];
     end
   end
 
@@ -117,6 +119,7 @@ module gqr_axi_writer #(
       fill_select <= DEPTH'(1);
       address_select <= DEPTH'(1);
       data_select <= DEPTH'(1);
+      entry_upper <= '0;
       data_low_select <= '0;
       data_high_select <= '0;
       strobe_low <= 1'b0;
@@ -133,6 +136,7 @@ module gqr_axi_writer #(
         address_select <= {address_select[DEPTH-2:0], address_select[DEPTH-1]};
       end
       data_select <= data_select_next;
+      entry_upper <= entry_upper_next;
       data_low_select <= data_select_next & ~entry_upper_next;
       data_high_select <= data_select_next & entry_upper_next;
       strobe_low <= |(data_select_next & ~entry_upper_next);
@@ -168,7 +172,7 @@ module gqr_axi_writer #(
     data_high = '0;
     for (int i = 0; i < DEPTH; i++) begin
       address_queue = address_queue | (entry_queue[i] & {6{address_select[i]}});
-      address_line = address_line | (entry_addr[i] & {44{address_select[i]}});
+      address_line = address_line | ({entry_addr[i], entry_upper[i]} & {44{address_select[i]}});
       data_low = data_low | (entry_data[i] & {128{data_low_select[i]}});
       data_high = data_high | (entry_data[i] & {128{data_high_select[i]}});
     end
