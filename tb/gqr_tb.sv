@@ -254,6 +254,9 @@ module gqr_tb;
     .response_code
   );
 
+  // loop bounds held in variables, so that the simulator keeps the loops and does not copy their bodies
+  int queue_count = QUEUES;
+
   // bench state
   string test_name = "workload";
   logic [63:0] seed = 64'd1;

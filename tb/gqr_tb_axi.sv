@@ -68,6 +68,7 @@ module gqr_tb_axi (
   bit error_address [logic [47:0]];
 
   // state
+  int queue_count = 64;
   address_t addresses [$];
   beat_t beats [$];
   response_t responses [64][$];
@@ -116,7 +117,7 @@ module gqr_tb_axi (
   function automatic int pending_responses();
     int count;
     count = 0;
-    for (int i = 0; i < 64; i++)
+    for (int i = 0; i < queue_count; i++)
       count += responses[i].size();
     return count;
   endfunction
@@ -132,7 +133,7 @@ module gqr_tb_axi (
     int eligible;
     choice = -1;
     eligible = 0;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < queue_count; i++) begin
       if (responses[i].size() > 0 && responses[i][0].due <= cycle) begin
         eligible++;
         if (draw(eligible) == 0)
@@ -157,7 +158,7 @@ module gqr_tb_axi (
     if (!rst_n) begin
       addresses.delete();
       beats.delete();
-      for (int i = 0; i < 64; i++)
+      for (int i = 0; i < queue_count; i++)
         responses[i].delete();
       writes_open = 0;
       awready_q <= 1'b0;

@@ -26,6 +26,9 @@ module gqr_tb_board (
     logic [19:0] ssid;
   } event_t;
 
+  // loop bounds held in variables, so that the simulator keeps the loops and does not copy their bodies
+  int queue_count = QUEUES;
+
   // queue state as software sees it
   logic [47:0] queue_base [QUEUES];
   logic [3:0] queue_log2size [QUEUES];
@@ -59,6 +62,10 @@ module gqr_tb_board (
   longint unsigned last_write_cycle = 0;
   longint unsigned cycle = 0;
 
+  // kept up to date every cycle, so that callers read a number and do not repeat the loops
+  int waiting_unfull_now = 0;
+  int open_now = 0;
+
   bit was_reset = 1'b0;
   int errors = 0;
 
@@ -69,7 +76,7 @@ module gqr_tb_board (
   endfunction
 
   function automatic void reset_queues();
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count; q++) begin
       queue_base[q] = '0;
       queue_log2size[q] = '0;
       queue_vmid[q] = '0;
@@ -168,7 +175,7 @@ module gqr_tb_board (
   function automatic int waiting();
     int count;
     count = 0;
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       count += expected[q][0].size() + expected[q][1].size();
     return count;
   endfunction
@@ -176,7 +183,7 @@ module gqr_tb_board (
   function automatic int waiting_unfull();
     int count;
     count = 0;
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       if (!queue_full(q))
         count += expected[q][0].size() + expected[q][1].size();
     return count;
@@ -185,14 +192,14 @@ module gqr_tb_board (
   function automatic int open_writes();
     int count;
     count = 0;
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       count += queue_open[q];
     return count;
   endfunction
 
   // after a drain: what is left over must have met a full queue
   function automatic void settle();
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count; q++) begin
       int left;
       left = expected[q][0].size() + expected[q][1].size();
       if (left > 0) begin
@@ -227,7 +234,7 @@ module gqr_tb_board (
     if (port < 0) begin
       string where;
       where = "";
-      for (int p = 0; p < QUEUES; p++)
+      for (int p = 0; p < queue_count; p++)
         for (int s = 0; s < 2; s++)
           for (int i = 0; i < expected[p][s].size(); i++)
             if (expected[p][s][i].data == message)
@@ -236,7 +243,7 @@ module gqr_tb_board (
                      where, expected[q][0].size() > 0 ? expected[q][0][0].data : 128'd0,
                      expected[q][1].size() > 0 ? expected[q][1][0].data : 128'd0));
       if (where != "") begin
-        for (int p = 0; p < QUEUES; p++)
+        for (int p = 0; p < queue_count; p++)
           for (int s = 0; s < 2; s++)
             for (int i = 0; i < expected[p][s].size(); i++)
               if (expected[p][s][i].data == message) begin
@@ -268,6 +275,8 @@ module gqr_tb_board (
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    waiting_unfull_now <= waiting_unfull();
+    open_now <= open_writes();
     if (!rst_n) begin
       if (!was_reset)
         reset_model();

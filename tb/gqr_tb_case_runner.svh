@@ -1,7 +1,7 @@
   // directed cases: the steps and expected writes come from the reference model
 
   task automatic compare_case_writes(string name);
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count; q++) begin
       logic [47:0] seen_addr [$];
       logic [255:0] seen_data [$];
       logic [47:0] want_addr [$];

@@ -26,6 +26,7 @@ module gqr_tb_fill (
   logic [42:0] hold_line = '0;
 
   // fetch slots as seen from the port
+  int slot_count = MISS_ENTRIES;
   bit busy [MISS_ENTRIES];
   logic [42:0] slot_line [MISS_ENTRIES];
   longint unsigned slot_due [MISS_ENTRIES];
@@ -74,7 +75,7 @@ module gqr_tb_fill (
   endfunction
 
   function automatic bit busy_line(logic [42:0] line);
-    for (int i = 0; i < MISS_ENTRIES; i++)
+    for (int i = 0; i < slot_count; i++)
       if (busy[i] && slot_line[i] == line)
         return 1'b1;
     return 1'b0;
@@ -90,7 +91,7 @@ module gqr_tb_fill (
     int eligible;
     choice = -1;
     eligible = 0;
-    for (int i = 0; i < MISS_ENTRIES; i++) begin
+    for (int i = 0; i < slot_count; i++) begin
       if (busy[i] && slot_due[i] <= cycle && !(hold_line_active && slot_line[i] == hold_line)) begin
         eligible++;
         if (in_order) begin
@@ -115,7 +116,7 @@ module gqr_tb_fill (
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
-      for (int i = 0; i < MISS_ENTRIES; i++)
+      for (int i = 0; i < slot_count; i++)
         busy[i] = 1'b0;
       outstanding = 0;
       requests <= 0;

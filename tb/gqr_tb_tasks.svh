@@ -277,7 +277,7 @@
     reg_check(REG_ERR_COUNT, what);
     run_check_log(what);
     // only the queues touched since the last check
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count; q++) begin
       if (u_board.queue_touched[q]) begin
         reg_check(queue_register(q, REG_QPROD), what);
         reg_check(queue_register(q, REG_QWIDX), what);
@@ -358,7 +358,7 @@
 
   // traffic uses the lower half of the queues unless a test programs more
   task automatic program_queues();
-    for (int q = 0; q < QUEUES / 2; q++)
+    for (int q = 0; q < queue_count / 2; q++)
       program_queue(q, queue_base(q), 4'd15, guest_vmid[guest_of_queue(q)], 1'b1);
   endtask
 
@@ -388,7 +388,7 @@
       fail($sformatf("%s: ingress took no message for %0d cycles (backlog %0d %0d)", what, limit,
                      u_cmd.backlog(), u_prq.backlog()));
     waited = 0;
-    while ((u_board.waiting_unfull() > 0 || u_board.open_writes() > 0 || u_fill.outstanding > 0) && waited < 20000)
+    while ((u_board.waiting_unfull_now > 0 || u_board.open_now > 0 || u_fill.outstanding > 0) && waited < 20000)
     begin
       @(posedge clk);
       waited++;
@@ -399,10 +399,10 @@
       read_register(REG_STATUS, status);
     if (status[0] !== 1'b1)
       fail($sformatf("%s: STATUS.IDLE never rose (%0d messages, %0d writes and %0d fetches open)", what,
-                     u_board.waiting_unfull(), u_board.open_writes(), u_fill.outstanding));
+                     u_board.waiting_unfull_now, u_board.open_now, u_fill.outstanding));
     u_board.settle();
-    if (u_board.open_writes() > 0)
-      fail($sformatf("%s: idle with %0d write responses missing", what, u_board.open_writes()));
+    if (u_board.open_now > 0)
+      fail($sformatf("%s: idle with %0d write responses missing", what, u_board.open_now));
   endtask
 
   // warm the caches with every key, twice, so that the second pass must hit

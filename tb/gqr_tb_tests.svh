@@ -431,9 +431,9 @@
   task automatic check_invalidate_done(string what);
     if (u_fill.outstanding != 0)
       fail($sformatf("%s acknowledged with %0d fetches outstanding", what, u_fill.outstanding));
-    if (u_board.waiting_unfull() != 0 || u_board.open_writes() != 0)
+    if (u_board.waiting_unfull_now != 0 || u_board.open_now != 0)
       fail($sformatf("%s acknowledged with %0d messages unwritten and %0d responses open", what,
-                     u_board.waiting_unfull(), u_board.open_writes()));
+                     u_board.waiting_unfull_now, u_board.open_now));
   endtask
 
   task automatic test_invalidations();
