@@ -42,6 +42,7 @@ module gqr_tb_fill (
   longint unsigned outstanding_sum = 0;
   longint unsigned last_response_cycle = 0;
   logic [42:0] last_request_line = '0;
+  longint unsigned taken_at [logic [42:0]];
   int errors = 0;
 
   logic req_ready_q = 1'b0;
@@ -79,6 +80,13 @@ module gqr_tb_fill (
       if (busy[i] && slot_line[i] == line)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // the cycle in which the last response for a line was taken
+  function automatic longint unsigned taken_cycle(logic [42:0] line);
+    if (taken_at.exists(line))
+      return taken_at[line];
+    return 64'hFFFF_FFFF_FFFF_FFFF;
   endfunction
 
   function automatic void clear_statistics();
@@ -161,6 +169,7 @@ module gqr_tb_fill (
       // response channel
       taken = rsp_valid_q && fill_rsp_ready === 1'b1;
       if (taken) begin
+        taken_at[slot_line[rsp_slot]] = cycle;
         busy[rsp_slot] = 1'b0;
         outstanding--;
         responses <= responses + 1;

@@ -81,6 +81,7 @@
     logic [5:0] queue;
     logic [127:0] first;
     logic [127:0] second;
+    logic [47:0] address;
     sa = 16'd810;
     sb = 16'd811;
     queue = 6'd10;
@@ -122,7 +123,7 @@
     if (write_cycle(first) >= write_cycle(second))
       fail("a hit passed a waiting message of its own guest");
 
-    // an ST miss holds back every later message, even of another guest
+    // an ST miss holds back every later message, even of another guest, until the ST entry returns
     make_stream(16'd812, 5);
     make_cd(16'd812, 20'd2, 6'd5);
     first = make_message(16'd812, 20'd2);
@@ -130,9 +131,10 @@
     send_message(0, first);
     send_message(0, second);
     drain("ST miss then another guest");
-    if (write_cycle(first) >= write_cycle(second))
-      fail($sformatf("a message of another guest, accepted after one that missed in the ST cache, was written first (cycles %0d and %0d)",
-                     write_cycle(second), write_cycle(first)));
+    address = st_address(16'd812);
+    if (write_cycle(second) <= u_fill.taken_cycle(address[47:5]))
+      fail($sformatf("a hit of another guest behind an ST miss was written in cycle %0d, before the ST entry returned in cycle %0d",
+                     write_cycle(second), u_fill.taken_cycle(address[47:5])));
     check_counters("miss then hit");
   endtask
 

@@ -230,16 +230,20 @@
     begin
       logic [15:0] x_sid;
       logic [127:0] first;
+      logic [47:0] address;
+      longint unsigned returned;
       longint unsigned start_total;
       longint unsigned held_total;
       set_fill(900, 0);
       x_sid = 16'(3100);
       make_stream(x_sid, 3);
       make_cd(x_sid, 20'd4, queue_of_guest(3));
-      start_total = accepted[0] + accepted[1];
       record_writes = 1'b1;
       first = make_message(x_sid, 20'd4);
       send_message(0, first);
+      wait_accepted(0, accepted[0] + 1, 200);
+      cycles(4);
+      start_total = accepted[0] + accepted[1];
       for (int i = 0; i < 150; i++) begin
         send_key(0, draw(keys));
         send_key(1, draw(keys));
@@ -247,7 +251,7 @@
           send(1, x_sid, 20'd4);
       end
       cycles(700);
-      held_total = accepted[0] + accepted[1] - start_total;
+      held_total = accepted[0] + accepted[1] - start_total + 1;
       figure("waiting_capacity_messages", real'(held_total));
       if (held_total != 64'(STAGING_SLOTS))
         fail($sformatf("%0d messages accepted behind an ST miss, expected the %0d staging slots", held_total,
@@ -256,11 +260,18 @@
         fail("ingress ready with the staging buffer full");
       set_fill(20, 0);
       drain("waiting capacity");
-      // messages of the same port behind the ST miss must not pass it
+
+      // behind an ST miss every message waits for the ST entry, and the miss's own guest for the miss
+      address = st_address(x_sid);
+      returned = u_fill.taken_cycle(address[47:5]);
       foreach (written_at[message])
-        if (message[127:96] > first[127:96] && accepted_on.exists(message) && accepted_on[message] == 0
-            && written_at[message] < write_cycle(first))
-          fail($sformatf("message %h, accepted behind an ST miss on its port, was written before it", message));
+        if (message[127:96] > first[127:96]) begin
+          if (written_at[message] <= returned)
+            fail($sformatf("message %h, accepted behind an ST miss, was written before that ST entry returned",
+                           message));
+          if (guest_of_sid(message[15:0]) == 3 && written_at[message] < write_cycle(first))
+            fail($sformatf("message %h of the ST miss's guest was written before it", message));
+        end
       record_writes = 1'b0;
       check_counters("waiting capacity");
     end
