@@ -372,7 +372,8 @@ module gqr_tb;
       if (core_rise_cycles < 100000)
         core_rise_cycles <= core_rise_cycles + 1;
     end
-    quiet = core_judge && ((!rst_n && core_fall_cycles >= 3) || (rst_n && core_initializing));
+    // the edge that first sees axi_bready high ends the initialization
+    quiet = core_judge && ((!rst_n && core_fall_cycles >= 3) || (rst_n && core_initializing && axi_bready !== 1'b1));
     if (!rst_n && core_fall_cycles == 0)
       quiet_reported <= 1'b0;
     if (quiet && !quiet_reported) begin
