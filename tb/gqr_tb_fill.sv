@@ -43,6 +43,7 @@ module gqr_tb_fill (
   longint unsigned last_response_cycle = 0;
   logic [42:0] last_request_line = '0;
   longint unsigned taken_at [logic [42:0]];
+  longint unsigned requested_at [logic [42:0]];
   int errors = 0;
 
   logic req_ready_q = 1'b0;
@@ -87,6 +88,12 @@ module gqr_tb_fill (
     if (taken_at.exists(line))
       return taken_at[line];
     return 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic longint unsigned requested_cycle(logic [42:0] line);
+    if (requested_at.exists(line))
+      return requested_at[line];
+    return 64'd0;
   endfunction
 
   function automatic void clear_statistics();
@@ -151,6 +158,7 @@ module gqr_tb_fill (
           slot_line[fill_req_id] = fill_req_addr;
           slot_due[fill_req_id] = cycle + 64'(latency) + (latency_spread > 0 ? 64'(draw(latency_spread + 1)) : 64'd0);
           slot_order[fill_req_id] = request_serial;
+          requested_at[fill_req_addr] = cycle;
           request_serial <= request_serial + 1;
           outstanding++;
           if (outstanding > max_outstanding)

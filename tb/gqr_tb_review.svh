@@ -15,61 +15,79 @@
   // a fill for another CD of the same set lands between a hit's tag read and data read
   task automatic review_fill_against_hit();
     logic [15:0] sid;
-    logic [19:0] target_ssid [4];
-    logic [5:0] target_queue [4];
-    logic [19:0] intruder_ssid [$];
-    int intruder;
+    logic [19:0] ssids [$];
+    logic [19:0] held [$];
+    logic [5:0] queues [3];
+    int fetches_before;
     sid = 16'd800;
+    queues = '{6'd38, 6'd46, 6'd54};
     make_stream(sid, 6);
-    program_queue(38, queue_base(38), 4'd15, guest_vmid[6], 1'b1);
-    program_queue(46, queue_base(46), 4'd15, guest_vmid[6], 1'b1);
-    for (int n = 0; n < 4; n++) begin
-      target_ssid[n] = 20'h22 + 20'(128 * n);
-      target_queue[n] = 6'(6 + 8 * n);
-      make_cd(sid, target_ssid[n], target_queue[n]);
-    end
+    foreach (queues[i])
+      program_queue(queues[i], queue_base(queues[i]), 4'd15, guest_vmid[6], 1'b1);
     set_fill(30, 0);
-    for (int n = 0; n < 4; n++)
-      send_alone(0, sid, target_ssid[n]);
-    intruder = 4;
-    for (int offset = -6; offset <= 8; offset++) begin
-      for (int t = 0; t < 4; t++) begin
-        logic [19:0] ssid;
-        logic [47:0] line;
-        longint unsigned previous;
-        longint unsigned taken;
-        ssid = 20'h22 + 20'(128 * intruder);
-        intruder++;
-        intruder_ssid.push_back(ssid);
-        make_cd(sid, ssid, (intruder % 2 == 0) ? 6'd38 : 6'd46);
-        send_alone(0, sid, target_ssid[t]);
-        line = cd_address(sid, ssid);
-        u_fill.hold_line = line[47:5];
-        u_fill.hold_line_active = 1'b1;
-        previous = u_board.writes_seen;
-        send(1, sid, ssid);
-        wait_request(line, 600);
-        cycles(32);
-        taken = accepted[0];
-        if (offset < 0) begin
-          u_fill.hold_line_active = 1'b0;
-          cycles(-offset);
-          send(0, sid, target_ssid[t]);
-        end else begin
-          send(0, sid, target_ssid[t]);
-          wait_accepted(0, taken + 1, 200);
-          cycles(offset);
-          u_fill.hold_line_active = 1'b0;
-        end
-        wait_written(previous + 2, 2000);
+
+    // every CD of the stream here has SSID bits 6:0 equal, so all of them fall in one CD set
+    for (int n = 0; n < 72; n++) begin
+      ssids.push_back(20'h22 + 20'(128 * n));
+      make_cd(sid, ssids[n], queues[n % 3]);
+    end
+
+    // eight fills into the set leave it full, replacing its ways in the order in which they were filled
+    for (int n = 0; n < 8; n++)
+      send_alone(0, sid, ssids[n]);
+    for (int n = 4; n < 8; n++)
+      held.push_back(ssids[n]);
+
+    // the next fill replaces the way of the oldest CD, which a hit reads just then
+    for (int n = 8; n < 68; n++) begin
+      logic [47:0] line;
+      logic [47:0] target_line;
+      logic [19:0] target;
+      longint unsigned previous;
+      longint unsigned taken;
+      longint unsigned start;
+      int offset;
+      offset = (n - 8) / 4 - 6;
+      target = held[0];
+      target_line = cd_address(sid, target);
+      line = cd_address(sid, ssids[n]);
+      u_fill.hold_line = line[47:5];
+      u_fill.hold_line_active = 1'b1;
+      previous = u_board.writes_seen;
+      start = cycle;
+      send(1, sid, ssids[n]);
+      wait_request(line, 600);
+      cycles(32);
+      taken = accepted[0];
+      if (offset < 0) begin
+        u_fill.hold_line_active = 1'b0;
+        cycles(-offset);
+        send(0, sid, target);
+      end else begin
+        send(0, sid, target);
+        wait_accepted(0, taken + 1, 200);
+        cycles(offset);
+        u_fill.hold_line_active = 1'b0;
+      end
+      wait_written(previous + 2, 2000);
+
+      // a target that missed was fetched again and took the next way in turn
+      void'(held.pop_front());
+      held.push_back(ssids[n]);
+      if (u_fill.requested_cycle(target_line[47:5]) > start) begin
+        void'(held.pop_front());
+        held.push_back(target);
       end
     end
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int n = 0; n < 4; n++)
-        send(pass, sid, target_ssid[n]);
-      foreach (intruder_ssid[i])
-        send(i % 2, sid, intruder_ssid[i]);
-    end
+
+    // the four CDs that the set holds now hit, so no CD was installed twice or lost
+    fetches_before = int'(u_fill.requests);
+    foreach (held[i])
+      send_alone(0, sid, held[i]);
+    if (int'(u_fill.requests) != fetches_before)
+      fail($sformatf("%0d fetches for the four CDs that their set should hold", int'(u_fill.requests) - fetches_before));
+    foreach (ssids[n])
+      send(n % 2, sid, ssids[n]);
     drain("fill against a hit");
     check_counters("fill against a hit");
   endtask
