@@ -60,8 +60,9 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - In capture ``clk`` and ``reg_clk`` rose together with hold cut on their crossings, so about 65 crossing bits
        could take the value launched by the same pulse and the test patterns would miscompare.
      - Major
-     - Fixed. In capture ``reg_clk`` rises 5.0 ns after ``clk``, and the chain description gives the pulse order.
-     - The ``capture`` mode's constraints as read by sign-off, and the chain description.
+     - Fixed. In capture ``reg_clk`` rises 5.0 ns after ``clk``, and the integration notes give the test controller
+       that pulse order.
+     - The ``capture`` mode's constraints as read by sign-off.
    * - DR-7
      - With the checkerboard bump map each rail's bumps are 70.7 um apart and a die corner is 79 um from a VSS
        bump. A sheet estimate at 1.6 W/mm2 gives about 3.0% on VSS with a stock mesh, over the 2.4% limit.

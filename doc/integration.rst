@@ -168,9 +168,11 @@ Capture is not staggered. The controller gives one pulse of ``clk`` and, 5.0 ns 
 and holds the shift clocks low. Every crossing between the two clocks then captures the value launched by the other
 clock's earlier pulse.
 
-The chain description is part of the hand-off. For each chain it gives the ports, the length, the groups and clocks
-it passes, its lockup latches, its polarity and its cell order, and it gives the capture pulse order. The test
-patterns are generated from it and the netlist.
+The chain description is part of the hand-off, written when the chains are stitched. It gives the number of scan
+flops, the flops of each group and the number of lockup latches. For each chain it gives the scan input and output
+ports, the length, the groups and clocks the chain passes, each lockup latch with its clock and the cell it follows,
+whether the scan output is inverted, and every cell in order with its group, clock and inversion. The test patterns
+are generated from it and the netlist, with the capture pulse order given above.
 
 The memories are tested by the block's own memory BIST, which is started through the ``MBIST`` register as the
 Interface chapter gives.
@@ -216,6 +218,6 @@ Hand-off
    * - SDC
      - Constraints for the ``func``, ``shift`` and ``capture`` modes
    * - Chain description
-     - The chains, groups, clocks, lockup latches, polarity, cell order and capture pulse order
+     - The chains, groups, clocks, lockup latches, polarity and cell order
    * - IR maps
      - Static IR drop of the functional and shift workloads

@@ -755,8 +755,11 @@ pulsing ``scan_clk0`` to ``scan_clk3`` at 0, 2.5, 5.0 and 7.5 ns and ``reg_clk``
 period. It then stops the clocks, lowers ``scan_en``, and captures with one pulse of ``clk`` followed 5.0 ns later by
 one pulse of ``reg_clk``. The scan clocks are held low in capture and in the functional mode.
 
-The hand-off includes the chain description. For each chain it gives the ports, the length, the groups and clocks it
-passes, its lockup latches, its polarity and its cell order, and it gives the capture pulse order.
+The stitching writes the chain description, which is part of the hand-off. It gives the number of scan flops, the
+flops of each group and the number of lockup latches. For each chain it gives the scan input and output ports, the
+length, the groups and clocks the chain passes, each lockup latch with its clock and the cell it follows, whether
+the scan output is inverted, and every cell in order with its group, clock and inversion. The capture pulse order is
+the one given above.
 
 Floorplan
 ---------
