@@ -328,15 +328,16 @@ module gqr_reg_core #(
     end
   end
 
-  // Both sides start their initialization within two cycles of the fall of mbist_active, so the wait in
-  // TEST_SETTLE keeps core_ready low until their init_done outputs have fallen.
+  // Registers stay readable while the test runs, whatever the init_done inputs show. Both sides start their
+  // initialization within two cycles of the fall of mbist_active, so the wait in TEST_SETTLE keeps core_ready low
+  // until their init_done outputs have fallen.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       core_ready <= 1'b0;
       idle_now <= 1'b0;
       idle <= 1'b0;
     end else begin
-      core_ready <= init_done && front_init_done && test_state != TEST_SETTLE && test_state != TEST_INIT;
+      core_ready <= test_state == TEST_RUN || (test_state == TEST_IDLE && init_done && front_init_done);
       idle_now <= front_idle && back_idle;
       idle <= idle_now && front_idle && back_idle;
     end
