@@ -103,6 +103,7 @@
     sa = 16'd810;
     sb = 16'd811;
     queue = 6'd10;
+    program_queue(18, queue_base(18), 4'd15, guest_vmid[2], 1'b1);
     make_stream(sa, 2);
     make_stream(sb, 2);
     make_cd(sa, 20'd2, queue);

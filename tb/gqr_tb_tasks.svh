@@ -356,9 +356,9 @@
     write_register(queue_register(q, REG_QCFG), {vmid, 8'd0, log2size, 3'd0, enable});
   endtask
 
-  // traffic uses the lower half of the queues unless a test programs more
+  // traffic uses queues 0 to 15, two for each guest, unless a test programs more
   task automatic program_queues();
-    for (int q = 0; q < queue_count / 2; q++)
+    for (int q = 0; q < queue_count / 4; q++)
       program_queue(q, queue_base(q), 4'd15, guest_vmid[guest_of_queue(q)], 1'b1);
   endtask
 

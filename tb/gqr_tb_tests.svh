@@ -461,10 +461,13 @@
     logic [127:0] value;
     logic [5:0] old_queue;
     longint unsigned fetches;
+    int upper [4] = '{20, 21, 22, 28};
     si = 16'd700;
     sj = 16'd710;
     sk = 16'd720;
     sm = 16'd730;
+    foreach (upper[i])
+      program_queue(upper[i], queue_base(upper[i]), 4'd15, guest_vmid[guest_of_queue(upper[i])], 1'b1);
     make_stream(si, 4);
     make_stream(sj, 5);
     make_stream(sk, 6);

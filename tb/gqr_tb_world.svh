@@ -82,7 +82,7 @@
 
   // a queue of guest g among the queues that program_queues sets up
   function automatic logic [5:0] queue_of_guest(int g);
-    return 6'(g + GUESTS * draw(QUEUES / GUESTS / 2));
+    return 6'(g + GUESTS * draw(QUEUES / GUESTS / 4));
   endfunction
 
   function automatic void predict(int port, logic [127:0] data);
