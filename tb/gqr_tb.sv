@@ -414,13 +414,13 @@ module gqr_tb;
     #1;
     #(watchdog_ns);
     fail("watchdog: the run did not finish");
-    finish_run();
+    end_run();
   end
 
   always @(posedge clk) begin
     if (total_errors() > 40) begin
       $display("BENCH ERROR too many errors, stopping");
-      finish_run();
+      end_run();
     end
   end
 
@@ -547,8 +547,18 @@ module gqr_tb;
   end
 
   task automatic finish_run();
+    // every queue that the run wrote keeps its drop count and overflow flag as the scoreboard has them
+    if (total_errors() == 0 && rst_n && !test_mode && !core_initializing)
+      for (int q = 0; q < queue_count; q++)
+        if (u_board.queue_used[q])
+          reg_check(queue_register(q, REG_QSTAT), "end of the run");
+    end_run();
+  endtask
+
+  task automatic end_run();
     int total;
     total = total_errors();
+    $display("BENCH %0d register accesses, %0d messages", u_reg.accesses, accepted[0] + accepted[1]);
     $display("BENCH errors %0d (bench %0d fill %0d axi %0d register %0d scoreboard %0d) at %0t", total, errors,
              u_fill.errors, u_axi.errors, u_reg.errors, u_board.errors, $realtime);
     if (total == 0)

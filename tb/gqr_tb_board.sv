@@ -40,6 +40,8 @@ module gqr_tb_board (
   logic [15:0] queue_drops [QUEUES];
   bit queue_overflow [QUEUES];
   bit queue_touched [QUEUES];
+  bit queue_stat_changed [QUEUES];
+  bit queue_used [QUEUES];
   int queue_open [QUEUES];
 
   // expected writes, per queue and port, in acceptance order
@@ -87,6 +89,8 @@ module gqr_tb_board (
       queue_drops[q] = '0;
       queue_overflow[q] = 1'b0;
       queue_touched[q] = 1'b0;
+      queue_stat_changed[q] = 1'b0;
+      queue_used[q] = 1'b0;
       queue_open[q] = 0;
       expected[q][0].delete();
       expected[q][1].delete();
@@ -114,17 +118,16 @@ module gqr_tb_board (
     queue_log2size[q] = log2size;
     queue_vmid[q] = vmid;
     queue_enable[q] = enable;
-    queue_touched[q] = 1'b1;
   endfunction
 
   function automatic void set_cons(int q, logic [15:0] value);
     queue_cons[q] = value;
-    queue_touched[q] = 1'b1;
   endfunction
 
   function automatic void clear_stat(int q);
     queue_drops[q] = '0;
     queue_overflow[q] = 1'b0;
+    queue_stat_changed[q] = 1'b1;
   endfunction
 
   function automatic bit queue_full(int q);
@@ -168,6 +171,7 @@ module gqr_tb_board (
       entry.accept_cycle = accept_cycle;
       expected[queue][port].push_back(entry);
       queue_touched[queue] = 1'b1;
+      queue_used[queue] = 1'b1;
       writes_expected++;
     end
   endfunction
@@ -208,6 +212,7 @@ module gqr_tb_board (
           drops_by_cause[0] += longint'(left);
           queue_drops[q] = (32'(queue_drops[q]) + left > 32'hFFFF) ? 16'hFFFF : queue_drops[q] + 16'(left);
           queue_overflow[q] = 1'b1;
+          queue_stat_changed[q] = 1'b1;
         end else begin
           fail($sformatf("queue %0d: %0d messages never written, first %h", q, left,
                          expected[q][0].size() > 0 ? expected[q][0][0].data : expected[q][1][0].data));

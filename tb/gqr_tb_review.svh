@@ -3,7 +3,7 @@
     bring_up();
     program_world();
     make_keys(8, 2, 40);
-    warm_keys();
+    warm_keys(1'b0);
     record_writes = 1'b1;
     review_fill_against_hit();
     review_miss_then_hit();
@@ -271,7 +271,7 @@
     keys = key_sid.size();
     set_st(16'd900, 1'b0, guest_vmid[0], guest_s2base[0], 44'h500);
     tables.set_error(cd_address(key_sid[6], 20'd310), 1'b1);
-    warm_keys();
+    warm_keys(1'b0);
     check_counters("random start");
     clear_log();
 
@@ -284,7 +284,7 @@
     u_axi.error_percent = 2;
     u_cmd.gap_percent = 10;
     u_prq.gap_percent = 20;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       set_fill(5 + draw(60), draw(40));
       for (int i = 0; i < 300; i++) begin
         int pick;

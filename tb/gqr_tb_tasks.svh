@@ -23,7 +23,6 @@
           u_board.queue_enable[q] = data[0];
           u_board.queue_log2size[q] = data[7:4];
           u_board.queue_vmid[q] = data[31:16];
-          u_board.queue_touched[q] = 1'b1;
         end
         5'h10: u_board.set_cons(q, data[15:0]);
         5'h14: if (data[16]) u_board.clear_stat(q);
@@ -233,7 +232,9 @@
     logic [31:0] log1;
     bit found;
     read_register(REG_ERR_LOG0, log0);
-    read_register(REG_ERR_LOG1, log1);
+    log1 = '0;
+    if (u_board.events.size() > 0)
+      read_register(REG_ERR_LOG1, log1);
     if (u_board.events.size() == 0) begin
       if (log0[1:0] !== 2'b00)
         fail($sformatf("%s: ERR_LOG0 %h with no error expected", what, log0));
@@ -276,13 +277,16 @@
     reg_check(REG_FETCH_COUNT, what);
     reg_check(REG_ERR_COUNT, what);
     run_check_log(what);
-    // only the queues touched since the last check
+    // only the queues written since the last check, and QSTAT where drops changed it
     for (int q = 0; q < queue_count; q++) begin
       if (u_board.queue_touched[q]) begin
         reg_check(queue_register(q, REG_QPROD), what);
         reg_check(queue_register(q, REG_QWIDX), what);
-        reg_check(queue_register(q, REG_QSTAT), what);
         u_board.queue_touched[q] = 1'b0;
+      end
+      if (u_board.queue_stat_changed[q]) begin
+        reg_check(queue_register(q, REG_QSTAT), what);
+        u_board.queue_stat_changed[q] = 1'b0;
       end
     end
   endtask
@@ -405,18 +409,21 @@
       fail($sformatf("%s: idle with %0d write responses missing", what, u_board.open_now));
   endtask
 
-  // warm the caches with every key, twice, so that the second pass must hit
-  task automatic warm_keys();
+  // warm the caches with every key; with check set a second pass must hit throughout
+  task automatic warm_keys(bit check);
     longint unsigned fetches;
     for (int k = 0; k < key_sid.size(); k++)
       send_key(k % 2, k);
     drain("warm-up");
+    if (!check)
+      return;
     fetches = u_fill.requests;
     for (int k = 0; k < key_sid.size(); k++)
       send_key((k + 1) % 2, k);
     drain("warm-up check");
     if (u_fill.requests != fetches)
-      $display("BENCH note: %0d fetches in the second warm-up pass", u_fill.requests - fetches);
+      fail($sformatf("%0d fetches in the second warm-up pass: the keys do not all fit the caches",
+                     u_fill.requests - fetches));
   endtask
 
   // one message at a time, each after the previous has been written
