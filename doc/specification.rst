@@ -521,12 +521,12 @@ stage 1 for a pipeline slot and is answered when it returns from stage 10. An ``
 in the same way, starts the invalidation and is answered when the sweep ends.
 
 A memory test starts from a ``MBIST`` write only when ingress is disabled, the block is idle and no test or
-re-initialization is in progress. The memories belong to the test from its start until the test's busy signal has
-risen and fallen. The core then stays not ready for four cycles and until both the queue state and the caches are
-initialized again, and only then does ``MBIST.DONE`` rise. ``STATUS.IDLE`` is taken from the front and back idle
-signals on two cycles in a row. The counters take their events through a register, so they lag the events by two
-cycles. The error log records the first error of a cycle in the order queue-check drop, front drop, response error,
-and sets LOST when more than one arrives.
+re-initialization is in progress. The memories belong to the test from its start until the test's busy signal has risen
+and fallen, and registers below 0x800 stay readable meanwhile. The core then stays not ready for four cycles and until
+both the queue state and the caches are initialized again, and only then does ``MBIST.DONE`` rise. ``STATUS.IDLE`` is
+taken from the front and back idle signals on two cycles in a row. The counters take their events through a register, so
+they lag the events by two cycles. The error log records the first error of a cycle in the order queue-check drop, front
+drop, response error, and sets LOST when more than one arrives.
 
 Resets
 ------
