@@ -32,20 +32,8 @@ module gqr_tb_reg (
   realtime ack_time = 0;
   realtime request_time = 0;
 
-  logic req_q = 1'b0;
-  logic write_q = 1'b0;
-  logic [11:2] addr_q = '0;
-  logic [31:0] wdata_q = '0;
   logic last_ack = 1'b0;
   logic last_req = 1'b0;
-
-  // inputs of the block change on the falling edge, half a cycle from the edge that samples them
-  always @(negedge reg_clk) begin
-    reg_req <= req_q;
-    reg_write <= write_q;
-    reg_addr <= addr_q;
-    reg_wdata <= wdata_q;
-  end
 
   function automatic void fail(string text);
     errors++;
@@ -62,14 +50,13 @@ module gqr_tb_reg (
     done = 1'b0;
     aborted = 1'b0;
     start = 1'b1;
-    while (!done)
-      @(posedge reg_clk);
+    wait (done);
     rdata = result_data;
     err = result_err;
   endtask
 
+  // handshake rules seen from the requester
   always @(posedge reg_clk) begin
-    // handshake rules seen from the requester
     if (judge && reg_rst_n && reset_cycles >= 3) begin
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
         fail("reg_ack unknown");
@@ -79,11 +66,18 @@ module gqr_tb_reg (
     if (judge && !reg_rst_n && reset_cycles >= 3 && reg_ack !== 1'b0)
       fail("reg_ack high while reg_rst_n is low");
     last_ack <= reg_ack === 1'b1;
-    last_req <= req_q;
-
-    if (!reg_rst_n) begin
+    last_req <= reg_req === 1'b1;
+    if (!reg_rst_n)
       reset_cycles <= 0;
-      req_q <= 1'b0;
+    else if (reset_cycles < 1000)
+      reset_cycles <= reset_cycles + 1;
+  end
+
+  // the requester moves on the falling edge, half a cycle from the block's sampling edge, and samples reg_ack
+  // there as well
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_req <= 1'b0;
       if (phase != IDLE) begin
         aborted = 1'b1;
         done = 1'b1;
@@ -91,16 +85,14 @@ module gqr_tb_reg (
       end
       phase <= IDLE;
     end else begin
-      if (reset_cycles < 1000)
-        reset_cycles <= reset_cycles + 1;
       case (phase)
         IDLE: begin
           if (start && reset_cycles >= delay_after_reset) begin
             start = 1'b0;
-            req_q <= 1'b1;
-            write_q <= start_write;
-            addr_q <= start_addr[11:2];
-            wdata_q <= start_wdata;
+            reg_req <= 1'b1;
+            reg_write <= start_write;
+            reg_addr <= start_addr[11:2];
+            reg_wdata <= start_wdata;
             waited <= 0;
             request_time = $realtime;
             phase <= REQUEST;
@@ -114,12 +106,12 @@ module gqr_tb_reg (
             if (judge && ($isunknown(reg_rdata) || $isunknown(reg_err)))
               fail($sformatf("reg_rdata or reg_err unknown with reg_ack, address %h", start_addr));
             ack_time = $realtime;
-            req_q <= 1'b0;
+            reg_req <= 1'b0;
             waited <= 0;
             phase <= RELEASE;
           end else if (waited > wait_limit) begin
             fail($sformatf("no reg_ack for address %h after %0d cycles", start_addr, waited));
-            req_q <= 1'b0;
+            reg_req <= 1'b0;
             phase <= RELEASE;
           end
         end
