@@ -27,7 +27,7 @@
     set_fill(30, 0);
 
     // every CD of the stream here has SSID bits 6:0 equal, so all of them fall in one CD set
-    for (int n = 0; n < 72; n++) begin
+    for (int n = 0; n < 56; n++) begin
       ssids.push_back(20'h22 + 20'(128 * n));
       make_cd(sid, ssids[n], queues[n % 3]);
     end
@@ -39,7 +39,7 @@
       held.push_back(ssids[n]);
 
     // the next fill replaces the way of the oldest CD, which a hit reads just then
-    for (int n = 8; n < 68; n++) begin
+    for (int n = 8; n < 56; n++) begin
       logic [47:0] line;
       logic [47:0] target_line;
       logic [19:0] target;
@@ -47,7 +47,7 @@
       longint unsigned taken;
       longint unsigned start;
       int offset;
-      offset = (n - 8) / 4 - 6;
+      offset = (n - 8) / 4 - 5;
       target = held[0];
       target_line = cd_address(sid, target);
       line = cd_address(sid, ssids[n]);

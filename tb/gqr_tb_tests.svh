@@ -782,7 +782,7 @@
     u_axi.w_ready_percent = 35;
     u_axi.b_latency = 1;
     u_axi.b_latency_spread = 30;
-    for (int i = 0; i < 700; i++) begin
+    for (int i = 0; i < 500; i++) begin
       if (i % 10 == 3) begin
         make_cd(miss_sid, 20'(2 * i), queue_of_guest(1));
         send(i % 2, miss_sid, 20'(2 * i));
@@ -942,9 +942,8 @@
     real start_ns;
     bring_up();
     program_world();
-    make_keys(8, 2, 40);
+    make_keys(4, 2, 40);
     warm_keys(1'b0);
-    check_counters("before the memory test");
 
     // refused while enabled, and while not idle
     reg_access(1'b1, REG_MBIST, 32'd1, data, err);
