@@ -134,6 +134,8 @@ module gqr_ingress #(
   logic         prq_pop;
   logic [1:0]   cmd_count_next;
   logic [1:0]   prq_count_next;
+  logic [1:0]   cmd_kept;
+  logic [1:0]   prq_kept;
 
   assign cmd_push = cmd_valid && cmd_ready;
   assign prq_push = prq_valid && prq_ready;
@@ -170,7 +172,7 @@ module gqr_ingress #(
     end else if (cmd_push && cmd_count == 2'd0) begin
       cmd_entry0 <= cmd_data;
     end
-    if (cmd_push && (cmd_count_next == 2'd2)) begin
+    if (cmd_push && (cmd_kept == 2'd1)) begin
       cmd_entry1 <= cmd_data;
     end
     if (prq_pop) begin
@@ -178,7 +180,7 @@ module gqr_ingress #(
     end else if (prq_push && prq_count == 2'd0) begin
       prq_entry0 <= prq_data;
     end
-    if (prq_push && (prq_count_next == 2'd2)) begin
+    if (prq_push && (prq_kept == 2'd1)) begin
       prq_entry1 <= prq_data;
     end
   end
@@ -501,14 +503,34 @@ module gqr_ingress #(
   assign key_ssid_b = key_store[key_slot_b][35:16];
 
   // ready, from flops; each accepted message holds a staging slot by stage 1
+  // The credit is formed from registered state and the stage-1 take alone, and the port handshakes of this
+  // cycle only pick among precomputed results, because the valid inputs arrive late in the cycle.
   logic       open;
-  logic [8:0] credit;
-  logic [2:0] waiting_next;
+  logic [9:0] base_credit;
+  logic [2:0] at_least_two;
+  logic [2:0] exactly_one;
+  logic [1:0] pushes;
+  logic       credit_two;
+  logic       credit_one;
+  logic       cmd_room;
+  logic       prq_room;
   logic       last_slot_to_prq;
 
-  assign waiting_next = {1'b0, cmd_count_next} + {1'b0, prq_count_next};
-  assign credit = {1'b0, slot_free_count} - {8'd0, take_msg} - {6'd0, waiting_next};
+  assign cmd_kept = cmd_count - {1'b0, cmd_pop};
+  assign prq_kept = prq_count - {1'b0, prq_pop};
+  assign base_credit = {2'd0, slot_free_count} - {9'd0, take_msg} - {8'd0, cmd_kept} - {8'd0, prq_kept};
   assign open = enable && init_done && front_init_done && !sweep_busy && !mbist_active;
+
+  for (genvar n = 0; n < 3; n++) begin : g_credit
+    assign at_least_two[n] = !base_credit[9] && (base_credit >= 10'(2 + n));
+    assign exactly_one[n] = base_credit == 10'(1 + n);
+  end
+
+  assign pushes = {1'b0, cmd_push} + {1'b0, prq_push};
+  assign credit_two = at_least_two[pushes];
+  assign credit_one = exactly_one[pushes];
+  assign cmd_room = cmd_push ? (cmd_kept != 2'd1) : (cmd_kept != 2'd2);
+  assign prq_room = prq_push ? (prq_kept != 2'd1) : (prq_kept != 2'd2);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -518,11 +540,9 @@ module gqr_ingress #(
       msg_accepted <= 2'd0;
     end else begin
       last_slot_to_prq <= !last_slot_to_prq;
-      cmd_ready <= open && (cmd_count_next != 2'd2) && !credit[8]
-                   && ((credit[7:0] >= 8'd2) || ((credit[7:0] == 8'd1) && last_slot_to_prq));
-      prq_ready <= open && (prq_count_next != 2'd2) && !credit[8]
-                   && ((credit[7:0] >= 8'd2) || ((credit[7:0] == 8'd1) && !last_slot_to_prq));
-      msg_accepted <= {1'b0, cmd_push} + {1'b0, prq_push};
+      cmd_ready <= open && cmd_room && (credit_two || (credit_one && last_slot_to_prq));
+      prq_ready <= open && prq_room && (credit_two || (credit_one && !last_slot_to_prq));
+      msg_accepted <= pushes;
     end
   end
 
