@@ -385,10 +385,16 @@ module gqr_fetch_slots #(
     end
   end
 
-  // stage-2 lookups
+  // stage-2 lookups: the walker's fields are registered first and the IPA is added in the next cycle
   logic [N-1:0]           lookup_request;
   logic                   lookup_found;
   logic [WALKER_BITS-1:0] lookup_index;
+  logic                   lookup_load;
+  logic                   lookup_valid;
+  logic [WALKER_BITS-1:0] lookup_walker;
+  logic [43:0]            lookup_cdptr;
+  logic [19:0]            lookup_ssid;
+  logic [15:0]            lookup_vmid;
   logic                   issue6;
   logic                   s2_fill3;
   logic [43:0]            ipa_sum;
@@ -408,8 +414,26 @@ module gqr_fetch_slots #(
 
   assign lookup_found = |lookup_request;
   assign s2_fill3 = go3 && response_s2 && !response_failed;
-  assign issue6 = lookup_found && !s2_fill3;
-  assign ipa_sum = cdptr[lookup_index] + {24'd0, ssid[lookup_index]};
+  assign issue6 = lookup_valid && !s2_fill3;
+  assign lookup_load = lookup_found && (!lookup_valid || issue6);
+  assign ipa_sum = lookup_cdptr + {24'd0, lookup_ssid};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= lookup_load || (lookup_valid && !issue6);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_load) begin
+      lookup_walker <= lookup_index;
+      lookup_cdptr <= cdptr[lookup_index];
+      lookup_ssid <= ssid[lookup_index];
+      lookup_vmid <= vmid[lookup_index];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -428,8 +452,8 @@ module gqr_fetch_slots #(
       s2_op_ppn <= descriptor[47:12];
     end else begin
       s2_op_fill <= 1'b0;
-      s2_op_walker <= lookup_index;
-      s2_op_vmid <= vmid[lookup_index];
+      s2_op_walker <= lookup_walker;
+      s2_op_vmid <= lookup_vmid;
       s2_op_page <= ipa_sum[43:8];
       s2_op_ppn <= descriptor[47:12];
     end
@@ -473,18 +497,25 @@ module gqr_fetch_slots #(
     end
   end
 
-  // fetch issue
+  // fetch issue: the picked walker's fields are registered first and the address is added in the next cycle
   logic [N-1:0]           fetch_request;
   logic                   fetch_found;
   logic [WALKER_BITS-1:0] fetch_index;
   logic                   load7;
   logic [3:0]             fetch_phase;
+  logic [3:0]             phase7;
+  logic                   stage_valid;
+  logic [WALKER_BITS-1:0] stage_walker;
+  logic [1:0]             stage_kind;
+  logic [15:0]            stage_sid;
+  logic [35:0]            stage_base;
+  logic [43:0]            stage_ipa;
+  logic                   stage_issue;
   logic [43:0]            st_address;
   logic [44:0]            s2_address;
   logic [43:0]            cd_address;
-  logic [42:0]            line7;
-  logic [1:0]             offset7;
-  logic [3:0]             phase7;
+  logic [42:0]            stage_line;
+  logic [1:0]             stage_offset;
 
   for (genvar w = 0; w < N; w++) begin : g_fetch
     assign fetch_request[w] = phase[w] == ST_FETCH || phase[w] == S2_FETCH || phase[w] == CD_FETCH;
@@ -502,27 +533,53 @@ module gqr_fetch_slots #(
     .index   (fetch_index)
   );
 
-  assign load7 = fetch_found && (!fill_req_valid || fill_req_ready);
+  assign stage_issue = stage_valid && (!fill_req_valid || fill_req_ready);
+  assign load7 = fetch_found && (!stage_valid || stage_issue);
   assign fetch_phase = phase[fetch_index];
-
-  // byte address bits 47:4 of a stream-table entry, 47:3 of a stage-2 entry, 47:4 of a CD
-  assign st_address = st_base + {28'd0, sid[fetch_index]};
-  assign s2_address = {s2base[fetch_index], 9'd0} + {9'd0, ipa[fetch_index][43:8]};
-  assign cd_address = {ppn[fetch_index], ipa[fetch_index][7:0]};
 
   always_comb begin
     if (fetch_phase == ST_FETCH) begin
-      line7 = st_address[43:1];
-      offset7 = {st_address[0], 1'b0};
       phase7 = ST_WAIT;
     end else if (fetch_phase == S2_FETCH) begin
-      line7 = s2_address[44:2];
-      offset7 = s2_address[1:0];
       phase7 = S2_WAIT;
     end else begin
-      line7 = cd_address[43:1];
-      offset7 = {cd_address[0], 1'b0};
       phase7 = CD_WAIT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= load7 || (stage_valid && !stage_issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load7) begin
+      stage_walker <= fetch_index;
+      stage_kind <= (fetch_phase == ST_FETCH) ? 2'd0 : (fetch_phase == S2_FETCH) ? 2'd1 : 2'd2;
+      stage_sid <= sid[fetch_index];
+      stage_base <= (fetch_phase == S2_FETCH) ? s2base[fetch_index] : ppn[fetch_index];
+      stage_ipa <= ipa[fetch_index];
+    end
+  end
+
+  // byte address bits 47:4 of a stream-table entry, 47:3 of a stage-2 entry, 47:4 of a CD
+  assign st_address = st_base + {28'd0, stage_sid};
+  assign s2_address = {stage_base, 9'd0} + {9'd0, stage_ipa[43:8]};
+  assign cd_address = {stage_base, stage_ipa[7:0]};
+
+  always_comb begin
+    if (stage_kind == 2'd0) begin
+      stage_line = st_address[43:1];
+      stage_offset = {st_address[0], 1'b0};
+    end else if (stage_kind == 2'd1) begin
+      stage_line = s2_address[44:2];
+      stage_offset = s2_address[1:0];
+    end else begin
+      stage_line = cd_address[43:1];
+      stage_offset = {cd_address[0], 1'b0};
     end
   end
 
@@ -530,14 +587,14 @@ module gqr_fetch_slots #(
     if (!reset_n) begin
       fill_req_valid <= 1'b0;
     end else begin
-      fill_req_valid <= load7 || (fill_req_valid && !fill_req_ready);
+      fill_req_valid <= stage_issue || (fill_req_valid && !fill_req_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load7) begin
-      fill_req_addr <= line7;
-      fill_req_id <= 5'(fetch_index);
+    if (stage_issue) begin
+      fill_req_addr <= stage_line;
+      fill_req_id <= 5'(stage_walker);
     end
   end
 
@@ -701,7 +758,7 @@ module gqr_fetch_slots #(
     assign key_write[w] = (allocate6 || resolve_allocate) && free_index == WALKER_BITS'(w);
     assign st_write[w] = (st_write6 && target6 == WALKER_BITS'(w))
                          || (go3 && response_st && !response_failed && target3[w]);
-    assign ipa_write[w] = issue6 && lookup_index == WALKER_BITS'(w);
+    assign ipa_write[w] = issue6 && lookup_walker == WALKER_BITS'(w);
     assign ppn_write[w] = (result_here && (s2_result_hit || (s2_owner_found && s2_owner_copy)))
                           || (s2_fill3 && target3[w]);
 
@@ -753,7 +810,7 @@ module gqr_fetch_slots #(
             has_cd[w] <= 1'b1;
           end
         end
-        if (issue6 && lookup_index == WALKER_BITS'(w)) begin
+        if (lookup_load && lookup_index == WALKER_BITS'(w)) begin
           phase[w] <= S2_LOOKUP_WAIT;
         end
         if (result_here) begin
@@ -791,8 +848,8 @@ module gqr_fetch_slots #(
       if (result_here) begin
         source[w] <= s2_owner_index;
       end
-      if (load7 && fetch_index == WALKER_BITS'(w)) begin
-        offset[w] <= offset7;
+      if (stage_issue && stage_walker == WALKER_BITS'(w)) begin
+        offset[w] <= stage_offset;
       end
     end
   end
@@ -802,6 +859,6 @@ module gqr_fetch_slots #(
   assign info_vmid = vmid[info_walker];
 
   assign idle = !(|busy) && !response_valid && !install_valid && !fill_req_valid && !probe_valid && !s2_op_valid
-                && !complete_valid;
+                && !complete_valid && !stage_valid && !lookup_valid;
 
 endmodule
