@@ -269,6 +269,9 @@ module gqr_miss_tracker #(
   logic [6:0] pick_slot;
   logic       replay_enter;
   logic       head_remove;
+  logic       drop_stage_valid;
+  logic [6:0] drop_stage_slot;
+  logic [2:0] drop_stage_cause;
 
   assign replay_go = pick_valid && !pick_drop;
   assign replay_enter = replay_go && !stall;
@@ -377,12 +380,13 @@ module gqr_miss_tracker #(
 
   assign need_exists = |need_request;
   assign allocate_allowed = !need_exists;
-  assign resolve_start = resolve_stage == 2'd0 && need_found;
-  assign resolve_read = resolve_stage == 2'd1 && !unknown_drop;
+  assign resolve_start = resolve_stage == 2'd0 && need_found && need_request[need_index];
+  assign resolve_read = resolve_stage == 2'd1 && !drop_stage_valid;
   assign resolve_valid = resolve_stage == 2'd2;
 
   gqr_pick #(
     .COUNT (RECORDS),
+    .GROUP (16),
     .BITS  (7)
   ) u_need_pick (
     .clk     (clk),
@@ -415,24 +419,27 @@ module gqr_miss_tracker #(
     end
   end
 
-  assign key_slot_b = unknown_drop ? unknown_head : resolve_slot;
+  assign key_slot_b = drop_stage_valid ? drop_stage_slot : resolve_slot;
 
   // pick of a VMID-list head that is ready to replay or to be dropped
   logic [RECORDS-1:0] head_request;
+  logic [RECORDS-1:0] drop_request;
   logic               head_found;
   logic [6:0]         head_index;
   logic               head_pick;
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_head
-    assign head_request[i] = record_valid[i] && in_vmid_list[i] && list_head[i]
-                             && (state[i] == READY || state[i] == DROP)
-                             && !(head_remove && pick_slot == 7'(i));
+    logic head_here;
+    assign head_here = record_valid[i] && in_vmid_list[i] && list_head[i] && !(head_remove && pick_slot == 7'(i));
+    assign head_request[i] = head_here && (state[i] == READY || state[i] == DROP);
+    assign drop_request[i] = head_here && state[i] == DROP;
   end
 
-  assign head_pick = head_found;
+  assign head_pick = head_found && head_request[head_index];
 
   gqr_pick #(
     .COUNT (RECORDS),
+    .GROUP (16),
     .BITS  (7)
   ) u_head_pick (
     .clk     (clk),
@@ -449,8 +456,8 @@ module gqr_miss_tracker #(
       pick_drop <= 1'b0;
       pick_slot <= 7'd0;
     end else begin
-      pick_valid <= head_found;
-      pick_drop <= state[head_index] == DROP;
+      pick_valid <= head_pick;
+      pick_drop <= drop_request[head_index];
       pick_slot <= head_index;
     end
   end
@@ -472,19 +479,11 @@ module gqr_miss_tracker #(
   assign append_head = !list_found || tail_leaves;
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_record
-    logic        vmid_clock;
-    logic        queue_clock;
-    logic        walker_clock;
-    logic        cause_clock;
-    logic        next_clock;
-    logic        vmid_enable;
-    logic        queue_enable;
-    logic        walker_enable;
-    logic        next_enable;
+    logic        data_clock;
+    logic        data_enable;
     logic [15:0] vmid_q;
     logic [5:0]  queue_q;
     logic [4:0]  walker_q;
-    logic [2:0]  cause_q;
     logic [6:0]  next_q;
 
     assign record_create[i] = create6 && s6_slot == 7'(i);
@@ -496,76 +495,49 @@ module gqr_miss_tracker #(
     assign next_vmid[i] = vmid_append && tail_match[i];
     assign becomes_head[i] = head_remove && !list_tail[pick_slot] && next[pick_slot] == 7'(i);
 
-    assign vmid_enable = record_create[i] || record_move[i] || (record_complete[i] && !complete_failed);
-    assign queue_enable = record_create[i] || record_complete[i];
-    assign walker_enable = record_create[i] || record_resolve[i];
-    assign next_enable = next_unknown[i] || next_vmid[i];
+    // VMID and queue sit behind a clock gate; the small walker and link fields use enables, because a clock
+    // gate for each of them slowed the simulation of the block twofold
+    assign data_enable = record_create[i] || record_move[i] || (record_complete[i] && !complete_failed);
 
-    gqr_clock_gate u_vmid_gate (
+    gqr_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (vmid_enable),
+      .enable      (data_enable),
       .test_enable (scan_en),
-      .clk_gated   (vmid_clock)
+      .clk_gated   (data_clock)
     );
 
-    gqr_clock_gate u_queue_gate (
-      .clk         (clk),
-      .enable      (queue_enable),
-      .test_enable (scan_en),
-      .clk_gated   (queue_clock)
-    );
-
-    gqr_clock_gate u_walker_gate (
-      .clk         (clk),
-      .enable      (walker_enable),
-      .test_enable (scan_en),
-      .clk_gated   (walker_clock)
-    );
-
-    gqr_clock_gate u_cause_gate (
-      .clk         (clk),
-      .enable      (record_complete[i]),
-      .test_enable (scan_en),
-      .clk_gated   (cause_clock)
-    );
-
-    gqr_clock_gate u_next_gate (
-      .clk         (clk),
-      .enable      (next_enable),
-      .test_enable (scan_en),
-      .clk_gated   (next_clock)
-    );
-
-    always_ff @(posedge vmid_clock) begin
+    always_ff @(posedge data_clock) begin
       if (record_create[i]) begin
         vmid_q <= st_vmid;
+        queue_q <= cd_queue;
       end else if (record_complete[i]) begin
         vmid_q <= complete_vmid;
+        queue_q <= complete_queue;
       end else begin
         vmid_q <= head_vmid;
       end
     end
 
-    always_ff @(posedge queue_clock) begin
-      queue_q <= record_create[i] ? cd_queue : complete_queue;
-    end
-
-    always_ff @(posedge walker_clock) begin
-      walker_q <= record_create[i] ? miss_walker : resolve_walker;
-    end
-
-    always_ff @(posedge cause_clock) begin
-      cause_q <= complete_cause;
-    end
-
-    always_ff @(posedge next_clock) begin
-      next_q <= next_unknown[i] ? s6_slot : append_slot;
+    always_ff @(posedge clk) begin
+      // a dropped record no longer needs its walker and keeps its drop cause there
+      if (record_create[i]) begin
+        walker_q <= miss_walker;
+      end else if (record_resolve[i]) begin
+        walker_q <= resolve_walker;
+      end else if (record_complete[i] && complete_failed) begin
+        walker_q <= {2'd0, complete_cause};
+      end
+      if (next_unknown[i]) begin
+        next_q <= s6_slot;
+      end else if (next_vmid[i]) begin
+        next_q <= append_slot;
+      end
     end
 
     assign vmid[i] = vmid_q;
     assign queue[i] = queue_q;
     assign walker[i] = walker_q;
-    assign cause[i] = cause_q;
+    assign cause[i] = walker_q[2:0];
     assign next[i] = next_q;
 
     always_ff @(posedge clk) begin
@@ -655,27 +627,29 @@ module gqr_miss_tracker #(
     end
   end
 
-  // drops of waiting records, one a cycle, counted once whatever the stall
+  // drops of waiting records, one a cycle, counted once whatever the stall; the key is read a cycle later
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      drop_stage_valid <= 1'b0;
       drop_valid <= 1'b0;
     end else begin
-      drop_valid <= (pick_valid && pick_drop) || unknown_drop;
+      drop_stage_valid <= (pick_valid && pick_drop) || unknown_drop;
+      drop_valid <= drop_stage_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_valid && pick_drop) begin
-      drop_slot <= pick_slot;
-      drop_cause <= cause[pick_slot];
-      drop_sid <= key_sid_a;
-      drop_ssid <= key_ssid_a;
+      drop_stage_slot <= pick_slot;
+      drop_stage_cause <= cause[pick_slot];
     end else begin
-      drop_slot <= unknown_head;
-      drop_cause <= head_info_cause;
-      drop_sid <= key_sid_b;
-      drop_ssid <= key_ssid_b;
+      drop_stage_slot <= unknown_head;
+      drop_stage_cause <= head_info_cause;
     end
+    drop_slot <= drop_stage_slot;
+    drop_cause <= drop_stage_cause;
+    drop_sid <= key_sid_b;
+    drop_ssid <= key_ssid_b;
   end
 
   // idle: no op in the front, no waiting record, no walker busy
@@ -684,7 +658,7 @@ module gqr_miss_tracker #(
       front_idle <= 1'b0;
     end else begin
       front_idle <= ingress_idle && !(|record_valid) && walkers_idle && !p7_valid && !drop_valid
-                    && resolve_stage == 2'd0 && !pick_valid;
+                    && !drop_stage_valid && resolve_stage == 2'd0 && !pick_valid;
     end
   end
 
