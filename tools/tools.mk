@@ -23,3 +23,7 @@ EQUIV_EXE := eqcheck
 EQUIV_JOB := tools/eqcheck_job.py
 EQUIV_WALL_S ?= 3600
 EQUIV_RUN = $(EQUIV_EXE) --config
+
+# The project's own four-state checks, cells without timing: $(call SIM_CHECK,TOP) is followed by a file
+# list and plusargs.
+SIM_CHECK = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -nospecify --seed 1 --top $(1) -f
