@@ -135,3 +135,15 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) eqcheck
+
+# scan shift through every chain of the placed netlist
+.PHONY: scan-sim
+DFT_WORK := build/dft
+KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell
+MEMORY_MODELS := $(MEMORIES:%=rtl/macros/%.sv)
+
+scan-sim: $(PLACED_DEF)
+	mkdir -p $(DFT_WORK)
+	ODB_FILE=$(RESULTS)/3_place.odb NETLIST=$(DFT_WORK)/placed.v $(PNR_RUN) flow/write_netlist.tcl
+	python3 scripts/scan_shift_check.py --netlist $(DFT_WORK)/placed.v --chains $(CHAINS) --cells $(KIT_CELLS) \
+	    --models $(MEMORY_MODELS) --work $(DFT_WORK)/scan --simulator '$(call SIM_CHECK,scan_shift_tb)'
