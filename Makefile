@@ -147,3 +147,9 @@ scan-sim: $(PLACED_DEF)
 	ODB_FILE=$(RESULTS)/3_place.odb NETLIST=$(DFT_WORK)/placed.v $(PNR_RUN) flow/write_netlist.tcl
 	python3 scripts/scan_shift_check.py --netlist $(DFT_WORK)/placed.v --chains $(CHAINS) --cells $(KIT_CELLS) \
 	    --models $(MEMORY_MODELS) --work $(DFT_WORK)/scan --simulator '$(call SIM_CHECK,scan_shift_tb)'
+
+# no unknown control output after reset, on the RTL and the synthesized netlist
+.PHONY: xcheck
+xcheck: $(SYNTH_DIR)/gqr_top.v
+	python3 scripts/xcheck.py --rtl $(RTL_FILES) --netlist $(SYNTH_DIR)/gqr_top.v --cells $(KIT_CELLS) \
+	    --models $(MEMORY_MODELS) --work $(DFT_WORK)/xcheck --simulator '$(call SIM_CHECK,xcheck_tb)'
