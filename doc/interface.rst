@@ -586,7 +586,8 @@ Test ports
    * - ``scan_out``
      - out
      - 16
-     - Chain outputs.
+     - Chain outputs. They are low in the RTL, which has no chains yet. In the layout each follows the last cell
+       of its chain, so in functional mode its value carries no meaning.
 
 In functional mode ``scan_en`` and ``test_mode`` are 0 and the scan clocks are held low. The chains, their groups
 and the shift and capture sequences are described in the specification, section "Test".
