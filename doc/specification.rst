@@ -564,6 +564,11 @@ nothing issued before the reset is answered after it. No port accepts a transfer
 reset or initializing. The bench run ``+test=resets`` applies each reset alone in mid-traffic and makes an access in
 the first cycle after each reset ends.
 
+``make xcheck`` simulates the block in four states from unknown register and memory contents, with both resets
+and then each alone, and requires every control output to be 0 or 1 from the fourth edge of its clock with the
+reset low. The run record "Unknown control outputs after reset" gives its results on the RTL and the synthesized
+netlist.
+
 Clocks and modes
 ----------------
 
@@ -710,6 +715,13 @@ chain would, that flop changes places with the nearest earlier flop of its group
 
 The ASAP7 scan flop has only an inverted output, so a chain inverts its data once for each flop it passes. The chain
 description records each chain's polarity with its cell order.
+
+``make scan-sim`` writes a netlist from the placed database and shifts a random pattern through all 16 chains with
+the staggered clocks, once with ``reg_clk`` in phase with ``scan_clk3`` and once with it 1 ns late. Without delays
+a ``reg_clk`` flop takes the old bit even where no latch stands, so only the late run shows a missing latch at that
+crossing. Each scan output is compared with the bit shifted in one chain length earlier, and every cell with the bit
+that its place in the description implies. The run record "Scan shift through every chain" gives the result on the
+trial placement.
 
 Memories in test
 ~~~~~~~~~~~~~~~~
@@ -1039,7 +1051,8 @@ Chains
 ~~~~~~
 
 The budget's 10,750 flops in 16 chains give chains of about 672 flops. 2% of that is 13 flops, against the one flop of
-difference that the stitching allows.
+difference that the stitching allows. The trial placement (run record "Scan shift through every chain") has 21,655
+scan flops in chains of 1,353 and 1,354 cells, with four lockup latches, on chains 4, 7, 14 and 15.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
