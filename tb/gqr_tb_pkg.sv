@@ -216,9 +216,10 @@ package gqr_tb_pkg;
       return CD_PHYSICAL_PAGE + 36'(next_physical_page);
     endfunction
 
+    // guest pages are drawn over all 36 bits, in blocks of 64 pages, so that every stage-2 tag bit is used
     function logic [35:0] new_guest_page();
       next_guest_page++;
-      return 36'h100 + 36'(next_guest_page * 64);
+      return {30'(draw64()) ^ 30'(next_guest_page), 6'd0};
     endfunction
 
     function logic [47:0] queue_base(int q);

@@ -791,6 +791,18 @@
       end
       send_key((i + 1) % 2, draw(keys));
     end
+
+    // queue register accesses share the stalled pipeline with the messages
+    for (int i = 0; i < 16; i++) begin
+      int k;
+      logic [5:0] idle;
+      k = draw(keys);
+      idle = 6'(40 + i % 4);
+      reg_check(queue_register(key_queue[k], REG_QCFG), "queue register under back-pressure");
+      write_register(queue_register(idle, REG_QBASE_LO), 32'(draw64()));
+      reg_check(queue_register(idle, REG_QBASE_LO), "queue register under back-pressure");
+      reg_check(queue_register(key_queue[k], REG_QBASE_LO), "queue register under back-pressure");
+    end
     drain("random back-pressure");
     check_counters("random back-pressure");
 
@@ -960,6 +972,16 @@
       fail("MBIST started with a message in the block");
     set_fill(10, 0);
     drain("before the memory test");
+
+    // a core reset in the middle of a test leaves nothing behind for the next one
+    mbist_window = 1'b1;
+    reg_access(1'b1, REG_MBIST, 32'd1, data, err);
+    if (err)
+      fail("MBIST refused with the block idle and disabled");
+    cycles(3000);
+    core_reset(8);
+    reg_expect(REG_MBIST, 32'd0, 32'hF000_FFFF, "MBIST after a core reset during the test");
+    program_st_base(48'h0012_3450_0000);
 
     // the test itself
     mbist_window = 1'b1;
