@@ -4,6 +4,8 @@ Design review
 The architecture was reviewed before any design work by reviewers who had no part in it and who had only the
 requirements and the architecture. Findings DR-1 to DR-13 come from that review. A second review of the architecture
 found the cases DR-14 to DR-17 in the miss path and the order rules. The Specification chapter carries every fix.
+``order_messages`` and ``order_pipeline`` are the Murphi models that ``make model`` runs, each also with one rule
+removed at a time.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +24,7 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Fixed. Ingress accepts a message only when a staging slot and a wait record are reserved for it and for every
        message between acceptance and the order check, so the pipeline never stalls behind the check.
      - ``+test=miss``, which fills the waiting capacity at one message a cycle behind an ST miss and checks order
-       and loss.
+       and loss, and ``order_messages``, which reaches every staging slot taken before the order check.
    * - DR-2
      - ``rst_n`` alone in mid-traffic. An AW accepted before the reset, whose W beat waits on ``axi_wready``, is
        abandoned, the next message's W beat completes it in another guest's queue, and a stale fill response on a
@@ -105,7 +107,7 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
        write-backs of the two operations ahead, and the bypass takes them from the stage-10 and stage-11 state
        registers.
      - ``+test=spacing``, with messages to one queue spaced 1 to 8 cycles apart, among other queues and under write
-       back-pressure.
+       back-pressure, and ``order_pipeline``, which fails with a bypass of depth 1.
    * - DR-13
      - The pipeline had no stall, so ``axi_awready`` or ``axi_wready`` held low in cycle 10 left a message with
        nowhere to go after its queue index had been written back.
@@ -113,7 +115,7 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Fixed. AW or W back-pressure fills the write master's three-entry buffer, and a registered stall then holds
        the whole hit pipeline with SRAM outputs in their registers, and ingress stops.
      - ``+test=backpressure``, with long and random ``axi_awready`` and ``axi_wready`` back-pressure, checking
-       order, loss and the producer index.
+       order, loss and the producer index, and ``order_pipeline``, in which a stall is a gap between edges.
    * - DR-14
      - A fill replaces the entry that a message matched between the message's tag read and its data read, so the
        message takes another descriptor's data. A fetch issued after an earlier fetch of the same descriptor has
@@ -123,7 +125,8 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
        message reads them, the fetching slot stays matchable until the write reaches stage 6, and no fill installs a
        descriptor that its probe found present.
      - ``+test=review``, which lands a fill for another CD of the set at every offset from 6 cycles before to 8
-       after a hit.
+       after a hit, and ``order_pipeline``, which fails without the fill's pipeline operations or without both the
+       probe and the matchable slot.
    * - DR-15
      - A message misses in the ST cache and waits on the unknown list. A later message of the same queue hits, joins
        its VMID's list as the first entry, and leaves at once because its descriptors are known, so it is written
@@ -133,7 +136,7 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
        leaves, to the tail of its VMID's list once the ST entry has returned. A later message of the same guest
        therefore always follows the ST miss.
      - ``+test=review``, with an ST miss followed by a hit of the same queue, of the same guest's other queue and of
-       another guest.
+       another guest, and ``order_messages``, which fails when later messages do not join the unknown list.
    * - DR-16
      - A replayed message misses again because its descriptor was evicted after the fill. It then either joins the
        tail of its list behind later messages of its queue, or misses on every replay under eviction pressure and
@@ -141,12 +144,15 @@ found the cases DR-14 to DR-17 in the miss path and the order rules. The Specifi
      - Major
      - Fixed. The fetch slot keeps each descriptor as it returns, and a replay carries the VMID and queue number into
        stage 7 without a second lookup, ahead of every operation in the front stages.
-     - ``+test=review``, in which a waiting message's fill returns while other guests hit every cycle.
+     - ``+test=review``, in which a waiting message's fill returns while other guests hit every cycle, and both
+       models, which fail when a replay enters after the order check or outside stage 7.
    * - DR-17
      - An invalidation removes its entries and is acknowledged while messages already past the lookup still carry
        the old descriptors, and a fill outstanding at the command installs an old descriptor after the sweep.
      - Major
      - Fixed. An invalidation stops ingress and waits until every accepted message has its write response or has
        been dropped and no fetch is outstanding, then sweeps, and is acknowledged after the sweep.
-     - ``+test=review``, with an invalidation by stream while a message of the stream waits on its CD, and
-       ``+test=errors``, with each kind of invalidation written while fetches are outstanding.
+     - ``+test=review``, with an invalidation by stream while a message of the stream waits on its CD,
+       ``+test=errors``, with each kind of invalidation written while fetches are outstanding, and
+       ``order_messages``, which fails without the drain, without the write responses in it, or with the sweep
+       first.

@@ -475,8 +475,12 @@ which counts and logs it.
 
 Cache invalidation (all, by stream, by stream and substream, stage-2 by VMID) is a register command. Ingress ready
 falls at once. The sweep then waits until the front and the back have both been idle on two cycles in a row, which
-means that every earlier message has been written or dropped, no slot is busy and no fetch is outstanding. Only then
-are the selected entries removed.
+means that every earlier message has been written or dropped, every write has its response, no fetch slot is busy
+and no fetch is outstanding. Only then are the selected entries removed. The drain must include the write
+responses, since a write that used an old descriptor could otherwise land after the acknowledge, and the back's
+idle signal counts every write without its response. The sweep must follow the drain, since a fill outstanding at
+the command could otherwise install an old descriptor after the sweep. The cost of the drain is that ingress stops
+for every guest until the slowest outstanding fill and write response have returned.
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +503,179 @@ old descriptor after the acknowledge and no fetch from before the command instal
 
 After a core reset and after the memory test the sweep writes zero into every ST and CD tag word (128 operations,
 with the ST words written for indexes below 64) and clears the stage-2 valid bits, which takes about 130 cycles.
+
+Models of the order rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two Murphi models check the miss path and the hit pipeline as this chapter gives them, with replay into stage 7, a
+fill as a probe and a write, one fetch slot for each key, an invalidation that drains before it sweeps, and the
+memory edges of the stage table. The message model (``order_messages``) takes each lookup and order check as one
+step and checks the lists, fetch slots, fills, errors and invalidation. The pipeline model (``order_pipeline``)
+follows the hit pipeline cycle by cycle with all its memories, the fill's probe and write, replay and the
+queue-state bypass. Both check that the messages of one queue are written in the order in which stage 1 took them,
+counted where each write is pushed into the write master, and that no state is stuck. The message model also checks
+that no descriptor is fetched while it is cached, that the caches hold only current descriptors outside an
+invalidation, and that no write that used a descriptor completes after its invalidation. The pipeline model also
+checks that no key is cached in two ways and that no queue index is used twice.
+
+``make model`` compiles each model with rumur (4 threads, stuck-state detection) and a C compiler at ``-O2
+-mcx16``, and runs it under a 300 s limit. It fails on any error, unreached cover, liveness violation, crash or
+time-out. It then builds each model once more with one rule removed and requires each such run to stop at that
+rule's own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``make model``
+     - States
+     - Rules fired
+     - Time at 4 threads
+     - Result
+   * - ``order_messages``
+     - 723,379
+     - 3,743,157
+     - 53 s
+     - No error, 7 covers reached
+   * - ``order_pipeline``
+     - 570,456
+     - 1,175,765
+     - 45 s
+     - No error, 6 covers reached
+   * - Both models and the ten runs without a rule
+     -
+     -
+     - 4 min 33 s
+     - Pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule removed
+     - Model
+     - The run stops at
+   * - Later messages join the unknown list
+     - ``order_messages``
+     - A write that follows a later message of its queue
+   * - A replay enters after the order check
+     - ``order_messages``
+     - A write that follows a later message of its queue
+   * - A message without a fetch slot looks its key up again
+     - ``order_messages``
+     - A descriptor fetched while cached
+   * - An invalidation waits for the messages
+     - ``order_messages``
+     - A cache holding an old descriptor outside an invalidation
+   * - The sweep follows the drain
+     - ``order_messages``
+     - A cache holding an old descriptor outside an invalidation
+   * - The drain waits for write responses
+     - ``order_messages``
+     - A write that completes after the invalidation of its descriptor
+   * - Bypass depth 2 (set to 1)
+     - ``order_pipeline``
+     - A queue index used twice
+   * - A fill takes a pipeline operation
+     - ``order_pipeline``
+     - A descriptor cached in two ways
+   * - The probe checks presence, and the slot stays matchable until the write
+     - ``order_pipeline``
+     - A descriptor cached in two ways
+   * - A replay enters stage 7
+     - ``order_pipeline``
+     - A write that follows a later message of its queue
+
+The cases of the second review (the design review's DR-14 to DR-17) were real on the architecture as first
+written, and the rules in this chapter close them. The one exception is the starvation of a replay, which needs a
+replay that waits for a free stage 7. A picked head enters on the next edge that is not a stall, so no ingress
+traffic delays it. The models also settled these points.
+
+* A fetch started without a fresh lookup can fetch a descriptor that another message has just fetched and cached.
+  With every fetch slot busy, two messages of one stream wait without a slot. When one slot frees, the first takes
+  it and installs the ST entry and the CD, and the second would take a slot without looking again. One slot for
+  each key, and a second lookup through the pipeline before a waiting message takes a slot, close this.
+* With a bypass of depth 1, two replays of one queue two cycles apart fail. The second reads on the edge on which
+  the first writes, and stage 11 is not bypassed. Read as the architecture first worded it, with the read address
+  taken on the edge that starts cycle 7, the depth would have been 3.
+* Either of two rules alone keeps one way for each key: the fetch slot that stays matchable until the fill's write
+  reaches stage 6, or the probe that skips a descriptor already present. The design has both, and the first also
+  avoids a second fetch.
+* The credit rule holds as stated. At the modelled size every staging slot is taken while a message is still
+  before its order check, and the order check still finds a record.
+* The whole-pipeline stall needs nothing of its own. Every stage, memory access and bypass register holds, so a
+  stall is a gap between two edges in which fills may arrive.
+* Both fixes that the second review offered for each of DR-16 and DR-17 passed at the same sizes in a first
+  version of the models. The other choices were a replay through stage 1 with priority over ingress, and an
+  invalidation that keeps ingress open and marks every live message and outstanding fetch. The replay into stage 7
+  and the draining invalidation were kept because they are simpler to build, at the cost of the drain given above.
+
+The model writer made these decisions. Across an invalidation, a message accepted before the command may use a
+descriptor as it was before or after software changed it, and after the acknowledge nothing uses, caches or still
+writes with the old one. A message accepted before the command may combine an old ST entry with a new CD and be
+dropped for naming a queue of another VMID. Order is checked where a write is pushed to the write master, and
+responses of one queue are taken to return in order by their AXI ID. A fill reads descriptor memory when its request
+leaves. Any way can be a fill's victim, which covers every replacement policy. A full queue is a free choice, not a
+function of a consumer index. A fill's write enters stage 1 at the earliest edge allowed. A fetch slot completes on
+the edge on which its write leaves stage 6, one cycle before the RTL delivers the result, which no message can
+observe. A picked head is always the current head of its list, so two replays of one list are two cycles apart.
+Fetches of keys outside the model can hold fetch slots, which is how a miss without a free slot is reached with two
+streams.
+
+The message model has one substream for each stream, so a CD key is a stream key and copying an ST entry from a slot
+of the same SID is not exercised. The stage-2 fetch is folded into the CD step, and each VMID owns one queue. It
+models invalidation by stream and of all entries, but not by stream and substream or stage-2 by VMID. A run is
+either a capacity part, with fill errors, up to two evictions and fetches of other keys, or an invalidation part,
+with one command and none of those, after which ingress stays closed. Leaving fill errors out of the invalidation
+part halved the states, and drops during a drain are still covered by full-queue and ownership drops. AW and W are
+one write, every response is OKAY, and the producer index, resets and the register port are not modelled.
+
+The pipeline model has one CD set with two ways, two keys (key k of VMID k and queue k), two fetch slots, four
+staging slots and a 2-bit producer index, which covers every write-back that a bypass of depth 2 can miss. It leaves
+out the ST and stage-2 caches, the unknown list and invalidation (all in the message model), fill errors, drops at
+the order check, the second lookup of a message without a fetch slot, queue-register accesses, the cache sweep, the
+skid buffers and the second ingress port, and the write master's buffer and responses. Back-pressure is a gap
+between edges.
+
+Each counterexample of the models is a directed case for the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected at the ports
+   * - Hit behind an ST miss of the same guest (DR-15)
+     - An ST miss of one stream, then a hit of another stream of the same VMID and queue on the other port one
+       cycle later, with the ST fill held for 200 cycles. In a second form, three messages of one stream miss, the
+       first one's ST fill fails, and the third arrives between the second one's ST and CD fills.
+     - No write to the queue before the ST fill returns, then the two in order. In the second form the first is
+       dropped with cause 4 and the other two are written in order.
+   * - Replay keeps its place (DR-16)
+     - A message waits on its fills, and a later message of its stream is sent at every offset from 0 to 12 cycles
+       after the CD fill's handshake, alone and as a pair.
+     - The waiting message first, then the later ones, at every offset.
+   * - Replay not starved (DR-16)
+     - A message of one guest waits on its CD fill while two other guests send hits on both ports for 2,000 cycles.
+     - Its write address within 16 cycles of its fill's handshake.
+   * - Fill against a hit (DR-14)
+     - A full CD set, a hit on the way that the next fill replaces, and a fill for a fifth CD of the set at every
+       offset from 6 cycles before to 8 after the hit's acceptance.
+     - The hit written to its own queue at every offset.
+   * - One fetch for one descriptor (DR-14)
+     - Two messages of one uncached CD, the second at every offset from 6 cycles before to 4 after the first one's
+       fill.
+     - One fill request for the line, the two in order, and a later message of the CD hits.
+   * - Second lookup before a new slot
+     - Every fetch slot busy with held fills, two messages of an uncached stream, then one held fill released.
+     - One fill request each for the stream's ST and CD lines, and the two messages in order.
+   * - Invalidation drains before it sweeps (DR-17)
+     - A message waits on its held CD fill while software changes the CD and writes ``INV``. In other forms the old
+       CD returns during the drain, or a write response is held for 300 cycles.
+     - Ingress closed until the acknowledge, the acknowledge only after the write response, and later messages of
+       the stream written as the new CD says.
+   * - Queue-state bypass (DR-12)
+     - Messages to one queue spaced 1 to 4 cycles apart, and two messages that wait on one fill and replay back to
+       back.
+     - Consecutive write indexes, none repeated.
 
 Register access
 ---------------
