@@ -3,7 +3,8 @@ const
   fetch_count: 2;
   stream_count: 2;
   guest_count: 2;
-  eviction_count: 2;
+  capacity_evictions: 2;
+  invalidation_evictions: 1;
   invalidation_count: 1;
 
   later_messages_join_unknown: true;
@@ -81,7 +82,7 @@ var
   st_cache: array [stream_id] of guest_id;
   cd_cache: array [stream_id] of guest_id;
   memory: array [stream_id] of guest_id;
-  evictions: 0..eviction_count;
+  evictions: 0..capacity_evictions;
   invalidations: 0..invalidation_count;
   ingress_open: boolean;
   invalidating: boolean;
@@ -517,7 +518,7 @@ endruleset;
 -- fill responses
 ruleset f: fetch_id; err: boolean do
   rule "fill response"
-    fetches[f].state = fetching & (!err | !invalidating)
+    fetches[f].state = fetching
   ==>
   var done: boolean;
   begin
@@ -606,7 +607,7 @@ ruleset q: guest_id do
   endrule;
 endruleset;
 
--- capacity evictions
+-- cache evictions
 ruleset s: stream_id; t: table_id do
   rule "evict"
     evictions > 0 & cached(t, s)
@@ -705,10 +706,10 @@ begin
   endfor;
   invalidating := mode;
   if mode then
-    evictions := 0;
+    evictions := invalidation_evictions;
     invalidations := invalidation_count;
   else
-    evictions := eviction_count;
+    evictions := capacity_evictions;
     invalidations := 0;
   endif;
   ingress_open := true;
