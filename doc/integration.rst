@@ -161,8 +161,9 @@ A chain that passes from one group to the next, or from group 3 to the register 
 latch, so the controller needs no extra shift cycle for it. The first cell of a chain captures ``scan_in`` on the
 rising edge of its own group's clock, and ``scan_out`` changes after the rising edge of the clock of the chain's last
 cell. The scan flops have an inverted output, so a chain may invert its data. While ``test_mode`` is high the resets
-come straight from ``rst_n`` and ``reg_rst_n``, and the controller holds both inactive and ``clk`` low while it
-shifts.
+come straight from ``rst_n`` and ``reg_rst_n``. While it shifts the controller holds both resets inactive, ``clk``
+low and every functional input steady. Each scan input and output is timed at 40% of the period of the clock of the
+register at its end of the chain.
 
 Capture is not staggered. The controller gives one pulse of ``clk`` and, 5.0 ns later, one pulse of ``reg_clk``,
 and holds the shift clocks low. Every crossing between the two clocks then captures the value launched by the other

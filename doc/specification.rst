@@ -810,7 +810,42 @@ then captures a value launched by the other clock's earlier edge.
 
 Crossings between ``reg_clk`` and ``clk`` use a four-phase request and acknowledge, each passed through a two-flop
 synchronizer, with the held data qualified by them. Each crossing path is bounded by ``set_max_delay`` of 1.0 ns with
-``-ignore_clock_latency`` and has its hold check cut by a hold-only false path.
+``-ignore_clock_latency`` and has its hold check cut by a hold-only false path. The reset ports are timed from the
+clock edge with the same bound and no hold check, since they enter through synchronizers.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode has its own constraints, and all three share the margins (uncertainty, the OCV derates with twice the
+derate on the memories, a ``BUFx4_ASAP7_75t_R`` driver on every input and 10 fF on every output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Ports
+   * - ``func``
+     - ``clk`` at 1 ns, ``reg_clk`` at 5 ns
+     - ``scan_en`` and ``test_mode`` at 0, scan clocks low
+     - The interface budgets on ``clk`` and ``reg_clk``
+   * - ``shift``
+     - ``scan_clk0`` to ``scan_clk3`` and ``reg_clk`` at 10 ns, staggered
+     - ``scan_en`` and ``test_mode`` at 1, ``clk`` low, both resets inactive, every functional input steady
+     - Outputs at 40% of the period on their unit's shift clock (ingress group 0, write master group 1, fill port
+       group 2, register port ``reg_clk``)
+   * - ``capture``
+     - ``clk`` at 10 ns, ``reg_clk`` at 10 ns rising at 5.0 ns
+     - ``scan_en`` at 0, ``test_mode`` at 1, scan clocks low
+     - Every port at 40% of the period on ``clk`` or ``reg_clk``
+
+In shift the functional inputs serve no chain, and an input that feeds several groups has no single shift edge, so
+the tester holds them steady. Each scan port is timed against the clock of the register at its end of the chain, at
+40% of that clock's period. The layout times the functional and shift clocks in one session, with ``scan_en`` and
+``test_mode`` free and the two sets of clocks physically exclusive behind the group multiplexers, so that repair
+covers both modes. There ``scan_en`` and ``test_mode`` take five cycles of ``clk``, because they change only while
+the tester holds the clocks.
 
 Test
 ----
