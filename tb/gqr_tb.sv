@@ -317,6 +317,7 @@ module gqr_tb;
   `include "gqr_tb_tasks.svh"
   `include "gqr_tb_tests.svh"
   `include "gqr_tb_review.svh"
+  `include "gqr_tb_findings.svh"
   `include "gqr_tb_cases.svh"
   `include "gqr_tb_case_runner.svh"
 

@@ -47,6 +47,15 @@ module gqr_tb_board (
   // expected writes, per queue and port, in acceptance order
   entry_t expected [QUEUES][2][$];
 
+  // messages whose descriptor changed while they waited: either queue, in any place, or a drop where allowed
+  typedef struct {
+    logic [127:0] data;
+    logic [5:0] first_queue;
+    logic [5:0] second_queue;
+    bit may_drop;
+  } floating_t;
+  floating_t floating [$];
+
   // counters
   logic [31:0] msg_count = '0;
   logic [31:0] write_count = '0;
@@ -95,6 +104,7 @@ module gqr_tb_board (
       expected[q][0].delete();
       expected[q][1].delete();
     end
+    floating.delete();
   endfunction
 
   function automatic void reset_model();
@@ -176,6 +186,24 @@ module gqr_tb_board (
     end
   endfunction
 
+  function automatic bit float_message(logic [127:0] data, logic [5:0] second_queue, bit may_drop);
+    floating_t item;
+    for (int q = 0; q < queue_count; q++)
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < expected[q][p].size(); i++)
+          if (expected[q][p][i].data == data) begin
+            item.data = data;
+            item.first_queue = 6'(q);
+            item.second_queue = second_queue;
+            item.may_drop = may_drop;
+            floating.push_back(item);
+            expected[q][p].delete(i);
+            writes_expected--;
+            return 1'b1;
+          end
+    return 1'b0;
+  endfunction
+
   function automatic int waiting();
     int count;
     count = 0;
@@ -190,6 +218,9 @@ module gqr_tb_board (
     for (int q = 0; q < queue_count; q++)
       if (!queue_full(q))
         count += expected[q][0].size() + expected[q][1].size();
+    foreach (floating[i])
+      if (!floating[i].may_drop)
+        count++;
     return count;
   endfunction
 
@@ -203,6 +234,16 @@ module gqr_tb_board (
 
   // after a drain: what is left over must have met a full queue
   function automatic void settle();
+    foreach (floating[i]) begin
+      if (floating[i].may_drop) begin
+        drop_count = drop_count + 1;
+        drops_by_cause[CAUSE_VMID]++;
+        add_event(CAUSE_VMID, floating[i].second_queue, floating[i].data[15:0], floating[i].data[35:16]);
+      end else begin
+        fail($sformatf("message %h, whose CD changed while it waited, was never written", floating[i].data));
+      end
+    end
+    floating.delete();
     for (int q = 0; q < queue_count; q++) begin
       int left;
       left = expected[q][0].size() + expected[q][1].size();
@@ -237,6 +278,14 @@ module gqr_tb_board (
     else if (expected[q][1].size() > 0 && expected[q][1][0].data == message)
       port = 1;
     if (port < 0) begin
+      for (int i = 0; i < floating.size(); i++)
+        if (floating[i].data == message && (floating[i].first_queue == q || floating[i].second_queue == q)) begin
+          floating.delete(i);
+          port = 2;
+          break;
+        end
+    end
+    if (port < 0) begin
       string where;
       where = "";
       for (int p = 0; p < queue_count; p++)
@@ -256,7 +305,7 @@ module gqr_tb_board (
                 break;
               end
       end
-    end else begin
+    end else if (port < 2) begin
       entry = expected[q][port].pop_front();
       if (measure_latency) begin
         int latency;
@@ -273,6 +322,8 @@ module gqr_tb_board (
     if (addr !== want)
       fail($sformatf("queue %0d write at %h, expected %h (WIDX %0d)", q, addr, want, queue_widx[q]));
     queue_widx[q] = queue_widx[q] + 1;
+    queue_touched[q] = 1'b1;
+    queue_used[q] = 1'b1;
     queue_open[q]++;
     writes_seen++;
     last_write_cycle = cycle;

@@ -24,6 +24,8 @@ module gqr_tb_fill (
   bit hold = 1'b0;
   bit hold_line_active = 1'b0;
   logic [42:0] hold_line = '0;
+  bit held_lines [logic [42:0]];
+  bit read_at_request = 1'b0;
 
   // fetch slots as seen from the port
   int slot_count = MISS_ENTRIES;
@@ -31,6 +33,7 @@ module gqr_tb_fill (
   logic [42:0] slot_line [MISS_ENTRIES];
   longint unsigned slot_due [MISS_ENTRIES];
   longint unsigned slot_order [MISS_ENTRIES];
+  logic [255:0] slot_data [MISS_ENTRIES];
 
   // statistics
   longint unsigned cycle = 0;
@@ -44,6 +47,7 @@ module gqr_tb_fill (
   logic [42:0] last_request_line = '0;
   longint unsigned taken_at [logic [42:0]];
   longint unsigned requested_at [logic [42:0]];
+  int request_count [logic [42:0]];
   int errors = 0;
 
   logic req_ready_q = 1'b0;
@@ -90,6 +94,12 @@ module gqr_tb_fill (
     return 64'hFFFF_FFFF_FFFF_FFFF;
   endfunction
 
+  function automatic int requests_of(logic [42:0] line);
+    if (request_count.exists(line))
+      return request_count[line];
+    return 0;
+  endfunction
+
   function automatic longint unsigned requested_cycle(logic [42:0] line);
     if (requested_at.exists(line))
       return requested_at[line];
@@ -107,7 +117,8 @@ module gqr_tb_fill (
     choice = -1;
     eligible = 0;
     for (int i = 0; i < slot_count; i++) begin
-      if (busy[i] && slot_due[i] <= cycle && !(hold_line_active && slot_line[i] == hold_line)) begin
+      if (busy[i] && slot_due[i] <= cycle && !(hold_line_active && slot_line[i] == hold_line)
+          && !held_lines.exists(slot_line[i])) begin
         eligible++;
         if (in_order) begin
           if (choice < 0 || slot_order[i] < slot_order[choice])
@@ -121,7 +132,7 @@ module gqr_tb_fill (
       rsp_valid_q <= 1'b1;
       rsp_id_q <= 5'(choice);
       rsp_slot <= 5'(choice);
-      rsp_data_q <= tables.read_line(slot_line[choice]);
+      rsp_data_q <= read_at_request ? slot_data[choice] : tables.read_line(slot_line[choice]);
       rsp_err_q <= tables.line_has_error(slot_line[choice]);
     end else begin
       rsp_valid_q <= 1'b0;
@@ -159,6 +170,11 @@ module gqr_tb_fill (
           slot_due[fill_req_id] = cycle + 64'(latency) + (latency_spread > 0 ? 64'(draw(latency_spread + 1)) : 64'd0);
           slot_order[fill_req_id] = request_serial;
           requested_at[fill_req_addr] = cycle;
+          slot_data[fill_req_id] = tables.read_line(fill_req_addr);
+          if (request_count.exists(fill_req_addr))
+            request_count[fill_req_addr]++;
+          else
+            request_count[fill_req_addr] = 1;
           request_serial <= request_serial + 1;
           outstanding++;
           if (outstanding > max_outstanding)

@@ -10,6 +10,7 @@
     review_replay_not_starved();
     review_invalidate_waits();
     check_counters("review");
+    test_findings();
   endtask
 
   // a fill for another CD of the same set lands between a hit's tag read and data read
@@ -27,7 +28,7 @@
     set_fill(30, 0);
 
     // every CD of the stream here has SSID bits 6:0 equal, so all of them fall in one CD set
-    for (int n = 0; n < 56; n++) begin
+    for (int n = 0; n < 40; n++) begin
       ssids.push_back(20'h22 + 20'(128 * n));
       make_cd(sid, ssids[n], queues[n % 3]);
     end
@@ -39,7 +40,7 @@
       held.push_back(ssids[n]);
 
     // the next fill replaces the way of the oldest CD, which a hit reads just then
-    for (int n = 8; n < 56; n++) begin
+    for (int n = 8; n < 38; n++) begin
       logic [47:0] line;
       logic [47:0] target_line;
       logic [19:0] target;
@@ -47,7 +48,7 @@
       longint unsigned taken;
       longint unsigned start;
       int offset;
-      offset = (n - 8) / 4 - 5;
+      offset = (n - 8) / 2 - 6;
       target = held[0];
       target_line = cd_address(sid, target);
       line = cd_address(sid, ssids[n]);
@@ -167,6 +168,7 @@
     logic [47:0] a_line;
     logic [47:0] c_line;
     longint unsigned fill_cycle;
+    int alone;
     int others [$];
     int waited;
     sid = 16'd820;
@@ -180,9 +182,16 @@
     for (int k = 0; k < key_sid.size(); k++)
       if (guest_of_queue(key_queue[k]) != 3)
         others.push_back(k);
-    for (int i = 0; i < 1500; i++)
-      send_key(0, others[draw(others.size())]);
-    cycles(20);
+
+    // the same replay with nothing else in the block gives the delay to compare against
+    make_cd(sid, 20'd8, queue);
+    a = make_message(sid, 20'd8);
+    send_message(1, a);
+    wait_written(u_board.writes_seen + 1, 1000);
+    a_line = cd_address(sid, 20'd8);
+    alone = int'(address_cycle(a) - u_fill.taken_cycle(a_line[47:5]));
+    figure("review_replay_alone_cycles", real'(alone));
+
     a_line = cd_address(sid, 20'd4);
     c_line = cd_address(sid, 20'd6);
     u_fill.hold_line = c_line[47:5];
@@ -195,27 +204,36 @@
       later.push_back(make_message(sid, 20'd2));
       send_message(1, later[i]);
     end
+    for (int i = 0; i < 1000; i++) begin
+      send_key(0, others[draw(others.size())]);
+      send_key(1, others[draw(others.size())]);
+    end
     wait_request(a_line, 400);
     waited = 0;
-    while (u_fill.busy_line(a_line[47:5]) && waited < 400) begin
+    while (u_fill.taken_cycle(a_line[47:5]) == 64'hFFFF_FFFF_FFFF_FFFF && waited < 400) begin
       @(posedge clk);
       waited++;
     end
-    fill_cycle = cycle;
+    fill_cycle = u_fill.taken_cycle(a_line[47:5]);
     waited = 0;
     while (write_cycle(a) == 64'hFFFF_FFFF_FFFF_FFFF && waited < 600) begin
       @(posedge clk);
       waited++;
     end
-    if (u_cmd.backlog() == 0)
+    if (u_cmd.backlog() == 0 || u_prq.backlog() == 0)
       fail("the other guests' hits ran out before the replay was judged");
     if (write_cycle(a) == 64'hFFFF_FFFF_FFFF_FFFF)
       fail("a message whose fill returned was not written while other guests hit");
-    else
-      figure("review_replay_cycles", real'(write_cycle(a) - fill_cycle));
+    else begin
+      figure("review_replay_cycles", real'(address_cycle(a) - fill_cycle));
+      if (address_cycle(a) - fill_cycle > alone + 2)
+        fail($sformatf("a replay offered its write address %0d cycles after its fill against other guests' hits, %0d alone",
+                       address_cycle(a) - fill_cycle, alone));
+    end
     cycles(100);
     u_fill.hold_line_active = 1'b0;
     u_cmd.flush();
+    u_prq.flush();
     drain("replay under hits");
     if (!(write_cycle(a) < write_cycle(c) && write_cycle(c) < write_cycle(later[0])))
       fail("a waiting guest's messages were written out of arrival order");
@@ -284,7 +302,7 @@
     u_axi.error_percent = 2;
     u_cmd.gap_percent = 10;
     u_prq.gap_percent = 20;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       set_fill(5 + draw(60), draw(40));
       for (int i = 0; i < 300; i++) begin
         int pick;

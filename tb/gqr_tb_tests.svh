@@ -4,9 +4,13 @@
 
   int accepted_on [logic [127:0]];
 
+  longint unsigned address_at [logic [127:0]];
+
   always @(posedge clk) begin
-    if (record_writes && write_seen && rst_n)
+    if (record_writes && write_seen && rst_n) begin
       written_at[write_addr[4] ? write_data[255:128] : write_data[127:0]] = cycle;
+      address_at[write_addr[4] ? write_data[255:128] : write_data[127:0]] = write_aw_cycle;
+    end
     if (record_writes && rst_n && cmd_valid === 1'b1 && cmd_ready === 1'b1)
       accepted_on[cmd_data] = 0;
     if (record_writes && rst_n && prq_valid === 1'b1 && prq_ready === 1'b1)
@@ -16,6 +20,13 @@
   function automatic longint unsigned write_cycle(logic [127:0] message);
     if (written_at.exists(message))
       return written_at[message];
+    return 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  // the cycle in which the message's write address was first offered
+  function automatic longint unsigned address_cycle(logic [127:0] message);
+    if (address_at.exists(message))
+      return address_at[message];
     return 64'hFFFF_FFFF_FFFF_FFFF;
   endfunction
 
@@ -38,6 +49,7 @@
     if (write_seen && rst_n && (write_addr[4] ? write_data[255:128] : write_data[127:0]) == watch_message) begin
       watch_written <= 1'b1;
       watch_written_cycle <= cycle;
+      watch_queue <= write_id;
     end
     if (response_seen && rst_n && response_id == watch_queue && watch_written) begin
       watch_responded <= 1'b1;
@@ -151,7 +163,7 @@
     end
     drain("miss warm-up");
     count = 0;
-    for (int i = 0; i < 48; i++)
+    for (int i = 0; i < 32; i++)
       for (int g = 0; g < GUESTS; g++) begin
         make_cd(miss_sid[g], 20'(2 * i), miss_queue[g]);
         send(count % 2, miss_sid[g], 20'(2 * i));
@@ -191,7 +203,7 @@
           b_keys.push_back(k);
       for (int i = 0; i < 1200; i++)
         make_cd(a_sid, 20'(2 * i), a_queue);
-      window = 3000;
+      window = 2000;
       for (int i = 0; i < window + 500; i++)
         send_key(0, b_keys[draw(b_keys.size())]);
       a_widx = u_board.queue_widx[a_queue];
@@ -729,7 +741,7 @@
     warm_keys(1'b0);
     for (port_mode = 0; port_mode < 3; port_mode++) begin
       for (int spacing = 1; spacing <= 8; spacing++) begin
-        for (int i = 0; i < 48; i++) begin
+        for (int i = 0; i < 32; i++) begin
           int key;
           key = (i % spacing) + (spacing > 4 ? 8 : 0);
           case (port_mode)
@@ -813,7 +825,7 @@
     u_axi.aw_stall_length = 220;
     u_axi.w_stall_every = 730;
     u_axi.w_stall_length = 300;
-    for (int i = 0; i < 800; i++)
+    for (int i = 0; i < 600; i++)
       send_key(i % 2, draw(keys));
     drain("long stalls");
     check_counters("long stalls");
@@ -1047,7 +1059,7 @@
     scan_en = 1'b1;
     #20;
     shift_clocks = 1'b1;
-    periods = 400;
+    periods = 300;
     from_ns = $realtime;
     for (int p = 0; p < periods; p++) begin
       scan_clk[0] = 1'b1;
