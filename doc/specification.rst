@@ -532,19 +532,19 @@ rule's own check.
      - Time at 4 threads
      - Result
    * - ``order_messages``
-     - 723,379
-     - 3,743,157
-     - 53 s
+     - 813,580
+     - 4,112,092
+     - 62 s
      - No error, 7 covers reached
    * - ``order_pipeline``
      - 570,456
      - 1,175,765
      - 45 s
      - No error, 6 covers reached
-   * - Both models and the ten runs without a rule
+   * - Both models and the ten runs without a rule, from clean
      -
      -
-     - 4 min 33 s
+     - 5 min 7 s
      - Pass
 
 .. list-table::
@@ -623,10 +623,11 @@ streams.
 The message model has one substream for each stream, so a CD key is a stream key and copying an ST entry from a slot
 of the same SID is not exercised. The stage-2 fetch is folded into the CD step, and each VMID owns one queue. It
 models invalidation by stream and of all entries, but not by stream and substream or stage-2 by VMID. A run is
-either a capacity part, with fill errors, up to two evictions and fetches of other keys, or an invalidation part,
-with one command and none of those, after which ingress stays closed. Leaving fill errors out of the invalidation
-part halved the states, and drops during a drain are still covered by full-queue and ownership drops. AW and W are
-one write, every response is OKAY, and the producer index, resets and the register port are not modelled.
+either a capacity part, with fill errors, up to two evictions and fetches of keys outside the model, or an
+invalidation part, with fill errors, at most one eviction and one command, after which ingress stays closed. The
+invalidation part leaves out the fetches of outside keys and a second eviction, because with them the run did not
+finish within 290 s. AW and W are one write, every response is OKAY, and the producer index, resets and the register
+port are not modelled.
 
 The pipeline model has one CD set with two ways, two keys (key k of VMID k and queue k), two fetch slots, four
 staging slots and a 2-bit producer index, which covers every write-back that a bypass of depth 2 can miss. It leaves
@@ -635,7 +636,7 @@ the order check, the second lookup of a message without a fetch slot, queue-regi
 skid buffers and the second ingress port, and the write master's buffer and responses. Back-pressure is a gap
 between edges.
 
-Each counterexample of the models is a directed case for the bench.
+Each counterexample of the models is a directed case in the bench.
 
 .. list-table::
    :header-rows: 1
@@ -643,39 +644,49 @@ Each counterexample of the models is a directed case for the bench.
    * - Case
      - Stimulus
      - Expected at the ports
+     - Bench run
    * - Hit behind an ST miss of the same guest (DR-15)
      - An ST miss of one stream, then a hit of another stream of the same VMID and queue on the other port one
        cycle later, with the ST fill held for 200 cycles. In a second form, three messages of one stream miss, the
        first one's ST fill fails, and the third arrives between the second one's ST and CD fills.
      - No write to the queue before the ST fill returns, then the two in order. In the second form the first is
        dropped with cause 4 and the other two are written in order.
+     - ``+test=review``
    * - Replay keeps its place (DR-16)
      - A message waits on its fills, and a later message of its stream is sent at every offset from 0 to 12 cycles
        after the CD fill's handshake, alone and as a pair.
      - The waiting message first, then the later ones, at every offset.
+     - ``+test=review``
    * - Replay not starved (DR-16)
-     - A message of one guest waits on its CD fill while two other guests send hits on both ports for 2,000 cycles.
-     - Its write address within 16 cycles of its fill's handshake.
+     - A message of one guest waits on its CD fill while two other guests send hits on both ports.
+     - Its write address no later than that of the same replay alone.
+     - ``+test=review``
    * - Fill against a hit (DR-14)
      - A full CD set, a hit on the way that the next fill replaces, and a fill for a fifth CD of the set at every
        offset from 6 cycles before to 8 after the hit's acceptance.
      - The hit written to its own queue at every offset.
+     - ``+test=review``
    * - One fetch for one descriptor (DR-14)
      - Two messages of one uncached CD, the second at every offset from 6 cycles before to 4 after the first one's
        fill.
      - One fill request for the line, the two in order, and a later message of the CD hits.
+     - ``+test=review``
    * - Second lookup before a new slot
      - Every fetch slot busy with held fills, two messages of an uncached stream, then one held fill released.
      - One fill request each for the stream's ST and CD lines, and the two messages in order.
+     - ``+test=review``
    * - Invalidation drains before it sweeps (DR-17)
-     - A message waits on its held CD fill while software changes the CD and writes ``INV``. In other forms the old
-       CD returns during the drain, or a write response is held for 300 cycles.
+     - A message waits on its held CD fill while software changes the CD and writes ``INV``, by stream and of all.
+       In other forms the fill returns the old CD during the drain, the CD moves to another guest's queue, or a
+       write response is held for 300 cycles.
      - Ingress closed until the acknowledge, the acknowledge only after the write response, and later messages of
        the stream written as the new CD says.
+     - ``+test=review``
    * - Queue-state bypass (DR-12)
-     - Messages to one queue spaced 1 to 4 cycles apart, and two messages that wait on one fill and replay back to
+     - Messages to one queue spaced 1 to 8 cycles apart, and two messages that wait on one fill and replay back to
        back.
      - Consecutive write indexes, none repeated.
+     - ``+test=spacing``, and ``+test=review`` for the replays
 
 Register access
 ---------------
