@@ -96,7 +96,6 @@ module gqr_tb;
   logic response_seen;
   logic [5:0] response_id;
   logic [1:0] response_code;
-  logic [63:0] response_cycle;
 
   // outputs are judged only once a reset has acted on them
   logic core_judge = 1'b0;
@@ -222,8 +221,7 @@ module gqr_tb;
     .write_aw_cycle,
     .response_seen,
     .response_id,
-    .response_code,
-    .response_cycle
+    .response_code
   );
 
   gqr_tb_reg u_reg (
@@ -263,22 +261,17 @@ module gqr_tb;
   logic [63:0] random_state = 64'd1;
   int errors = 0;
   longint unsigned cycle = 0;
-  longint unsigned reg_cycle = 0;
   bit enabled = 1'b0;
   bit mbist_window = 1'b0;
-  bit log_match_any = 1'b0;
   bit run_ready = 1'b0;
 
   // acceptance record
   longint unsigned accepted [2];
-  longint unsigned last_accept_cycle [2];
-  logic [127:0] last_accepted [2];
 
   // reset watch
   int core_fall_cycles = 0;
   int core_rise_cycles = 0;
   bit core_initializing = 1'b1;
-  int init_cycles = 0;
   int reg_fall_cycles = 0;
   bit quiet_reported = 1'b0;
 
@@ -325,9 +318,6 @@ module gqr_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  always @(posedge reg_clk)
-    reg_cycle <= reg_cycle + 1;
-
   // accepted messages and their expected outcome
   always @(posedge clk) begin
     if (core_judge && rst_n) begin
@@ -338,14 +328,10 @@ module gqr_tb;
       if (cmd_valid === 1'b1 && cmd_ready === 1'b1 && !u_cmd.was_reset) begin
         predict(0, cmd_data);
         accepted[0] <= accepted[0] + 1;
-        last_accept_cycle[0] <= cycle;
-        last_accepted[0] <= cmd_data;
       end
       if (prq_valid === 1'b1 && prq_ready === 1'b1 && !u_prq.was_reset) begin
         predict(1, prq_data);
         accepted[1] <= accepted[1] + 1;
-        last_accept_cycle[1] <= cycle;
-        last_accepted[1] <= prq_data;
       end
     end
   end
@@ -388,7 +374,6 @@ module gqr_tb;
     end
     if (core_judge && rst_n && core_initializing && axi_bready === 1'b1) begin
       core_initializing <= 1'b0;
-      init_cycles <= core_rise_cycles;
       if (core_rise_cycles > 203)
         fail($sformatf("initialization took %0d cycles after rst_n rose", core_rise_cycles));
     end

@@ -30,8 +30,7 @@ module gqr_tb_axi (
   output logic [63:0]  write_aw_cycle,
   output logic         response_seen,
   output logic [5:0]   response_id,
-  output logic [1:0]   response_code,
-  output logic [63:0]  response_cycle
+  output logic [1:0]   response_code
 );
   import gqr_tb_pkg::*;
 
@@ -76,7 +75,6 @@ module gqr_tb_axi (
   longint unsigned aw_count = 0;
   longint unsigned w_count = 0;
   longint unsigned b_count = 0;
-  longint unsigned error_responses = 0;
   int writes_open = 0;
   longint unsigned aw_first_cycle = 0;
   logic last_aw_wait = 1'b0;
@@ -258,11 +256,8 @@ module gqr_tb_axi (
         response_seen <= 1'b1;
         response_id <= bid_q;
         response_code <= bresp_q;
-        response_cycle <= cycle;
         b_count <= b_count + 1;
         writes_open--;
-        if (bresp_q != 2'b00)
-          error_responses <= error_responses + 1;
       end
       if (!bvalid_q || axi_bready === 1'b1)
         pick_response();

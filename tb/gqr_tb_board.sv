@@ -63,14 +63,11 @@ module gqr_tb_board (
   logic [15:0] err_count = '0;
   event_t events [$];
   longint unsigned writes_seen = 0;
-  longint unsigned writes_expected = 0;
-  longint unsigned drops_by_cause [8];
 
   // hit latency
   bit measure_latency = 1'b0;
   int max_latency = 0;
   longint unsigned latency_samples = 0;
-  longint unsigned last_write_cycle = 0;
   longint unsigned cycle = 0;
 
   // kept up to date every cycle, so that callers read a number and do not repeat the loops
@@ -114,9 +111,6 @@ module gqr_tb_board (
     drop_count = '0;
     err_count = '0;
     events.delete();
-    writes_expected = 0;
-    for (int c = 0; c < 8; c++)
-      drops_by_cause[c] = 0;
   endfunction
 
   initial
@@ -174,7 +168,6 @@ module gqr_tb_board (
       final_cause = CAUSE_VMID;
     if (final_cause != CAUSE_NONE) begin
       drop_count = drop_count + 1;
-      drops_by_cause[final_cause]++;
       add_event(final_cause, queue, data[15:0], data[35:16]);
     end else begin
       entry.data = data;
@@ -182,7 +175,6 @@ module gqr_tb_board (
       expected[queue][port].push_back(entry);
       queue_touched[queue] = 1'b1;
       queue_used[queue] = 1'b1;
-      writes_expected++;
     end
   endfunction
 
@@ -198,7 +190,6 @@ module gqr_tb_board (
             item.may_drop = may_drop;
             floating.push_back(item);
             expected[q][p].delete(i);
-            writes_expected--;
             return 1'b1;
           end
     return 1'b0;
@@ -237,7 +228,6 @@ module gqr_tb_board (
     foreach (floating[i]) begin
       if (floating[i].may_drop) begin
         drop_count = drop_count + 1;
-        drops_by_cause[CAUSE_VMID]++;
         add_event(CAUSE_VMID, floating[i].second_queue, floating[i].data[15:0], floating[i].data[35:16]);
       end else begin
         fail($sformatf("message %h, whose CD changed while it waited, was never written", floating[i].data));
@@ -250,7 +240,6 @@ module gqr_tb_board (
       if (left > 0) begin
         if (queue_full(q)) begin
           drop_count = drop_count + 32'(left);
-          drops_by_cause[0] += longint'(left);
           queue_drops[q] = (32'(queue_drops[q]) + left > 32'hFFFF) ? 16'hFFFF : queue_drops[q] + 16'(left);
           queue_overflow[q] = 1'b1;
           queue_stat_changed[q] = 1'b1;
@@ -326,7 +315,6 @@ module gqr_tb_board (
     queue_used[q] = 1'b1;
     queue_open[q]++;
     writes_seen++;
-    last_write_cycle = cycle;
   endfunction
 
   always @(posedge clk) begin

@@ -20,8 +20,6 @@ module gqr_tb_fill (
   int latency_spread = 0;
   int req_ready_percent = 100;
   int rsp_gap_percent = 0;
-  bit in_order = 1'b0;
-  bit hold = 1'b0;
   bit hold_line_active = 1'b0;
   logic [42:0] hold_line = '0;
   bit held_lines [logic [42:0]];
@@ -32,19 +30,14 @@ module gqr_tb_fill (
   bit busy [MISS_ENTRIES];
   logic [42:0] slot_line [MISS_ENTRIES];
   longint unsigned slot_due [MISS_ENTRIES];
-  longint unsigned slot_order [MISS_ENTRIES];
   logic [255:0] slot_data [MISS_ENTRIES];
 
   // statistics
   longint unsigned cycle = 0;
   longint unsigned requests = 0;
   longint unsigned responses = 0;
-  longint unsigned request_serial = 0;
   int outstanding = 0;
-  int max_outstanding = 0;
   longint unsigned outstanding_sum = 0;
-  longint unsigned last_response_cycle = 0;
-  logic [42:0] last_request_line = '0;
   longint unsigned taken_at [logic [42:0]];
   longint unsigned requested_at [logic [42:0]];
   int request_count [logic [42:0]];
@@ -106,11 +99,6 @@ module gqr_tb_fill (
     return 64'd0;
   endfunction
 
-  function automatic void clear_statistics();
-    max_outstanding = outstanding;
-    outstanding_sum = 0;
-  endfunction
-
   function automatic void pick_response();
     int choice;
     int eligible;
@@ -120,12 +108,8 @@ module gqr_tb_fill (
       if (busy[i] && slot_due[i] <= cycle && !(hold_line_active && slot_line[i] == hold_line)
           && !held_lines.exists(slot_line[i])) begin
         eligible++;
-        if (in_order) begin
-          if (choice < 0 || slot_order[i] < slot_order[choice])
-            choice = i;
-        end else if (draw(eligible) == 0) begin
+        if (draw(eligible) == 0)
           choice = i;
-        end
       end
     end
     if (choice >= 0) begin
@@ -168,20 +152,15 @@ module gqr_tb_fill (
           busy[fill_req_id] = 1'b1;
           slot_line[fill_req_id] = fill_req_addr;
           slot_due[fill_req_id] = cycle + 64'(latency) + (latency_spread > 0 ? 64'(draw(latency_spread + 1)) : 64'd0);
-          slot_order[fill_req_id] = request_serial;
           requested_at[fill_req_addr] = cycle;
           slot_data[fill_req_id] = tables.read_line(fill_req_addr);
           if (request_count.exists(fill_req_addr))
             request_count[fill_req_addr]++;
           else
             request_count[fill_req_addr] = 1;
-          request_serial <= request_serial + 1;
           outstanding++;
-          if (outstanding > max_outstanding)
-            max_outstanding = outstanding;
         end
         requests <= requests + 1;
-        last_request_line <= fill_req_addr;
       end
       if (judge && fill_req_valid !== 1'b0 && fill_req_valid !== 1'b1)
         fail("fill_req_valid unknown");
@@ -197,10 +176,9 @@ module gqr_tb_fill (
         busy[rsp_slot] = 1'b0;
         outstanding--;
         responses <= responses + 1;
-        last_response_cycle <= cycle;
       end
       if (!rsp_valid_q || taken) begin
-        if (hold || (rsp_gap_percent > 0 && draw(100) < rsp_gap_percent))
+        if (rsp_gap_percent > 0 && draw(100) < rsp_gap_percent)
           rsp_valid_q <= 1'b0;
         else
           pick_response();

@@ -30,7 +30,6 @@ module gqr_tb_reg (
   int delay_after_reset = 0;
   longint unsigned accesses = 0;
   realtime ack_time = 0;
-  realtime request_time = 0;
 
   logic last_ack = 1'b0;
   logic last_req = 1'b0;
@@ -94,7 +93,6 @@ module gqr_tb_reg (
             reg_addr <= start_addr[11:2];
             reg_wdata <= start_wdata;
             waited <= 0;
-            request_time = $realtime;
             phase <= REQUEST;
           end
         end

@@ -39,7 +39,6 @@
 
   // a message watched for its write and its response
   logic [127:0] watch_message = '0;
-  longint unsigned watch_written_cycle = 0;
   bit watch_written = 1'b0;
   logic [5:0] watch_queue = '0;
   realtime watch_response_time = 0;
@@ -48,7 +47,6 @@
   always @(posedge clk) begin
     if (write_seen && rst_n && (write_addr[4] ? write_data[255:128] : write_data[127:0]) == watch_message) begin
       watch_written <= 1'b1;
-      watch_written_cycle <= cycle;
       watch_queue <= write_id;
     end
     if (response_seen && rst_n && response_id == watch_queue && watch_written) begin
