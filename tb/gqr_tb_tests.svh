@@ -135,6 +135,41 @@
     check_counters("workload");
   endtask
 
+  // after an invalidation of all, 32 streams fill the 32 stage-2 entries, first with random guest pages and then
+  // with their complements, so that every tag bit of every entry holds both values; each entry must then hit
+  task automatic stage2_entries();
+    logic [35:0] pages [32];
+    set_fill(10, 0);
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [47:0] s2_at [32];
+      int counts [32];
+      invalidate(0, 16'd0, 20'd0);
+      for (int i = 0; i < 32; i++) begin
+        logic [15:0] sid;
+        logic [127:0] st;
+        sid = 16'(16'h3000 + 64 * pass + i);
+        pages[i] = pass == 0 ? {30'(tables.draw64()), 6'(i)} : ~pages[i];
+        set_st(sid, 1'b1, guest_vmid[1], guest_s2base[1], {pages[i], 8'd0});
+        st = st_entry(sid);
+        s2_at[i] = s2_address(st, {pages[i], 12'd0});
+        set_s2(s2_at[i], 1'b1, new_physical_page());
+        make_cd(sid, 20'd0, 6'd1);
+        make_cd(sid, 20'd2, 6'd9);
+        counts[i] = u_fill.requests_of(s2_at[i][47:5]);
+        send(0, sid, 20'd0);
+      end
+      drain("stage-2 entries filled");
+      for (int i = 0; i < 32; i++)
+        send(1, 16'(16'h3000 + 64 * pass + i), 20'd2);
+      drain("stage-2 entries hit");
+      for (int i = 0; i < 32; i++)
+        if (u_fill.requests_of(s2_at[i][47:5]) != counts[i] + 1)
+          fail($sformatf("guest page %h fetched %0d times for two messages, pass %0d", pages[i],
+                         u_fill.requests_of(s2_at[i][47:5]) - counts[i], pass));
+    end
+    check_counters("stage-2 entries");
+  endtask
+
   // misses: throughput at a fill latency, hits under misses, and the waiting capacity
   task automatic test_miss();
     int keys;
@@ -235,6 +270,8 @@
       drain("hit under miss");
       check_counters("hit under miss");
     end
+
+    stage2_entries();
 
     // the waiting capacity, filled at one message a cycle behind an ST miss
     begin
