@@ -195,8 +195,9 @@ that power. Its sources are the M9 straps under its bump pads, so that figure co
 The drops of the levels add, so the chip's budget for the package, the bumps and its own grid must be set apart from
 the block's.
 
-The functional power is estimated at about 40 mW a copy, with 18 mW of it in the twelve SRAMs. That is about
-1.6 W/mm2 over the block. The SRAM figures are estimates, because the macros have typical views only.
+The functional power was first estimated at about 40 mW a copy, with 18 mW of it in the twelve SRAMs, for a block
+of about half the present cell count. Measured figures replace it once the routed block has its power runs. The
+SRAM figures are estimates, because the macros have typical views only.
 
 Hand-off
 --------

@@ -1267,15 +1267,15 @@ The stage-2 compare and select into ``u_s2_data`` must fit the 710 ps. The SRAMs
 turns the hold requirement into margin, and costs the 60 ps in the table on the paths into the SRAMs.
 
 Hold buffers, counted over both modes, must stay under 8% of the cell area, about 1,400 um2 at the 17,588 um2 that
-the outline leaves for cells. SLVT
-cells must make up at most 35% of the instances.
+the outline leaves for cells. SLVT cells must make up at most 35% of the instances.
 
 Chains
 ~~~~~~
 
 The budget's 10,750 flops in 16 chains give chains of about 672 flops. 2% of that is 13 flops, against the one flop of
 difference that the stitching allows. The trial placement (run record "Scan shift through every chain") has 21,655
-scan flops in chains of 1,353 and 1,354 cells, with four lockup latches, on chains 4, 7, 14 and 15.
+scan flops in chains of 1,353 and 1,354 cells, with four lockup latches, on chains 4, 7, 14 and 15. There 2% of the
+longest chain is 27 flops.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1285,5 +1285,7 @@ sign-off holds 3% / 1.25 = 2.4% at the measured power. The functional run uses t
 every cache reads each cycle, with every SRAM adding 1.5 mW. The shift run uses random scan data at the staggered
 shift clocks with the SRAMs at leakage.
 
-Functional power is estimated at about 40 mW, of which 18 mW is in the twelve SRAMs (12 x 1.5 mW). Over the estimated
-core that is about 1.6 W/mm2. The SRAM figures are estimates, since the macros have typical views only.
+Functional power is estimated at about 40 mW, of which 18 mW is in the twelve SRAMs (12 x 1.5 mW). Over the first
+estimate's core of 24,480 um2 that is about 1.6 W/mm2, the density for which the grid was sized. Over the outline's
+core it is about 0.94 W/mm2 for the same power. The SRAM figures are estimates, since the macros have typical views
+only.
