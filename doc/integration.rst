@@ -196,7 +196,7 @@ The drops of the levels add, so the chip's budget for the package, the bumps and
 the block's.
 
 The functional power was first estimated at about 40 mW a copy, with 18 mW of it in the twelve SRAMs, for a block
-of about half the present cell count. Measured figures replace it once the routed block has its power runs. The
+of about half the present cell count. The
 SRAM figures are estimates, because the macros have typical views only.
 
 Hand-off
