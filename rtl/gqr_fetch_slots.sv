@@ -8,6 +8,8 @@ module gqr_fetch_slots #(
   input  logic                   advance,
   input  logic                   initialized,
 
+  input  logic [15:0]            s5_sid,
+  input  logic [19:0]            s5_ssid,
   input  logic                   s6_valid,
   input  logic                   s6_msg,
   input  logic                   s6_probe,
@@ -69,6 +71,8 @@ module gqr_fetch_slots #(
   input  logic [WALKER_BITS-1:0] s2_result_walker,
   input  logic                   s2_result_hit,
   input  logic [35:0]            s2_result_ppn,
+  input  logic [15:0]            s2_result_vmid,
+  input  logic [35:0]            s2_result_page,
 
   output logic                   fill_req_valid,
   input  logic                   fill_req_ready,
@@ -241,10 +245,46 @@ module gqr_fetch_slots #(
   assign probe_result = s6_act && s6_probe;
   assign fill_done = s6_act && s6_fill_write;
 
+  // The key compares run on the op in stage 5 and are registered as it moves to stage 6; while it stays in
+  // stage 6 the register keeps its value. A walker that takes a key is compared with the key of the op that
+  // will be in stage 6 in the next cycle, and a walker freed since drops out through busy.
+  logic [N-1:0] key_match5;
+  logic [N-1:0] sid_match5;
+  logic [N-1:0] key_match_q;
+  logic [N-1:0] sid_match_q;
+  logic [15:0]  next_sid;
+  logic [19:0]  next_ssid;
+  logic         next_sid_match;
+  logic         next_key_match;
+  logic         take_key;
+
+  for (genvar w = 0; w < N; w++) begin : g_match5
+    assign sid_match5[w] = sid[w] == s5_sid;
+    assign key_match5[w] = sid_match5[w] && ssid[w] == s5_ssid;
+  end
+
+  assign next_sid = advance ? s5_sid : s6_sid;
+  assign next_ssid = advance ? s5_ssid : s6_ssid;
+  assign next_sid_match = key_sid_bus == next_sid;
+  assign next_key_match = next_sid_match && key_ssid_bus == next_ssid;
+  assign take_key = allocate6 || resolve_allocate;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < N; w++) begin
+      if (take_key && free_index == WALKER_BITS'(w)) begin
+        key_match_q[w] <= next_key_match;
+        sid_match_q[w] <= next_sid_match;
+      end else if (advance) begin
+        key_match_q[w] <= key_match5[w];
+        sid_match_q[w] <= sid_match5[w];
+      end
+    end
+  end
+
   // a walker owns a stream-table fetch while it fetches the entry or holds it
   for (genvar w = 0; w < N; w++) begin : g_match6
-    assign key_match[w] = busy[w] && (sid[w] == s6_sid) && (ssid[w] == s6_ssid);
-    assign st_owner[w] = (sid[w] == s6_sid) && (has_st[w] || phase[w] == ST_FETCH || phase[w] == ST_WAIT)
+    assign key_match[w] = busy[w] && key_match_q[w];
+    assign st_owner[w] = sid_match_q[w] && (has_st[w] || phase[w] == ST_FETCH || phase[w] == ST_WAIT)
                          && !(s6_probe && s6_walker == WALKER_BITS'(w));
   end
 
@@ -352,7 +392,7 @@ module gqr_fetch_slots #(
 
   // Wait while stage 6 or a stage-2 result writes walkers, so that no walker merges onto a fetch in the cycle
   // in which that fetch's result is handed to the walkers merged on it.
-  assign go3 = response_valid && !take6 && !s2_result_valid && !(response_install && install_valid)
+  assign go3 = response_valid && !take6 && !s2_result_valid && !result_valid && !(response_install && install_valid)
                && (response_st || response_s2 || response_cd);
   assign consume3 = go3 || (response_valid && !(response_st || response_s2 || response_cd));
 
@@ -377,8 +417,9 @@ module gqr_fetch_slots #(
     end
   end
 
+  // captured whenever the register is free, so the valid input reaches only the valid flop
   always_ff @(posedge clk) begin
-    if (fill_rsp_valid && fill_rsp_ready) begin
+    if (fill_rsp_ready) begin
       response_walker <= WALKER_BITS'(fill_rsp_id);
       response_error <= fill_rsp_err;
       response_line <= fill_rsp_data;
@@ -414,7 +455,18 @@ module gqr_fetch_slots #(
 
   assign lookup_found = |lookup_request;
   assign s2_fill3 = go3 && response_s2 && !response_failed;
-  assign issue6 = lookup_valid && !s2_fill3;
+  // lookups leave at most every other cycle, so each result has seen the previous one applied before its
+  // merge search
+  logic issue6_last;
+  assign issue6 = lookup_valid && !s2_fill3 && !issue6_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue6_last <= 1'b0;
+    end else begin
+      issue6_last <= issue6;
+    end
+  end
   assign lookup_load = lookup_found && (!lookup_valid || issue6);
   assign ipa_sum = lookup_cdptr + {24'd0, lookup_ssid};
 
@@ -459,38 +511,59 @@ module gqr_fetch_slots #(
     end
   end
 
-  // stage-2 results: a miss merges onto a walker that fetches or holds the same entry
+  // stage-2 results: a miss merges onto a walker that fetches or holds the same entry. The search uses the
+  // key that the stage-2 cache returns and is registered; its outcome is applied one cycle later, and fills
+  // wait in both cycles, so no merge is missed.
   logic [WALKER_BITS-1:0] result_walker;
   logic [N-1:0]           s2_owner;
-  logic                   s2_owner_found;
-  logic [WALKER_BITS-1:0] s2_owner_index;
-  logic                   s2_owner_copy;
+  logic [N-1:0]           s2_owner_q;
+  logic                   result_valid;
+  logic                   result_hit;
+  logic [35:0]            result_hit_ppn;
+  logic                   result_owner_found;
+  logic [WALKER_BITS-1:0] result_owner_index;
+  logic                   result_owner_copy;
+  logic [35:0]            result_ppn;
   logic [3:0]             phase6b;
 
-  assign result_walker = s2_result_walker;
-
   for (genvar w = 0; w < N; w++) begin : g_s2_owner
-    assign s2_owner[w] = (result_walker != WALKER_BITS'(w)) && busy[w] && (vmid[w] == vmid[result_walker])
-                         && (ipa[w][43:8] == ipa[result_walker][43:8])
+    assign s2_owner[w] = (s2_result_walker != WALKER_BITS'(w)) && busy[w] && (vmid[w] == s2_result_vmid)
+                         && (ipa[w][43:8] == s2_result_page)
                          && (has_ppn[w] || phase[w] == S2_FETCH || phase[w] == S2_WAIT);
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= s2_result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_walker <= s2_result_walker;
+    result_hit <= s2_result_hit;
+    result_hit_ppn <= s2_result_ppn;
+    s2_owner_q <= s2_owner;
+  end
+
   always_comb begin
-    s2_owner_index = '0;
+    result_owner_index = '0;
     for (int w = N - 1; w >= 0; w--) begin
-      if (s2_owner[w]) begin
-        s2_owner_index = WALKER_BITS'(w);
+      if (s2_owner_q[w]) begin
+        result_owner_index = WALKER_BITS'(w);
       end
     end
   end
 
-  assign s2_owner_found = |s2_owner;
-  assign s2_owner_copy = has_ppn[s2_owner_index];
+  assign result_owner_found = |s2_owner_q;
+  assign result_owner_copy = has_ppn[result_owner_index];
+  assign result_ppn = result_hit ? result_hit_ppn : ppn[result_owner_index];
 
   always_comb begin
-    if (s2_result_hit || (s2_owner_found && s2_owner_copy)) begin
+    if (result_hit || (result_owner_found && result_owner_copy)) begin
       phase6b = CD_FETCH;
-    end else if (s2_owner_found) begin
+    end else if (result_owner_found) begin
       phase6b = S2_MERGED;
     end else begin
       phase6b = S2_FETCH;
@@ -533,7 +606,16 @@ module gqr_fetch_slots #(
     .index   (fetch_index)
   );
 
-  assign stage_issue = stage_valid && (!fill_req_valid || fill_req_ready);
+  // The adds are registered once more before the request register, which loads only when empty, so the
+  // ready input reaches only its valid flop.
+  logic                   sum_valid;
+  logic                   sum_issue;
+  logic [WALKER_BITS-1:0] sum_walker;
+  logic [42:0]            sum_line;
+  logic [1:0]             sum_offset;
+
+  assign sum_issue = sum_valid && !fill_req_valid;
+  assign stage_issue = stage_valid && (!sum_valid || sum_issue);
   assign load7 = fetch_found && (!stage_valid || stage_issue);
   assign fetch_phase = phase[fetch_index];
 
@@ -585,16 +667,23 @@ module gqr_fetch_slots #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      sum_valid <= 1'b0;
       fill_req_valid <= 1'b0;
     end else begin
-      fill_req_valid <= stage_issue || (fill_req_valid && !fill_req_ready);
+      sum_valid <= stage_issue || (sum_valid && !sum_issue);
+      fill_req_valid <= sum_issue || (fill_req_valid && !fill_req_ready);
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_issue) begin
-      fill_req_addr <= stage_line;
-      fill_req_id <= 5'(stage_walker);
+      sum_walker <= stage_walker;
+      sum_line <= stage_line;
+      sum_offset <= stage_offset;
+    end
+    if (sum_issue) begin
+      fill_req_addr <= sum_line;
+      fill_req_id <= 5'(sum_walker);
     end
   end
 
@@ -741,10 +830,8 @@ module gqr_fetch_slots #(
   assign ipa_bus = ipa_sum;
 
   always_comb begin
-    if (s2_result_valid && s2_result_hit) begin
-      ppn_bus = s2_result_ppn;
-    end else if (s2_result_valid) begin
-      ppn_bus = ppn[s2_owner_index];
+    if (result_valid) begin
+      ppn_bus = result_ppn;
     end else begin
       ppn_bus = descriptor[47:12];
     end
@@ -754,12 +841,12 @@ module gqr_fetch_slots #(
     logic take6_here;
     logic result_here;
     assign take6_here = take6 && target6 == WALKER_BITS'(w);
-    assign result_here = s2_result_valid && result_walker == WALKER_BITS'(w);
+    assign result_here = result_valid && result_walker == WALKER_BITS'(w);
     assign key_write[w] = (allocate6 || resolve_allocate) && free_index == WALKER_BITS'(w);
     assign st_write[w] = (st_write6 && target6 == WALKER_BITS'(w))
                          || (go3 && response_st && !response_failed && target3[w]);
     assign ipa_write[w] = issue6 && lookup_walker == WALKER_BITS'(w);
-    assign ppn_write[w] = (result_here && (s2_result_hit || (s2_owner_found && s2_owner_copy)))
+    assign ppn_write[w] = (result_here && (result_hit || (result_owner_found && result_owner_copy)))
                           || (s2_fill3 && target3[w]);
 
     always_ff @(posedge clk) begin
@@ -815,7 +902,7 @@ module gqr_fetch_slots #(
         end
         if (result_here) begin
           phase[w] <= phase6b;
-          has_ppn[w] <= s2_result_hit || (s2_owner_found && s2_owner_copy);
+          has_ppn[w] <= result_hit || (result_owner_found && result_owner_copy);
         end
         if (load7 && fetch_index == WALKER_BITS'(w)) begin
           phase[w] <= phase7;
@@ -846,10 +933,10 @@ module gqr_fetch_slots #(
         end
       end
       if (result_here) begin
-        source[w] <= s2_owner_index;
+        source[w] <= result_owner_index;
       end
-      if (stage_issue && stage_walker == WALKER_BITS'(w)) begin
-        offset[w] <= stage_offset;
+      if (sum_issue && sum_walker == WALKER_BITS'(w)) begin
+        offset[w] <= sum_offset;
       end
     end
   end
@@ -859,6 +946,6 @@ module gqr_fetch_slots #(
   assign info_vmid = vmid[info_walker];
 
   assign idle = !(|busy) && !response_valid && !install_valid && !fill_req_valid && !probe_valid && !s2_op_valid
-                && !complete_valid && !stage_valid && !lookup_valid;
+                && !complete_valid && !stage_valid && !sum_valid && !lookup_valid && !result_valid;
 
 endmodule

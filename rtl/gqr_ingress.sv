@@ -82,6 +82,9 @@ module gqr_ingress #(
   output logic [5:0]             s4_st_index,
   output logic [6:0]             s4_cd_index,
 
+  output logic [15:0]            s5_sid,
+  output logic [19:0]            s5_ssid,
+
   output logic                   s6_valid,
   output logic                   s6_msg,
   output logic                   s6_probe,
@@ -459,6 +462,9 @@ module gqr_ingress #(
   assign s4_ssid_tag = ssid4[19:7];
   assign s4_st_index = st_index4;
   assign s4_cd_index = cd_index4;
+
+  assign s5_sid = sid5;
+  assign s5_ssid = ssid5;
 
   assign s6_valid = valid6;
   assign s6_msg = op6[MSG];

@@ -7,6 +7,8 @@ module gqr_miss_tracker #(
   input  logic         stall,
   input  logic         initialized,
 
+  input  logic [15:0]  s5_sid,
+  input  logic [19:0]  s5_ssid,
   input  logic         s6_valid,
   input  logic         s6_msg,
   input  logic         s6_probe,
@@ -75,6 +77,8 @@ module gqr_miss_tracker #(
   input  logic [4:0]   s2_result_walker,
   input  logic         s2_result_hit,
   input  logic [35:0]  s2_result_ppn,
+  input  logic [15:0]  s2_result_vmid,
+  input  logic [35:0]  s2_result_page,
 
   output logic         fill_req_valid,
   input  logic         fill_req_ready,
@@ -138,6 +142,8 @@ module gqr_miss_tracker #(
     .scan_en          (scan_en),
     .advance          (advance),
     .initialized      (initialized),
+    .s5_sid           (s5_sid),
+    .s5_ssid          (s5_ssid),
     .s6_valid         (s6_valid),
     .s6_msg           (s6_msg),
     .s6_probe         (s6_probe),
@@ -194,6 +200,8 @@ module gqr_miss_tracker #(
     .s2_result_walker (s2_result_walker),
     .s2_result_hit    (s2_result_hit),
     .s2_result_ppn    (s2_result_ppn),
+    .s2_result_vmid   (s2_result_vmid),
+    .s2_result_page   (s2_result_page),
     .fill_req_valid   (fill_req_valid),
     .fill_req_ready   (fill_req_ready),
     .fill_req_addr    (fill_req_addr),
@@ -226,7 +234,7 @@ module gqr_miss_tracker #(
   logic [6:0] unknown_tail;
   logic [7:0] unknown_count;
   logic       unknown_nonempty;
-  assign unknown_nonempty = unknown_count != 8'd0;
+  logic [7:0] unknown_count_next;
 
   // unknown head, seen one cycle late
   logic       head_info_valid;
@@ -236,7 +244,6 @@ module gqr_miss_tracker #(
   logic [15:0] head_info_vmid;
   logic [2:0] head_info_cause;
   logic       head_info_walker_st;
-  logic [15:0] head_info_walker_vmid;
   logic       head_usable;
   logic [15:0] head_vmid;
 
@@ -254,14 +261,13 @@ module gqr_miss_tracker #(
     head_info_slot <= unknown_head;
     head_info_state <= state[unknown_head];
     head_info_known <= vmid_known[unknown_head];
-    head_info_vmid <= vmid[unknown_head];
+    head_info_vmid <= vmid_known[unknown_head] ? vmid[unknown_head] : info_vmid;
     head_info_cause <= cause[unknown_head];
     head_info_walker_st <= info_has_st && state[unknown_head] == WAIT;
-    head_info_walker_vmid <= info_vmid;
   end
 
   assign head_usable = head_info_valid && unknown_nonempty && head_info_slot == unknown_head;
-  assign head_vmid = head_info_known ? head_info_vmid : head_info_walker_vmid;
+  assign head_vmid = head_info_vmid;
 
   // replay and head-drop pick, registered
   logic       pick_valid;
@@ -284,7 +290,6 @@ module gqr_miss_tracker #(
   logic [RECORDS-1:0] tail_match;
   logic               list_found;
   logic [6:0]         tail_slot;
-  logic               tail_leaves;
 
   assign search_vmid = unknown_nonempty ? head_vmid : st_vmid;
 
@@ -304,20 +309,54 @@ module gqr_miss_tracker #(
     end
   end
 
-  // the found tail is the head leaving in this cycle, so the appended record becomes the head
-  assign tail_leaves = head_remove && (tail_slot == pick_slot) && list_head[pick_slot];
+  // A waiting message's record is written one cycle after its order check, from registers, so that the
+  // check's search ends at a few registers. The next check sees that record through the pending registers.
+  logic        pend_valid;
+  logic [6:0]  pend_slot;
+  logic        pend_to_unknown;
+  logic [15:0] pend_vmid;
+  logic        pend_known;
+  logic [1:0]  pend_state;
+  logic [4:0]  pend_walker;
+  logic        pend_tail_found;
+  logic [6:0]  pend_tail_slot;
+  logic        pend_head;
+  logic        pend_head_now;
+  logic        pend_complete;
+  logic        pend_vmid_append;
+
+  // an unknown-list head that moves to its VMID's list is linked there one cycle later in the same way
+  logic        move_valid;
+  logic [6:0]  move_slot;
+  logic [15:0] move_vmid;
+  logic        move_tail_found;
+  logic [6:0]  move_tail_slot;
+  logic        move_head;
+  logic        move_head_now;
+  logic        move_match;
 
   // stage 6 order check
   logic hit6;
   logic pass6;
   logic create6;
   logic to_unknown;
+  logic unknown6;
+  logic pend_match;
+  logic list_found6;
+  logic tail_found6;
+  logic [6:0] tail_slot6;
   logic [1:0] state6;
 
   assign hit6 = st_hit && cd_hit;
-  assign pass6 = hit6 && !unknown_nonempty && !list_found;
+  assign unknown6 = unknown_nonempty || (pend_valid && pend_to_unknown);
+  assign pend_match = pend_valid && !pend_to_unknown && pend_vmid == st_vmid;
+  assign move_match = move_valid && move_vmid == st_vmid;
+  assign list_found6 = list_found || pend_match || move_match;
+  assign tail_found6 = pend_match || move_match || (|tail_match);
+  assign tail_slot6 = pend_match ? pend_slot : move_match ? move_slot : tail_slot;
+  assign pass6 = hit6 && !unknown6 && !list_found6;
   assign create6 = msg6 && !pass6;
-  assign to_unknown = unknown_nonempty || !st_hit;
+  assign to_unknown = unknown6 || !st_hit;
 
   always_comb begin
     if (hit6) begin
@@ -329,6 +368,32 @@ module gqr_miss_tracker #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pend_valid <= 1'b0;
+    end else begin
+      pend_valid <= create6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pend_slot <= s6_slot;
+    pend_to_unknown <= to_unknown;
+    pend_vmid <= st_vmid;
+    pend_known <= st_hit;
+    pend_state <= state6;
+    pend_walker <= miss_walker;
+    pend_tail_found <= tail_found6;
+    pend_tail_slot <= tail_slot6;
+    pend_head <= !tail_found6;
+  end
+
+  // the tail found a cycle ago may have left since, as the head of its list, or may leave now
+  assign pend_head_now = pend_head || !record_valid[pend_tail_slot]
+                         || (head_remove && pend_tail_slot == pick_slot && list_head[pick_slot]);
+  assign pend_complete = complete_valid && pend_valid && pend_state == WAIT && pend_walker == complete_walker;
+  assign pend_vmid_append = pend_valid && !pend_to_unknown && pend_tail_found;
+
   // unknown head: moves to its VMID's list once the VMID is known, or leaves as a drop
   logic unknown_move;
   logic unknown_drop;
@@ -339,12 +404,40 @@ module gqr_miss_tracker #(
                         && (head_info_known || head_info_walker_st);
   assign unknown_drop = head_usable && head_info_state == DROP && !(pick_valid && pick_drop);
   assign unknown_leave = unknown_move || unknown_drop;
-  assign unknown_append = create6 && to_unknown;
+  assign unknown_append = pend_valid && pend_to_unknown;
 
-  logic vmid_append;
   logic [6:0] append_slot;
-  assign vmid_append = (create6 && !to_unknown) || unknown_move;
-  assign append_slot = unknown_move ? unknown_head : s6_slot;
+  assign append_slot = move_valid ? move_slot : pend_slot;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      move_valid <= 1'b0;
+    end else begin
+      move_valid <= unknown_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    move_slot <= unknown_head;
+    move_vmid <= head_vmid;
+    move_tail_found <= |tail_match;
+    move_tail_slot <= tail_slot;
+    move_head <= !list_found;
+  end
+
+  assign move_head_now = move_head || !record_valid[move_tail_slot]
+                         || (head_remove && move_tail_slot == pick_slot && list_head[pick_slot]);
+
+  // the occupancy flag is a register of its own, because it selects the search key
+  assign unknown_count_next = unknown_count + {7'd0, unknown_append} - {7'd0, unknown_leave};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unknown_nonempty <= 1'b0;
+    end else begin
+      unknown_nonempty <= unknown_count_next != 8'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -352,12 +445,12 @@ module gqr_miss_tracker #(
       unknown_tail <= 7'd0;
       unknown_count <= 8'd0;
     end else begin
-      unknown_count <= unknown_count + {7'd0, unknown_append} - {7'd0, unknown_leave};
+      unknown_count <= unknown_count_next;
       if (unknown_append) begin
-        unknown_tail <= s6_slot;
+        unknown_tail <= pend_slot;
       end
       if (unknown_append && (!unknown_nonempty || (unknown_leave && unknown_head == unknown_tail))) begin
-        unknown_head <= s6_slot;
+        unknown_head <= pend_slot;
       end else if (unknown_leave) begin
         unknown_head <= next[unknown_head];
       end
@@ -473,10 +566,6 @@ module gqr_miss_tracker #(
   logic [RECORDS-1:0] next_unknown;
   logic [RECORDS-1:0] next_vmid;
   logic [RECORDS-1:0] becomes_head;
-  logic               append_head;
-
-  // an appended record heads its list when the list was empty or its only record leaves now
-  assign append_head = !list_found || tail_leaves;
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_record
     logic        data_clock;
@@ -486,18 +575,22 @@ module gqr_miss_tracker #(
     logic [4:0]  walker_q;
     logic [6:0]  next_q;
 
-    assign record_create[i] = create6 && s6_slot == 7'(i);
-    assign record_complete[i] = complete_valid && record_valid[i] && state[i] == WAIT && walker[i] == complete_walker;
+    logic write6;
+    assign write6 = msg6 && s6_slot == 7'(i);
+    assign record_create[i] = pend_valid && pend_slot == 7'(i);
+    assign record_complete[i] = (complete_valid && record_valid[i] && state[i] == WAIT && walker[i] == complete_walker)
+                                || (pend_complete && pend_slot == 7'(i));
     assign record_leave[i] = (head_remove && pick_slot == 7'(i)) || (unknown_drop && unknown_head == 7'(i));
-    assign record_move[i] = unknown_move && unknown_head == 7'(i);
+    assign record_move[i] = move_valid && move_slot == 7'(i);
     assign record_resolve[i] = resolve_valid && resolve_joined && resolve_slot == 7'(i);
     assign next_unknown[i] = unknown_append && unknown_nonempty && unknown_tail == 7'(i);
-    assign next_vmid[i] = vmid_append && tail_match[i];
+    assign next_vmid[i] = (pend_vmid_append && pend_tail_slot == 7'(i))
+                          || (move_valid && move_tail_found && move_tail_slot == 7'(i));
     assign becomes_head[i] = head_remove && !list_tail[pick_slot] && next[pick_slot] == 7'(i);
 
     // VMID and queue sit behind a clock gate; the small walker and link fields use enables, because a clock
     // gate for each of them slowed the simulation of the block twofold
-    assign data_enable = record_create[i] || record_move[i] || (record_complete[i] && !complete_failed);
+    assign data_enable = write6 || record_move[i] || (record_complete[i] && !complete_failed);
 
     gqr_clock_gate u_data_gate (
       .clk         (clk),
@@ -506,21 +599,22 @@ module gqr_miss_tracker #(
       .clk_gated   (data_clock)
     );
 
+    // every message in stage 6 writes its slot's fields; only a waiting one makes the record valid
     always_ff @(posedge data_clock) begin
-      if (record_create[i]) begin
+      if (write6) begin
         vmid_q <= st_vmid;
         queue_q <= cd_queue;
       end else if (record_complete[i]) begin
         vmid_q <= complete_vmid;
         queue_q <= complete_queue;
       end else begin
-        vmid_q <= head_vmid;
+        vmid_q <= move_vmid;
       end
     end
 
     always_ff @(posedge clk) begin
       // a dropped record no longer needs its walker and keeps its drop cause there
-      if (record_create[i]) begin
+      if (write6) begin
         walker_q <= miss_walker;
       end else if (record_resolve[i]) begin
         walker_q <= resolve_walker;
@@ -528,7 +622,7 @@ module gqr_miss_tracker #(
         walker_q <= {2'd0, complete_cause};
       end
       if (next_unknown[i]) begin
-        next_q <= s6_slot;
+        next_q <= pend_slot;
       end else if (next_vmid[i]) begin
         next_q <= append_slot;
       end
@@ -551,11 +645,11 @@ module gqr_miss_tracker #(
       end else begin
         if (record_create[i]) begin
           record_valid[i] <= 1'b1;
-          in_vmid_list[i] <= !to_unknown;
-          vmid_known[i] <= st_hit;
-          list_head[i] <= !to_unknown && append_head;
-          list_tail[i] <= !to_unknown;
-          state[i] <= state6;
+          in_vmid_list[i] <= !pend_to_unknown;
+          vmid_known[i] <= pend_known;
+          list_head[i] <= !pend_to_unknown && pend_head_now;
+          list_tail[i] <= !pend_to_unknown;
+          state[i] <= pend_state;
         end
         if (record_complete[i]) begin
           state[i] <= complete_failed ? DROP : READY;
@@ -569,7 +663,7 @@ module gqr_miss_tracker #(
         if (record_move[i]) begin
           in_vmid_list[i] <= 1'b1;
           vmid_known[i] <= 1'b1;
-          list_head[i] <= append_head;
+          list_head[i] <= move_head_now;
           list_tail[i] <= 1'b1;
         end
         if (next_vmid[i]) begin
@@ -658,7 +752,7 @@ module gqr_miss_tracker #(
       front_idle <= 1'b0;
     end else begin
       front_idle <= ingress_idle && !(|record_valid) && walkers_idle && !p7_valid && !drop_valid
-                    && !drop_stage_valid && resolve_stage == 2'd0 && !pick_valid;
+                    && !drop_stage_valid && resolve_stage == 2'd0 && !pick_valid && !pend_valid && !move_valid;
     end
   end
 

@@ -17,6 +17,8 @@ module gqr_s2_cache #(
   output logic [WALKER_BITS-1:0] result_walker,
   output logic                   result_hit,
   output logic [35:0]            result_ppn,
+  output logic [15:0]            result_vmid,
+  output logic [35:0]            result_page,
 
   input  logic                   clear_all,
   input  logic                   clear_vmid_valid,
@@ -158,6 +160,10 @@ module gqr_s2_cache #(
   logic                   lookup_d;
   logic                   hit_d;
   logic [WALKER_BITS-1:0] walker_d;
+  logic [15:0]            vmid_c;
+  logic [35:0]            page_c;
+  logic [15:0]            vmid_d;
+  logic [35:0]            page_d;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -172,13 +178,19 @@ module gqr_s2_cache #(
   always_ff @(posedge clk) begin
     hit_c <= hit;
     walker_c <= key_walker;
+    vmid_c <= key_vmid[0];
+    page_c <= key_page[0];
     hit_d <= hit_c;
     walker_d <= walker_c;
+    vmid_d <= vmid_c;
+    page_d <= page_c;
   end
 
   assign result_valid = lookup_d;
   assign result_walker = walker_d;
   assign result_hit = hit_d;
   assign result_ppn = data_rdata[35:0];
+  assign result_vmid = vmid_d;
+  assign result_page = page_d;
 
 endmodule

@@ -201,6 +201,8 @@ module gqr_top #(
   logic [12:0]            s4_ssid_tag;
   logic [5:0]             s4_st_index;
   logic [6:0]             s4_cd_index;
+  logic [15:0]            s5_sid;
+  logic [19:0]            s5_ssid;
   logic                   s6_valid;
   logic                   s6_msg;
   logic                   s6_probe;
@@ -259,6 +261,8 @@ module gqr_top #(
   logic [WALKER_BITS-1:0] s2_result_walker;
   logic                   s2_result_hit;
   logic [35:0]            s2_result_ppn;
+  logic [15:0]            s2_result_vmid;
+  logic [35:0]            s2_result_page;
 
   // queue writer and write master
   logic         axi_idle;
@@ -450,6 +454,8 @@ module gqr_top #(
     .s4_ssid_tag         (s4_ssid_tag),
     .s4_st_index         (s4_st_index),
     .s4_cd_index         (s4_cd_index),
+    .s5_sid              (s5_sid),
+    .s5_ssid             (s5_ssid),
     .s6_valid            (s6_valid),
     .s6_msg              (s6_msg),
     .s6_probe            (s6_probe),
@@ -697,6 +703,8 @@ module gqr_top #(
     .result_walker    (s2_result_walker),
     .result_hit       (s2_result_hit),
     .result_ppn       (s2_result_ppn),
+    .result_vmid      (s2_result_vmid),
+    .result_page      (s2_result_page),
     .clear_all        (s2_clear_all),
     .clear_vmid_valid (s2_clear_vmid_valid),
     .clear_vmid       (s2_clear_vmid),
@@ -797,6 +805,8 @@ module gqr_top #(
     .scan_en          (scan_en),
     .stall            (stall),
     .initialized      (core_initialized),
+    .s5_sid           (s5_sid),
+    .s5_ssid          (s5_ssid),
     .s6_valid         (s6_valid),
     .s6_msg           (s6_msg),
     .s6_probe         (s6_probe),
@@ -860,6 +870,8 @@ module gqr_top #(
     .s2_result_walker (s2_result_walker),
     .s2_result_hit    (s2_result_hit),
     .s2_result_ppn    (s2_result_ppn),
+    .s2_result_vmid   (s2_result_vmid),
+    .s2_result_page   (s2_result_page),
     .fill_req_valid   (fill_req_valid),
     .fill_req_ready   (fill_req_ready),
     .fill_req_addr    (fill_req_addr),
