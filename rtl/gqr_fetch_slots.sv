@@ -204,6 +204,8 @@ module gqr_fetch_slots #(
 
   logic [N-1:0] busy;
   logic [N-1:0] free;
+  logic         resolve_allocate;
+  logic         result_valid;
   for (genvar w = 0; w < N; w++) begin : g_busy
     assign busy[w] = phase[w] != FREE;
     assign free[w] = phase[w] == FREE;
@@ -325,7 +327,6 @@ module gqr_fetch_slots #(
   logic [N-1:0]           resolve_match;
   logic                   resolve_found;
   logic [WALKER_BITS-1:0] resolve_index;
-  logic                   resolve_allocate;
 
   for (genvar w = 0; w < N; w++) begin : g_match_resolve
     assign resolve_match[w] = busy[w] && (sid[w] == resolve_sid) && (ssid[w] == resolve_ssid);
@@ -517,7 +518,6 @@ module gqr_fetch_slots #(
   logic [WALKER_BITS-1:0] result_walker;
   logic [N-1:0]           s2_owner;
   logic [N-1:0]           s2_owner_q;
-  logic                   result_valid;
   logic                   result_hit;
   logic [35:0]            result_hit_ppn;
   logic                   result_owner_found;
