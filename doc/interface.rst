@@ -152,7 +152,7 @@ The fill port, north edge, fetches descriptors from memory, one 32-byte line per
 
 Every request gets exactly one response, with the request's ``fill_req_id``. Responses may come in any order and
 after any delay. A fetch slot is not reused until its response has been taken, so at most ``MISS_ENTRIES``
-requests are outstanding. ``MISS_ENTRIES`` is 16 in this design. ``fill_rsp_ready`` may be low for some cycles
+requests are outstanding. ``MISS_ENTRIES`` is 8 in this design. ``fill_rsp_ready`` may be low for some cycles
 while the block makes room for the fill in its pipeline.
 
 Descriptors
