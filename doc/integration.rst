@@ -115,6 +115,9 @@ The input delay is the part of the cycle that the neighbour and the wires betwee
 register, and the output delay is the part that they need after the block's output register. The ingress ready
 outputs come from flops. The AXI ready and response inputs are registered at the port.
 
+The fill responder sees at most eight requests outstanding, one for each fetch slot, and at most one new request
+every second cycle.
+
 Register port
 -------------
 

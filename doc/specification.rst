@@ -78,8 +78,9 @@ and the key store of every staging slot. The miss tracker holds the fetch slots 
 round-robin picker (``gqr_pick``). The queue writer holds the staging slot pool (``gqr_slot_pool``), and the write
 master the per-queue counts of writes without a response (``gqr_pending_writes``).
 
-``MISS_ENTRIES`` is 16. It moves the size of the block more than any other parameter, and values from 8 to 24 are
-allowed. Miss throughput follows from it as ``MISS_ENTRIES`` fetches per fill latency.
+``MISS_ENTRIES`` is 8. It moves the size of the block more than any other parameter, and values from 8 to 24 are
+allowed. The trial synthesis put the block far above its planned size, so the lowest value was chosen. Miss
+throughput follows from it as ``MISS_ENTRIES`` fetches per fill latency.
 
 Clock multiplexers, clock gates, synchronizers and every SRAM sit behind wrappers. ``gqr_clock_mux`` selects a group
 clock (``u_clock_mux0`` to ``u_clock_mux3``). ASAP7 has no two-input multiplexer cell, so it is an ``AO22x2`` cell
@@ -370,12 +371,18 @@ A lookup can need up to three fetches, one after another.
 The miss tracker has ``MISS_ENTRIES`` fetch slots. Each slot serves one key (SID and SSID), walks it through the ST,
 stage-2 and CD steps that it needs, and holds the VMID, S2BASE, CDPTR, ``IPA[47:4]`` and PPN as they become known. A
 slot has at most one fetch outstanding, and ``fill_req_id`` is its number. Each fetch is one fill request and one
-256-bit response, from which the descriptor is taken at the offset recorded when the request left. Fill responses
-are taken one at a time into a 256-bit register, and ``fill_rsp_ready`` comes from a flop.
+256-bit response, from which the descriptor is taken at the offset recorded when the request left. The slots that
+need a fetch are served in turn. A slot's fields and then the address sums are registered before the request
+register, which loads only when it is empty, so at most one request leaves every second cycle. Fill responses are
+taken one at a time into a 256-bit register, and ``fill_rsp_ready`` comes from a flop and rises one cycle after
+``axi_bready``.
 
 The stage-2 cache is looked up only on this path. Its 32 comparators of about 52 bits each take one key, which is
 registered four times, once for each group of eight entries, to split the fan-out, and the compare and select drive the
-address of ``u_s2_data`` in the same cycle, within the 710 ps budget.
+address of ``u_s2_data`` in the same cycle, within the 710 ps budget. Each entry's tag sits behind its own clock
+gate. The result (hit, PPN and the key looked up) returns three cycles after the miss tracker's request register,
+and lookups leave at most every second cycle, so each result is seen before the next lookup's merge search. A
+stage-2 fill compares first and writes only an absent entry.
 
 Stage 1 takes one operation a cycle, in this order of priority: a step of the cache sweep for initialization or
 invalidation, a fill's probe or write, the second lookup of a waiting message that found no free fetch slot, a
@@ -442,7 +449,7 @@ are these.
    other message joins the tail of its VMID's list.
 3. Only the head of the unknown list leaves it. It moves to the tail of its VMID's list once the VMID is known, from
    its own record or from the ST entry that its fetch slot holds, or it leaves as a drop. The later messages of the
-   unknown list follow it in turn, so every VMID's list stays in arrival order.
+   unknown list follow it in turn, at most one every second cycle, so every VMID's list stays in arrival order.
 4. The heads of the VMID lists that are ready or dropped are picked in turn, one a cycle. A picked head replays or is
    dropped, and it stays at the head of its list until it has entered stage 7.
 5. A replay carries the VMID and queue number that its fetch slot returned and is not looked up again. An eviction
@@ -452,7 +459,9 @@ are these.
 7. A queue belongs to the one VMID that software writes with the queue's base. A message whose CD names a queue of
    another VMID is dropped and logged.
 
-An ST miss therefore holds every later message until its ST entry has returned, because its guest is not known
+A record is linked into its list one cycle after its order check, and the next check sees it through a bypass of
+the pending record, so two messages checked in consecutive cycles keep their order. An ST miss therefore holds every
+later message until its ST entry has returned, because its guest is not known
 until then. From then on only the later messages of its guest stay behind it, and a later message of another guest
 may be written first, since it cannot name a queue of that guest without being dropped. Hits of other guests pass
 misses until the staging buffer is full.
@@ -1185,7 +1194,7 @@ Cells and flops
    * - Stage-2 cache
      - 6,500
      - 1,850
-   * - Miss tracker (16 fetch slots, wait lists)
+   * - Miss tracker (fetch slots, wait lists)
      - 11,000
      - 2,400
    * - Queue writer
@@ -1207,8 +1216,8 @@ Cells and flops
      - 48,500
      - 10,750
 
-The block is planned at about 48,000 cells, and ``MISS_ENTRIES`` is the parameter that trial synthesis may move to
-reach it. The limit on the synthesized count is a ceiling, not a target.
+The block is planned at about 48,000 cells. ``MISS_ENTRIES`` is the parameter that moves the size most, and it is
+set to its lowest value, 8. The limit on the synthesized count is a ceiling, not a target.
 
 Area
 ~~~~
