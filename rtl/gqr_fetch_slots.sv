@@ -1,5 +1,5 @@
 module gqr_fetch_slots #(
-  parameter int MISS_ENTRIES = 16,
+  parameter int MISS_ENTRIES = 8,
   parameter int WALKER_BITS = 5
 ) (
   input  logic                   clk,

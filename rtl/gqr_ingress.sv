@@ -2,6 +2,7 @@ module gqr_ingress #(
   parameter int WALKER_BITS = 5
 ) (
   input  logic                   clk,
+  input  logic                   clk_keys_high,
   input  logic                   reset_n,
   input  logic                   scan_en,
 
@@ -484,15 +485,26 @@ module gqr_ingress #(
   assign stg_write_data = head;
 
   // key store, one word per staging slot
+  localparam int KEYS_LOW = 80;
+
   logic [35:0] key_store [128];
 
   for (genvar i = 0; i < 128; i++) begin : g_key
     logic        key_clock;
     logic        key_enable;
     logic [35:0] key_q;
+    logic        slot_clock;
+
+    // the upper words run on another group clock to even out the shift groups
+    if (i < KEYS_LOW) begin : g_low
+      assign slot_clock = clk;
+    end else begin : g_high
+      assign slot_clock = clk_keys_high;
+    end
+
     assign key_enable = take_msg && (alloc_slot == 7'(i));
     gqr_clock_gate u_key_gate (
-      .clk         (clk),
+      .clk         (slot_clock),
       .enable      (key_enable),
       .test_enable (scan_en),
       .clk_gated   (key_clock)

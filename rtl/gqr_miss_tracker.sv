@@ -1,7 +1,8 @@
 module gqr_miss_tracker #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 8
 ) (
   input  logic         clk,
+  input  logic         clk_records_high,
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic         stall,
@@ -97,6 +98,7 @@ module gqr_miss_tracker #(
 );
 
   localparam int RECORDS = 128;
+  localparam int RECORDS_LOW = 48;
   localparam logic [1:0] WAIT = 2'd0;
   localparam logic [1:0] READY = 2'd1;
   localparam logic [1:0] NEED = 2'd2;
@@ -574,6 +576,14 @@ module gqr_miss_tracker #(
     logic [5:0]  queue_q;
     logic [4:0]  walker_q;
     logic [6:0]  next_q;
+    logic        record_clock;
+
+    // the upper records run on another group clock to even out the shift groups
+    if (i < RECORDS_LOW) begin : g_low
+      assign record_clock = clk;
+    end else begin : g_high
+      assign record_clock = clk_records_high;
+    end
 
     logic write6;
     assign write6 = msg6 && s6_slot == 7'(i);
@@ -593,7 +603,7 @@ module gqr_miss_tracker #(
     assign data_enable = write6 || record_move[i] || (record_complete[i] && !complete_failed);
 
     gqr_clock_gate u_data_gate (
-      .clk         (clk),
+      .clk         (record_clock),
       .enable      (data_enable),
       .test_enable (scan_en),
       .clk_gated   (data_clock)
@@ -612,7 +622,7 @@ module gqr_miss_tracker #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge record_clock) begin
       // a dropped record no longer needs its walker and keeps its drop cause there
       if (write6) begin
         walker_q <= miss_walker;
@@ -634,7 +644,7 @@ module gqr_miss_tracker #(
     assign cause[i] = walker_q[2:0];
     assign next[i] = next_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge record_clock) begin
       if (!reset_n) begin
         record_valid[i] <= 1'b0;
         in_vmid_list[i] <= 1'b0;

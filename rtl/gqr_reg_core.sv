@@ -1,5 +1,5 @@
 module gqr_reg_core #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         reset_n,

@@ -1,5 +1,5 @@
 module gqr_top #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -382,6 +382,7 @@ module gqr_top #(
     .WALKER_BITS (WALKER_BITS)
   ) u_ingress (
     .clk                 (clock_group0),
+    .clk_keys_high       (clock_group1),
     .reset_n             (core_reset_n),
     .scan_en             (scan_en),
     .cmd_valid           (cmd_valid),
@@ -801,6 +802,7 @@ module gqr_top #(
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_miss_tracker (
     .clk              (clock_group2),
+    .clk_records_high (clock_group3),
     .reset_n          (core_reset_n),
     .scan_en          (scan_en),
     .stall            (stall),
