@@ -26,7 +26,7 @@ Units
      - ``gqr_ingress``, ``u_ingress``
      - Two skid-buffered valid/ready ports and a round-robin arbiter that takes one message a cycle.
      -
-     - 0
+     - 0, key-store words 80 to 127 in 1
    * - ST cache
      - ``gqr_st_cache``, ``u_st_cache``
      - 256 entries in 64 sets of 4 ways, keyed by stream ID.
@@ -46,7 +46,7 @@ Units
      - ``gqr_miss_tracker``, ``u_miss_tracker``
      - ``MISS_ENTRIES`` fetch slots, the wait lists, order and replay.
      -
-     - 2
+     - 2, wait records 48 to 127 in 3
    * - Queue writer
      - ``gqr_queue_writer``, ``u_queue_writer``
      - Queue-state read, modify and write, address generation and the staging buffer.
@@ -886,42 +886,45 @@ and the register side by ``reg_clk``.
      - Shift clock
      - Rising edge
      - Units
-     - Flops (estimate)
-     - Share (estimate)
+     - Flops
+     - Share
    * - 0
      - ``scan_clk0``
      - 0
-     - Ingress, ST cache, CD cache and their seven SRAM wrappers
-     - 2,600
-     - 25%
+     - Ingress except key-store words 80 to 127, ST cache, CD cache and their seven SRAM wrappers
+     - 4,717
+     - 23.7%
    * - 1
      - ``scan_clk1``
      - 2.5 ns
-     - Stage-2 cache and its SRAM wrapper, memory BIST, write master
-     - 2,450
-     - 23%
+     - Stage-2 cache and its SRAM wrapper, memory BIST, write master, key-store words 80 to 127 of the ingress
+     - 5,072
+     - 25.5%
    * - 2
      - ``scan_clk2``
      - 5.0 ns
-     - Miss tracker
-     - 2,400
-     - 23%
+     - Miss tracker except wait records 48 to 127 (fetch slots, wait records 0 to 47, order check and replay)
+     - 5,290
+     - 26.6%
    * - 3
      - ``scan_clk3``
      - 7.5 ns
      - Queue writer and its four register-file wrappers, register file, ``clk`` side of the register port, core
-       reset synchronizer
-     - 3,000
-     - 29%
+       reset synchronizer, wait records 48 to 127 of the miss tracker
+     - 4,832
+     - 24.3%
    * - ``reg_clk``
      - ``reg_clk``
      - 7.5 ns
      - ``reg_clk`` side of the register port, register reset synchronizer
-     -
+     - 85
      -
 
-Each group must hold 20% to 30% of the scan flops. The flop counts are the budget's, with the SRAM wrappers' flops
-left out, and the miss tracker's count moves most with ``MISS_ENTRIES``.
+Each group must hold 20% to 30% of the scan flops of groups 0 to 3. The counts are those of the synthesized netlist
+with ``MISS_ENTRIES`` at 8, each flop placed in the group whose multiplexer drives its clock. The key-store words
+and wait records of the upper staging slots are clocked from another group's clock to bring every group near 25%,
+and each of these register banks is on one clock. Outside shift every group clock is ``clk``, so the split does not
+change behaviour. The fetch slots move with ``MISS_ENTRIES`` and stay in group 2.
 
 Chains
 ~~~~~~
