@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV, 10% on the memories and 30 ps of setup uncertainty. Before the clock tree, clocks are
+ideal and wires are estimated from placement. Memory timing rests on typical-only views, so every slack
+that passes through a memory is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS func (ps)
+     - TNS func (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - Trial synthesis and placement
+     - trial synthesis, 86,074 cells
+     - detailed placement
+     - -240.6
+     - -62,912
+     - +27.0
+     - 0.0998 (global placement)
+     - not routed
+     - 16,355
+   * - Checks of the flow seen to fail
+     - trial synthesis with planted faults
+     - stopped, as planted
+     -
+     -
+     -
+     -
+     -
+     -
