@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 
 MASK48 = (1 << 48) - 1
-MISS_ENTRIES = 16
+MISS_ENTRIES = 8
 STAGING_SLOTS = 128
 QUEUES = 64
 ID_VALUE = 0x47515201

@@ -117,7 +117,7 @@ def test_two_errors_in_one_group_leave_the_log_uncertain():
 def test_registers_reset_and_reserved_bits():
     block = gm.Block()
     assert block.read_register(gm.REGISTERS["ID"])[0] == 0x47515201
-    assert block.read_register(gm.REGISTERS["CONFIG"])[0] == 0x8010
+    assert block.read_register(gm.REGISTERS["CONFIG"])[0] == 0x8008
     block.write_register(gm.REGISTERS["CTRL"], 0xFFFFFFFE)
     assert block.read_register(gm.REGISTERS["CTRL"])[0] == 0
     block.write_register(gm.REGISTERS["ST_BASE_LO"], 0xFFFFFFFF)

@@ -1,7 +1,7 @@
 package gqr_tb_pkg;
 
   // block constants
-  localparam int MISS_ENTRIES = 16;
+  localparam int MISS_ENTRIES = 8;
   localparam int STAGING_SLOTS = 128;
   localparam int QUEUES = 64;
   localparam int GUESTS = 8;

@@ -196,7 +196,7 @@
     end
     drain("miss warm-up");
     count = 0;
-    for (int i = 0; i < 32; i++)
+    for (int i = 0; i < 16; i++)
       for (int g = 0; g < GUESTS; g++) begin
         make_cd(miss_sid[g], 20'(2 * i), miss_queue[g]);
         send(count % 2, miss_sid[g], 20'(2 * i));
