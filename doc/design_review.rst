@@ -72,26 +72,30 @@ removed at a time.
      - Fixed. M8 and M9 are sized for about half the stock sheet resistance, the grid is proved at placement with
        the router's static analysis on the bump sources, and copies are placed at 100 um multiples so that each
        sees the same map.
-     - IR drop at placement in the trial run, and the sign-off IR check in the functional and shift runs.
+     - The static drop at placement in the run record "Trial synthesis and placement", and the sign-off IR check
+       of the functional and shift workloads.
    * - DR-8
      - The cell-count limit of 96,000 lets the size check pass up to 144,000 cells, three times the requirement.
      - Major
      - No change. The limit is a ceiling on the synthesized count. The planned size stays at 48,000 cells, reached
        by setting ``MISS_ENTRIES`` at trial synthesis and recorded with that run.
-     - The per-unit cell count of the trial synthesis, in the run records and the specification's budget table.
+     - The per-unit cell count in the run record "Trial synthesis and placement" and the specification's budget
+       table.
    * - DR-9
      - The architecture allowed about 900 ps of logic a cycle. After clock to output, setup, uncertainty and OCV
        about 780 ps remain, and about 710 ps for a stage that ends at a SRAM pin.
      - Minor
      - Fixed. The budget is restated, and the stage-2 compare and select must fit the 710 ps.
-     - Placed timing at SS with scan, clock gates, OCV and uncertainty.
+     - Placed timing at SS with scan, clock gates, OCV and uncertainty (``make place-timing``), recorded in the
+       run record "Trial synthesis and placement".
    * - DR-10
      - The first shift groups gave group 0 about 14% and group 3 about 31% of the flops, outside the 20% to 30%
        range.
      - Minor
      - Fixed. The groups are ingress with the ST and CD caches, the stage-2 cache with BIST and the write master,
        the miss tracker, and the queue writer with the register file.
-     - The group shares reported by the floorplan and scan check in CI.
+     - The group shares that ``make check-floorplan`` checks in CI. The trial placement failed it, and the groups
+       were then rebalanced as the specification's shift-group table gives.
    * - DR-11
      - The 550 ps input budget on ``axi_*`` is stated in the requirements for outputs only.
      - Minor

@@ -1165,7 +1165,21 @@ rail from a strap. A sheet estimate at 1.6 W/mm2 gives about 3% drop on VSS with
 10.8 um. M8 and M9 therefore carry twice that metal for each micron of width, which halves their sheet resistance.
 M8 is at its 2 um width limit and takes a shorter pitch instead. The grid is proved at placement with the router's
 static analysis on the bump sources, at the slow corner's supply with 1.5 mW in every memory, against the 2.4% limit
-and before the clock tree is built.
+and before the clock tree is built. The trial placement (run record "Trial synthesis and placement") drew 36 mW in
+that analysis, 18 mW of it in the memories, with the router's default activity, so the drops are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 strap pitch
+     - VDD drop
+     - VSS drop
+   * - 5.4 um, the platform's
+     - 12.31 mV, 1.95%
+     - 13.55 mV, 2.15%
+   * - 2.16 um, the flow's
+     - 7.47 mV, 1.18%
+     - 8.64 mV, 1.37%
 
 Supply enters from bumps at 50 um pitch over the block. The bump sites are at (25 + 50i, 25 + 50j) um from the die's
 lower-left corner, VDD where i + j is even and VSS where it is odd, which gives 5 x 4 sites on this die, ten on each
@@ -1179,48 +1193,79 @@ Budgets
 Cells and flops
 ~~~~~~~~~~~~~~~
 
+The planned budget is set against the trial synthesis of the whole RTL with 16 fetch slots, from the run record
+"Trial synthesis and placement".
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (estimate)
-     - Flops (estimate)
+     - Cells, planned
+     - Flops, planned
+     - Cells, trial
+     - Flops, trial
    * - Ingress
      - 2,000
      - 650
-   * - ST cache
-     - 3,500
-     - 750
-   * - CD cache
-     - 5,000
-     - 1,200
+     - 7,803
+     - 5,523
+   * - ST and CD caches
+     - 8,500
+     - 1,950
+     - 994
+     - 354
    * - Stage-2 cache
      - 6,500
      - 1,850
-   * - Miss tracker (fetch slots, wait lists)
+     - 2,874
+     - 1,966
+   * - Miss tracker
      - 11,000
      - 2,400
+     - 55,022
+     - 10,333
    * - Queue writer
      - 6,000
      - 1,500
+     - 2,631
+     - 749
    * - Write master
      - 2,500
      - 400
-   * - Register port and file
+     - 3,290
+     - 1,024
+   * - Register port and file, reset synchronizers, clock multiplexers
      - 5,000
      - 1,500
+     - 2,105
+     - 632
    * - Memory BIST
      - 2,000
      - 200
+     - 1,033
+     - 204
    * - SRAM wrappers and test
      - 5,000
      - 300
+     - 3,875
+     - 870
+   * - Top level
+     -
+     -
+     - 6,435
+     - 0
    * - Total
      - 48,500
      - 10,750
+     - 86,062
+     - 21,655
 
-The block is planned at about 48,000 cells. ``MISS_ENTRIES`` is the parameter that moves the size most, and it is
-set to its lowest value, 8. The limit on the synthesized count is a ceiling, not a target.
+The units' cells add up to 86,062, against 86,074 in synthesis's own count. The trial is 1.8 times the planned
+cells and twice the planned flops. The miss tracker holds most of the
+difference, with its 128 wait records, and the ingress holds a key for each staging slot. The caches' compare and
+output registers sit in the SRAM wrappers, so the cache units themselves are small. ``MISS_ENTRIES`` is the
+parameter that moves the size most, and it is now set to its lowest value, 8. The limit on the synthesized count is
+a ceiling, not a target. SLVT cells were 3.3% of the trial's instances.
 
 Area
 ~~~~
@@ -1232,16 +1277,24 @@ Area
      - Area (um2)
    * - Macros: 2 x 87.8 + 3 x 1,404.5 + 2 x 361.2 + 68.1 + 2 x 234.1 + 2 x 280.9
      - 6,210
-   * - Standard cells after scan, clock tree and repair, first estimate
-     - 7,500
-   * - Core at 56%: (6,210 + 7,500) / 0.56, first estimate
-     - 24,480
-   * - Core of the outline, 236.682 x 179.55 um
+   * - Standard cells of the trial netlist
+     - 13,485
+   * - Scan flops in place of plain flops
+     - 1,579
+   * - Clock tree and repair, 15% of the cells with scan
+     - 2,260
+   * - Tap cells
+     - 233
+   * - Cells and macros
+     - 23,767
+   * - Core at 56%: 23,767 / 0.56
+     - 42,441
+   * - Core of the outline, 236.682 x 179.55 um, rounded up to whole sites and rows at 1.32:1
      - 42,496
 
-The first estimate gave a core of 180 x 136 um. The trial netlist is far larger than the budget, so the outline is
-sized from it. At 56% the outline's core holds 23,798 um2, of which 17,588 um2 is left for standard cells after the
-macros.
+The first estimate, 7,500 um2 of cells, gave a core of 180 x 136 um, and the macro places were first set on it.
+At 56% the outline's core holds 23,798 um2, of which 17,588 um2 is left for standard cells after the macros. The
+trial placement reached 53.1% with 16,355 um2 of cells, before the clock tree.
 
 Timing
 ~~~~~~
@@ -1280,6 +1333,33 @@ turns the hold requirement into margin, and costs the 60 ps in the table on the 
 
 Hold buffers, counted over both modes, must stay under 8% of the cell area, about 1,400 um2 at the 17,588 um2 that
 the outline leaves for cells. SLVT cells must make up at most 35% of the instances.
+
+At placement the worst setup slack should be no worse than -50 ps, about 5% of the period, to leave room for the
+clock tree. The trial placement (run record "Trial synthesis and placement") was timed with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup slack (ps)
+     - TNS (ps)
+     - Worst hold slack (ps)
+   * - ``func``
+     - -240.6
+     - -62,912 (727 endpoints)
+     - +27.0
+   * - ``shift``
+     - +1,463.4
+     - 0
+     - +27.0
+   * - ``capture``
+     - +4,601.5
+     - 0
+     - +27.0
+
+The failing functional endpoints were in the fetch slots, the staging slot pool and the wait lists' 128-way picks,
+and a few in the write master and ingress. The picks now run in two registered levels, the fetch slot's fields are
+registered ahead of the address adds, and the ingress readies come from precomputed credit.
 
 Chains
 ~~~~~~
