@@ -27,6 +27,15 @@ that passes through a memory is an estimate.
      - 0.0998 (global placement)
      - not routed
      - 16,355
+   * - Placement with eight fetch slots
+     - synthesis with eight fetch slots, 81,415 cells
+     - detailed placement
+     - -191.4
+     - -26,140
+     - +21.2
+     - 0.0994 (global placement)
+     - not routed
+     - 14,860
    * - Checks of the flow seen to fail
      - trial synthesis with planted faults
      - stopped, as planted
