@@ -46,6 +46,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 .DELETE_ON_ERROR:
 
+# everything the committed files build, as far as the flow goes today
+.DEFAULT_GOAL := all
+.PHONY: all
+all: place
+
 .PHONY: views synth floorplan place place-timing early check-floorplan eqcheck ci-flow FORCE
 FORCE:
 
@@ -132,9 +137,9 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
-	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) eqcheck
+	$(MAKE) early
 
 # scan shift through every chain of the placed netlist
 .PHONY: scan-sim
@@ -153,3 +158,18 @@ scan-sim: $(PLACED_DEF)
 xcheck: $(SYNTH_DIR)/gqr_top.v
 	python3 scripts/xcheck.py --rtl $(RTL_FILES) --netlist $(SYNTH_DIR)/gqr_top.v --cells $(KIT_CELLS) \
 	    --models $(MEMORY_MODELS) --work $(DFT_WORK)/xcheck --simulator '$(call SIM_CHECK,xcheck_tb)'
+
+# order models, outside CI
+include model/murphi/Makefile.inc
+
+# the test command: the sign-off command on lock, design, bench and mutants, the reference model, the four-state
+# reset check, and the flow through placement with its checks
+PYTHON ?= python3
+.PHONY: test ci
+test:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+	$(PYTHON) -m pytest -q model
+
+ci: test
+	$(MAKE) xcheck
+	$(MAKE) ci-flow
