@@ -165,7 +165,7 @@ include model/murphi/Makefile.inc
 # the test command: the sign-off command on lock, design, bench and mutants, the reference model, the four-state
 # reset check, and the flow through placement with its checks
 PYTHON ?= python3
-.PHONY: test ci
+.PHONY: test ci picture
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
 	$(PYTHON) -m pytest -q model
@@ -173,3 +173,9 @@ test:
 ci: test
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
+
+# the layout picture of the README, from the placed design
+PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF_FILE=$(PLACED_DEF) UM_PER_PIXEL=0.55 PICTURE=runs/place.png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log
