@@ -102,4 +102,7 @@ reason = "every write is one 16-byte beat of INCR burst type at a 16-byte aligne
 # power: functional workload, 1.5 mW in each memory that reads every cycle
 [power]
 mode = "func"
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 macro_mw = { fakeram7_64x28 = 1.5, fakeram_256x128 = 1.5, fakeram7_128x64 = 1.5, fakeram_32x46 = 1.5, fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 1.5 }
