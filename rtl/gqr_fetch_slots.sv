@@ -570,7 +570,8 @@ module gqr_fetch_slots #(
     end
   end
 
-  // fetch issue: the picked walker's fields are registered first and the address is added in the next cycle
+  // fetch issue: the picked walker's operands are registered first and the address is added over the next two
+  // cycles, the low 24 bits and their carry first
   logic [N-1:0]           fetch_request;
   logic                   fetch_found;
   logic [WALKER_BITS-1:0] fetch_index;
@@ -579,16 +580,12 @@ module gqr_fetch_slots #(
   logic [3:0]             phase7;
   logic                   stage_valid;
   logic [WALKER_BITS-1:0] stage_walker;
-  logic [1:0]             stage_kind;
-  logic [15:0]            stage_sid;
-  logic [35:0]            stage_base;
-  logic [43:0]            stage_ipa;
+  logic [44:0]            stage_augend;
+  logic [35:0]            stage_addend;
   logic                   stage_issue;
-  logic [43:0]            st_address;
-  logic [44:0]            s2_address;
-  logic [43:0]            cd_address;
-  logic [42:0]            stage_line;
-  logic [1:0]             stage_offset;
+  logic [44:0]            fetch_augend;
+  logic [35:0]            fetch_addend;
+  logic [24:0]            low_sum;
 
   for (genvar w = 0; w < N; w++) begin : g_fetch
     assign fetch_request[w] = phase[w] == ST_FETCH || phase[w] == S2_FETCH || phase[w] == CD_FETCH;
@@ -606,12 +603,15 @@ module gqr_fetch_slots #(
     .index   (fetch_index)
   );
 
-  // The adds are registered once more before the request register, which loads only when empty, so the
-  // ready input reaches only its valid flop.
+  // The high half of the add ends at the request register, which loads only when empty, so the ready input
+  // still reaches only its valid flop.
   logic                   sum_valid;
   logic                   sum_issue;
   logic [WALKER_BITS-1:0] sum_walker;
-  logic [42:0]            sum_line;
+  logic [21:0]            sum_line_low;
+  logic                   sum_carry;
+  logic [20:0]            sum_augend_high;
+  logic [11:0]            sum_addend_high;
   logic [1:0]             sum_offset;
 
   assign sum_issue = sum_valid && !fill_req_valid;
@@ -637,33 +637,29 @@ module gqr_fetch_slots #(
     end
   end
 
+  // byte address bits 47:3: stream-table base plus SID, stage-2 base plus IPA[47:12], CD pointer
+  always_comb begin
+    if (fetch_phase == ST_FETCH) begin
+      fetch_augend = {st_base, 1'b0};
+      fetch_addend = {19'd0, sid[fetch_index], 1'b0};
+    end else if (fetch_phase == S2_FETCH) begin
+      fetch_augend = {s2base[fetch_index], 9'd0};
+      fetch_addend = ipa[fetch_index][43:8];
+    end else begin
+      fetch_augend = {ppn[fetch_index], ipa[fetch_index][7:0], 1'b0};
+      fetch_addend = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load7) begin
       stage_walker <= fetch_index;
-      stage_kind <= (fetch_phase == ST_FETCH) ? 2'd0 : (fetch_phase == S2_FETCH) ? 2'd1 : 2'd2;
-      stage_sid <= sid[fetch_index];
-      stage_base <= (fetch_phase == S2_FETCH) ? s2base[fetch_index] : ppn[fetch_index];
-      stage_ipa <= ipa[fetch_index];
+      stage_augend <= fetch_augend;
+      stage_addend <= fetch_addend;
     end
   end
 
-  // byte address bits 47:4 of a stream-table entry, 47:3 of a stage-2 entry, 47:4 of a CD
-  assign st_address = st_base + {28'd0, stage_sid};
-  assign s2_address = {stage_base, 9'd0} + {9'd0, stage_ipa[43:8]};
-  assign cd_address = {stage_base, stage_ipa[7:0]};
-
-  always_comb begin
-    if (stage_kind == 2'd0) begin
-      stage_line = st_address[43:1];
-      stage_offset = {st_address[0], 1'b0};
-    end else if (stage_kind == 2'd1) begin
-      stage_line = s2_address[44:2];
-      stage_offset = s2_address[1:0];
-    end else begin
-      stage_line = cd_address[43:1];
-      stage_offset = {cd_address[0], 1'b0};
-    end
-  end
+  assign low_sum = {1'b0, stage_augend[23:0]} + {1'b0, stage_addend[23:0]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -678,11 +674,14 @@ module gqr_fetch_slots #(
   always_ff @(posedge clk) begin
     if (stage_issue) begin
       sum_walker <= stage_walker;
-      sum_line <= stage_line;
-      sum_offset <= stage_offset;
+      sum_line_low <= low_sum[23:2];
+      sum_carry <= low_sum[24];
+      sum_augend_high <= stage_augend[44:24];
+      sum_addend_high <= stage_addend[35:24];
+      sum_offset <= low_sum[1:0];
     end
     if (sum_issue) begin
-      fill_req_addr <= sum_line;
+      fill_req_addr <= {sum_augend_high + {9'd0, sum_addend_high} + {20'd0, sum_carry}, sum_line_low};
       fill_req_id <= 5'(sum_walker);
     end
   end
