@@ -692,13 +692,22 @@ module gqr_miss_tracker #(
   end
 
   // stage 7
+  // The 128-record VMID search is registered on its own and applied after the flop, so that the search ends one
+  // gate before a register instead of passing through the rest of the pass decision.
+  logic p7_open;
+  logic p7_listed;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      p7_valid <= 1'b0;
+      p7_open <= 1'b0;
+      p7_listed <= 1'b0;
     end else if (!stall) begin
-      p7_valid <= replay_go || (msg6 && pass6) || (act6 && s6_qreg);
+      p7_open <= replay_go || (msg6 && hit6 && !unknown6 && !pend_match && !move_match) || (act6 && s6_qreg);
+      p7_listed <= list_found && !replay_go && !(act6 && s6_qreg);
     end
   end
+
+  assign p7_valid = p7_open && !p7_listed;
 
   always_ff @(posedge clk) begin
     if (!stall) begin
