@@ -521,8 +521,8 @@ module gqr_ingress #(
   assign key_ssid_b = key_store[key_slot_b][35:16];
 
   // ready, from flops; each accepted message holds a staging slot by stage 1
-  // The credit is formed from registered state and the stage-1 take alone, and the port handshakes of this
-  // cycle only pick among precomputed results, because the valid inputs arrive late in the cycle.
+  // The credit is formed from registered state alone, and the port handshakes of this cycle only pick among
+  // precomputed results, because the valid inputs arrive late in the cycle.
   logic       open;
   logic [9:0] base_credit;
   logic [2:0] at_least_two;
@@ -536,7 +536,8 @@ module gqr_ingress #(
 
   assign cmd_kept = cmd_count - {1'b0, cmd_pop};
   assign prq_kept = prq_count - {1'b0, prq_pop};
-  assign base_credit = {2'd0, slot_free_count} - {9'd0, take_msg} - {8'd0, cmd_kept} - {8'd0, prq_kept};
+  // a stage-1 take uses one slot and pops one skid entry, so the two cancel
+  assign base_credit = {2'd0, slot_free_count} - {8'd0, cmd_count} - {8'd0, prq_count};
   assign open = enable && init_done && front_init_done && !sweep_busy && !mbist_active;
 
   for (genvar n = 0; n < 3; n++) begin : g_credit
