@@ -36,6 +36,15 @@ that passes through a memory is an estimate.
      - 0.0994 (global placement)
      - not routed
      - 14,860
+   * - Placement after the RTL timing fixes
+     - synthesis with eight fetch slots and the fixes, 81,511 cells
+     - detailed placement
+     - -6.0
+     - -6.0
+     - +32.4
+     - 0.0986 (global placement)
+     - not routed
+     - 14,867
    * - Checks of the flow seen to fail
      - trial synthesis with planted faults
      - stopped, as planted
