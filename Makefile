@@ -38,7 +38,7 @@ REPORTS := $(FLOW_WORK)/reports/asap7/gqr/base
 STAMPS := $(FLOW_WORK)/stamps
 PLACED_DEF := $(RESULTS)/3_place.def
 CHAINS := $(FLOW_WORK)/scan_chains.json
-EQUIV_DIR := $(realpath build)/flow/eqcheck
+EQUIV_DIR := $(realpath build)/flow/equivalence
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS) \
@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 .PHONY: all
 all: place
 
-.PHONY: views synth floorplan place place-timing early check-floorplan eqcheck ci-flow FORCE
+.PHONY: views synth floorplan place place-timing early check-floorplan equivalence ci-flow FORCE
 FORCE:
 
 # A stage restarts when the content of its inputs changes: its stamp holds their hashes and is
@@ -122,7 +122,7 @@ check-floorplan: $(PLACED_DEF)
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 
 # equivalence of the placed netlist with the RTL, scan held off and scan outputs left out
-eqcheck: $(PLACED_DEF)
+equivalence: $(PLACED_DEF)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	ODB_FILE=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/in/placed.v $(PNR_RUN) flow/write_netlist.tcl
 	$(REF_RUN) --top $(RTL_TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MEMORY_VIEWS)) $(addprefix -I ,$(RTL_INCLUDES)) \
@@ -138,7 +138,7 @@ ci-flow:
 	$(MAKE) floorplan
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 # scan shift through every chain of the placed netlist

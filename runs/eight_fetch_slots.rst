@@ -42,7 +42,7 @@ tracker fell to 50,232 cells and 8,570 flops. Placement took 2.5 minutes from th
 
 The failing functional paths now start in the staging slot pool's 128-way search (129 endpoints, worst
 -191 ps), the fetch slots' address sum (50, -169 ps) and the miss tracker's order check (62, -125 ps).
-``make eqcheck`` proved the placed netlist equal to the RTL (exit 0, 70 s). The early sign-off check was not
+``make equivalence`` proved the placed netlist equal to the RTL (exit 0, 70 s). The early sign-off check was not
 run again on this placement.
 
 The outline stays as the first trial set it. For this netlist the outline script proposes a core of

@@ -157,7 +157,7 @@ functional inputs while it shifts, so the shift constraints now take them as con
 Equivalence and constraints
 ---------------------------
 
-``make eqcheck`` proved the placed, stitched netlist equal to the RTL with ``scan_en`` held at 0 and the
+``make equivalence`` proved the placed, stitched netlist equal to the RTL with ``scan_en`` held at 0 and the
 scan outputs left out, in 70 s (exit 0).
 
 ``make early`` gave SIGNOFF PARTIAL on the placed DEF: lock, taps, sdc (33 items), constrained (26) and
