@@ -38,7 +38,7 @@ seen at the ports.
 The bench passed every run afterwards (hit latency 11 cycles, one message a cycle on sustained hits), and a
 comparison of the old and new slot pools over 200,000 random cycles found no difference.
 
-Synthesis gave 81,511 cells, 20,001 of them registers. ``make place`` and ``make place-timing`` then reported:
+Synthesis gave 81,511 cells, 20,001 of them registers, with SLVT cells making up 5.1% of the instances (4,188). ``make place`` and ``make place-timing`` then reported:
 
 .. list-table::
    :header-rows: 1

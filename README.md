@@ -27,13 +27,13 @@ so the sign-off command has judged only the lock, design, bench, mutants and the
 | Setup, func at SS, placed | at least -50 ps at placement | -6.0 ps, ideal clocks | runs/timing_fixes.rst |
 | Setup, shift and capture at SS, placed | met | +1,580.5 ps, +4,614.3 ps | runs/timing_fixes.rst |
 | Hold, every mode, SS and FF | met | not routed | |
-| SLVT share | at most 35% of instances | 1.0% synthesized | runs/eight_fetch_slots.rst |
+| SLVT share | at most 35% of instances | 5.1% synthesized | runs/timing_fixes.rst |
 | Hold buffers, both modes | under 8% of cell area | not routed | |
 | Static IR drop, functional, per rail | 2.4% at the measured power | 1.57% VDD, 1.47% VSS at placement, an estimate | runs/timing_fixes.rst |
 | Static IR drop, shift, per rail | 2.4% at the measured power | not run | |
 | Chains | 16, lengths within 2% | 16 of 1,250 and 1,251 flops | runs/timing_fixes.rst |
 | Shift groups | 20% to 30% of flops each | 23.7%, 25.5%, 26.5%, 24.3% | runs/timing_fixes.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | sign-off mutants run on commit 788bf55 |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 19 of 20 | `make test` on the RTL of commit f9507ad |
 
 ## What is closed and what is open
 
@@ -49,7 +49,10 @@ Open, each listed in `signoff/pending` with its figure:
 - One functional endpoint misses setup by 6 ps at placement, with ideal clocks, inside the margin that placement may leave but not yet met.
 - Clock trees, routing, the GDS, sign-off of timing, power, IR drop, DRC and LVS, and the hand-off views are not
   built yet, so the block is not signed off.
-- The early constraint check of the sign-off command takes about two hours at this size.
+- The mutant bar is missed by one: 25 of 30 mutants are caught over all modules, against 26 needed. Two of the
+  survivors appeared with the timing fixes of the staging slot pool and the pick logic.
+- The early constraint check of the sign-off command takes most of the CI run at this size, so CI runs far past
+  its 20-minute aim.
 
 ## Using it
 
