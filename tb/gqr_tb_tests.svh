@@ -170,6 +170,145 @@
     check_counters("stage-2 entries");
   endtask
 
+  // a stream of each guest whose ST entry the caches hold, and CDs of it that no message has used yet
+  int cold_serial = 0;
+
+  function automatic logic [15:0] warm_stream(int g);
+    return key_sid[warm_key(g)];
+  endfunction
+
+  function automatic int warm_key(int g);
+    for (int k = 0; k < key_sid.size(); k++)
+      if (guest_of_queue(key_queue[k]) == g)
+        return k;
+    return 0;
+  endfunction
+
+  function automatic logic [19:0] cold_cd(logic [15:0] sid, logic [5:0] queue);
+    logic [19:0] ssid;
+    ssid = 20'(20'h600 + 2 * cold_serial);
+    cold_serial++;
+    make_cd(sid, ssid, queue);
+    return ssid;
+  endfunction
+
+  function automatic void hold_cd(logic [15:0] sid, logic [19:0] ssid, bit hold);
+    logic [47:0] address;
+    address = cd_address(sid, ssid);
+    if (hold)
+      u_fill.held_lines[address[47:5]] = 1'b1;
+    else
+      u_fill.held_lines.delete(address[47:5]);
+  endfunction
+
+  // Guest 2 waits on a held CD fetch with 111 messages, among which guest 5's two, also held, stand at positions
+  // 105 and 96 + hole. Once guest 5 is written, 17 more of guest 2 wait, and a hit of guest 0, the 128th message in
+  // the block, must still pass them all.
+  task automatic staging_holes();
+    set_fill(10, 0);
+    for (int hole = 10; hole < 16; hole++) begin
+      logic [15:0] a_sid;
+      logic [15:0] c_sid;
+      logic [19:0] a_ssid;
+      logic [19:0] c_ssid;
+      longint unsigned start;
+      longint unsigned written;
+      a_sid = warm_stream(2);
+      c_sid = warm_stream(5);
+      a_ssid = cold_cd(a_sid, queue_of_guest(2));
+      c_ssid = cold_cd(c_sid, queue_of_guest(5));
+
+      // one message alone first, so that every round starts from the same free slots
+      send_alone(1, key_sid[warm_key(0)], key_ssid[warm_key(0)]);
+      hold_cd(a_sid, a_ssid, 1'b1);
+      hold_cd(c_sid, c_ssid, 1'b1);
+      start = accepted[0];
+      for (int p = 0; p < 112; p++)
+        if (p == 105 || p == 96 + hole)
+          send(0, c_sid, c_ssid);
+        else
+          send(0, a_sid, a_ssid);
+      wait_accepted(0, start + 112, 1000);
+      cycles(20);
+
+      // the second guest leaves two holes
+      written = u_board.writes_seen;
+      hold_cd(c_sid, c_ssid, 1'b0);
+      wait_written(written + 2, 1000);
+      if (u_board.writes_seen != written + 2)
+        fail($sformatf("%0d of the two released messages written, hole %0d", u_board.writes_seen - written, hole));
+      cycles(10);
+
+      start = accepted[0];
+      for (int i = 0; i < STAGING_SLOTS - 111; i++)
+        send(0, a_sid, a_ssid);
+      wait_accepted(0, start + 64'(STAGING_SLOTS - 111), 300);
+      cycles(4);
+      written = u_board.writes_seen;
+      send_key(1, warm_key(0));
+      wait_written(written + 1, 300);
+      if (u_board.writes_seen == written)
+        fail($sformatf("a message of another guest waited behind 127 messages, hole %0d", hole));
+
+      // exactly one more fits
+      start = accepted[0];
+      send(0, a_sid, a_ssid);
+      send(0, a_sid, a_ssid);
+      cycles(60);
+      if (accepted[0] - start != 1)
+        fail($sformatf("%0d messages accepted into one free staging slot, hole %0d", accepted[0] - start, hole));
+      hold_cd(a_sid, a_ssid, 1'b0);
+      drain("staging holes");
+    end
+    check_counters("staging holes");
+  endtask
+
+  // More cold keys than fetch slots. Guest 1 waits on a held fetch with 71 or 63 messages behind it, seven held
+  // fetches of other guests take the remaining slots, and twelve cold keys then wait for a free fetch slot. Every
+  // message must be written, in order per queue, once the fetches return.
+  task automatic cold_keys_beyond_slots();
+    set_fill(10, 0);
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [15:0] a_sid;
+      logic [19:0] a_ssid;
+      logic [15:0] held_sid [MISS_ENTRIES - 1];
+      logic [19:0] held_ssid [MISS_ENTRIES - 1];
+      int behind;
+      longint unsigned start;
+      behind = variant == 0 ? 71 : 63;
+      a_sid = warm_stream(1);
+      a_ssid = cold_cd(a_sid, queue_of_guest(1));
+      send_alone(1, key_sid[warm_key(0)], key_ssid[warm_key(0)]);
+      hold_cd(a_sid, a_ssid, 1'b1);
+      start = accepted[0];
+      send(0, a_sid, a_ssid);
+      for (int i = 0; i < MISS_ENTRIES - 1; i++) begin
+        int g;
+        g = 2 + i % (GUESTS - 2);
+        held_sid[i] = warm_stream(g);
+        held_ssid[i] = cold_cd(held_sid[i], queue_of_guest(g));
+        hold_cd(held_sid[i], held_ssid[i], 1'b1);
+        send(0, held_sid[i], held_ssid[i]);
+      end
+      for (int i = 0; i < behind; i++)
+        send(0, a_sid, a_ssid);
+      for (int i = 0; i < 12; i++) begin
+        logic [15:0] sid;
+        int g;
+        g = 2 + (i * 3) % (GUESTS - 2);
+        sid = warm_stream(g);
+        send(0, sid, cold_cd(sid, queue_of_guest(g)));
+      end
+      wait_accepted(0, start + 64'(MISS_ENTRIES + behind + 12), 1000);
+      cycles(150);
+      hold_cd(a_sid, a_ssid, 1'b0);
+      for (int i = 0; i < MISS_ENTRIES - 1; i++)
+        hold_cd(held_sid[i], held_ssid[i], 1'b0);
+      drain("cold keys beyond the fetch slots");
+    end
+    check_counters("cold keys beyond the fetch slots");
+  endtask
+
   // misses: throughput at a fill latency, hits under misses, and the waiting capacity
   task automatic test_miss();
     int keys;
@@ -271,6 +410,8 @@
       check_counters("hit under miss");
     end
 
+    staging_holes();
+    cold_keys_beyond_slots();
     stage2_entries();
 
     // the waiting capacity, filled at one message a cycle behind an ST miss
