@@ -33,7 +33,7 @@ so the sign-off command has judged only the lock, design, bench, mutants and the
 | Static IR drop, shift, per rail | 2.4% at the measured power | not run | |
 | Chains | 16, lengths within 2% | 16 of 1,250 and 1,251 flops | runs/timing_fixes.rst |
 | Shift groups | 20% to 30% of flops each | 23.7%, 25.5%, 26.5%, 24.3% | runs/timing_fixes.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 19 of 20 | `make test` on the RTL of commit f9507ad |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off mutants run on commit 5336957 |
 
 ## What is closed and what is open
 
@@ -49,8 +49,8 @@ Open, each listed in `signoff/pending` with its figure:
 - One functional endpoint misses setup by 6 ps at placement, with ideal clocks, inside the margin that placement may leave but not yet met.
 - Clock trees, routing, the GDS, sign-off of timing, power, IR drop, DRC and LVS, and the hand-off views are not
   built yet, so the block is not signed off.
-- The mutant bar is missed by one: 25 of 30 mutants are caught over all modules, against 26 needed. Two of the
-  survivors appeared with the timing fixes of the staging slot pool and the pick logic.
+- Four mutants still survive: the memory test's read flag reset, a read enable during a memory-test write, a
+  test-mode bypass bit and one term of the register core's ready. The bars are met, but each wants a better test.
 - The early constraint check of the sign-off command takes most of the CI run at this size, so CI runs far past
   its 20-minute aim.
 
