@@ -45,6 +45,15 @@ that passes through a memory is an estimate.
      - 0.0986 (global placement)
      - not routed
      - 14,867
+   * - The whole CI run
+     - synthesis of the RTL of ``f9507ad``
+     - detailed placement and the early check
+     - -
+     - -
+     - -
+     - 0.0986 (global placement)
+     - not routed
+     - -
    * - Checks of the flow seen to fail
      - trial synthesis with planted faults
      - stopped, as planted

@@ -1,0 +1,40 @@
+The whole CI run
+================
+
+``.ci/run`` was run on a fresh clone of commit ``5e60246``, with an empty home folder and twelve threads, to see
+that it passes and how long it takes. Commit ``5e60246`` has the RTL of ``f9507ad``. It passed in 51 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Sign-off of design, bench and mutants
+     - design 14 of 14, bench 16 of 16, mutants open at 25 of 30 (listed then)
+     - 6 min
+   * - Reference model tests
+     - 20 passed
+     - under 1 s
+   * - Four-state reset check, RTL and synthesized netlist
+     - no unknown control output
+     - about 2 min with synthesis
+   * - Synthesis, floorplan, placement with scan
+     - placed, 16 chains of 1,250 and 1,251 flops
+     - about 8 min
+   * - Floorplan and scan check
+     - targets met, utilization 49.6%, aspect 1.32
+     - under 1 min
+   * - Equivalence of the placed netlist with the RTL
+     - equivalent, scan held off
+     - about 3 min
+   * - Early sign-off check on the placed design
+     - sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, placement 2 of 2
+     - 41 min
+
+The lock check printed N/A in this run, because the clone had no locked limits beside it; the landing's CI has them.
+The early check takes most of the run: each of its nine timing sessions, one a mode and corner, spends about 21
+minutes listing every path and another 20 in its audit of the constraints, so CI runs well past its 20-minute aim.
+
+The bench then gained two phases in ``+test=miss`` (commit ``5336957``). ``make test`` on a fresh clone of
+``a10fae9`` then passed with mutants at 27 of 30 over all modules and 19 of 20 in control logic, in 6 minutes.

@@ -51,8 +51,8 @@ Open, each listed in `signoff/pending` with its figure:
   built yet, so the block is not signed off.
 - Four mutants still survive: the memory test's read flag reset, a read enable during a memory-test write, a
   test-mode bypass bit and one term of the register core's ready. The bars are met, but each wants a better test.
-- The early constraint check of the sign-off command takes most of the CI run at this size, so CI runs far past
-  its 20-minute aim.
+- CI takes about 51 minutes against its 20-minute aim, 41 of them in the early constraint check of the sign-off
+  command at this size (runs/ci_run.rst).
 
 ## Using it
 
