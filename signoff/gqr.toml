@@ -1,5 +1,10 @@
-include = ["signoff/gqr.limits.toml", "signoff/gqr_power.toml"]
+include = ["signoff/gqr.limits.toml", "signoff/gqr_power.toml", "signoff/gqr_coverage.toml",
+           "signoff/gqr_workload_$workload.toml"]
 design = "design.json"
+
+# the power workload: func by default, shift with -D workload=shift
+[vars]
+workload = "func"
 
 [files]
 synth = "build/synth/gqr_top.v"
@@ -99,10 +104,3 @@ names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", 
          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_wlast"]
 reason = "every write is one 16-byte beat of INCR burst type at a 16-byte aligned address, with fixed cache, protection and QoS attributes"
 
-# power: functional workload, 1.5 mW in each memory that reads every cycle
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-macro_mw = { fakeram7_64x28 = 1.5, fakeram_256x128 = 1.5, fakeram7_128x64 = 1.5, fakeram_32x46 = 1.5, fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 1.5 }
