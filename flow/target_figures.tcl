@@ -156,8 +156,8 @@ proc write_clock_pins {out_dir mode corner} {
 
 set part $::env(TARGET_PART)
 
-# A bad copy for the self-test: the die stretched, every other RVT cell swapped for its SLVT twin, and
-# every fourth logic cell renamed as a hold buffer.
+# A bad copy for the self-test: the die stretched, every other RVT cell swapped for its SLVT twin, every
+# fourth logic cell renamed as a hold buffer, and one scan flop clocked from the clk port past its group.
 if {$part eq "bad_copy"} {
     read_db $::env(ODB_FILE)
     set block [ord::get_db_block]
@@ -176,8 +176,16 @@ if {$part eq "bad_copy"} {
             }
         }
         if {[[$inst getMaster] getType] eq "CORE" && ![regexp {^(SDF|DLL|TAP|TIE|FILL|DECAP)} $master] &&
-            [incr logic] % 4 == 0} {
+            ![string match {u_clock_mux*} [$inst getName]] && [incr logic] % 4 == 0} {
             $inst rename hold_copy_$logic
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match {SDFH*} [[$inst getMaster] getName]]} {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect [[$block findBTerm clk] getNet]
+            break
         }
     }
     write_db $::env(BAD_ODB_FILE)

@@ -3,6 +3,7 @@ import argparse
 import csv
 import json
 import pathlib
+import re
 import struct
 import sys
 import zlib
@@ -139,11 +140,28 @@ def draw_map(nodes, die, title, um_per_bin, zoom, size, mark):
     return pixels, width, height
 
 
+def die_of(path):
+    with open(path) as stream:
+        head = ""
+        for line in stream:
+            head += line
+            if line.startswith(("COMPONENTS", "PINS", "ROW")):
+                break
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", head)
+    box = re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", head)
+    if not units or not box:
+        sys.exit(f"{path}: no DIEAREA or UNITS in its header")
+    left, bottom, right, top = (float(value) / float(units.group(1)) for value in box.groups())
+    return right - left, top - bottom
+
+
 def main():
     parser = argparse.ArgumentParser(description="A heat map of static drop for each rail, from a sign-off IR run.")
     parser.add_argument("run", type=pathlib.Path, help="sign-off output folder with report.json and ir/")
     parser.add_argument("--workload", required=True, help="name of the run's workload, for titles and file names")
-    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"), help="um")
+    outline = parser.add_mutually_exclusive_group(required=True)
+    outline.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="um")
+    outline.add_argument("--def", dest="def_file", type=pathlib.Path, help="a DEF of the layout, for its die")
     parser.add_argument("--supply", type=float, help="volts; default: from report.json")
     parser.add_argument("--um-per-bin", type=float, default=1.5)
     parser.add_argument("--zoom", type=int, default=3, help="pixels a bin, each way")
@@ -151,6 +169,7 @@ def main():
     parser.add_argument("--out-dir", type=pathlib.Path, required=True)
     arguments = parser.parse_args()
 
+    die = arguments.die or die_of(arguments.def_file)
     arguments.out_dir.mkdir(parents=True, exist_ok=True)
     for net in ("VDD", "VSS"):
         try:
@@ -159,7 +178,7 @@ def main():
             sys.exit(f"{arguments.run}: no drop for {net}: {error.__class__.__name__} {error}")
         worst = max(nodes, key=lambda node: node[2])
         title = f"{net} {arguments.workload}: WORST {worst[2]:.2f}% AT ({worst[0]:.0f}, {worst[1]:.0f})"
-        pixels, width, height = draw_map(nodes, arguments.die, title, arguments.um_per_bin, arguments.zoom,
+        pixels, width, height = draw_map(nodes, die, title, arguments.um_per_bin, arguments.zoom,
                                          arguments.text_size, worst)
         path = arguments.out_dir / f"ir_{arguments.workload}_{net}.png"
         write_png(path, pixels, width, height)

@@ -370,12 +370,25 @@ def pairs(values, keys, what):
     return found
 
 
+def clock_job(arguments, odb, mode, corner, spef, work):
+    libraries = {"slow": arguments.slow_libs, "fast": arguments.fast_libs}[corner]
+    return {"TARGET_PART": "clocks", "MODE": mode, "CORNER": corner, "MODE_SDC": MODES[mode],
+            "CORNER_LIBS": " ".join(libraries), "SPEF_FILE": str(spef or ""), "ODB_FILE": str(odb),
+            "FIGURES_DIR": str(work)}
+
+
+def check_inputs(environment):
+    for key in ("ODB_FILE", "SPEF_FILE", *(["CORNER_LIBS"] if "CORNER_LIBS" in environment else [])):
+        for path in environment.get(key, "").split():
+            if not pathlib.Path(path).is_file():
+                raise Unreadable(f"{path} is missing")
+
+
 def measure(arguments, table):
     work = arguments.work
     work.mkdir(parents=True, exist_ok=True)
     spefs = pairs(arguments.spef, CORNERS, "--spef")
     runs = pairs(arguments.ir_run, WORKLOADS, "--ir-run")
-    libraries = {"slow": arguments.slow_libs, "fast": arguments.fast_libs}
 
     # router sessions: the layout tables, then each mode at each corner
     jobs = {"layout": {"TARGET_PART": "layout", "HOLD_BUFFER_PATTERN": HOLD_BUFFER_PATTERN}}
@@ -383,20 +396,17 @@ def measure(arguments, table):
         spef = spefs.get(corner)
         if spef is None and not arguments.estimate:
             continue
-        for mode, sdc in MODES.items():
-            jobs[f"{mode}_{corner}"] = {"TARGET_PART": "clocks", "MODE": mode, "CORNER": corner, "MODE_SDC": sdc,
-                                        "CORNER_LIBS": " ".join(libraries[corner]), "SPEF_FILE": str(spef or "")}
+        for mode in MODES:
+            jobs[f"{mode}_{corner}"] = clock_job(arguments, arguments.odb, mode, corner, spef, work)
     outcome = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         for name, environment in jobs.items():
-            if not arguments.odb.is_file():
-                outcome[name] = Unreadable(f"{arguments.odb} is missing")
+            environment = {"ODB_FILE": str(arguments.odb), "FIGURES_DIR": str(work)} | environment
+            try:
+                check_inputs(environment)
+            except Unreadable as error:
+                outcome[name] = error
                 continue
-            spef = environment.get("SPEF_FILE")
-            if spef and not pathlib.Path(spef).is_file():
-                outcome[name] = Unreadable(f"{spef} is missing")
-                continue
-            environment = environment | {"ODB_FILE": str(arguments.odb), "FIGURES_DIR": str(work)}
             outcome[name] = pool.submit(run_router, arguments.router, environment, work / f"{name}.log")
         for name, future in outcome.items():
             if isinstance(future, Exception):
@@ -475,12 +485,15 @@ def self_test(arguments):
 
     # layout: a database copy with a stretched die, SLVT swaps and buffers named as hold buffers
     bad_odb = work / "bad.odb"
-    run_router(arguments.router, {"TARGET_PART": "bad_copy", "ODB_FILE": str(arguments.odb),
-                                  "BAD_ODB_FILE": str(bad_odb), "FIGURES_DIR": str(work)}, work / "bad_copy.log")
-    run_router(arguments.router, {"TARGET_PART": "layout", "ODB_FILE": str(bad_odb), "FIGURES_DIR": str(work),
-                                  "HOLD_BUFFER_PATTERN": HOLD_BUFFER_PATTERN}, work / "layout.log")
-    expect(outcomes, f"database copy {bad_odb}", lambda table: judge_layout(table, work),
-           "die aspect ratio", "SLVT share", "hold buffer area, both")
+
+    def bad_layout(table):
+        check_inputs({"ODB_FILE": str(arguments.odb)})
+        run_router(arguments.router, {"TARGET_PART": "bad_copy", "ODB_FILE": str(arguments.odb),
+                                      "BAD_ODB_FILE": str(bad_odb), "FIGURES_DIR": str(work)}, work / "bad_copy.log")
+        run_router(arguments.router, {"TARGET_PART": "layout", "ODB_FILE": str(bad_odb), "FIGURES_DIR": str(work),
+                                      "HOLD_BUFFER_PATTERN": HOLD_BUFFER_PATTERN}, work / "layout.log")
+        judge_layout(table, work)
+    expect(outcomes, f"database copy {bad_odb}", bad_layout, "die aspect ratio", "SLVT share", "hold buffer area, both")
     (work / "instances.tsv").write_text("")
     expect(outcomes, "empty instance table", lambda table: judge_layout(table, work), "layout")
 
@@ -516,14 +529,19 @@ def self_test(arguments):
            lambda table: judge_chains(table, work / "chains_moved.json", None), "shift group 0", "shift group 2")
     expect(outcomes, "no chain file", lambda table: judge_chains(table, work / "none.json", None), "scan chains")
 
-    # clocks: a parasitics file that is not there
-    def clocks(table):
-        environment = {"TARGET_PART": "clocks", "MODE": "func", "CORNER": "slow", "MODE_SDC": MODES["func"],
-                       "CORNER_LIBS": " ".join(arguments.slow_libs), "SPEF_FILE": str(work / "none.spef"),
-                       "ODB_FILE": str(arguments.odb), "FIGURES_DIR": str(work)}
-        run_router(arguments.router, environment, work / "clocks.log")
-        judge_clocks(table, work, "func", "slow", False)
-    expect(outcomes, "missing parasitics file", clocks, "clock")
+    # clocks: a parasitics file that is not there, one that is not SPEF, a flop clocked past its group
+    def clocks(odb, spef, estimate):
+        def judge(table):
+            environment = clock_job(arguments, odb, "func", "slow", spef, work)
+            check_inputs(environment)
+            run_router(arguments.router, environment, work / "clocks.log")
+            judge_clocks(table, work, "func", "slow", estimate)
+        return judge
+    expect(outcomes, "missing parasitics file", clocks(arguments.odb, work / "none.spef", False), "clock")
+    (work / "bad.spef").write_text("*SPEF \"IEEE 1481-1998\"\n*DESIGN \"gqr_top\"\n*D_NET no_such_net 1.0\n")
+    expect(outcomes, "parasitics file with a net that is not in the design", clocks(arguments.odb, work / "bad.spef", False),
+           "clock")
+    expect(outcomes, f"database copy {bad_odb}, estimated parasitics", clocks(bad_odb, None, True), "clock")
 
     # bumps: one VDD pad without feed points
     settings = tomllib.loads(arguments.power.read_text())
