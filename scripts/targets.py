@@ -2,6 +2,7 @@
 import argparse
 import concurrent.futures
 import csv
+import hashlib
 import json
 import os
 import pathlib
@@ -323,12 +324,17 @@ def figure(report, name):
     return float(value)
 
 
-def judge_ir(table, folder, workload):
+def judge_ir(table, folder, workload, layout=None):
     path = folder / "report.json"
     try:
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
         raise Unreadable(f"{path}: {error.__class__.__name__} {error}")
+    if layout is not None:
+        digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+        read = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".def")}
+        if digest not in read.values():
+            raise Unreadable(f"{path} was made from {', '.join(read) or 'no DEF'}, not from this {layout}")
     worst_pct, worst_mv = figure(report, "ir_drop_pct"), figure(report, "ir_drop_mv")
     if worst_pct <= 0:
         raise Unreadable(f"{path} gives a drop of {worst_pct}%, no supply can be read from it")
@@ -456,7 +462,7 @@ def measure(arguments, table):
         try:
             if workload not in runs:
                 raise Unreadable(f"no sign-off run of the {workload} workload (--ir-run {workload}=DIR)")
-            judge_ir(table, runs[workload], workload)
+            judge_ir(table, runs[workload], workload, arguments.def_file)
         except Unreadable as error:
             table.missing(f"static drop, {workload} workload", f"<= {IR_DROP_MAX_PCT}% per rail", str(error))
 
@@ -573,6 +579,8 @@ def self_test(arguments):
     report["checks"]["ir"]["items"][0]["text"] = "3 % (at most 2.4), 21 mV at u_a (30, 40)"
     (deeper / "report.json").write_text(json.dumps(report))
     expect(outcomes, "VDD node 21 mV low", lambda table: judge_ir(table, deeper, "func"), "static drop VDD")
+    expect(outcomes, "run made from another layout",
+           lambda table: judge_ir(table, HAND_MADE_IR_RUN, "func", deeper / "ir" / "VDD.voltage.csv"), "static drop")
     (deeper / "ir" / "VSS.voltage.csv").unlink()
     expect(outcomes, "no VSS voltage file", lambda table: judge_ir(table, deeper, "func"), "static drop")
 
@@ -587,6 +595,8 @@ def self_test(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Measures and judges the targets that the sign-off command leaves out.")
     parser.add_argument("--odb", type=pathlib.Path, required=True, help="the final routed database")
+    parser.add_argument("--def", dest="def_file", type=pathlib.Path,
+                        help="the database's DEF; the IR runs must have read this one")
     parser.add_argument("--chains", type=pathlib.Path, required=True, help="the chain description")
     parser.add_argument("--power", type=pathlib.Path, required=True, help="sign-off power settings with the bump sources")
     parser.add_argument("--spef", nargs="*", metavar="CORNER=PATH", help="parasitics of the slow and fast corners")
