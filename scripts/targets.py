@@ -188,9 +188,10 @@ def judge_layout(table, folder):
         note += f"; {empty} drive no endpoint and count as func"
     table.add("hold buffer area, both modes", f"{share:.2f}% ({total:.1f} um2)", f"< {HOLD_AREA_MAX_PCT:.0f}% of cell area",
               share < HOLD_AREA_MAX_PCT, note)
+    reach = {"func": "some endpoint a functional input", "shift": "every endpoint a scan input or scan_out"}
     for mode in ("func", "shift"):
         table.add(f"hold buffer area, {mode}", f"{100 * split[mode] / cells:.2f}% ({split[mode]:.1f} um2)",
-                  "share of the sum (reported)", True, f"{buffers[mode]} buffers; shift: every endpoint a scan input")
+                  "part of the sum (reported)", True, f"{buffers[mode]} buffers, {reach[mode]}")
     return sum(1 for name, master, kind, size in instances if master.startswith("SDFH")), (die_width, die_height)
 
 
@@ -211,6 +212,8 @@ def judge_chains(table, path, scan_flops):
                 counted[str(cell["group"])] = counted.get(str(cell["group"]), 0) + 1
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise Unreadable(f"{path}: {error.__class__.__name__} {error}")
+    if not chains or not flops:
+        raise Unreadable(f"{path} holds no chain")
     listed_groups = {group: count for group, count in group_flops.items() if count}
     if lengths != listed or sum(lengths) != flops or counted != listed_groups or chain_latches != latches:
         raise Unreadable(f"{path} disagrees with itself: lengths, cell lists, flop and latch counts differ")
@@ -246,18 +249,19 @@ def judge_clocks(table, folder, mode, corner, estimated):
     pins = read_tsv(folder / f"clock_pins_{mode}_{corner}.tsv", 7)
     latencies = {}
     faults = []
+    memories = {}
     for name, kind, source, clocks, late, early, source_arrival in pins:
-        if kind != "register":
-            continue
         match = re.fullmatch(r"group([0-3])", source)
         group = match.group(1) if match else "reg" if source == "port:reg_clk" else None
         if group is None or clocks != expected_clock(mode, group):
             faults.append(f"{name} on {clocks} from {source}")
             continue
         try:
-            latencies.setdefault(group, []).append(float(late) - float(source_arrival))
+            latency = float(late) - float(source_arrival)
         except ValueError:
             faults.append(f"{name} has no arrival")
+            continue
+        (latencies if kind == "register" else memories).setdefault(group, []).append(latency)
     if faults:
         raise Unreadable(f"{len(faults)} register clock pins outside the group trees, such as {faults[0]}")
     if set(latencies) != set(GROUPS) | {"reg"}:
@@ -273,11 +277,16 @@ def judge_clocks(table, folder, mode, corner, estimated):
         skew = max(values) - min(values)
         over = f"over the derived {limit:.0f} ps; " if skew > limit else ""
         label = f"group {group}" if group != "reg" else "reg_clk"
+        mean = sum(values) / len(values)
+        note = f"{over}{clock}, {len(values)} registers; latency min/mean/max ps"
+        early = memories.get(group, []) if group != "0-3" else []
+        if early:
+            note += f"; {len(early)} memory clock pins kept out, {mean - sum(early) / len(early):.0f} ps ahead of the mean"
+        if estimated:
+            note += "; parasitics estimated"
         table.add(f"clock {mode} {corner} {label}",
-                  f"skew {skew:.1f} ps, latency {min(values):.0f}/{sum(values) / len(values):.0f}/{max(values):.0f}",
-                  f"skew {limit:.0f} ps derived (reported)", True,
-                  f"{over}{clock}, {len(values)} registers; latency min/mean/max ps"
-                  + ("; parasitics estimated" if estimated else ""))
+                  f"skew {skew:.1f} ps, latency {min(values):.0f}/{mean:.0f}/{max(values):.0f}",
+                  f"skew {limit:.0f} ps derived (reported)", True, note)
 
 
 # bumps and static drop
