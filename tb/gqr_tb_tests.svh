@@ -309,6 +309,49 @@
     check_counters("cold keys beyond the fetch slots");
   endtask
 
+  // Six streams share one ST set after an invalidation of all. Four fit the set's ways, so a second pass over them
+  // fetches nothing; the fifth and sixth then evict two of the four, which must be fetched again.
+  task automatic st_set_conflicts();
+    logic [15:0] sids [6];
+    logic [47:0] st_at [6];
+    int counts [4];
+    longint unsigned fetches;
+    int refetched;
+    set_fill(10, 0);
+    invalidate(0, 16'd0, 20'd0);
+    for (int i = 0; i < 6; i++) begin
+      logic [9:0] tag;
+      int g;
+      tag = 10'(10'h150 + i);
+      sids[i] = {tag, tag[5:0] ^ 6'h2A};
+      g = (i + 1) % GUESTS;
+      make_stream(sids[i], g);
+      make_cd(sids[i], 20'd6, queue_of_guest(g));
+      st_at[i] = st_address(sids[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      send_alone(i % 2, sids[i], 20'd6);
+    fetches = u_fill.requests;
+    for (int i = 0; i < 4; i++)
+      send_alone((i + 1) % 2, sids[i], 20'd6);
+    if (u_fill.requests != fetches)
+      fail($sformatf("%0d fetches for four streams of one ST set that were all cached", u_fill.requests - fetches));
+
+    for (int i = 4; i < 6; i++)
+      send_alone(i % 2, sids[i], 20'd6);
+    for (int i = 0; i < 4; i++)
+      counts[i] = u_fill.requests_of(st_at[i][47:5]);
+    for (int i = 0; i < 4; i++)
+      send_alone(i % 2, sids[i], 20'd6);
+    refetched = 0;
+    for (int i = 0; i < 4; i++)
+      refetched += u_fill.requests_of(st_at[i][47:5]) - counts[i];
+    if (refetched < 2)
+      fail($sformatf("%0d ST entries fetched again after six streams shared a set of four ways", refetched));
+    drain("ST set conflicts");
+    check_counters("ST set conflicts");
+  endtask
+
   // misses: throughput at a fill latency, hits under misses, and the waiting capacity
   task automatic test_miss();
     int keys;
@@ -412,6 +455,7 @@
 
     staging_holes();
     cold_keys_beyond_slots();
+    st_set_conflicts();
     stage2_entries();
 
     // the waiting capacity, filled at one message a cycle behind an ST miss
@@ -763,6 +807,37 @@
     program_world();
     make_keys(8, 2, 40);
     keys = key_sid.size();
+    warm_keys(1'b0);
+
+    // a register read raised inside a core reset, and one raised in the first cycle after it, are answered only
+    // once the initialization has ended, and find no memory test running
+    core_reset_begin();
+    fork
+      begin
+        reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFE, "STATUS read raised while the core is in reset");
+        if (core_initializing)
+          fail("a register read raised while the core was in reset was answered during the initialization");
+      end
+      begin
+        cycles(12);
+        core_reset_end();
+      end
+    join
+    wait_init();
+    core_reset_begin();
+    cycles(8);
+    fork
+      core_reset_end();
+      begin
+        @(posedge rst_n);
+        @(posedge reg_clk);
+        reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFE, "STATUS read in the first cycle after a core reset");
+        if (core_initializing)
+          fail("a register read raised in the first cycle after a core reset was answered during the initialization");
+      end
+    join
+    wait_init();
+    program_world();
     warm_keys(1'b0);
 
     // rst_n while axi_wready is held low after a write address
@@ -1140,6 +1215,7 @@
     longint unsigned fetches;
     int polls;
     real start_ns;
+    bit reset_seen;
     bring_up();
     program_world();
     make_keys(4, 2, 40);
@@ -1161,13 +1237,29 @@
     set_fill(10, 0);
     drain("before the memory test");
 
-    // a core reset in the middle of a test leaves nothing behind for the next one
+    // a core reset in the middle of a test leaves nothing behind for the next one; an INV write made during the
+    // test waits for it and is carried out after the reset
     mbist_window = 1'b1;
     reg_access(1'b1, REG_MBIST, 32'd1, data, err);
     if (err)
       fail("MBIST refused with the block idle and disabled");
-    cycles(3000);
-    core_reset(8);
+    reset_seen = 1'b0;
+    fork
+      begin
+        write_register(REG_INV, 32'h5A5A_0000);
+        if (!reset_seen)
+          fail("an INV write made during the memory test was acknowledged before the test ended");
+      end
+      begin
+        cycles(3000);
+        core_reset_begin();
+        reset_seen = 1'b1;
+        cycles(8);
+        core_reset_end();
+        wait_init();
+      end
+    join
+    reg_check(REG_INV, "INV written during a memory test that a core reset ended");
     reg_expect(REG_MBIST, 32'd0, 32'hF000_FFFF, "MBIST after a core reset during the test");
     program_st_base(48'h0012_3450_0000);
 
