@@ -310,7 +310,7 @@
   endtask
 
   // Six streams share one ST set after an invalidation of all. Four fit the set's ways, so a second pass over them
-  // fetches nothing; the fifth and sixth then evict two of the four, which must be fetched again.
+  // fetches nothing. The fifth and sixth then evict two of the four, which must be fetched again.
   task automatic st_set_conflicts();
     logic [15:0] sids [6];
     logic [47:0] st_at [6];
@@ -1237,8 +1237,8 @@
     set_fill(10, 0);
     drain("before the memory test");
 
-    // a core reset in the middle of a test leaves nothing behind for the next one; an INV write made during the
-    // test waits for it and is carried out after the reset
+    // A core reset in the middle of a test leaves nothing behind for the next one. An INV write made during the
+    // test waits for it, and the reset does not lose it.
     mbist_window = 1'b1;
     reg_access(1'b1, REG_MBIST, 32'd1, data, err);
     if (err)
