@@ -10,7 +10,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 
 source constraints/gqr_margins.sdc
-source /opt/signoff/sdc.tcl
+source constraints/gqr_arrival.sdc
 
 # functional ports on clk
 set core_inputs [get_ports {rst_n cmd_valid cmd_data[*] prq_valid prq_data[*] fill_req_ready fill_rsp_valid fill_rsp_id[*]
@@ -18,18 +18,18 @@ set core_inputs [get_ports {rst_n cmd_valid cmd_data[*] prq_valid prq_data[*] fi
 set core_outputs [get_ports {cmd_ready prq_ready fill_req_valid fill_req_addr[*] fill_req_id[*] fill_rsp_ready axi_awvalid
     axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*] axi_awlock axi_awcache[*] axi_awprot[*] axi_awqos[*]
     axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready}]
-set_input_delay {*}[at_mean_arrival clk] -max 4000 $core_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
-set_output_delay {*}[at_mean_arrival clk] -max 4000 $core_outputs
-set_output_delay {*}[at_mean_arrival clk] -min 0 $core_outputs
+set_input_delay {*}[mean_arrival clk] -max 4000 $core_inputs
+set_input_delay {*}[mean_arrival clk] -min 0 $core_inputs
+set_output_delay {*}[mean_arrival clk] -max 4000 $core_outputs
+set_output_delay {*}[mean_arrival clk] -min 0 $core_outputs
 
 # register port on reg_clk
 set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
-set_input_delay {*}[at_mean_arrival reg_clk] -max 4000 $register_inputs
-set_input_delay {*}[at_mean_arrival reg_clk] -min 0 $register_inputs
-set_output_delay {*}[at_mean_arrival reg_clk] -max 4000 $register_outputs
-set_output_delay {*}[at_mean_arrival reg_clk] -min 0 $register_outputs
+set_input_delay {*}[mean_arrival reg_clk] -max 4000 $register_inputs
+set_input_delay {*}[mean_arrival reg_clk] -min 0 $register_inputs
+set_output_delay {*}[mean_arrival reg_clk] -max 4000 $register_outputs
+set_output_delay {*}[mean_arrival reg_clk] -min 0 $register_outputs
 
 set scan_port_clocks {clk reg_clk}
 source constraints/gqr_scan_ports.sdc

@@ -16,11 +16,18 @@ set_clock_groups -physically_exclusive -group {clk reg_clk} \
 source constraints/gqr_margins.sdc
 source constraints/gqr_func_interfaces.sdc
 
+# resets
+# Capture mode times the reset ports as clocked inputs with a hold check, so layout keeps that check
+# and bounds setup by the crossing limit as the functional mode does.
+set_input_delay {*}[mean_arrival clk] 0 [get_ports rst_n]
+set_input_delay {*}[mean_arrival reg_clk] 0 [get_ports reg_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+
 # test controls
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}[at_mean_arrival clk] -max 400 $test_controls
-set_input_delay {*}[at_mean_arrival clk] -min 0 $test_controls
-# scan_en and test_mode change only while the tester holds the clocks, so their trees take five cycles
-# of clk; every scan enable and test multiplexer stays timed.
-set_multicycle_path 5 -setup -from $test_controls
-set_multicycle_path 4 -hold -from $test_controls
+set_input_delay {*}[mean_arrival clk] -max 400 $test_controls
+set_input_delay {*}[mean_arrival clk] -min 0 $test_controls
+# scan_en and test_mode change only while the tester holds the clocks, so their trees get five cycles
+# of clk into either domain and no hold check. Every sign-off mode holds both constant.
+set_max_delay 5000 -ignore_clock_latency -from $test_controls
+set_false_path -hold -from $test_controls

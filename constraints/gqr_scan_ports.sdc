@@ -29,13 +29,13 @@ foreach port [get_ports {scan_in[*]}] {
     set pins [register_clock_pins [get_fanout -from $port -endpoints_only]]
     set clock [scan_port_clock $pins]
     set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set_input_delay {*}[at_mean_arrival $clock] -max $budget $port
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
+    set_input_delay {*}[mean_arrival $clock] -max $budget $port
+    set_input_delay {*}[mean_arrival $clock] -min 0 $port
 }
 foreach port [get_ports {scan_out[*]}] {
     set pins [register_clock_pins [get_fanin -to $port -startpoints_only]]
     set clock [scan_port_clock $pins]
     set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set_output_delay {*}[at_mean_arrival $clock] -max $budget $port
-    set_output_delay {*}[at_mean_arrival $clock] -min 0 $port
+    set_output_delay {*}[mean_arrival $clock] -max $budget $port
+    set_output_delay {*}[mean_arrival $clock] -min 0 $port
 }

@@ -18,28 +18,28 @@ set_case_analysis 0 [get_ports {cmd_valid cmd_data[*] prq_valid prq_data[*] fill
     reg_wdata[*]}]
 
 source constraints/gqr_margins.sdc
-source /opt/signoff/sdc.tcl
+source constraints/gqr_arrival.sdc
 
 # ingress outputs on the first shift clock
 set ingress_outputs [get_ports {cmd_ready prq_ready}]
-set_output_delay {*}[at_mean_arrival scan_clk0] -max 4000 $ingress_outputs
-set_output_delay {*}[at_mean_arrival scan_clk0] -min 0 $ingress_outputs
+set_output_delay {*}[mean_arrival scan_clk0] -max 4000 $ingress_outputs
+set_output_delay {*}[mean_arrival scan_clk0] -min 0 $ingress_outputs
 
 # write master outputs on the second
 set axi_outputs [get_ports {axi_awvalid axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*]
     axi_awlock axi_awcache[*] axi_awprot[*] axi_awqos[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready}]
-set_output_delay {*}[at_mean_arrival scan_clk1] -max 4000 $axi_outputs
-set_output_delay {*}[at_mean_arrival scan_clk1] -min 0 $axi_outputs
+set_output_delay {*}[mean_arrival scan_clk1] -max 4000 $axi_outputs
+set_output_delay {*}[mean_arrival scan_clk1] -min 0 $axi_outputs
 
 # fill port outputs on the third
 set fill_outputs [get_ports {fill_req_valid fill_req_addr[*] fill_req_id[*] fill_rsp_ready}]
-set_output_delay {*}[at_mean_arrival scan_clk2] -max 4000 $fill_outputs
-set_output_delay {*}[at_mean_arrival scan_clk2] -min 0 $fill_outputs
+set_output_delay {*}[mean_arrival scan_clk2] -max 4000 $fill_outputs
+set_output_delay {*}[mean_arrival scan_clk2] -min 0 $fill_outputs
 
 # register port outputs on reg_clk
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
-set_output_delay {*}[at_mean_arrival reg_clk] -max 4000 $register_outputs
-set_output_delay {*}[at_mean_arrival reg_clk] -min 0 $register_outputs
+set_output_delay {*}[mean_arrival reg_clk] -max 4000 $register_outputs
+set_output_delay {*}[mean_arrival reg_clk] -min 0 $register_outputs
 
 set scan_port_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3 reg_clk}
 source constraints/gqr_scan_ports.sdc
