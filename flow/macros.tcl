@@ -25,6 +25,11 @@ set stretch_x [expr {[ord::dbu_to_microns [$core dx]] / 180.0}]
 set stretch_y [expr {[ord::dbu_to_microns [$core dy]] / 136.0}]
 set abutting {u_st_tag0 u_st_tag1 u_cd_tag0 u_cd_tag1 u_stg1 u_qs0 u_qs1}
 
+# Stacked memories stand 1.08 um apart, and the lowest 1.08 um above the core's edge: the first and last
+# pins of a memory sit at its edge, and the router can't reach them against a neighbour's obstruction.
+set gap 1.08
+set stack_level {u_st_tag0 1 u_st_tag1 2 u_cd_tag0 1 u_cd_tag1 1 u_stg1 1 u_qs0 2 u_qs1 3}
+
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -42,6 +47,8 @@ foreach {wrapper corner orientation} $placements {
     if {$wrapper ni $abutting} {
         set y [expr {$y * $stretch_y}]
     }
+    set level [expr {[dict exists $stack_level $wrapper] ? [dict get $stack_level $wrapper] : 0}]
+    set y [expr {$y + ($level + 1) * $gap}]
     place_macro -macro_name [lindex $found 0] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
         -orientation $orientation
 }
