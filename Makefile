@@ -11,6 +11,9 @@ FLAVOURS := LVT RVT SLVT
 MEMORIES := fakeram7_64x28 fakeram_256x128 fakeram7_128x64 fakeram_32x46 fakeregfile_64x64 fakeregfile_128x64
 MEMORY_VIEWS := $(MEMORIES:%=build/views/%.lib)
 SLOW_LIBS := $(foreach flavour,$(FLAVOURS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)))
+FAST_LIBS := $(foreach flavour,$(FLAVOURS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_FF_nldm_2*.lib*)))
+FILLERS := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
+    DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MEMORY_LEFS := $(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)
@@ -26,7 +29,7 @@ RTL_INCLUDES = $(shell python3 scripts/design_files.py $(DESIGN) inc)
 RTL_TOP = $(shell python3 scripts/design_files.py $(DESIGN) top)
 
 # the constraints that synthesis and layout read
-SHARED_SDC := constraints/gqr_margins.sdc constraints/gqr_func_interfaces.sdc constraints/gqr_scan_ports.sdc
+SHARED_SDC := constraints/gqr_arrival.sdc constraints/gqr_margins.sdc constraints/gqr_func_interfaces.sdc constraints/gqr_scan_ports.sdc
 SYNTH_SDC := constraints/gqr_func.sdc $(SHARED_SDC)
 FLOW_SDC := constraints/gqr_flow.sdc $(SHARED_SDC)
 
@@ -37,6 +40,7 @@ LOGS := $(FLOW_WORK)/logs/asap7/gqr/base
 REPORTS := $(FLOW_WORK)/reports/asap7/gqr/base
 STAMPS := $(FLOW_WORK)/stamps
 PLACED_DEF := $(RESULTS)/3_place.def
+FINAL_DEF := $(RESULTS)/6_final.def
 CHAINS := $(FLOW_WORK)/scan_chains.json
 EQUIV_DIR := $(realpath build)/flow/equivalence
 
@@ -46,12 +50,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 .DELETE_ON_ERROR:
 
-# everything the committed files build, as far as the flow goes today
+# everything the committed files build, to the GDS
 .DEFAULT_GOAL := all
 .PHONY: all
-all: place
+all: gds
 
-.PHONY: views synth floorplan place place-timing early check-floorplan equivalence ci-flow FORCE
+.PHONY: views synth floorplan place place-timing cts route eco final gds final-timing early check-floorplan equivalence \
+    ci-flow FORCE
 FORCE:
 
 # A stage restarts when the content of its inputs changes: its stamp holds their hashes and is
@@ -108,10 +113,75 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 # setup and hold of each mode on the placed design
 place-timing: $(PLACED_DEF)
 	for mode in func shift capture; do \
-	    SLOW_LIBS='$(SLOW_LIBS) $(MEMORY_VIEWS)' ODB_FILE=$(RESULTS)/3_place.odb MODE_SDC=constraints/gqr_$$mode.sdc \
+	    LIBS='$(SLOW_LIBS) $(MEMORY_VIEWS)' CLOCK_TREE_BUILT=0 ODB_FILE=$(RESULTS)/3_place.odb MODE_SDC=constraints/gqr_$$mode.sdc \
 	    REPORT=$(REPORTS)/3_place_timing_$$mode.rpt $(PNR_RUN) flow/mode_timing.tcl > $(LOGS)/3_place_timing_$$mode.log || exit 1; \
 	    head -3 $(REPORTS)/3_place_timing_$$mode.rpt | sed "s/^/$$mode /"; \
 	done
+
+# clock trees: multiplexers at the centre, memory clock pins ahead, the trees, constraints read again, repair
+$(eval $(call content_stamp,cts,flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl $(FLOW_SDC)))
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(PLACED_DEF) $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/4_1_cts.log
+
+# routing: global route with repair and antennas, detailed route, filler cells
+$(eval $(call content_stamp,route,flow/config.mk))
+route: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# ECO on the routed database: the last setup and hold misses, on extracted wires at both corners
+$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_SDC)))
+eco: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	SLOW_LIBS='$(SLOW_LIBS) $(MEMORY_VIEWS)' FAST_LIBS='$(FAST_LIBS) $(MEMORY_VIEWS)' ODB_IN=$< ODB_OUT=$@ \
+	    SDC_OUT=$(RESULTS)/5_route.sdc REPORT=$(REPORTS)/5_4_eco.rpt FLOW_SDC=constraints/gqr_flow.sdc \
+	    FILLERS='$(FILLERS)' THREADS=$(THREADS) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/5_4_eco.log
+
+# final database, netlist, DEF and parasitics, then the GDS
+$(eval $(call content_stamp,final,flow/config.mk flow/final_prepare.tcl))
+final: $(FINAL_DEF)
+$(FINAL_DEF): $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) do-finish
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(FINAL_DEF)
+	$(ORFS) do-gds
+
+# setup and hold of each mode at both corners on the final database and its parasitics
+final-timing: $(FINAL_DEF)
+	for mode in func shift capture; do for corner in slow fast; do \
+	    libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+	    LIBS="$$libs $(MEMORY_VIEWS)" CLOCK_TREE_BUILT=1 ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
+	    MODE_SDC=constraints/gqr_$$mode.sdc REPORT=$(REPORTS)/6_timing_$${mode}_$$corner.rpt \
+	    $(PNR_RUN) flow/mode_timing.tcl > $(LOGS)/6_timing_$${mode}_$$corner.log || exit 1; \
+	    head -3 $(REPORTS)/6_timing_$${mode}_$$corner.rpt | sed "s/^/$$mode $$corner /"; \
+	done; done
+
+# hand-off views: GDS, netlist, DEF, parasitics, abstract, a timing model for each corner (each in a session
+# of its own), the constraints of every mode as resolved on the final database, and the chains
+HANDOFF := build/handoff
+VIEW_RUN = LIBS="$(1) $(MEMORY_VIEWS)" ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
+    $(PNR_RUN) flow/handoff_views.tcl > $(LOGS)/handoff_$(2).log
+.PHONY: handoff
+handoff: $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/model_sdc/constraints
+	for file in constraints/*.sdc; do grep -v '^set_driving_cell' $$file > $(HANDOFF)/model_sdc/$$file; done
+	VIEW=lef OUT=$(HANDOFF)/gqr_top.lef $(call VIEW_RUN,$(SLOW_LIBS),lef)
+	for mode in func shift capture; do \
+	    VIEW=sdc MODE=$$mode SDC_ROOT=. OUT=$(HANDOFF)/gqr_top_$$mode.sdc $(call VIEW_RUN,$(SLOW_LIBS),sdc_$$mode) || exit 1; \
+	done
+	VIEW=lib MODE=func CORNER=slow SDC_ROOT=$(HANDOFF)/model_sdc OUT=$(HANDOFF)/gqr_top_slow.lib \
+	    $(call VIEW_RUN,$(SLOW_LIBS),lib_slow)
+	VIEW=lib MODE=func CORNER=fast SDC_ROOT=$(HANDOFF)/model_sdc OUT=$(HANDOFF)/gqr_top_fast.lib \
+	    $(call VIEW_RUN,$(FAST_LIBS),lib_fast)
+	rm -r $(HANDOFF)/model_sdc
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/gqr_top.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/gqr_top.v
+	cp $(RESULTS)/6_final.def $(HANDOFF)/gqr_top.def
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/gqr_top.spef
+	cp $(CHAINS) $(HANDOFF)/gqr_top_scan_chains.json
 
 # checks on the placed design
 early: $(PLACED_DEF)

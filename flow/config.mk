@@ -53,3 +53,21 @@ export GQR_SOURCES_DIR = $(PROJECT_DIR)/build/flow/sources
 # repair
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+# Multiplexers to the centre and memory clock pins ahead of their registers before the tree; the flow's
+# constraints read again once it stands, then setup and hold repaired at both corners.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS = -apply_ndr half -max_skew 40 -max_slew 55 -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export GQR_FLOW_SDC = $(PROJECT_DIR)/constraints/gqr_flow.sdc
+export GQR_MEMORY_CLOCK_LEAD = 60
+
+# routing: signals on M2 to M7 (set above), antennas repaired after global and detailed routing
+export SKIP_REPORT_METRICS = 1
+
+# finishing
+# The memories have no layout of their own, so the merge takes their abstracts as empty cells.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
