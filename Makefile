@@ -41,6 +41,7 @@ REPORTS := $(FLOW_WORK)/reports/asap7/gqr/base
 STAMPS := $(FLOW_WORK)/stamps
 PLACED_DEF := $(RESULTS)/3_place.def
 FINAL_DEF := $(RESULTS)/6_final.def
+MODE_SDC := constraints/gqr_func.sdc constraints/gqr_shift.sdc constraints/gqr_capture.sdc $(SHARED_SDC)
 CHAINS := $(FLOW_WORK)/scan_chains.json
 EQUIV_DIR := $(realpath build)/flow/equivalence
 
@@ -131,14 +132,24 @@ route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-# ECO on the routed database: the last setup and hold misses, on extracted wires at both corners
-$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_SDC)))
+# ECO on the routed database: the last misses on extracted wires, one mode and corner a pass, as sign-off
+# times them (hold at the fast corner in every mode, then setup at the slow corner)
+ECO_PASSES := func:fast shift:fast capture:fast func:slow
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/final_prepare.tcl $(MODE_SDC),$(ECO_PASSES)))
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
-	SLOW_LIBS='$(SLOW_LIBS) $(MEMORY_VIEWS)' FAST_LIBS='$(FAST_LIBS) $(MEMORY_VIEWS)' ODB_IN=$< ODB_OUT=$@ \
-	    SDC_OUT=$(RESULTS)/5_route.sdc REPORT=$(REPORTS)/5_4_eco.rpt FLOW_SDC=constraints/gqr_flow.sdc \
-	    FILLERS='$(FILLERS)' THREADS=$(THREADS) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
-	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/5_4_eco.log
+	cp $< $(RESULTS)/5_4_eco.odb
+	rm -f $(REPORTS)/5_4_eco.rpt
+	for pass in $(ECO_PASSES); do \
+	    mode=$${pass%:*}; corner=$${pass#*:}; libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+	    LIBS="$$libs $(MEMORY_VIEWS)" MODE=$$mode CORNER=$$corner ODB_IN=$(RESULTS)/5_4_eco.odb \
+	    ODB_OUT=$(RESULTS)/5_4_eco.odb FILLERS='$(FILLERS)' THREADS=$(THREADS) $(PNR_RUN) flow/eco.tcl \
+	    > $(LOGS)/5_4_eco_$${mode}_$$corner.log || exit 1; \
+	    grep -E -A3 '^(before|after):' $(LOGS)/5_4_eco_$${mode}_$$corner.log | grep -v '^--' | tee -a $(REPORTS)/5_4_eco.rpt; \
+	    ! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/5_4_eco_$${mode}_$$corner.log || exit 1; \
+	done
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+	mv $(RESULTS)/5_4_eco.odb $@
 
 # final database, netlist, DEF and parasitics, then the GDS
 $(eval $(call content_stamp,final,flow/config.mk flow/final_prepare.tcl))
@@ -232,12 +243,12 @@ xcheck: $(SYNTH_DIR)/gqr_top.v
 # order models, outside CI
 include model/murphi/Makefile.inc
 
-# the test command: the sign-off command on lock, design, bench and mutants, the reference model, the four-state
+# the test command: the sign-off command on lock, design, bench, mutants and coverage, the reference model, the four-state
 # reset check, and the flow through placement with its checks
 PYTHON ?= python3
 .PHONY: test ci picture
 test:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(PYTHON) -m pytest -q model
 
 ci: test

@@ -487,7 +487,8 @@ and answered without ``reg_err``. ``INV`` and ``INV_SSID`` read back the last va
 The error log keeps the first error until software clears it. ``ERR_COUNT`` counts every error of causes 1 to 7,
 including one that only sets LOST. A write to ``ERR_LOG0`` clears VALID and LOST only, and the other fields of the
 log are meaningful only while VALID is 1 and only for the causes listed with them. ``STATUS.IDLE`` does not depend
-on ``CTRL.ENABLE``.
+on ``CTRL.ENABLE``. It follows the units' idle signals two cycles late and reads 0 while the block initializes after a core reset,
+so a read answered as initialization ends can still return 0 although the block holds no message.
 
 Writing ``QCFG``, ``QBASE_LO``, ``QBASE_HI`` or ``QCONS`` never changes ``QWIDX``, ``QPROD`` or ``QSTAT``. Only a core
 reset and the end of a memory test clear them.
