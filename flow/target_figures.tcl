@@ -216,3 +216,22 @@ if {$::env(SPEF_FILE) ne ""} {
     estimate_parasitics -placement
 }
 write_clock_pins $out_dir $::env(MODE) $::env(CORNER)
+
+# drivers without parasitics, and whether each drives a net of the clock trees
+set table [open $out_dir/unannotated_$::env(MODE)_$::env(CORNER).tsv w]
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    set on_clock 0
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set on_clock [info exists source_of([[$iterm getNet] getName])]
+        }
+    }
+    puts $table "$name\t$on_clock"
+}
+close $table

@@ -73,7 +73,7 @@ class Table:
         return [row for row in self.rows if row[3] != "PASS"]
 
 
-def read_tsv(path, columns):
+def read_tsv(path, columns, empty=False):
     if not path.is_file():
         raise Unreadable(f"{path} is missing")
     rows = []
@@ -82,7 +82,7 @@ def read_tsv(path, columns):
             if len(row) != columns:
                 raise Unreadable(f"{path}:{number} has {len(row)} fields, not {columns}")
             rows.append(row)
-    if not rows:
+    if not rows and not empty:
         raise Unreadable(f"{path} is empty")
     return rows
 
@@ -266,6 +266,10 @@ def judge_clocks(table, folder, mode, corner, estimated):
         raise Unreadable(f"{len(faults)} register clock pins outside the group trees, such as {faults[0]}")
     if set(latencies) != set(GROUPS) | {"reg"}:
         raise Unreadable(f"groups {', '.join(sorted(set(GROUPS) | {'reg'} - set(latencies)))} have no registers")
+    bare = read_tsv(folder / f"unannotated_{mode}_{corner}.tsv", 2, empty=True)
+    on_clock = [name for name, clock in bare if clock == "1"]
+    if on_clock:
+        raise Unreadable(f"{len(on_clock)} clock tree drivers have no parasitics, such as {on_clock[0]}")
 
     sets = [(group, latencies[group]) for group in (*GROUPS, "reg")]
     if mode == "func":
@@ -282,8 +286,7 @@ def judge_clocks(table, folder, mode, corner, estimated):
         early = memories.get(group, []) if group != "0-3" else []
         if early:
             note += f"; {len(early)} memory clock pins kept out, {mean - sum(early) / len(early):.0f} ps ahead of the mean"
-        if estimated:
-            note += "; parasitics estimated"
+        note += "; parasitics estimated" if estimated else f"; {len(bare)} drivers off the trees lack parasitics"
         table.add(f"clock {mode} {corner} {label}",
                   f"skew {skew:.1f} ps, latency {min(values):.0f}/{mean:.0f}/{max(values):.0f}",
                   f"skew {limit:.0f} ps derived (reported)", True, note)
@@ -557,6 +560,26 @@ def self_test(arguments):
     expect(outcomes, "parasitics file with a net that is not in the design", clocks(arguments.odb, work / "bad.spef", False),
            "clock")
     expect(outcomes, f"database copy {bad_odb}, estimated parasitics", clocks(bad_odb, None, True), "clock")
+    spef = pairs(arguments.spef, CORNERS, "--spef").get("slow")
+    if spef is None:
+        outcomes.append(("parasitics without the clock tree's nets: no --spef slow=PATH to cut from", False))
+    else:
+        cut = work / "no_clock_nets.spef"
+        with open(spef) as source, open(cut, "w") as target:
+            clock_nets = set()
+            keep = True
+            for line in source:
+                mapped = re.match(r"(\*\d+) (clknet\S*)$", line)
+                if mapped:
+                    clock_nets.add(mapped.group(1))
+                if line.startswith("*D_NET"):
+                    keep = line.split()[1] not in clock_nets
+                if keep:
+                    target.write(line)
+                if line.startswith("*END"):
+                    keep = True
+        expect(outcomes, f"parasitics without the {len(clock_nets)} clock tree nets", clocks(arguments.odb, cut, False),
+               "clock")
 
     # bumps: one VDD pad without feed points
     settings = tomllib.loads(arguments.power.read_text())
