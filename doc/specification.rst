@@ -1445,376 +1445,3 @@ flops of each group and the number of lockup latches. For each chain it gives th
 length, the groups and clocks the chain passes, each lockup latch with its clock and the cell it follows, whether
 the scan output is inverted, and every cell in order with its group, clock and inversion. The capture pulse order is
 the one given above.
-
-Floorplan
----------
-
-Utilization is the area of the standard cells (taps included, fill and decap not) and macros over the core area, and
-it is 56% on the routed block. The outline is a rectangle no more elongated than 1.4:1, and it is fixed at RTL freeze.
-It is sized from the trial netlist's cell area, with the scan flops, 15% for the clock tree and repair, the taps and
-the memories, at 56%. The die is 241.002 x 183.87 um. The core is 236.682 x 179.55 um (4,383 sites by 665 rows,
-1.32:1), 2.16 um inside the die on every side. Every coordinate below is measured from the core's lower-left corner.
-
-Each interface takes the edge nearest the logic behind it. The macros stand on the south edge, so the south ports
-are placed in the gaps between them, found from the placed macros and kept 1 um clear of each.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Pins
-     - Place
-   * - West
-     - ``cmd_*``, ``prq_*``
-     - 260
-     - Whole edge, M4
-   * - North
-     - ``fill_*``
-     - 314
-     - Whole edge, M5
-   * - East
-     - ``axi_*``
-     - 382
-     - Whole edge, M4
-   * - South
-     - ``reg_*``, ``reg_clk`` and ``reg_rst_n`` included
-     - 80
-     - Between ``u_cd_data1`` and ``u_stg0``, M5, beside the queue writer and register file
-   * - South
-     - ``clk``, ``rst_n``, ``scan_clk0`` to ``scan_clk3``, ``scan_en``, ``test_mode``
-     - 8
-     - Between ``u_cd_data0`` and ``u_cd_data1``, M5, under the clock multiplexers in the CD channel
-   * - South
-     - ``scan_in``, ``scan_out``
-     - 32
-     - Between ``u_st_data`` and ``u_cd_data0``, M5
-
-The block has 1,076 signal pins.
-
-Macros
-~~~~~~
-
-Every SRAM has its pins on its west edge on M4, and the macros block M1 to M4. The tall macros stand on the south
-edge in facing pairs, so that data flows from west to east. The places were first set on a core of 180 x 136 um and
-are stretched to the core in x, and in y for the macros that do not sit on another, so the stacks keep their
-offsets. The placement is fixed before the cells are placed, and rows keep 2 um from every macro.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Macros
-     - Lower left (um)
-     - Orientation
-     - Pins face
-   * - ``u_st_data``, ``u_st_tag0`` and ``u_st_tag1`` above it
-     - (42.1, 0), (42.1, 84), (42.1, 90)
-     - R0
-     - The ST logic west of them, next to ingress
-   * - ``u_cd_data0``, ``u_cd_tag0`` above it
-     - (84.2, 0), (84.2, 84)
-     - MY
-     - The CD channel
-   * - ``u_cd_data1``, ``u_cd_tag1`` above it
-     - (128.9, 0), (128.9, 84)
-     - R0
-     - The CD channel
-   * - ``u_stg0``, ``u_stg1``, ``u_qs0``, ``u_qs1``, stacked
-     - (184.1, 0), (184.1, 33.6), (184.1, 67.2), (184.1, 95.2)
-     - R0
-     - The queue-writer channel
-   * - ``u_s2_data``
-     - (144.6, 155.8)
-     - R0
-     - The stage-2 tags and miss tracker in the north band
-
-.. list-table:: Channels
-   :header-rows: 1
-
-   * - Channel
-     - x (um)
-     - Width (um)
-     - Contents
-   * - ST logic
-     - 0 to 42.1
-     - 42.1
-     - Ingress and the ST cache logic
-   * - Between ST and CD
-     - 58.8 to 84.2
-     - 25.4
-     - The scan ports at its south end
-   * - CD channel
-     - 100.9 to 128.9
-     - 28.0
-     - The CD cache logic and the clock multiplexers, facing both CD columns
-   * - Queue writer
-     - 145.6 to 184.1
-     - 38.5
-     - The queue writer, facing the four register files
-   * - East band
-     - 192.4 to 236.7
-     - 44.2
-     - The write master, under its pins
-
-The miss tracker and the fill logic take the north band, above the macro columns (y from 123.2 um at the register files
-and 105.6 um at the CD tags) and under the fill pins. Every channel is at least 15 um wide so that its rows get tap
-cells. The 256-bit fill and write buses cross the channels and pass over the macros on M5 to M7.
-
-Power grid
-~~~~~~~~~~
-
-Signals route on M1 to M7, and M8 and M9 carry power. Each row below gives one net's straps, and the two nets
-alternate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Width (um)
-     - Pitch (um)
-     - Role
-   * - M1, M2
-     - 0.018
-     - 0.54
-     - Rails along the cell rows
-   * - M5
-     - 0.12
-     - 2.16
-     - Straps over the rows and over the macros, which take them on their M4 supply pins
-   * - M6
-     - 0.288
-     - 5.4
-     - Straps
-   * - M7
-     - 0.544
-     - 10.8
-     - Straps
-   * - M8
-     - 2.0
-     - 6.75
-     - Mesh
-   * - M9
-     - 3.2
-     - 10.8
-     - Mesh, with the bump pads
-
-The rails are thin, about 50 ohm/um, so the M5 straps stand 2.16 um apart and no cell is more than about a micron of
-rail from a strap. A sheet estimate at 1.6 W/mm2 gives about 3% drop on VSS with a stock mesh of 1.6 um straps at
-10.8 um. M8 and M9 therefore carry twice that metal for each micron of width, which halves their sheet resistance.
-M8 is at its 2 um width limit and takes a shorter pitch instead. The grid is proved at placement with the router's
-static analysis on the bump sources, at the slow corner's supply with 1.5 mW in every memory, against the 2.4% limit
-and before the clock tree is built. The trial placement (run record "Trial synthesis and placement") drew 36 mW in
-that analysis, 18 mW of it in the memories, with the router's default activity, so the drops are estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - M5 strap pitch
-     - VDD drop
-     - VSS drop
-   * - 5.4 um, the platform's
-     - 12.31 mV, 1.95%
-     - 13.55 mV, 2.15%
-   * - 2.16 um, the flow's
-     - 7.47 mV, 1.18%
-     - 8.64 mV, 1.37%
-
-Supply enters from bumps at 50 um pitch over the block. The bump sites are at (25 + 50i, 25 + 50j) um from the die's
-lower-left corner, VDD where i + j is even and VSS where it is odd, which gives 5 x 4 sites on this die, ten on each
-rail. Each bump is a 20 um square pad on M9, and the sign-off sources are the M9 straps of its net under that pad. Each
-rail's bumps are 70.7 um apart on the diagonal, and a die corner lies 79 um from the nearest bump of one rail. Chip
-integration places the copies at multiples of 100 um on the bump grid, so every copy sees this map.
-
-Budgets
--------
-
-Cells and flops
-~~~~~~~~~~~~~~~
-
-The planned budget is set against the trial synthesis of the whole RTL with 16 fetch slots, from the run record
-"Trial synthesis and placement".
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Cells, planned
-     - Flops, planned
-     - Cells, trial
-     - Flops, trial
-   * - Ingress
-     - 2,000
-     - 650
-     - 7,803
-     - 5,523
-   * - ST and CD caches
-     - 8,500
-     - 1,950
-     - 994
-     - 354
-   * - Stage-2 cache
-     - 6,500
-     - 1,850
-     - 2,874
-     - 1,966
-   * - Miss tracker
-     - 11,000
-     - 2,400
-     - 55,022
-     - 10,333
-   * - Queue writer
-     - 6,000
-     - 1,500
-     - 2,631
-     - 749
-   * - Write master
-     - 2,500
-     - 400
-     - 3,290
-     - 1,024
-   * - Register port and file, reset synchronizers, clock multiplexers
-     - 5,000
-     - 1,500
-     - 2,105
-     - 632
-   * - Memory BIST
-     - 2,000
-     - 200
-     - 1,033
-     - 204
-   * - SRAM wrappers and test
-     - 5,000
-     - 300
-     - 3,875
-     - 870
-   * - Top level
-     -
-     -
-     - 6,435
-     - 0
-   * - Total
-     - 48,500
-     - 10,750
-     - 86,062
-     - 21,655
-
-The units' cells add up to 86,062, against 86,074 in synthesis's own count. The trial is 1.8 times the planned
-cells and twice the planned flops. The miss tracker holds most of the
-difference, with its 128 wait records, and the ingress holds a key for each staging slot. The caches' compare and
-output registers sit in the SRAM wrappers, so the cache units themselves are small. ``MISS_ENTRIES`` is the
-parameter that moves the size most, and it is now set to its lowest value, 8. The limit on the synthesized count is
-a ceiling, not a target. SLVT cells were 3.3% of the trial's instances.
-
-Area
-~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Area (um2)
-   * - Macros: 2 x 87.8 + 3 x 1,404.5 + 2 x 361.2 + 68.1 + 2 x 234.1 + 2 x 280.9
-     - 6,210
-   * - Standard cells of the trial netlist
-     - 13,485
-   * - Scan flops in place of plain flops
-     - 1,579
-   * - Clock tree and repair, 15% of the cells with scan
-     - 2,260
-   * - Tap cells
-     - 233
-   * - Cells and macros
-     - 23,767
-   * - Core at 56%: 23,767 / 0.56
-     - 42,441
-   * - Core of the outline, 236.682 x 179.55 um, rounded up to whole sites and rows at 1.32:1
-     - 42,496
-
-The first estimate, 7,500 um2 of cells, gave a core of 180 x 136 um, and the macro places were first set on it.
-At 56% the outline's core holds 23,798 um2, of which 17,588 um2 is left for standard cells after the macros. The
-trial placement reached 53.1% with 16,355 um2 of cells, before the clock tree.
-
-Timing
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term at SS
-     - Between flops (ps)
-     - Into a SRAM pin (ps)
-   * - Clock period
-     - 1,000
-     - 1,000
-   * - Setup uncertainty
-     - -30
-     - -30
-   * - Scan flop clock to output
-     - about -70
-     - about -70
-   * - Setup at the endpoint
-     - about -40 (scan flop)
-     - -50 (SRAM, estimate)
-   * - SRAM clock pin clocked early
-     -
-     - -60
-   * - 5% OCV on the data path and the unshared clock paths
-     - about -80
-     - about -80
-   * - Logic
-     - about 780
-     - about 710
-
-The stage-2 compare and select into ``u_s2_data`` must fit the 710 ps. The SRAMs' 50 ps hold would need buffers on
-1,257 macro input pins, so the SRAM clock pins are clocked about 60 ps ahead of the registers that drive them. That
-turns the hold requirement into margin, and costs the 60 ps in the table on the paths into the SRAMs.
-
-Hold buffers, counted over both modes, must stay under 8% of the cell area, about 1,400 um2 at the 17,588 um2 that
-the outline leaves for cells. SLVT cells must make up at most 35% of the instances.
-
-At placement the worst setup slack should be no worse than -50 ps, about 5% of the period, to leave room for the
-clock tree. The trial placement (run record "Trial synthesis and placement") was timed with ideal clocks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Worst setup slack (ps)
-     - TNS (ps)
-     - Worst hold slack (ps)
-   * - ``func``
-     - -240.6
-     - -62,912 (727 endpoints)
-     - +27.0
-   * - ``shift``
-     - +1,463.4
-     - 0
-     - +27.0
-   * - ``capture``
-     - +4,601.5
-     - 0
-     - +27.0
-
-The failing functional endpoints were in the fetch slots, the staging slot pool and the wait lists' 128-way picks,
-and a few in the write master and ingress. The picks now run in two registered levels, the fetch slot's fields are
-registered ahead of the address adds, and the ingress readies come from precomputed credit.
-
-Chains
-~~~~~~
-
-The budget's 10,750 flops in 16 chains give chains of about 672 flops. 2% of that is 13 flops, against the one flop of
-difference that the stitching allows. The placement after the RTL timing fixes has 20,001 scan flops in chains of
-1,250 and 1,251 cells, with four lockup latches. There 2% of the longest chain is 25 flops.
-
-Power and IR drop
-~~~~~~~~~~~~~~~~~
-
-Static IR drop must stay within 3% per rail at 1.25 times the power of each workload. Drop is linear in current, so
-sign-off holds 3% / 1.25 = 2.4% at the measured power. The functional run uses the sustained hit workload, in which
-every cache reads each cycle, with every SRAM adding 1.5 mW. The shift run uses random scan data at the staggered
-shift clocks with the SRAMs at leakage.
-
-Functional power is estimated at about 40 mW, of which 18 mW is in the twelve SRAMs (12 x 1.5 mW). Over the first
-estimate's core of 24,480 um2 that is about 1.6 W/mm2, the density for which the grid was sized. Over the outline's
-core it is about 0.94 W/mm2 for the same power. The SRAM figures are estimates, since the macros have typical views
-only.
