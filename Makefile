@@ -132,21 +132,20 @@ route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-# ECO on the routed database: the last misses on extracted wires, one mode and corner a pass, as sign-off
-# times them (hold at the fast corner in every mode, then setup at the slow corner)
-ECO_PASSES := func:fast shift:fast capture:fast func:slow
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/final_prepare.tcl $(MODE_SDC),$(ECO_PASSES)))
+# ECO on the routed database: the last setup and hold misses on extracted wires, one mode a pass, each at
+# both corners so that hold buffers at the fast corner see setup at the slow one
+ECO_MODES := func shift capture
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/final_prepare.tcl $(MODE_SDC),$(ECO_MODES)))
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	cp $< $(RESULTS)/5_4_eco.odb
 	rm -f $(REPORTS)/5_4_eco.rpt
-	for pass in $(ECO_PASSES); do \
-	    mode=$${pass%:*}; corner=$${pass#*:}; libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
-	    LIBS="$$libs $(MEMORY_VIEWS)" MODE=$$mode CORNER=$$corner ODB_IN=$(RESULTS)/5_4_eco.odb \
-	    ODB_OUT=$(RESULTS)/5_4_eco.odb FILLERS='$(FILLERS)' THREADS=$(THREADS) $(PNR_RUN) flow/eco.tcl \
-	    > $(LOGS)/5_4_eco_$${mode}_$$corner.log || exit 1; \
-	    grep -E -A3 '^(before|after):' $(LOGS)/5_4_eco_$${mode}_$$corner.log | grep -v '^--' | tee -a $(REPORTS)/5_4_eco.rpt; \
-	    ! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/5_4_eco_$${mode}_$$corner.log || exit 1; \
+	for mode in $(ECO_MODES); do \
+	    SLOW_LIBS='$(SLOW_LIBS) $(MEMORY_VIEWS)' FAST_LIBS='$(FAST_LIBS) $(MEMORY_VIEWS)' MODE=$$mode \
+	    ODB_IN=$(RESULTS)/5_4_eco.odb ODB_OUT=$(RESULTS)/5_4_eco.odb FILLERS='$(FILLERS)' THREADS=$(THREADS) \
+	    $(PNR_RUN) flow/eco.tcl > $(LOGS)/5_4_eco_$$mode.log || exit 1; \
+	    grep -E -A3 '^(before|after):' $(LOGS)/5_4_eco_$$mode.log | grep -v '^--' | tee -a $(REPORTS)/5_4_eco.rpt; \
+	    ! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/5_4_eco_$$mode.log || exit 1; \
 	done
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	mv $(RESULTS)/5_4_eco.odb $@
@@ -222,17 +221,18 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) early
 
-# scan shift through every chain of the placed netlist
+# scan shift through every chain, on the final netlist (the placed one with SCAN_STAGE=3_place)
 .PHONY: scan-sim
 DFT_WORK := build/dft
 KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 MEMORY_MODELS := $(MEMORIES:%=rtl/macros/%.sv)
+SCAN_STAGE ?= 6_final
 
-scan-sim: $(PLACED_DEF)
+scan-sim: $(RESULTS)/$(SCAN_STAGE).odb
 	mkdir -p $(DFT_WORK)
-	ODB_FILE=$(RESULTS)/3_place.odb NETLIST=$(DFT_WORK)/placed.v $(PNR_RUN) flow/write_netlist.tcl
-	python3 scripts/scan_shift_check.py --netlist $(DFT_WORK)/placed.v --chains $(CHAINS) --cells $(KIT_CELLS) \
-	    --models $(MEMORY_MODELS) --work $(DFT_WORK)/scan --simulator '$(call SIM_CHECK,scan_shift_tb)'
+	ODB_FILE=$< NETLIST=$(DFT_WORK)/$(SCAN_STAGE).v $(PNR_RUN) flow/write_netlist.tcl
+	python3 scripts/scan_shift_check.py --netlist $(DFT_WORK)/$(SCAN_STAGE).v --chains $(CHAINS) --cells $(KIT_CELLS) \
+	    --models $(MEMORY_MODELS) --work $(DFT_WORK)/scan_$(SCAN_STAGE) --simulator '$(call SIM_CHECK,scan_shift_tb)'
 
 # no unknown control output after reset, on the RTL and the synthesized netlist
 .PHONY: xcheck
@@ -255,8 +255,19 @@ ci: test
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
 
-# the layout picture of the README, from the placed design
+# the layout picture of the README, from the final design
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF_FILE=$(PLACED_DEF) UM_PER_PIXEL=0.55 PICTURE=runs/place.png \
+picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF_FILE=$(FINAL_DEF) HIDE_LAYERS='M4 M5 M6 M7 V4 V5 V6' \
+	    UM_PER_PIXEL=0.55 PICTURE=runs/layout.png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log
+
+# sign-off: the whole flow, the sign-off command with the functional workload and again for IR with the shift
+# workload, and the project's own checks; outside CI
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D workload=shift --only power,ir --out build/signoff/gqr_shift || status=1; \
+	for check in scan-sim xcheck targets; do $(MAKE) $$check || status=1; done; \
+	exit $$status

@@ -1,3 +1,3 @@
-# placed netlist for the equivalence check, without taps
+# netlist for simulation and the equivalence check, without taps, fillers and decaps
 read_db $::env(ODB_FILE)
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)

@@ -13,4 +13,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution $::env(UM_PER_PIXEL) $::env(PICTURE)
+# upper routing layers hide the memories and cells below them
+set options {}
+foreach layer $::env(HIDE_LAYERS) {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(UM_PER_PIXEL) {*}$options $::env(PICTURE)
