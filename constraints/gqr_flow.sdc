@@ -16,6 +16,17 @@ set_clock_groups -physically_exclusive -group {clk reg_clk} \
 source constraints/gqr_margins.sdc
 source constraints/gqr_func_interfaces.sdc
 
+# port hold margin
+# With both corners loaded, one reference register serves the port budgets at both, and at the fast corner
+# alone, as sign-off times it, the reference can arrive some picoseconds earlier. Layout asks 15 ps more hold
+# at the functional and scan inputs.
+set_input_delay {*}[mean_arrival clk] -min -15 [concat $ingress_inputs $fill_inputs $axi_inputs]
+set_input_delay {*}[mean_arrival reg_clk] -min -15 $register_inputs
+foreach port [get_ports {scan_in[*]}] {
+    set clock [scan_port_clock [register_clock_pins [get_fanout -from $port -endpoints_only]]]
+    set_input_delay {*}[mean_arrival $clock] -min -15 $port
+}
+
 # resets
 # Capture mode times the reset ports as clocked inputs with a hold check, so layout keeps that check
 # and bounds setup by the crossing limit as the functional mode does.
