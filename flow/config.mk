@@ -19,10 +19,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_VIEWS)
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 
 # floorplan
-# Core 236.682 x 179.55 um (4383 sites, 665 rows), 2.16 um from the die's edge on every side: the trial
-# netlist's cells with scan flops and 15% for the clock tree and repair, taps and memories at 56%.
-export DIE_AREA = 0 0 241.002 183.870
-export CORE_AREA = 2.16 2.16 238.842 181.710
+# Core 227.124 x 172.26 um (4206 sites, 638 rows), 2.16 um from the die's edge on every side: the netlist's
+# cells with scan flops and the 11% that the clock tree and repair added in the first routed run, taps and
+# memories at 56%.
+export DIE_AREA = 0 0 231.444 176.580
+export CORE_AREA = 2.16 2.16 229.284 174.420
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
