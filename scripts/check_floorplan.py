@@ -287,8 +287,8 @@ class Sources:
                 return None
             instance, pin = found
             master = self.components.get(instance, ("",))[0]
-            if instance != "PIN" and master.startswith(("BUF", "HB", "INV")):
-                inverted ^= master.startswith("INV")
+            if instance != "PIN" and master.startswith(("BUF", "HB", "INV", "CKINV")):
+                inverted ^= master.startswith(("INV", "CKINV"))
                 net = self.nets.get((instance, "A"))
                 continue
             return None if inverted else found

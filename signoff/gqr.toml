@@ -99,6 +99,12 @@ names = ["scan_lockup_*"]
 reason = "lockup latches between shift groups and into the reg_clk registers, open while the launching clock is low"
 
 [[allow]]
+what = "unread_input"
+names = ["fill_rsp_data[1]", "fill_rsp_data[2]", "fill_rsp_data[3]", "fill_rsp_data[4]", "fill_rsp_data[5]",
+         "fill_rsp_data[6]", "fill_rsp_data[7]"]
+reason = "bits 7:1 of a fetched line can only be bits 7:1 of a descriptor, which are reserved in an ST entry, a stage-2 entry and a CD alike"
+
+[[allow]]
 what = "constant_output"
 names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos",
          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_wlast"]
