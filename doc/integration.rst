@@ -9,12 +9,12 @@ register map, and the Specification chapter gives the design behind them.
 Outline
 -------
 
-The die is 241.002 x 183.87 um, with the core 2.16 um inside it on every side, and it is fixed at RTL freeze. Signals
+The die is 231.444 x 176.58 um, with the core 2.16 um inside it on every side, and it is fixed at RTL freeze. Signals
 route on M1 to M7 inside the block, and M8 and M9 carry its power grid. Pins on the west and east edges are on M4 and
 pins on the north and south edges on M5. The south edge shares its length with the memories that stand on it, so its
 ports are grouped in three gaps, measured from the core's lower-left corner: the scan inputs and outputs between about x
-60 and 83 um, the clocks, resets and test controls between about x 102 and 128 um, and the register port between about x
-147 and 183 um.
+58 and 80 um, the clocks, resets and test controls between about x 98 and 105 um, and the register port between about x
+141 and 150 um.
 
 Clocks
 ------

@@ -864,8 +864,26 @@ In shift the functional inputs serve no chain, and an input that feeds several g
 the tester holds them steady. Each scan port is timed against the clock of the register at its end of the chain, at
 40% of that clock's period. The layout times the functional and shift clocks in one session, with ``scan_en`` and
 ``test_mode`` free and the two sets of clocks physically exclusive behind the group multiplexers, so that repair
-covers both modes. There ``scan_en`` and ``test_mode`` take five cycles of ``clk``, because they change only while
-the tester holds the clocks.
+covers both modes. There ``scan_en`` and ``test_mode`` are bounded at five cycles of ``clk`` into either domain and
+have no hold check, because they change only while the tester holds the clocks. The layout keeps the hold check of
+the reset ports, which the capture mode times, and asks 15 ps more hold at the functional and scan inputs than the
+modes do. With both corners loaded, one reference register serves the port budgets at both corners, and at the fast
+corner alone, as sign-off times it, that reference can arrive a few picoseconds earlier.
+
+Each port budget is set against the registers' mean clock arrival once the trees stand, so the constraints are read
+again after the trees are built. Each mode looks up each clock's reference once, because a look-up times every
+register of the clock.
+
+Clock trees
+~~~~~~~~~~~
+
+Before the trees are built, the four group multiplexers are moved side by side to the centre of the core, and each
+memory clock pin gets a latency 60 ps ahead of the registers. The tree builder turns that latency into skew and then
+drops it, so the memory clock pins are clocked ahead of the registers that drive them. The trees aim at a slew of
+55 ps at the register pins at the slow corner and carry a non-default rule on the half of their levels nearest the
+root. Clock wires are estimated as M5, where the trunks run. ``reg_clk`` has its own tree, and
+each ``scan_clk`` port is buffered to its multiplexer. Setup and hold are then repaired at both corners in every mode,
+and again on the routed database, one mode at a time with both corners loaded.
 
 Test
 ----
@@ -1013,9 +1031,10 @@ Floorplan
 
 Utilization is the area of the standard cells (taps included, fill and decap not) and macros over the core area, and
 it is 56% on the routed block. The outline is a rectangle no more elongated than 1.4:1, and it is fixed at RTL freeze.
-It is sized from the trial netlist's cell area, with the scan flops, 15% for the clock tree and repair, the taps and
-the memories, at 56%. The die is 241.002 x 183.87 um. The core is 236.682 x 179.55 um (4,383 sites by 665 rows,
-1.32:1), 2.16 um inside the die on every side. Every coordinate below is measured from the core's lower-left corner.
+It is sized from the synthesized netlist's cell area, with the scan flops, the 11% that the clock trees and repair
+added in the first routed run, the taps and the memories, at 56%. The die is 231.444 x 176.58 um. The core is
+227.124 x 172.26 um (4,206 sites by 638 rows, 1.32:1), 2.16 um inside the die on every side. Every coordinate below is
+measured from the core's lower-left corner.
 
 Each interface takes the edge nearest the logic behind it. The macros stand on the south edge, so the south ports
 are placed in the gaps between them, found from the placed macros and kept 1 um clear of each.
@@ -1277,24 +1296,25 @@ Area
      - Area (um2)
    * - Macros: 2 x 87.8 + 3 x 1,404.5 + 2 x 361.2 + 68.1 + 2 x 234.1 + 2 x 280.9
      - 6,210
-   * - Standard cells of the trial netlist
-     - 13,485
+   * - Standard cells of the synthesized netlist
+     - 12,459
    * - Scan flops in place of plain flops
-     - 1,579
-   * - Clock tree and repair, 15% of the cells with scan
-     - 2,260
+     - 1,458
+   * - Clock trees and repair, 11% of the cells with scan, as the first routed run added
+     - 1,531
    * - Tap cells
-     - 233
+     - 223
    * - Cells and macros
-     - 23,767
-   * - Core at 56%: 23,767 / 0.56
-     - 42,441
-   * - Core of the outline, 236.682 x 179.55 um, rounded up to whole sites and rows at 1.32:1
-     - 42,496
+     - 21,881
+   * - Core at 56%: 21,881 / 0.56
+     - 39,073
+   * - Core of the outline, 227.124 x 172.26 um, rounded up to whole sites and rows at 1.32:1
+     - 39,124
 
-The first estimate, 7,500 um2 of cells, gave a core of 180 x 136 um, and the macro places were first set on it.
-At 56% the outline's core holds 23,798 um2, of which 17,588 um2 is left for standard cells after the macros. The
-trial placement reached 53.1% with 16,355 um2 of cells, before the clock tree.
+The first estimate, 7,500 um2 of cells, gave a core of 180 x 136 um, and the macro places were first set on it. The
+trial netlist with 16 fetch slots then gave a core of 236.682 x 179.55 um with 15% for the trees and repair, and the
+first routed run on it reached only 51.6%, because the trees and repair added 11%. The outline was then sized again
+from that run. On the outline, the routed block reaches the utilization given in the run record "Routed runs".
 
 Timing
 ~~~~~~
@@ -1331,8 +1351,8 @@ The stage-2 compare and select into ``u_s2_data`` must fit the 710 ps. The SRAMs
 1,257 macro input pins, so the SRAM clock pins are clocked about 60 ps ahead of the registers that drive them. That
 turns the hold requirement into margin, and costs the 60 ps in the table on the paths into the SRAMs.
 
-Hold buffers, counted over both modes, must stay under 8% of the cell area, about 1,400 um2 at the 17,588 um2 that
-the outline leaves for cells. SLVT cells must make up at most 35% of the instances.
+Hold buffers, counted over both modes, must stay under 8% of the cell area, about 1,260 um2 at the 15,700 um2 that
+the outline leaves for cells at 56%. SLVT cells must make up at most 35% of the instances.
 
 At placement the worst setup slack should be no worse than -50 ps, about 5% of the period, to leave room for the
 clock tree. The placement with eight fetch slots and the RTL timing fixes (run record "Placement after the RTL timing
