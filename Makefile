@@ -259,7 +259,7 @@ ci: test
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF_FILE=$(FINAL_DEF) HIDE_LAYERS='M4 M5 M6 M7 V4 V5 V6' \
-	    UM_PER_PIXEL=0.55 PICTURE=runs/layout.png \
+	    UM_PER_PIXEL=0.7 PICTURE=runs/layout.png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log
 
 # sign-off: the whole flow, the sign-off command with the functional workload and again for IR with the shift

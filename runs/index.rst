@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record in this folder. Figures are at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV, 10% on the memories and 30 ps of setup uncertainty. Before the clock tree, clocks are
-ideal and wires are estimated from placement. Memory timing rests on typical-only views, so every slack
-that passes through a memory is an estimate.
+ideal and wires are estimated from placement. After it, "own" slacks come from ``make final-timing`` on the
+flow's extraction, one mode and corner a session, and sign-off slacks from the sign-off command. Memory timing
+rests on typical-only views, so every slack that passes through a memory is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +64,21 @@ that passes through a memory is an estimate.
      -
      -
      -
+   * - First routed run (first core)
+     - synthesis of the RTL of ``f9507ad``
+     - GDS, whole sign-off stopped before its timing audits ended
+     - +26.0 (own, extracted)
+     - 0
+     - -2.6 at FF (own); every sign-off slack item passed
+     - 2,240 tracks over the adjusted capacity, none short of tracks
+     - 0 router markers; sign-off DRC passed
+     - 15,564
+   * - Final outline
+     - synthesis of the RTL of ``f9507ad``
+     - GDS and the whole sign-off
+     - +37.7 (own, extracted)
+     - 0
+     - +6.4 at FF (own)
+     - 853 tracks over the adjusted capacity, none short of tracks
+     - 0 router markers
+     - 15,771

@@ -67,8 +67,40 @@ Run time
 ``make scan-sim`` took 63 s of wall time at 4 threads on a loaded machine: 3 s to write the netlist, and 26 to 33 s
 for each of the two simulations, of which about 5 s is the build.
 
+Routed netlist
+--------------
+
+``make scan-sim`` now writes its netlist from the final database (``6_final.odb``, without taps, fillers and
+decaps), with the clock trees, hold buffers and repair of the routed flow. ``make scan-sim SCAN_STAGE=3_place``
+still runs it on the placed database. On the final outline it has 20,001 scan flops in 16 chains of 1,250 and 1,251
+cells, with four lockup latches (chains 3, 7, 12 and 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - ``reg_clk`` in phase
+     - ``reg_clk`` 1 ns late
+     - Verdict
+   * - Final netlist and its description
+     - 1,284 or 1,285 bits a chain, 0 mismatched
+     - the same
+     - pass
+   * - Netlist copy without ``scan_lockup_7_0`` (group 1 to 2)
+     - chain 7: 642 of 1,285 bits mismatched
+     - the same
+     - fail
+   * - Netlist copy without ``scan_lockup_15_0`` (group 3 to ``reg_clk``)
+     - 0 mismatched
+     - chain 15: 632 of 1,285 bits mismatched
+     - fail
+
+The copies were made as before, with the latch's output net joined to its input net. The final netlist ran in 15 s
+at two threads. The first netlist writer kept the fillers and decaps, which have no simulation models, and the
+simulator stopped on them; the writer now leaves them out.
+
 Not checked
 -----------
 
-Timing of the shift paths is left to sign-off. The routed netlist with its clock tree has not been run yet. The
-capture cycle is not simulated.
+Timing of the shift paths is left to sign-off. The simulation has no delays, so the clock trees' skew is not part of
+it. The capture cycle is not simulated.

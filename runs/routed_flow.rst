@@ -1,0 +1,144 @@
+Routed runs
+===========
+
+The flow was taken from the placed design through the clock trees, routing, the ECO stage, the final database and
+the GDS. Trials of each stage ran on copies of the placed database before the flow's make targets took them over.
+Every figure below is at eight threads unless a trial says otherwise. Slacks marked "own" come from
+``make final-timing`` (one mode and one corner a session, parasitics from the flow's extraction). Slacks marked
+"sign-off" come from the sign-off command. Memory timing rests on typical-only views, so every slack through a
+memory is an estimate.
+
+Clock trees
+-----------
+
+The first tree trial built in 64 s, but reading the constraints again after it did not end: the port budgets ask
+for the mean clock arrival once per port statement, and each look-up times all 20,000 registers at both corners.
+The scan port file alone made 64 look-ups. It was stopped after 15 CPU minutes. Each mode now looks up each clock
+once (the constraint file for arrivals), and the flow's constraints then read in 28 s on the placed design.
+
+The second trial showed two faults of the flow's constraints, both outside every sign-off mode:
+
+- ``test_mode`` reached the register port's read data with -105.9 ps (125 endpoints), because its input delay now
+  counted the tree's latency and the crossing bound of 1 ns applied to it.
+- Hold repair started at -210.6 ps on ``u_reg_port.access_wdata_q[19]`` and -131.4 ps on the select pin of
+  ``u_clock_mux2``, a clock gating check on ``scan_en``.
+
+The test controls are now bounded at five cycles of ``clk`` with no hold check, since they change only while the
+tester holds the clocks. The third trial then repaired to +4.6 ps of setup and +10.0 ps of hold with 5,904 hold
+buffers (2.2% of the cell area). Timed one mode at a time, the capture mode missed hold by 5.9 ps::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_core_reset.stage1$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+      -5.9   slack (VIOLATED)
+
+The functional mode cuts the reset ports' hold check, which the capture mode keeps. The flow now keeps it too.
+
+On that trial the memory clock pins arrived at 407 to 429 ps against a median of 482 to 483 ps at the registers of
+each group, 54 to 76 ps ahead, and ``reg_clk`` at 196 ps (slow corner, estimated wires).
+
+Routing
+-------
+
+Detailed routing of the third trial left ten markers, all on M4 at memory pins where two memories abutted or a memory
+stood on the core's edge (``u_st_tag0`` and ``u_st_tag1`` on ``u_st_data``, the two CD tag memories on their data
+memories, ``u_stg0`` at the core's edge, and the obstructions of ``u_qs0`` and ``u_qs1`` too close). One of them was a
+short of ``u_stg0._001_`` to VSS, which stopped the final extraction::
+
+    [WARNING RCX-0572] Net u_stg0._001_ touches metal of another net.
+    [ERROR RCX-0577] 1 faults of the layout; no parasitics are kept.
+
+Stacked memories now stand 1.08 um apart and the lowest 1.08 um above the core's edge. Every later run routed with
+no marker.
+
+First routed run and the first whole sign-off
+---------------------------------------------
+
+``make gds`` took 8 min 19 s from synthesis to the GDS on the first core (236.682 x 179.55 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Clock trees
+     - ``clk`` 19,936 sinks, 1,888 leaf buffers, depth 8 to 12, latency 240.0 to 312.1 ps, skew 72.1 ps (memory pins
+       ahead included); ``reg_clk`` 93 ps; setup +25.1 ps and hold +10.0 ps after repair
+   * - Global routing
+     - 2,240 tracks over the adjusted capacity on 2,157 edges, none short of physical tracks; 34.9% of the tracks used
+   * - Detailed routing
+     - 0 markers, 0 antenna violations
+   * - Own timing, final
+     - func +26.0 ps setup at SS, hold -2.6 ps at FF (``prq_data[118]`` to ``u_ingress.prq_entry1[118]``); capture
+       hold -2.6 ps at FF; shift hold +9.2 ps
+   * - Utilization
+     - 51.2% (cells with taps and memories over the core)
+
+The whole sign-off run on this layout passed slack in every mode and corner, electrical, parasitics, corners,
+power, IR drop, routing, DRC, LVS, equivalence, crossings, the grid, placement, macros, gatesim on the final
+netlist (the memory test included), coverage and mutants. Two items were left: seven unread inputs
+(``fill_rsp_data[7:1]``, the reserved bits of every descriptor, now listed) and the rtl check, which found 1,812
+registers of the fetch slots whose next state differs from the RTL as it reads it, with 247 more in the miss
+tracker undecided. Equivalence by eqcheck and the sign-off equiv check both pass on the same netlist, and every
+bench run passes on it. The cause is not found, and the rtl check stays in the pending list. The run was stopped
+after 1 h 43 min, before its timing audits had ended, to make room for the run on the final outline. Functional
+power was 44.8 mW and the worst static drop 0.83% of VDD (limit 2.4%).
+
+The ``-2.6 ps`` of own hold was not seen by sign-off, whose extraction differs, but it showed that the port budgets'
+reference register comes earlier at the fast corner alone than with both corners loaded. The flow now asks 15 ps
+more hold at the functional and scan inputs.
+
+ECO passes
+----------
+
+The ECO stage first repaired one mode at one corner a pass. The functional pass at the fast corner inserted 1,564
+hold buffers for 13 failing ends, and the functional pass at the slow corner then started at -34.0 ps of setup
+(TNS -105.0 ps) and ended at +0.6 ps. Each pass now loads both corners and one mode, so that hold buffers at the fast
+corner see setup at the slow one.
+
+A trial that cut the paths from ``reg_clk`` to the group clocks in the flow's shift timing, to save the hold buffers
+on the register crossings, was withdrawn: sign-off times the data pins of scan flops in shift mode too, and the
+shift pass found -112.0 ps of hold, for example::
+
+    Startpoint: u_reg_port.request_wdata_q[3]$_DFFE_PP_ (clocked by reg_clk)
+    Endpoint: u_reg_port.access_wdata_q[3]$_DFFE_PP_ (clocked by scan_clk3)
+      -95.7   slack (VIOLATED)
+
+Final outline
+-------------
+
+At 51.2% the first core was 9% larger than the 56% asked for, because the trees and repair added 11% of the cell
+area rather than the 15% that the outline had allowed. The outline was sized again from the synthesized netlist
+with 11%: core 227.124 x 172.26 um, die 231.444 x 176.58 um. A trial of the whole flow on it at six threads reached
+55.9%, func setup +18.2 ps at SS and hold at least +8.1 ps at FF in every mode (own). The flow's run at eight threads
+gave the final layout below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First core
+     - Final outline
+   * - Core (um)
+     - 236.682 x 179.55
+     - 227.124 x 172.26
+   * - Utilization, routed
+     - 51.2%
+     - 56.2%
+   * - Standard cells, taps included (um2)
+     - 15,564
+     - 15,771
+   * - Func setup at SS (own)
+     - +26.0 ps
+     - +37.7 ps
+   * - Worst hold at FF, every mode (own)
+     - -2.6 ps
+     - +6.4 ps
+   * - Worst hold at SS, every mode (own)
+     - +15.5 ps
+     - +22.0 ps
+   * - Detailed routing markers
+     - 0
+     - 0
+
+``make gds`` on the final outline took 6 min 54 s from the synthesized netlist. The whole sign-off run on it is
+recorded in "Sign-off of the final layout".
