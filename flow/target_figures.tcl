@@ -2,7 +2,7 @@ set out_dir $::env(FIGURES_DIR)
 file mkdir $out_dir
 
 proc is_buffer {master} {
-    regexp {^(BUF|INV|HB)} $master
+    regexp {^(BUF|INV|HB|CKINV)} $master
 }
 
 proc write_layout {block out_dir} {

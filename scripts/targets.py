@@ -327,12 +327,14 @@ def judge_bumps(table, path, die_size):
                   f"{unfed} sites unfed, {stray} points off a {net} pad")
 
 
-def figure(report, name):
+def figure(report, name, path):
     value = report.get("figures", {}).get(name)
     if isinstance(value, dict):
         value = value.get("value")
     if not isinstance(value, (int, float)):
-        raise Unreadable(f"report.json has no figure {name}")
+        items = report.get("checks", {}).get("ir", {}).get("items", [])
+        said = "; ".join(f"{item.get('name')} {item.get('status')}: {item.get('text', '')}" for item in items)
+        raise Unreadable(f"{path} has no figure {name} (ir check: {said or 'not run'})")
     return float(value)
 
 
@@ -347,7 +349,11 @@ def judge_ir(table, folder, workload, layout=None):
         read = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".def")}
         if digest not in read.values():
             raise Unreadable(f"{path} was made from {', '.join(read) or 'no DEF'}, not from this {layout}")
-    worst_pct, worst_mv = figure(report, "ir_drop_pct"), figure(report, "ir_drop_mv")
+    total = {item.get("name"): item.get("text", "") for item in report.get("checks", {}).get("power", {}).get("items", [])}
+    mode = re.search(r"\bmode (\w+)", total.get("total", ""))
+    if not mode or mode.group(1) != workload:
+        raise Unreadable(f"{path} is no run of the {workload} workload (power item total: {total.get('total', 'missing')!r})")
+    worst_pct, worst_mv = figure(report, "ir_drop_pct", path), figure(report, "ir_drop_mv", path)
     if worst_pct <= 0:
         raise Unreadable(f"{path} gives a drop of {worst_pct}%, no supply can be read from it")
     supply = worst_mv / worst_pct / 10.0
@@ -611,6 +617,8 @@ def self_test(arguments):
     report["checks"]["ir"]["items"][0]["text"] = "3 % (at most 2.4), 21 mV at u_a (30, 40)"
     (deeper / "report.json").write_text(json.dumps(report))
     expect(outcomes, "VDD node 21 mV low", lambda table: judge_ir(table, deeper, "func"), "static drop VDD")
+    expect(outcomes, "func run given as the shift workload", lambda table: judge_ir(table, HAND_MADE_IR_RUN, "shift"),
+           "static drop")
     expect(outcomes, "run made from another layout",
            lambda table: judge_ir(table, HAND_MADE_IR_RUN, "func", deeper / "ir" / "VDD.voltage.csv"), "static drop")
     (deeper / "ir" / "VSS.voltage.csv").unlink()
