@@ -69,7 +69,12 @@ proc clock_group {inst} {
 }
 
 # a register whose data comes straight from an input port or from the other clock domain
+# The synchronizer wrappers reset their stages synchronously, so a gate stands between the first stage and the
+# other domain; their first stages are known by name.
 proc first_stage {inst} {
+    if {[regexp {(^|\.)stage1(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} {
+        return 1
+    }
     set domain [expr {$::group_of($inst) eq "reg"}]
     set net [[$inst findITerm D] getNet]
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {

@@ -237,6 +237,8 @@ def main():
             previous = cell
         if source.of(("PIN", chain["scan_out"])) != driver:
             faults.append(f"chain {chain['chain']}: {chain['scan_out']} is not driven by the chain's end")
+        if re.search(r"(^|\.)stage1(\[\d+\])?\$", chain["cells"][-1]["name"].replace("\\", "")):
+            faults.append(f"chain {chain['chain']} ends on the synchronizer stage {chain['cells'][-1]['name']}")
     unchained = [name for name, (master, *_) in components.items() if master.startswith("SDFH") and name not in chained]
     if unchained:
         faults.append(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")
