@@ -26,6 +26,9 @@ module gqr_tb;
 
   // the register clock starts at an odd phase so that its edges never meet the core clock's
   initial begin
+    real reg_period_ns;
+    if ($value$plusargs("reg_period_ns=%f", reg_period_ns))
+      reg_half_ns = reg_period_ns / 2.0;
     #1.37;
     forever begin
       #(reg_half_ns);
