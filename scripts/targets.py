@@ -411,6 +411,8 @@ def check_inputs(environment):
 def measure(arguments, table):
     work = arguments.work
     work.mkdir(parents=True, exist_ok=True)
+    for stale in work.glob("*.tsv"):
+        stale.unlink()
     spefs = pairs(arguments.spef, CORNERS, "--spef")
     runs = pairs(arguments.ir_run, WORKLOADS, "--ir-run")
 
