@@ -15,6 +15,12 @@ source [file join [file dirname [info script]] final_prepare.tcl]
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set_thread_count $::env(THREADS)
 
+# markers that detailed routing left
+set markers [finish_route]
+if {$markers > 0} {
+    utl::error FLW 931 "$markers routing markers remain after finish_route"
+}
+
 # misses before the pass
 extract_parasitics -for_timing -ext_model_file $rules
 puts "before: $::env(MODE)"
