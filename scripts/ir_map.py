@@ -89,11 +89,11 @@ def read_run(folder, net, supply):
     return nodes, supply
 
 
-def draw_map(nodes, die, title, um_per_bin, zoom, size, mark):
+def draw_map(nodes, die, title, um_per_bin, zoom, size, mark, full_scale):
     columns = int(die[0] / um_per_bin) + 1
     rows = int(die[1] / um_per_bin) + 1
     map_width, map_height = columns * zoom, rows * zoom
-    legend = f"0 TO {LIMIT_PCT}% OF SUPPLY, MAGENTA OVER"
+    legend = f"0 TO {full_scale:g}% OF SUPPLY, MAGENTA OVER"
     width = max(map_width, 4 * size * max(len(legend), len(title))) + 2 * MARGIN
     text_height = TEXT_ROWS * 6 * size
     height = map_height + BAR_HEIGHT + text_height + 4 * MARGIN
@@ -109,10 +109,10 @@ def draw_map(nodes, die, title, um_per_bin, zoom, size, mark):
             share = worst.get((column, row))
             if share is None:
                 colour = EMPTY
-            elif share > LIMIT_PCT:
+            elif share > full_scale:
                 colour = OVER
             else:
-                colour = max(0, min(SCALE_STEPS - 1, round(share / LIMIT_PCT * (SCALE_STEPS - 1))))
+                colour = max(0, min(SCALE_STEPS - 1, round(share / full_scale * (SCALE_STEPS - 1))))
             # the layout's y grows upwards, the picture's downwards
             top = MARGIN + (rows - 1 - row) * zoom
             for dy in range(zoom):
@@ -164,6 +164,7 @@ def main():
     outline.add_argument("--def", dest="def_file", type=pathlib.Path, help="a DEF of the layout, for its die")
     parser.add_argument("--supply", type=float, help="volts; default: from report.json")
     parser.add_argument("--um-per-bin", type=float, default=1.5)
+    parser.add_argument("--full-scale", type=float, default=LIMIT_PCT, help="percent of the supply at the red end")
     parser.add_argument("--zoom", type=int, default=3, help="pixels a bin, each way")
     parser.add_argument("--text-size", type=int, default=2)
     parser.add_argument("--out-dir", type=pathlib.Path, required=True)
@@ -179,7 +180,7 @@ def main():
         worst = max(nodes, key=lambda node: node[2])
         title = f"{net} {arguments.workload}: WORST {worst[2]:.2f}% AT ({worst[0]:.0f}, {worst[1]:.0f})"
         pixels, width, height = draw_map(nodes, die, title, arguments.um_per_bin, arguments.zoom,
-                                         arguments.text_size, worst)
+                                         arguments.text_size, worst, arguments.full_scale)
         path = arguments.out_dir / f"ir_{arguments.workload}_{net}.png"
         write_png(path, pixels, width, height)
         print(f"{path}: {net} {arguments.workload} worst {worst[2]:.2f}% ({1000 * worst[2] * supply / 100:.2f} mV) "
