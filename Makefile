@@ -262,6 +262,29 @@ picture: $(FINAL_DEF)
 	    UM_PER_PIXEL=0.7 PICTURE=runs/layout.png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log
 
+# the project's own targets on the routed database, for what the sign-off command does not measure
+TARGETS_WORK := build/targets
+TARGETS_ODB ?= $(RESULTS)/6_final.odb
+TARGETS_DEF ?= $(RESULTS)/6_final.def
+TARGETS_SPEF ?= slow=$(RESULTS)/6_final.spef fast=$(RESULTS)/6_final.spef
+TARGETS_IR_RUNS ?= func=build/signoff/gqr shift=build/signoff/gqr_shift
+TARGETS_ARGS = --odb $(TARGETS_ODB) --def $(TARGETS_DEF) --spef $(TARGETS_SPEF) --chains $(CHAINS) \
+    --power signoff/gqr_power.toml --slow-libs $(SLOW_LIBS) $(MEMORY_VIEWS) --fast-libs $(FAST_LIBS) $(MEMORY_VIEWS) \
+    --router '$(PNR_RUN)' --work $(TARGETS_WORK) --threads $(THREADS)
+
+.PHONY: targets targets-self-test ir-maps
+targets:
+	python3 scripts/targets.py $(TARGETS_ARGS) --ir-run $(TARGETS_IR_RUNS) --out $(TARGETS_WORK)/targets.tsv
+
+targets-self-test:
+	python3 scripts/targets.py $(TARGETS_ARGS) --out $(TARGETS_WORK)/self_test.tsv --self-test
+
+# IR maps of both workloads for the hand-off
+ir-maps:
+	for run in $(TARGETS_IR_RUNS); do \
+	    python3 scripts/ir_map.py $${run#*=} --workload $${run%%=*} --def $(TARGETS_DEF) --out-dir runs || exit 1; \
+	done
+
 # sign-off: the whole flow, the sign-off command with the functional workload and again for IR with the shift
 # workload, and the project's own checks; outside CI
 .PHONY: signoff
@@ -269,5 +292,5 @@ signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D workload=shift --only power,ir --out build/signoff/gqr_shift || status=1; \
-	for check in scan-sim xcheck targets; do $(MAKE) $$check || status=1; done; \
+	for check in scan-sim xcheck targets ir-maps; do $(MAKE) $$check || status=1; done; \
 	exit $$status
