@@ -38,3 +38,33 @@ minutes listing every path and another 20 in its audit of the constraints, so CI
 
 The bench then gained two phases in ``+test=miss`` (commit ``5336957``). ``make test`` on a fresh clone of
 ``a10fae9`` then passed with mutants at 27 of 30 over all modules and 19 of 20 in control logic, in 6 minutes.
+
+Run with the routed flow
+------------------------
+
+``.ci/run`` was run again on a fresh clone of commit ``7e88acb``, with an empty home folder and twelve threads, at
+the lowest priority, while a whole sign-off run and the shift-workload power run used the machine. It passed in
+40 min 48 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Sign-off of design, bench, mutants and coverage
+     - design 14 of 14, bench 16 of 16, coverage 6 of 6, mutants 2 of 2
+     - 18 min, of which mutants 17.7 min
+   * - Reference model tests
+     - 20 passed
+     - under 1 s
+   * - Four-state reset check, synthesis, floorplan, placement, floorplan and scan check, equivalence
+     - all passed
+     - about 4 min
+   * - Early sign-off check on the placed design
+     - sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, placement 2 of 2
+     - 18.7 min
+
+Each mode now looks up the clocks' mean arrival once rather than once a port statement, which took the early check
+from 41 to 19 minutes even on the loaded machine. The run is still twice its 20-minute aim, and the mutant check
+and the early check take nearly all of it. Neither was timed on an idle machine.

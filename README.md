@@ -7,52 +7,68 @@ in memory. A miss tracker fetches missing descriptors over a 256-bit fill port w
 and keeps strict order within each queue. Software programs the block over a register port on its own 200 MHz
 clock. The block has twelve SRAMs and full scan in 16 chains on four staggered shift clocks.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design of the run "Placement after the RTL timing fixes" (supply mesh left out): the tall
-memories stand on the south edge, the queue-state and staging memories at the east, the stage-2 memory in the
-north band.
+The picture is the routed block on its final outline, with the supply mesh and the metals above M3 left out: the
+tall memories stand on the south edge, the staging and queue-state memories in a column at the east, the stage-2
+memory in the north band.
 
 ## Targets and results
 
-Figures are from the runs named, on the RTL of commit `f9507ad`. Nothing here is signed off: the layout has not been routed,
-so the sign-off command has judged only the lock, design, bench, mutants and the early constraint checks.
+Figures are from the RTL of commit `f9507ad` and the layout that the flow of commit `SIGNOFF_COMMIT` builds, as
+recorded in [runs/signoff.rst](runs/signoff.rst) and [runs/routed_flow.rst](runs/routed_flow.rst). Sign-off figures
+come from the sign-off command, "own" figures from the project's scripts (`make targets`, `make final-timing`).
+The block is not signed off: the sign-off command's rtl check stays open (see below).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Hit throughput, both ports | at least 1.0 message a cycle | 1.0 | bench `+test=workload` |
 | Hit latency, acceptance to write address | at most 12 cycles | 11 | bench `+test=workload` |
-| Cells | about 48,000 (locked ceiling 96,000) | 81,511 synthesized | runs/timing_fixes.rst |
-| Utilization, aspect | 56% routed, at most 1.4:1 | 49.7% placed, 1.32 | runs/timing_fixes.rst |
-| Setup, func at SS, placed | at least -50 ps at placement | -6.0 ps, ideal clocks | runs/timing_fixes.rst |
-| Setup, shift and capture at SS, placed | met | +1,580.5 ps, +4,614.3 ps | runs/timing_fixes.rst |
-| Hold, every mode, SS and FF | met | not routed | |
-| SLVT share | at most 35% of instances | 5.1% synthesized | runs/timing_fixes.rst |
-| Hold buffers, both modes | under 8% of cell area | not routed | |
-| Static IR drop, functional, per rail | 2.4% at the measured power | 1.57% VDD, 1.47% VSS at placement, an estimate | runs/timing_fixes.rst |
-| Static IR drop, shift, per rail | 2.4% at the measured power | not run | |
-| Chains | 16, lengths within 2% | 16 of 1,250 and 1,251 flops | runs/timing_fixes.rst |
-| Shift groups | 20% to 30% of flops each | 23.7%, 25.5%, 26.5%, 24.3% | runs/timing_fixes.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off mutants run on commit 5336957 |
+| Cells | about 48,000 (locked ceiling 96,000) | 81,511 synthesized, 101,391 routed without fill, decap and taps | sign-off size check; `make targets` |
+| Utilization, aspect | 56%, at most 1.4:1 | 56.3% routed, die 1.31:1 | `make targets` |
+| Setup, func | met at SS with 5% OCV | +32.4 ps at SS, +164.7 ps at TT, +228.6 ps at FF | sign-off |
+| Setup, shift and capture | met at SS | +1,576.5 ps and +4,435.6 ps at SS | sign-off |
+| Hold, every mode | met at SS and FF | worst +9.9 ps at FF, +28.3 ps at SS | sign-off |
+| SLVT share | at most 35% of instances | 7.7% | `make targets` |
+| Hold buffers, both modes | under 8% of cell area | 2.76% (1.29% func, 1.47% shift) | `make targets` |
+| Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.76%, VSS 0.74% at 46.0 mW | sign-off |
+| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.15%, VSS 0.14% at 14.4 mW | sign-off, `-D workload=shift` |
+| Chains | 16, lengths within 2% | 16 of 1,250 and 1,251 flops, 4 lockup latches | `make targets`, `make scan-sim` |
+| Shift groups | 20% to 30% of the flops each | 23.6%, 25.4%, 26.4%, 24.6% | `make targets` |
+| Clock skew at the registers, per group | no limit set (50 ps reported) | 34.4 to 39.7 ps at SS, 19.6 to 22.3 ps at FF | `make targets` |
+| Clock insertion, per group | no limit set | 312 to 319 ps mean at SS (func), 193 to 198 ps at FF | `make targets` |
+| Memory clock pins ahead of their registers | about 60 ps | 56 to 58 ps at SS | `make targets` |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
+| Memory BIST on the final netlist | passes | passes with every bench run | sign-off gatesim |
+
+## RTL freeze
+
+The RTL is frozen at the RTL of commit `f9507ad`, and the outline with it: die 231.444 x 176.58 um, core 227.124 x
+172.26 um, 56.3% utilization on the routed block. A later change to either needs a reason from a report, a review
+finding or a failing test.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the two order models (`make model`), the RTL of every
-unit at full size, the self-checking testbench and reference model, the constraints of the three modes, and the
-flow through placement with scan stitching, its floorplan and scan checks, equivalence of the placed netlist with
-the RTL, the four-state reset check and the scan shift simulation through every chain.
+unit at full size, the self-checking testbench with coverage in CI, the reference model, the constraints of the
+three modes, and the flow from synthesis to the GDS: scan stitching, floorplan, power grid, clock trees, routing,
+the ECO stage and the final netlist, DEF, parasitics and GDS. The sign-off command passes every check on the final
+layout but those listed below, in both workloads for power and IR drop. The scan shift simulation through every
+chain of the final netlist, the four-state reset check and the target script pass.
 
 Open, each listed in `signoff/pending` with its figure:
 
+- The sign-off command's rtl check finds 1,812 registers of the fetch slots whose next state differs from the RTL
+  as it reads the RTL, and leaves 247 in the miss tracker undecided. The equivalence check of the same command, the
+  project's own equivalence proof of the placed netlist against the RTL, and every bench run on the final netlist
+  pass. The cause is not found, so the block is not signed off.
 - The cell count is 1.7 times the planned 48,000 with `MISS_ENTRIES` at 8, the smallest accepted value. The 128
   wait records of the miss tracker take most of it.
-- One functional endpoint misses setup by 6 ps at placement, with ideal clocks, inside the margin that placement may leave but not yet met.
-- Clock trees, routing, the GDS, sign-off of timing, power, IR drop, DRC and LVS, and the hand-off views are not
-  built yet, so the block is not signed off.
-- Four mutants still survive: the memory test's read flag reset, a read enable during a memory-test write, a
-  test-mode bypass bit and one term of the register core's ready. The bars are met, but each wants a better test.
-- CI takes about 51 minutes against its 20-minute aim, 41 of them in the early constraint check of the sign-off
-  command at this size (runs/ci_run.rst).
+- Three mutants still survive, each argued in runs/bench_coverage.rst to be unobservable at the ports. The bars are
+  met.
+- CI took 41 minutes on a loaded machine against its 20-minute aim, 19 of them in the early constraint check of the
+  sign-off command and 18 in the mutants (runs/ci_run.rst).
 
 ## Using it
 
@@ -62,11 +78,14 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench and mutants, the reference model's tests, the four-state reset check, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
-| `make` | Synthesis, floorplan, power grid, scan and placement into `build/` |
+| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, the reference model's tests, the four-state reset check, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
+| `make` | The flow from synthesis to the GDS into `build/` |
+| `make signoff` | The flow, the sign-off command with the functional workload and again for power and IR with the shift workload, the scan shift simulation, the reset check, the target script and the IR maps (outside CI) |
+| `make handoff` | GDS, netlist, DEF, SPEF, LEF, Liberty at both corners, the SDC of each mode and the chain description in `build/handoff/` |
+| `make final-timing` | Setup and hold of each mode at both corners on the final database |
+| `make scan-sim` | Shift simulation through every chain of the final netlist |
+| `make targets` | The figures that the sign-off command does not measure |
 | `make model` | The two Murphi models of the order rules and their fault variants (outside CI) |
-| `make scan-sim` | Shift simulation through every chain of the placed netlist |
-| `make place-timing` | Setup and hold of each mode on the placed design |
 
 Documents: [doc/specification.rst](doc/specification.rst), [doc/interface.rst](doc/interface.rst),
 [doc/integration.rst](doc/integration.rst), [doc/design_review.rst](doc/design_review.rst), and the run records in
