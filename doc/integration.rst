@@ -198,12 +198,20 @@ that power. Its sources are the M9 straps under its bump pads, so that figure co
 The drops of the levels add, so the chip's budget for the package, the bumps and its own grid must be set apart from
 the block's.
 
-The functional power was first estimated at about 40 mW a copy, with 18 mW of it in the twelve SRAMs, for a block
-of about half the present cell count. The
-SRAM figures are estimates, because the macros have typical views only.
+On the final layout the sign-off command measured 46.0 mW a copy in the functional hit workload, with 1.5 mW added
+for each of the twelve SRAMs, and 14.4 mW in shift with random scan data and the SRAMs at leakage, both at the
+typical corner. The worst static drop was 0.76% on VDD and 0.74% on VSS in the functional workload, and 0.15% and
+0.14% in shift (run record "Sign-off of the final layout"). The SRAM figures are estimates, because the macros have
+typical views only.
 
 Hand-off
 --------
+
+``make handoff`` writes every view but the IR maps to ``build/handoff/`` from the final database. The timing models
+are written one corner a session, from the functional constraints without their driving cells, so that a driver is
+not counted twice at the top. The SDC of each mode is written as the final database resolves it, with each port
+budget's reference register named. The IR maps are committed as ``runs/ir_func_VDD.png``, ``runs/ir_func_VSS.png``,
+``runs/ir_shift_VDD.png`` and ``runs/ir_shift_VSS.png`` (``make ir-maps``).
 
 .. list-table::
    :header-rows: 1

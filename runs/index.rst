@@ -76,9 +76,9 @@ rests on typical-only views, so every slack that passes through a memory is an e
    * - Final outline
      - synthesis of the RTL of ``f9507ad``
      - GDS and the whole sign-off
-     - +37.7 (own, extracted)
+     - +16.2 (own, extracted); +32.4 (sign-off)
      - 0
-     - +6.4 at FF (own)
-     - 853 tracks over the adjusted capacity, none short of tracks
-     - 0 router markers
-     - 15,771
+     - +10.3 at FF (own); +9.9 at FF (sign-off)
+     - 3,713 tracks over the adjusted capacity, none short of tracks
+     - 0 router markers; sign-off DRC passed
+     - 15,814

@@ -109,8 +109,25 @@ Final outline
 At 51.2% the first core was 9% larger than the 56% asked for, because the trees and repair added 11% of the cell
 area rather than the 15% that the outline had allowed. The outline was sized again from the synthesized netlist
 with 11%: core 227.124 x 172.26 um, die 231.444 x 176.58 um. A trial of the whole flow on it at six threads reached
-55.9%, func setup +18.2 ps at SS and hold at least +8.1 ps at FF in every mode (own). The flow's run at eight threads
-gave the final layout below.
+55.9%, func setup +18.2 ps at SS and hold at least +8.1 ps at FF in every mode (own), and the flow's run at eight
+threads then routed clean too.
+
+The whole sign-off run on that layout failed one check that had passed on the first core: chain 15 ended on
+``u_reg_port.u_busy_sync.stage1``, which then fed ``scan_out[15]`` as well as its second stage::
+
+    FAIL  crossings    7 of 8 items passed
+      fail synchroniser/u_reg_port.reg_request_q*: u_reg_port.core_busy_q to u_reg_port.u_busy_sync.stage1: stage 1
+      of 2 (u_reg_port.u_busy_sync.stage1) must feed one flip-flop of its own clock and nothing else, and feeds
+      scan_out[15], u_reg_port.u_busy_sync.stage2
+
+The stitching traced each register's data back to the other domain through single-input cells only, and the
+synchronizers' synchronous reset puts a two-input gate there. It now knows the synchronizers' first stages by name,
+and the floorplan check fails a chain that ends on one. The run was stopped and the flow rebuilt from placement.
+
+On the new placement detailed routing took 14 min and swung between 5 and 64 markers for 20 iterations, around the
+pins of ``u_stg1`` at x 178.8 um, before it ended with none. Global routing had found the tightest area at 122% of
+what detailed routing can fill, under ``u_stg0`` at the core's south edge, with 3.2% of the die over 100%. The ECO
+stage started the functional pass at -6.0 ps of setup and ended it at +16.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -123,22 +140,28 @@ gave the final layout below.
      - 227.124 x 172.26
    * - Utilization, routed
      - 51.2%
-     - 56.2%
+     - 56.3%
    * - Standard cells, taps included (um2)
      - 15,564
-     - 15,771
+     - 15,814
    * - Func setup at SS (own)
      - +26.0 ps
-     - +37.7 ps
+     - +16.2 ps
    * - Worst hold at FF, every mode (own)
      - -2.6 ps
-     - +6.4 ps
+     - +10.3 ps
    * - Worst hold at SS, every mode (own)
      - +15.5 ps
-     - +22.0 ps
+     - +30.1 ps
+   * - Global routing, over the adjusted capacity
+     - 2,240 tracks
+     - 3,713 tracks, none short of tracks
    * - Detailed routing markers
      - 0
      - 0
+   * - Hold buffers (tree, global route, ECO)
+     - not recorded
+     - 2,382, 1,732 and 1,709
 
-``make gds`` on the final outline took 6 min 54 s from the synthesized netlist. The whole sign-off run on it is
+``make gds`` from the placement on took 22 min 1 s at eight threads. The whole sign-off run on the final layout is
 recorded in "Sign-off of the final layout".
