@@ -48,7 +48,8 @@ removed at a time.
      - Major
      - Fixed. The build uses run-time copies of the six views without the clock-pin energy, and adds 1.5 mW a
        memory in the functional power run only.
-     - The sign-off power figures of the ``func`` workload and of shift.
+     - The sign-off power figures on the final layout: 46.0 mW in the ``func`` workload with the 18 mW added for the
+       SRAMs, and 14.4 mW in shift (run record "Sign-off of the final layout").
    * - DR-5
      - ``reg_rst_n`` during a long core access (invalidate all). The register side restarts, raises a request for a
        new write and takes the late acknowledge of the old access, so the new write is acknowledged but never done.
@@ -73,7 +74,8 @@ removed at a time.
        the router's static analysis on the bump sources, and copies are placed at 100 um multiples so that each
        sees the same map.
      - The static drop at placement in the run record "Trial synthesis and placement", and the sign-off IR check
-       of the functional and shift workloads.
+       on the final layout: 0.76% on VDD and 0.74% on VSS in the functional workload, 0.15% and 0.14% in shift
+       (run record "Sign-off of the final layout").
    * - DR-8
      - The cell-count limit of 96,000 lets the size check pass up to 144,000 cells, three times the requirement.
      - Major
@@ -87,7 +89,8 @@ removed at a time.
      - Minor
      - Fixed. The budget is restated, and the stage-2 compare and select must fit the 710 ps.
      - Placed timing at SS with scan, clock gates, OCV and uncertainty (``make place-timing``), recorded in the
-       run record "Trial synthesis and placement".
+       run record "Trial synthesis and placement", and the sign-off slack of the final layout, +32.4 ps of setup
+       in the ``func`` mode at SS.
    * - DR-10
      - The first shift groups gave group 0 about 14% and group 3 about 31% of the flops, outside the 20% to 30%
        range.
