@@ -2,6 +2,9 @@ include = ["signoff/gqr.limits.toml", "signoff/gqr_power.toml", "signoff/gqr_cov
            "signoff/gqr_workload_$workload.toml"]
 design = "design.json"
 
+# The shift mode's constraint audit at the slow corner ran past the standard hour at this size.
+patience = 3
+
 # the power workload: func by default, shift with -D workload=shift
 [vars]
 workload = "func"
