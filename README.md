@@ -15,10 +15,11 @@ memory in the north band.
 
 ## Targets and results
 
-Figures are from the RTL of commit `f9507ad` and the layout that the flow of commit `SIGNOFF_COMMIT` builds, as
+Figures are from the RTL of commit `f9507ad` and the layout that the flow of commit `7e88acb` builds, as
 recorded in [runs/signoff.rst](runs/signoff.rst) and [runs/routed_flow.rst](runs/routed_flow.rst). Sign-off figures
 come from the sign-off command, "own" figures from the project's scripts (`make targets`, `make final-timing`).
-The block is not signed off: the sign-off command's rtl check stays open (see below).
+The block is not signed off: the whole sign-off run on the final layout ended in `SIGNOFF FAIL`, with the rtl check
+open and four constraint checks not judged (see below).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -53,12 +54,18 @@ finding or a failing test.
 Closed: the specification and interface, the review table, the two order models (`make model`), the RTL of every
 unit at full size, the self-checking testbench with coverage in CI, the reference model, the constraints of the
 three modes, and the flow from synthesis to the GDS: scan stitching, floorplan, power grid, clock trees, routing,
-the ECO stage and the final netlist, DEF, parasitics and GDS. The sign-off command passes every check on the final
-layout but those listed below, in both workloads for power and IR drop. The scan shift simulation through every
-chain of the final netlist, the four-state reset check and the target script pass.
+the ECO stage and the final netlist, DEF, parasitics and GDS. On the final layout the sign-off command passes 23
+checks, among them slack in every mode and corner, electrical, DRC, LVS, routing, equivalence, crossings, gatesim
+(the memory test on the final netlist included), coverage, mutants, and power and IR drop in both workloads. The
+scan shift simulation through every chain of the final netlist, the four-state reset check and the target script
+(41 figures) pass. IR maps of both workloads are in `runs/ir_*.png`.
 
 Open, each listed in `signoff/pending` with its figure:
 
+- The clocks, sdc, constrained and exceptions checks were not judged on the final layout: the command's audit of
+  the shift constraints at the slow corner ran past its 60-minute time-out. The configuration now gives the
+  command three times the time, and those four checks run again. On the placed design the early run passed sdc,
+  constrained and exceptions.
 - The sign-off command's rtl check finds 1,812 registers of the fetch slots whose next state differs from the RTL
   as it reads the RTL, and leaves 247 in the miss tracker undecided. The equivalence check of the same command, the
   project's own equivalence proof of the placed netlist against the RTL, and every bench run on the final netlist
