@@ -27,3 +27,6 @@ EQUIV_RUN = $(EQUIV_EXE) --config
 # The project's own four-state checks, cells without timing: $(call SIM_CHECK,TOP) is followed by a file
 # list and plusargs.
 SIM_CHECK = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -nospecify --seed 1 --top $(1) -f
+
+# ECO on the routed database, with the router's own mending and repair of routed timing
+ECO_SCRIPT := tools/eco.tcl
