@@ -120,7 +120,7 @@ place-timing: $(PLACED_DEF)
 	done
 
 # clock trees: multiplexers at the centre, memory clock pins ahead, the trees, constraints read again, repair
-$(eval $(call content_stamp,cts,flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl $(FLOW_SDC)))
+$(eval $(call content_stamp,cts,flow/config.mk tools/flow.mk flow/cts_prepare.tcl flow/cts_finish.tcl $(FLOW_SDC)))
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(PLACED_DEF) $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -135,7 +135,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 # ECO on the routed database: the last setup and hold misses on extracted wires, one mode a pass, each at
 # both corners so that hold buffers at the fast corner see setup at the slow one
 ECO_MODES := func shift capture
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/final_prepare.tcl $(MODE_SDC),$(ECO_MODES)))
+$(eval $(call content_stamp,eco,$(ECO_SCRIPT) flow/final_prepare.tcl $(MODE_SDC),$(ECO_MODES)))
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	cp $< $(RESULTS)/5_4_eco.odb
@@ -143,7 +143,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	for mode in $(ECO_MODES); do \
 	    SLOW_LIBS='$(SLOW_LIBS) $(MEMORY_VIEWS)' FAST_LIBS='$(FAST_LIBS) $(MEMORY_VIEWS)' MODE=$$mode \
 	    ODB_IN=$(RESULTS)/5_4_eco.odb ODB_OUT=$(RESULTS)/5_4_eco.odb FILLERS='$(FILLERS)' THREADS=$(THREADS) \
-	    $(PNR_RUN) flow/eco.tcl > $(LOGS)/5_4_eco_$$mode.log || exit 1; \
+	    $(PNR_RUN) $(ECO_SCRIPT) > $(LOGS)/5_4_eco_$$mode.log || exit 1; \
 	    grep -E -A3 '^(before|after):' $(LOGS)/5_4_eco_$$mode.log | grep -v '^--' | tee -a $(REPORTS)/5_4_eco.rpt; \
 	    ! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/5_4_eco_$$mode.log || exit 1; \
 	done

@@ -59,7 +59,7 @@ export SETUP_SLACK_MARGIN = 0
 # Multiplexers to the centre and memory clock pins ahead of their registers before the tree; the flow's
 # constraints read again once it stands, then setup and hold repaired at both corners.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
-export CTS_ARGS = -apply_ndr half -max_skew 40 -max_slew 55 -latency_as_skew
+include $(PROJECT_DIR)/tools/flow.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export GQR_FLOW_SDC = $(PROJECT_DIR)/constraints/gqr_flow.sdc
