@@ -131,8 +131,9 @@ be judged::
 
 The same error stopped ``exceptions``, ``constrained`` and ``clocks``. Their audit of the constraints, one session a
 mode at the slow corner, ended after about 52 minutes for ``func`` and ``capture``, and the ``shift`` session was still
-running at the time-out. The configuration now sets ``patience = 3``, and a run of these four checks alone was
-started on the same layout. Until it passes they stand in the pending list. The early run on the placed design
+running at the time-out. The configuration now sets ``patience = 3``. A run of these four checks alone was started
+on the same layout and stopped during its extraction, because its audits would have outlasted the session, so the
+four checks have not been judged on the final layout and stand in the pending list. The early run on the placed design
 passed sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 (run record "The whole CI run").
 
 The run wrote its figures to ``runs/signoff.csv`` (``--record``), so the record check compares later runs with it.

@@ -64,8 +64,8 @@ Open, each listed in `signoff/pending` with its figure:
 
 - The clocks, sdc, constrained and exceptions checks were not judged on the final layout: the command's audit of
   the shift constraints at the slow corner ran past its 60-minute time-out. The configuration now gives the
-  command three times the time, and those four checks run again. On the placed design the early run passed sdc,
-  constrained and exceptions.
+  command three times the time, but those four checks have not been run again. On the placed design the early
+  run passed sdc, constrained and exceptions.
 - The sign-off command's rtl check finds 1,812 registers of the fetch slots whose next state differs from the RTL
   as it reads the RTL, and leaves 247 in the miss tracker undecided. The equivalence check of the same command, the
   project's own equivalence proof of the placed netlist against the RTL, and every bench run on the final netlist
