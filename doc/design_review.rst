@@ -1,9 +1,8 @@
 Design review
 =============
 
-The architecture was reviewed before any design work by reviewers who had no part in it and who had only the
-requirements and the architecture. Findings DR-1 to DR-13 come from that review. A second review of the architecture
-found the cases DR-14 to DR-17 in the miss path and the order rules. The Specification chapter carries every fix.
+Findings DR-1 to DR-13 come from the design review of the architecture, made before any design work. A second review
+of the architecture found the cases DR-14 to DR-17 in the miss path and the order rules. The Specification chapter carries every fix.
 ``order_messages`` and ``order_pipeline`` are the Murphi models that ``make model`` runs, each also with one rule
 removed at a time.
 

@@ -73,15 +73,15 @@ First routed run and the first whole sign-off
    * - Utilization
      - 51.2% (cells with taps and memories over the core)
 
-The whole sign-off run on this layout passed slack in every mode and corner, electrical, parasitics, corners,
-power, IR drop, routing, DRC, LVS, equivalence, crossings, the grid, placement, macros, gatesim on the final
-netlist (the memory test included), coverage and mutants. Two items were left: seven unread inputs
-(``fill_rsp_data[7:1]``, the reserved bits of every descriptor, now listed) and the rtl check, which found 1,812
-registers of the fetch slots whose next state differs from the RTL as it reads it, with 247 more in the miss
-tracker undecided. Equivalence by eqcheck and the sign-off equiv check both pass on the same netlist, and every
-bench run passes on it. The cause is not found, and the rtl check stays in the pending list. The run was stopped
-after 1 h 43 min, before its timing audits had ended, to make room for the run on the final outline. Functional
-power was 44.8 mW and the worst static drop 0.83% of VDD (limit 2.4%).
+The whole sign-off run on this layout passed slack in every mode and corner, electrical, parasitics, corners, power,
+IR drop, routing, DRC, LVS, equivalence, crossings, the grid, placement, macros, gatesim on the final netlist (the
+memory test included), coverage and mutants. Two items were left: seven unread inputs (``fill_rsp_data[7:1]``, the
+reserved bits of every descriptor, now listed) and the rtl check, which found 1,812 registers of the fetch slots whose
+next state differs from the RTL as it reads it, with 247 more in the miss tracker undecided. The project's own
+equivalence proof of the placed netlist against the RTL and the sign-off equiv check of the final netlist both pass,
+and every bench run passes on the final netlist. The cause is not found, and the rtl check stays in the pending list.
+The run was stopped after 1 h 43 min, before its timing audits had ended, to make room for the run on the final
+outline. Functional power was 44.8 mW and the worst static drop 0.83% of VDD (limit 2.4%).
 
 The ``-2.6 ps`` of own hold was not seen by sign-off, whose extraction differs, but it showed that the port budgets'
 reference register comes earlier at the fast corner alone than with both corners loaded. The flow now asks 15 ps
