@@ -68,3 +68,7 @@ the lowest priority, while a whole sign-off run and the shift-workload power run
 Each mode now looks up the clocks' mean arrival once rather than once a port statement, which took the early check
 from 41 to 19 minutes even on the loaded machine. The run is still twice its 20-minute aim, and the mutant check
 and the early check take nearly all of it. Neither was timed on an idle machine.
+
+A third run, on a fresh clone of commit ``41ae7c0`` at normal priority while the flow rebuilt the layout at eight
+threads, passed in 18 min 24 s: the mutant check took 4.4 min and the early check 10.4 min. CI meets its 20-minute
+aim when the machine is not shared with a whole sign-off run.

@@ -163,5 +163,8 @@ stage started the functional pass at -6.0 ps of setup and ended it at +16.2 ps.
      - not recorded
      - 2,382, 1,732 and 1,709
 
-``make gds`` from the placement on took 22 min 1 s at eight threads. The whole sign-off run on the final layout is
-recorded in "Sign-off of the final layout".
+``make gds`` from the placement on took 22 min 1 s at eight threads. After the ECO script and the tree builder's
+options moved to the tools folder, ``make gds`` rebuilt the layout from the synthesized netlist in 22 min 7 s, and
+its DEF and netlist were identical to those that were signed off (the same SHA-256). The GDS files differed; the
+difference was not looked into. The whole sign-off run on the final layout is recorded in "Sign-off of the final
+layout".

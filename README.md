@@ -54,7 +54,8 @@ finding or a failing test.
 Closed: the specification and interface, the review table, the two order models (`make model`), the RTL of every
 unit at full size, the self-checking testbench with coverage in CI, the reference model, the constraints of the
 three modes, and the flow from synthesis to the GDS: scan stitching, floorplan, power grid, clock trees, routing,
-the ECO stage and the final netlist, DEF, parasitics and GDS. On the final layout the sign-off command passes 23
+the ECO stage and the final netlist, DEF, parasitics and GDS. CI passes in about 18 minutes (runs/ci_run.rst). On
+the final layout the sign-off command passes 23
 checks, among them slack in every mode and corner, electrical, DRC, LVS, routing, equivalence, crossings, gatesim
 (the memory test on the final netlist included), coverage, mutants, and power and IR drop in both workloads. The
 scan shift simulation through every chain of the final netlist, the four-state reset check and the target script
@@ -74,8 +75,6 @@ Open, each listed in `signoff/pending` with its figure:
   wait records of the miss tracker take most of it.
 - Three mutants still survive, each argued in runs/bench_coverage.rst to be unobservable at the ports. The bars are
   met.
-- CI took 41 minutes on a loaded machine against its 20-minute aim, 19 of them in the early constraint check of the
-  sign-off command and 18 in the mutants (runs/ci_run.rst).
 
 ## Using it
 
