@@ -19,7 +19,8 @@ Figures are from the RTL of commit `f9507ad` and the layout that the flow of com
 recorded in [runs/signoff.rst](runs/signoff.rst) and [runs/routed_flow.rst](runs/routed_flow.rst). Sign-off figures
 come from the sign-off command, "own" figures from the project's scripts (`make targets`, `make final-timing`).
 The block is not signed off: the whole sign-off run on the final layout ended in `SIGNOFF FAIL`, with the rtl check
-open and four constraint checks not judged (see below).
+open and four constraint checks not judged (see below). The memories have typical views only, so slack, power and
+IR drop through them are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -55,11 +56,10 @@ Closed: the specification and interface, the review table, the two order models 
 unit at full size, the self-checking testbench with coverage in CI, the reference model, the constraints of the
 three modes, and the flow from synthesis to the GDS: scan stitching, floorplan, power grid, clock trees, routing,
 the ECO stage and the final netlist, DEF, parasitics and GDS. CI passes in about 18 minutes (runs/ci_run.rst). On
-the final layout the sign-off command passes 23
-checks, among them slack in every mode and corner, electrical, DRC, LVS, routing, equivalence, crossings, gatesim
-(the memory test on the final netlist included), coverage, mutants, and power and IR drop in both workloads. The
-scan shift simulation through every chain of the final netlist, the four-state reset check and the target script
-(41 figures) pass. IR maps of both workloads are in `runs/ir_*.png`.
+the final layout the sign-off command passes 23 checks, among them slack in every mode and corner, electrical, DRC,
+LVS, routing, equivalence, crossings, gatesim (the memory test on the final netlist included), coverage, mutants,
+and power and IR drop in both workloads. The scan shift simulation through every chain of the final netlist, the
+four-state reset check and the target script (41 figures) pass. IR maps of both workloads are in `runs/ir_*.png`.
 
 Open, each listed in `signoff/pending` with its figure:
 
