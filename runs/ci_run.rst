@@ -72,3 +72,5 @@ and the early check take nearly all of it. Neither was timed on an idle machine.
 A third run, on a fresh clone of commit ``41ae7c0`` at normal priority while the flow rebuilt the layout at eight
 threads, passed in 18 min 24 s: the mutant check took 4.4 min and the early check 10.4 min. CI meets its 20-minute
 aim when the machine is not shared with a whole sign-off run.
+
+A fourth run, on a fresh clone of commit ``c280f10`` with the machine otherwise idle, passed in 18 min 34 s.
