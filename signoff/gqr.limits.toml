@@ -83,3 +83,8 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: die 231.444 x 176.58 um at 56% utilization, at most 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 40869
