@@ -302,8 +302,8 @@ def structure_rows(design, unit, within):
     return [(name, *figures[name]) for name in sorted(figures, key=lambda name: (order.get(name, len(order)), name))]
 
 
-def print_table(header, rows, total, rst):
-    """A table in Markdown, or as a reStructuredText list table."""
+def print_table(title, header, rows, total, rst):
+    """A table in Markdown under its title, or as a reStructuredText list table with the title."""
     def text(value):
         if value is None:
             return ""
@@ -317,7 +317,7 @@ def print_table(header, rows, total, rst):
     if total is not None:
         body.append(["Total"] + [text(value) for value in total])
     if rst:
-        print(".. list-table::")
+        print(f".. list-table:: {literal(title, rst)}")
         print("   :header-rows: 1")
         print()
         for row in [header] + body:
@@ -325,6 +325,8 @@ def print_table(header, rows, total, rst):
             for value in row[1:]:
                 print(f"     - {value}" if value != "" else "     -")
     else:
+        print(title)
+        print()
         print("| " + " | ".join(header) + " |")
         print("|---" + "|---:" * (len(header) - 1) + "|")
         for row in body:
@@ -338,10 +340,7 @@ def totals(rows):
 
 
 def literal(name, rst):
-    if rst and name.startswith(("u_", "of which u_")):
-        head, _, block = name.rpartition(" ")
-        return f"{head} ``{block}``".strip()
-    return name
+    return re.sub(r"\b(u_[\w.]+)", r"``\1``", name) if rst else name
 
 
 def main():
@@ -366,21 +365,21 @@ def main():
         sys.exit(f"{len(missing)} registers of the list are not in the netlist, such as {sorted(missing)[0]}")
 
     rows = unit_rows(design, arguments.within)
-    print_table(["Unit", "Cells", "Of them named at the top level", "Registers", "Cell area (um2)"],
+    print_table("Cells by unit", ["Unit", "Cells", "Of them named at the top level", "Registers", "Cell area (um2)"],
                 [(literal(row[0], arguments.rst), *row[1:]) for row in rows], totals(rows), arguments.rst)
 
     for unit in arguments.structures:
         rows = structure_rows(design, unit, arguments.within)
         print()
-        print_table(["Structure", "Cells", "Registers", "Clock gates", "Cell area (um2)"],
-                    rows, totals(rows), arguments.rst)
+        print_table(f"Structures of {unit}", ["Structure", "Cells", "Registers", "Clock gates", "Cell area (um2)"],
+                    [(literal(row[0], arguments.rst), *row[1:]) for row in rows], totals(rows), arguments.rst)
 
     if arguments.chains:
         description = json.loads(pathlib.Path(arguments.chains).read_text())
         groups = description["group_flops"]
         core = sum(groups.get(group, 0) for group in "0123")
         print()
-        print_table(["Shift group", "Scan flops", "Share of groups 0 to 3"],
+        print_table("Scan flops by shift group", ["Shift group", "Scan flops", "Share of groups 0 to 3"],
                     [(group, count, f"{100.0 * count / core:.1f}%" if group in "0123" else "")
                      for group, count in groups.items()], None, arguments.rst)
 
