@@ -83,8 +83,9 @@ round-robin picker (``gqr_pick``). The queue writer holds the staging slot pool 
 master the per-queue counts of writes without a response (``gqr_pending_writes``).
 
 ``MISS_ENTRIES`` is 8. It moves the size of the block more than any other parameter, and values from 8 to 24 are
-allowed. The trial synthesis put the block far above its planned size, so the lowest value was chosen. Miss
-throughput follows from it as ``MISS_ENTRIES`` fetches per fill latency.
+allowed. The trial synthesis put the block far above the first estimate of its size, so the lowest value was
+chosen, and the planned size is now the synthesized one (table "Cells by unit" under Budgets). Miss throughput
+follows from it as ``MISS_ENTRIES`` fetches per fill latency.
 
 Clock multiplexers, clock gates, synchronizers and every SRAM sit behind wrappers. ``gqr_clock_mux`` selects a group
 clock (``u_clock_mux0`` to ``u_clock_mux3``). ASAP7 has no two-input multiplexer cell, so it is an ``AO22x2`` cell
@@ -1216,82 +1217,382 @@ Budgets
 Cells and flops
 ~~~~~~~~~~~~~~~
 
-The planned budget is set against the trial synthesis of the whole RTL with 16 fetch slots, from the run record
-"Trial synthesis and placement".
+The planned size of the block is that of its synthesized netlist: 80,815 cells, of which 12 are SRAM macros, with
+20,001 registers and 12,414.5 um2 of standard cells. The first estimate of about 48,000 cells was made before the RTL
+was written, and the netlist is 1.7 times it with ``MISS_ENTRIES`` at 8, the smallest accepted value. The limit on
+the synthesized count is a ceiling, not a target, so no logic was added or removed to approach a number. SLVT cells
+are 3,308 of the instances (4.1%). The figures of this section come from the netlist that synthesis made from the RTL
+of commit ``f9507ad`` with the fetch slots' in-range slot index, which reads every per-slot array through a slot
+number below ``MISS_ENTRIES``. The netlist synthesized before that change had 81,511 cells (run record "Placement
+after the RTL timing fixes"). The tables are printed, in this form, by
 
-.. list-table::
+.. code-block:: sh
+
+   python3 scripts/synth_counts.py build/synth/gqr_top.v --registers build/synth/registers.tsv \
+       --lef $FLOW_HOME/platforms/asap7/lef/*.lef --within u_miss_tracker.u_fetch_slots \
+       --structures u_miss_tracker --rst
+
+The netlist is flat, and every cell name begins with the instance name of its unit, except for 6,793 cells (8.4%)
+that synthesis names at the top level. Of these, 2,822 are inverters on register outputs, because the flops have only
+an inverted output. The script gives each top-level cell to the one unit whose cells its fan-out reaches through
+other top-level cells, and otherwise to the one unit whose cells its fan-in reaches. The 1,271 cells (1.6%) that
+reach several units both ways stay in the row "Top level, between units". Registers are counted from the register
+list that synthesis writes with the netlist, and the area is that of each cell's LEF outline. The macros are counted
+at their LEF outlines, 6,209.4 um2 in all. Synthesis's own total of 18,451.6 um2 takes 6,037.1 um2 for them from
+their Liberty views and agrees on the standard cells.
+
+.. list-table:: Cells by unit
    :header-rows: 1
 
    * - Unit
-     - Cells, planned
-     - Flops, planned
-     - Cells, trial
-     - Flops, trial
-   * - Ingress
-     - 2,000
-     - 650
-     - 7,803
+     - Cells
+     - Of them named at the top level
+     - Registers
+     - Cell area (um2)
+   * - ``u_miss_tracker``
+     - 49,517
+     - 225
+     - 8,567
+     - 7,060.5
+   * - of which ``u_miss_tracker.u_fetch_slots``
+     - 9,718
+     -
+     - 2,822
+     - 1,596.8
+   * - ``u_ingress``
+     - 7,923
+     - 216
      - 5,523
-   * - ST and CD caches
-     - 8,500
-     - 1,950
-     - 994
-     - 354
-   * - Stage-2 cache
-     - 6,500
-     - 1,850
-     - 2,874
-     - 1,966
-   * - Miss tracker
-     - 11,000
-     - 2,400
-     - 55,022
-     - 10,333
-   * - Queue writer
-     - 6,000
-     - 1,500
-     - 2,631
-     - 749
-   * - Write master
-     - 2,500
-     - 400
-     - 3,290
+     - 1,858.5
+   * - ``u_s2_cache``
+     - 6,158
+     - 3,129
+     - 2,070
+     - 1,045.2
+   * - ``u_axi_writer``
+     - 3,958
+     - 927
      - 1,024
-   * - Register port and file, reset synchronizers, clock multiplexers
-     - 5,000
-     - 1,500
-     - 2,105
-     - 632
-   * - Memory BIST
-     - 2,000
-     - 200
-     - 1,033
+     - 617.8
+   * - ``u_queue_writer``
+     - 3,209
+     - 266
+     - 757
+     - 445.1
+   * - ``u_reg_core``
+     - 1,785
+     - 111
+     - 464
+     - 256.6
+   * - ``u_mbist``
+     - 1,046
+     - 31
      - 204
-   * - SRAM wrappers and test
-     - 5,000
-     - 300
-     - 3,875
-     - 870
-   * - Top level
-     -
-     -
-     - 6,435
+     - 157.0
+   * - ``u_st_data``
+     - 712
+     - 94
+     - 128
+     - 90.0
+   * - ``u_cd_cache``
+     - 587
+     - 11
+     - 195
+     - 96.8
+   * - ``u_reg_port``
+     - 510
+     - 77
+     - 164
+     - 77.7
+   * - ``u_st_cache``
+     - 443
+     - 18
+     - 159
+     - 76.0
+   * - ``u_cd_tag0``
+     - 396
+     - 60
+     - 64
+     - 48.2
+   * - ``u_stg1``
+     - 395
+     - 51
+     - 64
+     - 51.7
+   * - ``u_cd_tag1``
+     - 395
+     - 64
+     - 64
+     - 48.1
+   * - ``u_cd_data0``
+     - 388
+     - 62
+     - 128
+     - 63.9
+   * - ``u_stg0``
+     - 387
+     - 48
+     - 64
+     - 49.3
+   * - ``u_cd_data1``
+     - 387
+     - 62
+     - 128
+     - 63.8
+   * - ``u_qs0``
+     - 384
      - 0
+     - 64
+     - 46.5
+   * - ``u_qs1``
+     - 348
+     - 6
+     - 64
+     - 44.1
+   * - ``u_s2_data``
+     - 230
+     - 0
+     - 46
+     - 29.0
+   * - ``u_st_tag1``
+     - 178
+     - 28
+     - 28
+     - 21.7
+   * - ``u_st_tag0``
+     - 178
+     - 28
+     - 28
+     - 21.7
+   * - ``u_core_reset``
+     - 11
+     - 8
+     - 2
+     - 2.7
+   * - ``u_reg_reset``
+     - 3
+     - 0
+     - 2
+     - 0.6
+   * - ``u_clock_mux3``
+     - 1
+     - 0
+     - 0
+     - 0.1
+   * - ``u_clock_mux2``
+     - 1
+     - 0
+     - 0
+     - 0.1
+   * - ``u_clock_mux1``
+     - 1
+     - 0
+     - 0
+     - 0.1
+   * - ``u_clock_mux0``
+     - 1
+     - 0
+     - 0
+     - 0.1
+   * - Top level, between units
+     - 1,271
+     - 1,271
+     - 0
+     - 141.4
+   * - SRAM macros (12)
+     - 12
+     - 0
+     - 0
+     - 6,209.4
    * - Total
-     - 48,500
-     - 10,750
-     - 86,062
-     - 21,655
+     - 80,815
+     - 6,793
+     - 20,001
+     - 18,623.9
 
-The units' cells add up to 86,062, against 86,074 in synthesis's own count. The trial is 1.8 times the planned
-cells and twice the planned flops. The miss tracker holds most of the
-difference, with its 128 wait records, and the ingress holds a key for each staging slot. The caches' compare and
-output registers sit in the SRAM wrappers, so the cache units themselves are small. ``MISS_ENTRIES`` is the
-parameter that moves the size most, and it is now set to its lowest value, 8. The limit on the synthesized count is
-a ceiling, not a target. SLVT cells were 3.3% of the trial's instances.
+The miss tracker holds 61% of the cells and 43% of the registers, against 11,000 cells and 2,400 flops in the first
+estimate. Its 128 wait records alone hold 5,248 flops (see Miss tracker structures). The ingress unit has 7,923 cells
+against 2,000, because its key store holds 36 bits for each of the 128 staging slots in flops. The stage-2 cache
+(6,158 cells) is close to its estimate of 6,500. The 3,129 top-level cells given to it are mostly its compare and
+select, which drive the address of ``u_s2_data``. The ST and CD cache units are small (443 and 587 cells), since the
+output registers of their memories sit in the SRAM wrappers. The twelve wrappers hold 4,378 cells and the 870 output
+registers. Test logic outside the wrappers is small in this netlist. The four group clock multiplexers are one cell
+each, and the two reset synchronizers hold 14 cells. The flops become scan flops after the floorplan, and the lockup
+latches are added when the chains are stitched, so neither is in these counts.
+
+Miss tracker structures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The miss tracker's 49,292 named cells divide into the structures below. Registers are given to a structure by their
+names in the register list, and clock gates and the round-robin pickers by their instance names. The other cells are
+named by their unit alone, so each is given by connection within its own level, the miss tracker or the fetch slots.
+A cell that reads a key-store word of the ingress unit is counted as a key store read port, because synthesis names
+both 128-to-1 read multiplexers of the key store in the miss tracker, where their addresses are formed. Any other
+cell goes to the one structure whose registers its fan-out reaches before the next register, and otherwise to the
+one structure whose registers its fan-in reaches. A structure therefore holds its registers, the logic that forms
+their next values, and the read logic that feeds only it. The 128-to-1 multiplexers that read one wait record for a
+replay or for the head of the unknown list count with the structure that reads them. 38,993 of the cells were given
+by connection, and 604 (1.2%) reach several structures both ways and stay shared. The 225 top-level cells that the
+table "Cells by unit" adds to the miss tracker are not divided.
+
+.. list-table:: Structures of ``u_miss_tracker``
+   :header-rows: 1
+
+   * - Structure
+     - Cells
+     - Registers
+     - Clock gates
+     - Cell area (um2)
+   * - Wait records
+     - 24,207
+     - 5,248
+     - 128
+     - 3,447.3
+   * - Order check
+     - 3,685
+     - 77
+     - 0
+     - 461.4
+   * - Unknown list
+     - 2,422
+     - 54
+     - 0
+     - 323.0
+   * - Head pick, replay and drops
+     - 3,685
+     - 245
+     - 0
+     - 461.1
+   * - Records waiting for a slot
+     - 1,074
+     - 120
+     - 0
+     - 119.9
+   * - Idle flag
+     - 47
+     - 1
+     - 0
+     - 5.3
+   * - Fetch slots, key compares
+     - 1,135
+     - 24
+     - 0
+     - 139.0
+   * - Fetch slots, slot fields
+     - 4,067
+     - 1,896
+     - 32
+     - 777.6
+   * - Fetch slots, fill response register
+     - 795
+     - 258
+     - 0
+     - 119.0
+   * - Fetch slots, fetch issue
+     - 1,263
+     - 205
+     - 0
+     - 190.0
+   * - Fetch slots, stage-2 lookups
+     - 1,112
+     - 225
+     - 0
+     - 172.2
+   * - Fetch slots, installs, probes and completion
+     - 933
+     - 214
+     - 0
+     - 149.9
+   * - Key store read ports
+     - 4,263
+     - 0
+     - 0
+     - 618.2
+   * - Shared in the unit
+     - 191
+     - 0
+     - 0
+     - 17.3
+   * - Shared in ``u_fetch_slots``
+     - 413
+     - 0
+     - 0
+     - 49.0
+   * - Total
+     - 49,292
+     - 8,567
+     - 160
+     - 7,050.4
+
+Every structure serves a function of the specification, as the RTL of the miss tracker and the fetch slots shows.
+Each is held in flops for the reason given. The platform's SRAMs and register files read and write one word a cycle,
+with one read port.
+
+.. list-table:: Function and storage of the miss tracker's structures
+   :header-rows: 1
+
+   * - Structure
+     - Function
+     - Held in flops because
+   * - Wait records
+     - The records of the order rules, one for each staging slot so that all 128 messages can wait. A record holds
+       its VMID, queue number, fetch slot or drop cause, the next record of its list, its state and its list flags.
+     - The order check compares the VMID of every record in each cycle. A completing fetch slot is compared with
+       the fetch slot of every record, and writes its VMID and queue number into every record that waits on it, in
+       one cycle. The state of every record feeds the head pick and the pick of records that need a slot in each
+       cycle, and the valid, state and list flags of every record are reset.
+   * - Order check
+     - Order rules 1 and 2, with the pending and moving records that the next check sees through the bypass.
+     - It holds one record at a time for a cycle. Its search is logic on the wait records.
+   * - Unknown list
+     - Order rule 3: the head, tail and count of the unknown list and the fields of its head.
+     - Its registers are pointers, and its head record is read in every cycle.
+   * - Head pick, replay and drops
+     - Order rule 4, replay into stage 7 with the VMID and queue number of the record, and drops of waiting
+       records, one a cycle.
+     - These are pick state and pipeline registers.
+   * - Records waiting for a slot
+     - Merging: messages that found no free fetch slot are served one at a time, in turn.
+     - These are pick state and the key of one record.
+   * - Fetch slots, key compares
+     - Merging: a message joins the slot of its key, an ST miss copies or waits on a slot of its SID, and a
+       stage-2 miss joins a slot of the same VMID and IPA page.
+     - Every slot's key is compared with the operation in stage 5, and every slot's VMID and IPA page with a
+       stage-2 result, in one cycle. The results are registered.
+   * - Fetch slots, slot fields
+     - Miss path: the key, VMID, S2BASE, CDPTR, ``IPA[47:4]``, PPN, phase and merge source of each fetch slot.
+     - Every slot is compared in each cycle and is read at up to eight slots in one cycle (fetch, response, stage-2
+       lookup, probe, completion, ST owner, stage-2 owner and the head of the unknown list). A fill's result is
+       written into every slot merged on it in one cycle, and the phase and flags of every slot are reset.
+   * - Fetch slots, fill response register
+     - Miss path: fill responses are taken one at a time into a 256-bit register.
+     - It is the port register of the fill response.
+   * - Fetch slots, fetch issue
+     - Miss path: a slot's fields and then the address sums are registered before the request register.
+     - These are pipeline registers.
+   * - Fetch slots, stage-2 lookups
+     - Miss path: the stage-2 lookups of the fetch slots and the merge search on their results.
+     - These are pipeline registers.
+   * - Fetch slots, installs, probes and completion
+     - Fills (the probe and write of an ST or CD install) and Merging (one slot completes in a cycle).
+     - These are pipeline registers.
+   * - Key store read ports
+     - Order rules: the ingress key store holds the 36-bit key of each staging slot. A replay reads it for the
+       error log of causes 5 and 6, a dropped waiting record for causes 1 to 4, and a record that waits for a slot
+       for its second lookup.
+     - The key store, 4,608 flops of the ingress unit, is written when a message enters stage 1 and read at two
+       slots in the same cycle, while the one read port of the staging buffer serves the write master. In register
+       files it would take two more macros, one for each read port.
+
+The RTL of the miss tracker and the fetch slots holds no structure outside these functions. Across the block,
+synthesis removes 25 register bits as unused, so they take no cells. Most are bits of wider registers that no reader
+uses, among them seven bits of the fill response register and the eighth bit of the cache sweep's counter. One is a
+whole register, the done flag of the memory BIST, whose output is left open at the top level.
 
 Area
 ~~~~
+
+The outline was sized from the synthesized netlist of that time, and it is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1300,7 +1601,7 @@ Area
      - Area (um2)
    * - Macros: 2 x 87.8 + 3 x 1,404.5 + 2 x 361.2 + 68.1 + 2 x 234.1 + 2 x 280.9
      - 6,210
-   * - Standard cells of the synthesized netlist
+   * - Standard cells of that netlist
      - 12,459
    * - Scan flops in place of plain flops
      - 1,458
@@ -1319,6 +1620,9 @@ The first estimate, 7,500 um2 of cells, gave a core of 180 x 136 um, and the mac
 trial netlist with 16 fetch slots then gave a core of 236.682 x 179.55 um with 15% for the trees and repair, and the
 first routed run on it reached only 51.6%, because the trees and repair added 11%. The outline was then sized again
 from that run. On the outline, the routed block reaches the utilization given in the run record "Routed runs".
+
+The netlist of the tables above has 12,414.5 um2 of standard cells, 44.5 um2 less. With the same scan, tree and
+tap figures it gives a core of 38,985 um2 at 56%, 0.4% below that of the outline, so the outline stands.
 
 Timing
 ~~~~~~
