@@ -1433,7 +1433,9 @@ one structure whose registers its fan-in reaches. A structure therefore holds it
 their next values, and the read logic that feeds only it. The 128-to-1 multiplexers that read one wait record for a
 replay or for the head of the unknown list count with the structure that reads them. 38,993 of the cells were given
 by connection, and 604 (1.2%) reach several structures both ways and stay shared. The 225 top-level cells that the
-table "Cells by unit" adds to the miss tracker are not divided.
+table "Cells by unit" adds to the miss tracker are not divided. The order of the two rules matters most for compare
+logic. With the fan-in taken first, the key compares would keep 192 cells and give the rest to the slot fields that
+they read, and the wait records would hold 22,404 cells instead of 24,207.
 
 .. list-table:: Structures of ``u_miss_tracker``
    :header-rows: 1
