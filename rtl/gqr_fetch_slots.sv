@@ -90,6 +90,17 @@ module gqr_fetch_slots #(
 );
 
   localparam int N = MISS_ENTRIES;
+  localparam int SLOT_BITS = $clog2(N);
+
+  // Slot of a walker number. Walker numbers are WALKER_BITS wide, and only 0 to N - 1 name a slot, so
+  // every per-slot array is read through this function and no read falls outside its array: with N a
+  // power of two the number's low bits name the slot; otherwise a number of N or more reads slot 0.
+  function automatic logic [SLOT_BITS-1:0] slot(input logic [WALKER_BITS-1:0] walker);
+    if (N == (1 << SLOT_BITS) || walker < WALKER_BITS'(N)) begin
+      return walker[SLOT_BITS-1:0];
+    end
+    return '0;
+  endfunction
 
   localparam logic [3:0] FREE = 4'd0;
   localparam logic [3:0] PROBE_ISSUE = 4'd1;
@@ -305,7 +316,7 @@ module gqr_fetch_slots #(
 
   assign key_found = |key_match;
   assign owner_found = |st_owner;
-  assign owner_copy = has_st[owner_index];
+  assign owner_copy = has_st[slot(owner_index)];
   assign allocate6 = msg_miss && !key_found && free_found && allocate_allowed && !resolve_valid;
   assign take6 = allocate6 || probe_result;
   assign target6 = probe_result ? s6_walker : free_index;
@@ -373,13 +384,13 @@ module gqr_fetch_slots #(
   logic         consume3;
   logic [N-1:0] target3;
 
-  assign response_phase = phase[response_walker];
+  assign response_phase = phase[slot(response_walker)];
   assign response_st = response_phase == ST_WAIT;
   assign response_s2 = response_phase == S2_WAIT;
   assign response_cd = response_phase == CD_WAIT;
 
   always_comb begin
-    case (offset[response_walker])
+    case (offset[slot(response_walker)])
       2'd0: descriptor = response_line[127:0];
       2'd1: descriptor = response_line[191:64];
       2'd2: descriptor = response_line[255:128];
@@ -482,9 +493,9 @@ module gqr_fetch_slots #(
   always_ff @(posedge clk) begin
     if (lookup_load) begin
       lookup_walker <= lookup_index;
-      lookup_cdptr <= cdptr[lookup_index];
-      lookup_ssid <= ssid[lookup_index];
-      lookup_vmid <= vmid[lookup_index];
+      lookup_cdptr <= cdptr[slot(lookup_index)];
+      lookup_ssid <= ssid[slot(lookup_index)];
+      lookup_vmid <= vmid[slot(lookup_index)];
     end
   end
 
@@ -500,8 +511,8 @@ module gqr_fetch_slots #(
     if (s2_fill3) begin
       s2_op_fill <= 1'b1;
       s2_op_walker <= response_walker;
-      s2_op_vmid <= vmid[response_walker];
-      s2_op_page <= ipa[response_walker][43:8];
+      s2_op_vmid <= vmid[slot(response_walker)];
+      s2_op_page <= ipa[slot(response_walker)][43:8];
       s2_op_ppn <= descriptor[47:12];
     end else begin
       s2_op_fill <= 1'b0;
@@ -557,8 +568,8 @@ module gqr_fetch_slots #(
   end
 
   assign result_owner_found = |s2_owner_q;
-  assign result_owner_copy = has_ppn[result_owner_index];
-  assign result_ppn = result_hit ? result_hit_ppn : ppn[result_owner_index];
+  assign result_owner_copy = has_ppn[slot(result_owner_index)];
+  assign result_ppn = result_hit ? result_hit_ppn : ppn[slot(result_owner_index)];
 
   always_comb begin
     if (result_hit || (result_owner_found && result_owner_copy)) begin
@@ -617,7 +628,7 @@ module gqr_fetch_slots #(
   assign sum_issue = sum_valid && !fill_req_valid;
   assign stage_issue = stage_valid && (!sum_valid || sum_issue);
   assign load7 = fetch_found && (!stage_valid || stage_issue);
-  assign fetch_phase = phase[fetch_index];
+  assign fetch_phase = phase[slot(fetch_index)];
 
   always_comb begin
     if (fetch_phase == ST_FETCH) begin
@@ -641,12 +652,12 @@ module gqr_fetch_slots #(
   always_comb begin
     if (fetch_phase == ST_FETCH) begin
       fetch_augend = {st_base, 1'b0};
-      fetch_addend = {19'd0, sid[fetch_index], 1'b0};
+      fetch_addend = {19'd0, sid[slot(fetch_index)], 1'b0};
     end else if (fetch_phase == S2_FETCH) begin
-      fetch_augend = {s2base[fetch_index], 9'd0};
-      fetch_addend = ipa[fetch_index][43:8];
+      fetch_augend = {s2base[slot(fetch_index)], 9'd0};
+      fetch_addend = ipa[slot(fetch_index)][43:8];
     end else begin
-      fetch_augend = {ppn[fetch_index], ipa[fetch_index][7:0], 1'b0};
+      fetch_augend = {ppn[slot(fetch_index)], ipa[slot(fetch_index)][7:0], 1'b0};
       fetch_addend = '0;
     end
   end
@@ -720,8 +731,8 @@ module gqr_fetch_slots #(
 
   always_ff @(posedge clk) begin
     if (load9) begin
-      probe_sid <= sid[probe_index];
-      probe_ssid <= ssid[probe_index];
+      probe_sid <= sid[slot(probe_index)];
+      probe_ssid <= ssid[slot(probe_index)];
       probe_walker <= probe_index;
     end
   end
@@ -744,8 +755,8 @@ module gqr_fetch_slots #(
     if (go3 && response_install) begin
       install_cd <= response_cd;
       install_walker <= response_walker;
-      install_sid <= sid[response_walker];
-      install_ssid <= ssid[response_walker];
+      install_sid <= sid[slot(response_walker)];
+      install_ssid <= ssid[slot(response_walker)];
       if (response_cd) begin
         install_data <= {38'd0, descriptor[111:76], descriptor[31:16], descriptor[13:8]};
       end else begin
@@ -794,10 +805,10 @@ module gqr_fetch_slots #(
 
   always_ff @(posedge clk) begin
     complete_walker <= done_index;
-    complete_failed <= failed[done_index];
-    complete_cause <= cause[done_index];
-    complete_vmid <= vmid[done_index];
-    complete_queue <= queue[done_index];
+    complete_failed <= failed[slot(done_index)];
+    complete_cause <= cause[slot(done_index)];
+    complete_vmid <= vmid[slot(done_index)];
+    complete_queue <= queue[slot(done_index)];
   end
 
   // write buses
@@ -816,9 +827,9 @@ module gqr_fetch_slots #(
       st_s2base_bus = st_s2base;
       st_cdptr_bus = st_cdptr;
     end else if (take6) begin
-      st_vmid_bus = vmid[owner_index];
-      st_s2base_bus = s2base[owner_index];
-      st_cdptr_bus = cdptr[owner_index];
+      st_vmid_bus = vmid[slot(owner_index)];
+      st_s2base_bus = s2base[slot(owner_index)];
+      st_cdptr_bus = cdptr[slot(owner_index)];
     end else begin
       st_vmid_bus = descriptor[31:16];
       st_s2base_bus = descriptor[83:48];
@@ -941,8 +952,8 @@ module gqr_fetch_slots #(
   end
 
   // walker state seen by the wait lists
-  assign info_has_st = has_st[info_walker];
-  assign info_vmid = vmid[info_walker];
+  assign info_has_st = has_st[slot(info_walker)];
+  assign info_vmid = vmid[slot(info_walker)];
 
   assign idle = !(|busy) && !response_valid && !install_valid && !fill_req_valid && !probe_valid && !s2_op_valid
                 && !complete_valid && !stage_valid && !sum_valid && !lookup_valid && !result_valid;
