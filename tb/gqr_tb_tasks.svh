@@ -136,8 +136,12 @@
       JOB_EXPECT, JOB_CHECK: begin
         value = job_expected;
         mask = job_mask;
-        if (job_kind == JOB_CHECK && !model_register(job_address, value, mask))
-          fail($sformatf("no model of register %h", job_address));
+        // The model is called in a statement of its own: the simulator may evaluate both operands of a logical
+        // and, and the model's outputs would then replace the expectation of a plain expect job.
+        if (job_kind == JOB_CHECK) begin
+          if (!model_register(job_address, value, mask))
+            fail($sformatf("no model of register %h", job_address));
+        end
         if (job_err)
           fail($sformatf("%s: reg_err on a read of %h", job_what, job_address));
         else if ((job_rdata & mask) !== (value & mask))
