@@ -258,9 +258,9 @@ ci: test
 # the layout picture of the README, from the final design
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF_FILE=$(FINAL_DEF) HIDE_LAYERS='M4 M5 M6 M7 V4 V5 V6' \
-	    UM_PER_PIXEL=0.7 PICTURE=runs/layout.png \
-	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log
+	QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF_FILE=$(FINAL_DEF) PICTURE=runs/layout.png \
+	    SOURCE="final layout of main at $$(git log -1 --format=%h)" \
+	    klayout -z -nc -rx -r scripts/layout_picture.py > $(LOGS)/picture.log
 
 # the project's own targets on the routed database, for what the sign-off command does not measure
 TARGETS_WORK := build/targets
