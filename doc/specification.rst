@@ -1693,85 +1693,3 @@ failing paths were the staging slot pool's 128-way search, the fetch slots' addr
 search and the ingress readies. The pool now keeps a register of the groups that hold a free slot, the address
 operands are selected ahead of a split add, the VMID search has a register of its own, and the readies come from
 registered credit. The one endpoint left is the second read port of the key store in the miss tracker.
-
-Chains
-~~~~~~
-
-Synthesis uses no flop without a scan twin and no latch, and the flops are swapped for scan flops after the floorplan.
-The chains are stitched after the first global placement. Each scan flop's group is found by tracing its clock back to a
-group multiplexer or to ``reg_clk``. The flops are ordered by group (0, 1, 2, 3, then the ``reg_clk`` flops) and, within
-a group, in bands 5.4 um high taken alternately west to east and east to west. The list is cut into 16 chains whose
-lengths differ by at most one flop. The longest chain sets the shift time of a pattern (E0-286 "VLSI Test", Indian
-Institute of Science, lecture 1, section "Scan Pattern"), and the limit is 2%, so the one-flop rule meets it with room
-to spare.
-
-A chain that passes from group g to group g + 1, or from group 3 to the ``reg_clk`` flops, does so through one
-lockup latch (``DLLx1``), open while the launching clock is low. Group g + 1 rises 2.5 ns after group g, so without
-the latch it would capture the bit that group g has just launched. The latch is closed while the launching clock is
-high, for 5.0 ns from its rising edge, so group g + 1 captures the old bit, and the latch opens 2.5 ns after that
-capture.
-At the crossing into the ``reg_clk`` flops, which rise with ``scan_clk3``, the latch gives half a period of hold
-margin. No chain passes from a later group to an earlier one. Because each group holds more than one chain's length,
-a chain crosses at most one group boundary, and the block has at most four lockup latches. A latch adds no shift
-cycle. No chain ends on the first stage of a synchronizer, so that a first stage drives only its second stage. Where a
-chain would, that flop changes places with the nearest earlier flop of its group in the same chain.
-
-The ASAP7 scan flop has only an inverted output, so a chain inverts its data once for each flop it passes. The chain
-description records each chain's polarity with its cell order.
-
-``make scan-sim`` writes a netlist from the placed database and shifts a random pattern through all 16 chains with
-the staggered clocks, once with ``reg_clk`` in phase with ``scan_clk3`` and once with it 1 ns late. Without delays
-a ``reg_clk`` flop takes the old bit even where no latch stands, so only the late run shows a missing latch at that
-crossing. Each scan output is compared with the bit shifted in one chain length earlier, and every cell with the bit
-that its place in the description implies. The run record "Scan shift through every chain" gives the result on the
-trial placement.
-
-Memories in test
-~~~~~~~~~~~~~~~~
-
-While ``scan_en`` is high every SRAM's chip and write enables are held off, so shift neither writes nor reads a
-memory. While ``test_mode`` is high the wrapper's output register captures a bypass value instead of the macro's
-output. For a single-port macro the value is the write data XOR the concatenation of write enable, chip enable and
-address, zero-extended, and for a register file the write data XOR the read enable, write enable, read address and
-write address. The value is taken after the BIST multiplexer and the scan gating, so every macro input bit and the
-multiplexer reach a scan flop, and the logic fed by a memory is driven from the output register, which is a scan
-flop. The 870 output-register flops of the twelve wrappers are the units' SRAM output registers. The memories
-themselves are tested by ``gqr_mbist``.
-
-Resets in test
-~~~~~~~~~~~~~~
-
-While ``test_mode`` is high the reset synchronizers pass ``rst_n`` and ``reg_rst_n`` straight through, so the tester
-controls both resets from the ports in capture. Every reset acts through the functional data input of a flop. The
-tester holds both resets inactive and ``clk`` low while it shifts.
-
-Memory BIST
-~~~~~~~~~~~
-
-``gqr_mbist`` runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) on each memory, first with a solid
-background and then with a checkerboard in which bit j of word a is inverted when j and a differ in their lowest bit.
-It tests the memories one after another in the order of the failing-memory mask, with 20 operations a word, so a run
-takes 31,420 cycles (31.4 us at 1 GHz) and overwrites every memory. Software starts it through the ``MBIST`` register
-with ingress disabled and the block idle, and reads a pass or fail result and the mask, as the Interface chapter
-gives. A start while a run is in progress is ignored, and a core reset stops a run at once.
-
-While it runs the test owns every SRAM through the wrappers' BIST multiplexers, and the units leave their enables low.
-The wrappers' output registers then capture on every cycle and ignore ``hold``, so a pipeline stall cannot hide a read.
-Each read word is registered, compared with the expected value and reduced into four width groups, masked by the width
-of the memory under test. Between memories the test drains its pipeline before it changes the select. When it ends the
-caches and queue state are initialized as after a core reset. The bench run ``+test=mbist`` starts it from the register
-and checks the block afterwards, and sign-off repeats the bench on the final netlist.
-
-Shift and capture sequence
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``test_mode`` is held high for the whole test. With every clock stopped the tester raises ``scan_en`` and shifts,
-pulsing ``scan_clk0`` to ``scan_clk3`` at 0, 2.5, 5.0 and 7.5 ns and ``reg_clk`` with ``scan_clk3`` in each 10 ns
-period. It then stops the clocks, lowers ``scan_en``, and captures with one pulse of ``clk`` followed 5.0 ns later by
-one pulse of ``reg_clk``. The scan clocks are held low in capture and in the functional mode.
-
-The stitching writes the chain description, which is part of the hand-off. It gives the number of scan flops, the
-flops of each group and the number of lockup latches. For each chain it gives the scan input and output ports, the
-length, the groups and clocks the chain passes, each lockup latch with its clock and the cell it follows, whether
-the scan output is inverted, and every cell in order with its group, clock and inversion. The capture pulse order is
-the one given above.
