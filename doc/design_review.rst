@@ -78,10 +78,12 @@ removed at a time.
    * - DR-8
      - The cell-count limit of 96,000 lets the size check pass up to 144,000 cells, three times the requirement.
      - Major
-     - No change. The limit is a ceiling on the synthesized count. The planned size stays at 48,000 cells, reached
-       by setting ``MISS_ENTRIES`` at trial synthesis and recorded with that run.
-     - The per-unit cell count in the run record "Trial synthesis and placement" and the specification's budget
-       table.
+     - No change to the limit, which is a ceiling on the synthesized count. The first estimate of 48,000 cells was
+       not reached with ``MISS_ENTRIES`` at its smallest value of 8. The planned size is now the synthesized count,
+       80,815 cells with 20,001 registers, with the miss tracker's structures given and the reason each is held in
+       flops.
+     - The unit table and the miss tracker's structure table in the specification, section "Budgets", printed by
+       ``scripts/synth_counts.py`` from the synthesized netlist.
    * - DR-9
      - The architecture allowed about 900 ps of logic a cycle. After clock to output, setup, uncertainty and OCV
        about 780 ps remain, and about 710 ps for a stage that ends at a SRAM pin.
