@@ -8,6 +8,9 @@ import struct
 import sys
 import zlib
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from bump_sources import PAD, bumps  # noqa: E402
+
 LIMIT_PCT = 2.4
 SCALE_STEPS = 240
 EMPTY, INK, PAPER, OVER = 240, 241, 242, 243
@@ -71,6 +74,11 @@ def draw_text(pixels, width, left, top, text, size):
         x += 4 * size
 
 
+def read_power(folder):
+    figure = json.loads((folder / "report.json").read_text())["figures"]["power_mw"]
+    return figure["value"] if isinstance(figure, dict) else figure
+
+
 def read_run(folder, net, supply):
     if supply is None:
         report = json.loads((folder / "report.json").read_text())
@@ -89,11 +97,11 @@ def read_run(folder, net, supply):
     return nodes, supply
 
 
-def draw_map(nodes, die, title, um_per_bin, zoom, size, mark, full_scale):
+def draw_map(nodes, die, title, um_per_bin, zoom, size, mark, full_scale, pads=()):
     columns = int(die[0] / um_per_bin) + 1
     rows = int(die[1] / um_per_bin) + 1
     map_width, map_height = columns * zoom, rows * zoom
-    legend = f"0 TO {full_scale:g}% OF SUPPLY, MAGENTA OVER"
+    legend = f"0 TO {full_scale:g}% OF SUPPLY, MAGENTA OVER, BOXES: BUMPS"
     width = max(map_width, 4 * size * max(len(legend), len(title))) + 2 * MARGIN
     text_height = TEXT_ROWS * 6 * size
     height = map_height + BAR_HEIGHT + text_height + 4 * MARGIN
@@ -118,6 +126,21 @@ def draw_map(nodes, die, title, um_per_bin, zoom, size, mark, full_scale):
             for dy in range(zoom):
                 start = (top + dy) * width + MARGIN + column * zoom
                 pixels[start:start + zoom] = [colour] * zoom
+
+    # the rail's bump pads as outlines
+    for x, y in pads:
+        left = MARGIN + int((x - PAD / 2) / um_per_bin) * zoom
+        right = MARGIN + int((x + PAD / 2) / um_per_bin) * zoom
+        top = MARGIN + (rows - 1 - int((y + PAD / 2) / um_per_bin)) * zoom
+        bottom = MARGIN + (rows - 1 - int((y - PAD / 2) / um_per_bin)) * zoom
+        for px in range(max(left, MARGIN), min(right, MARGIN + map_width - 1) + 1):
+            for py in (top, bottom):
+                if MARGIN <= py < MARGIN + map_height:
+                    pixels[py * width + px] = INK
+        for py in range(max(top, MARGIN), min(bottom, MARGIN + map_height - 1) + 1):
+            for px in (left, right):
+                if MARGIN <= px < MARGIN + map_width:
+                    pixels[py * width + px] = INK
 
     # a ring around the worst node
     centre_x = MARGIN + int(mark[0] / um_per_bin) * zoom + zoom // 2
@@ -177,10 +200,17 @@ def main():
             nodes, supply = read_run(arguments.run, net, arguments.supply)
         except (OSError, KeyError, TypeError, ValueError, ZeroDivisionError) as error:
             sys.exit(f"{arguments.run}: no drop for {net}: {error.__class__.__name__} {error}")
+        try:
+            power = read_power(arguments.run)
+        except (OSError, KeyError, TypeError, ValueError) as error:
+            sys.exit(f"{arguments.run}: no power figure: {error.__class__.__name__} {error}")
+        parity = 0 if net == "VDD" else 1
+        pads = [(x, y) for column, row, x, y in bumps((0.0, 0.0, die[0], die[1])) if (column + row) % 2 == parity]
         worst = max(nodes, key=lambda node: node[2])
-        title = f"{net} {arguments.workload}: WORST {worst[2]:.2f}% AT ({worst[0]:.0f}, {worst[1]:.0f})"
+        title = (f"{net} {arguments.workload} {power:.1f} MW: WORST {worst[2]:.2f}% AT ({worst[0]:.0f}, "
+                 f"{worst[1]:.0f}) UM")
         pixels, width, height = draw_map(nodes, die, title, arguments.um_per_bin, arguments.zoom,
-                                         arguments.text_size, worst, arguments.full_scale)
+                                         arguments.text_size, worst, arguments.full_scale, pads)
         path = arguments.out_dir / f"ir_{arguments.workload}_{net}.png"
         write_png(path, pixels, width, height)
         print(f"{path}: {net} {arguments.workload} worst {worst[2]:.2f}% ({1000 * worst[2] * supply / 100:.2f} mV) "
