@@ -95,17 +95,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# cells behind each port, through the port buffers
-proc logic_behind {net depth} {
+# cells behind each port, through the port buffers: loads of an input, the driver of an output
+proc logic_behind {net forward depth} {
     set found {}
     foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+        }
         set inst [$iterm getInst]
         set name [$inst getName]
         if {$depth < 8 && [regexp {^(input|output|rebuffer|split|wire|hold|load_slew)[0-9]+} $name]} {
             foreach other [$inst getITerms] {
                 set next [$other getNet]
                 if {$next ne "NULL" && $next ne $net && [$next getSigType] eq "SIGNAL"} {
-                    lappend found {*}[logic_behind $next [expr {$depth + 1}]]
+                    lappend found {*}[logic_behind $next $forward [expr {$depth + 1}]]
                 }
             }
         } else {
@@ -120,7 +123,7 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
     }
-    foreach cell [logic_behind $net 0] {
+    foreach cell [logic_behind $net [expr {[$bterm getIoType] eq "INPUT"}] 0] {
         puts $out [join [list port [$bterm getName] {*}$cell] "\t"]
     }
 }
@@ -140,6 +143,7 @@ parser.add_argument("--router", required=True)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--paths", type=int, default=100)
 parser.add_argument("--work", required=True)
+parser.add_argument("--rst", help="write the unit and path tables here as reStructuredText")
 args = parser.parse_args()
 os.makedirs(args.work, exist_ok=True)
 
@@ -187,6 +191,7 @@ macro_names = {macro.name for macro in macros}
 
 
 def unit_name(instance):
+    instance = instance.replace("\\", "")
     if instance in macro_names:
         return "macro " + fl.wrapper_of(instances[instance])
     if instance in instances:
@@ -265,6 +270,8 @@ def summary(label, rows):
 
 router = shlex.split(args.router)
 port_cells = collections.defaultdict(list)
+worst_by_mode = {}
+memory_paths = {}
 for mode in args.modes:
     script = os.path.join(args.work, "path_dump.tcl")
     with open(script, "w") as handle:
@@ -293,7 +300,7 @@ for mode in args.modes:
                     "y": float(fields[6]), "arrival": float(fields[7]) * 1e12, "net": fields[8],
                     "length": float(fields[9]), "fanout": int(fields[10])})
             elif fields[0] == "port" and mode == args.modes[0]:
-                port_cells[fields[1]].append((fields[2], float(fields[3]), float(fields[4])))
+                port_cells[fields[1]].append((fields[2].replace("\\", ""), float(fields[3]), float(fields[4])))
     worst = [measure(path) for tag, path in paths.items() if tag.startswith("worst:")]
     if not worst:
         raise SystemExit(f"{mode}: no path found")
@@ -302,6 +309,8 @@ for mode in args.modes:
     print("rank\t" + COLUMNS)
     for rank, row in enumerate(worst, 1):
         print(f"{rank}\t" + row_text(row))
+    worst_by_mode[mode] = worst
+    memory_paths[mode] = {tag: measure(path) for tag, path in paths.items() if not tag.startswith("worst:")}
     summary(f"{mode} worst 10", worst[:10])
     summary(f"{mode} worst {len(worst)}", worst)
 
@@ -314,7 +323,9 @@ for mode in args.modes:
                   row_text(measure(path)))
 
 
-# pin groups against the cells behind them
+# pin groups against the cells behind them; ports that fan out to more than a few cells (clocks, resets,
+# scan enable) are left out of the centroid
+FEW_CELLS = 8
 print("\npin groups (core coordinates, um)")
 print("group\tedge\tpins\tspan\tpin_centroid\tlogic_cells\tlogic_centroid\tdistance\tlogic_units")
 groups = collections.defaultdict(list)
@@ -324,7 +335,8 @@ for (group, edge), members in sorted(groups.items()):
     along = [pin.y - core_y if edge in ("west", "east") else pin.x - core_x for pin in members]
     pin_x = sum(pin.x for pin in members) / len(members) - core_x
     pin_y = sum(pin.y for pin in members) / len(members) - core_y
-    behind = [cell for pin in members for cell in port_cells.get(pin.name, [])]
+    behind = [cell for pin in members for cell in port_cells.get(pin.name, [])
+              if len(port_cells[pin.name]) <= FEW_CELLS]
     units = collections.Counter(unit_name(cell[0]) for cell in behind)
     if behind:
         logic_x = sum(cell[1] for cell in behind) / len(behind) - core_x
@@ -389,3 +401,69 @@ if args.route_log:
     print("\nglobal routing, final congestion report\n" + table.group(1))
     for line in re.findall(r".*GRT-9011.*", text):
         print(line)
+
+
+def list_table(title, header, rows, widths=None):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1"]
+    if widths:
+        lines.append("   :widths: " + " ".join(str(width) for width in widths))
+    lines.append("")
+    for row in [header] + rows:
+        lines.append("   * - " + str(row[0]))
+        lines.extend("     - " + str(cell) for cell in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def crossing(row):
+    units = [unit.replace("port ", "").replace("macro ", "") for unit in row["units"]]
+    return " to ".join(f"``{unit}``" if unit.startswith("u_") or unit.endswith("_") else unit for unit in units)
+
+
+def register(point):
+    return "``" + re.sub(r"\$_\w+$", "", point.rsplit("/", 1)[0] if "/" in point else point) + "``"
+
+
+if args.rst:
+    text = []
+    unit_table = []
+    for unit, title, _ in fl.UNITS:
+        if unit in unit_rows and unit != "fill":
+            count, area, centre_x, centre_y, x_low, x_high, y_low, y_high = unit_rows[unit]
+            name = f"``{unit}``" if unit.startswith("u_") else title[0].upper() + title[1:]
+            unit_table.append([name, f"{count:,}", f"{area:,.0f}", f"({centre_x:.0f}, {centre_y:.0f})",
+                               f"{x_low:.0f} to {x_high:.0f}", f"{y_low:.0f} to {y_high:.0f}"])
+    text.append(list_table("Units on the final layout", ["Unit", "Cells", "Cell area (um2)", "Centroid (um)",
+                                                           "x, middle 90% (um)", "y, middle 90% (um)"], unit_table))
+    path_table = []
+    for mode, rows in worst_by_mode.items():
+        for rank, row in enumerate(rows[:3], 1):
+            path_table.append([mode if rank == 1 else "", rank, f"{row['slack']:.1f}",
+                               f"{register(row['start_point'])} to {register(row['end_point'])}", crossing(row),
+                               f"{row['along']:.0f}", f"{row['direct']:.0f}", f"{row['wire']:.1f}",
+                               f"{row['buffers']:.1f}", f"{row['distance_share']:.0%}"])
+    text.append(list_table("Worst setup paths at the slow corner", [
+        "Mode", "Rank", "Slack (ps)", "From, to", "Units", "Pin to pin (um)", "Start to end (um)", "Wire delay (ps)",
+        "Repair buffers (ps)", "Share of the path"], path_table))
+    summary_table = []
+    for mode, rows in worst_by_mode.items():
+        for count in sorted({min(10, len(rows)), len(rows)}):
+            chosen = rows[:count]
+            summary_table.append([mode, count, f"{sum(r['share'] for r in chosen) / count:.1%}",
+                                  f"{sum(r['distance_share'] for r in chosen) / count:.1%}",
+                                  f"{sum(r['along'] for r in chosen) / count:.0f}",
+                                  f"{sum(1 for r in chosen if len(set(r['units'])) > 1)}"])
+    text.append(list_table("Worst setup endpoints of each mode at the slow corner, averaged", [
+        "Mode", "Endpoints", "Wire delay share", "Wire and repair-buffer share", "Pin to pin (um)",
+        "Between units or to a port"], summary_table))
+    memory_table = []
+    for tag, row in sorted(memory_paths.get("func", {}).items(), key=lambda item: item[1]["slack"]):
+        way, instance = tag.split(":", 1)
+        name = fl.wrapper_of(instances[instance]) if instance in instances else instance
+        memory_table.append([f"``{name}``", "in" if way == "into" else "out", f"{row['slack']:.1f}",
+                             crossing(row), f"{row['along']:.0f}", f"{row['direct']:.0f}",
+                             f"{row['distance_share']:.0%}"])
+    text.append(list_table("Worst functional setup path into and out of each memory", [
+        "Memory", "Way", "Slack (ps)", "Path", "Pin to pin (um)", "Start to end (um)",
+        "Wire and repair-buffer share"], memory_table[:8]))
+    with open(args.rst, "w") as handle:
+        handle.write("\n".join(text))
