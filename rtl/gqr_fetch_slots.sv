@@ -95,11 +95,9 @@ module gqr_fetch_slots #(
   // Slot of a walker number. Walker numbers are WALKER_BITS wide, and only 0 to N - 1 name a slot, so
   // every per-slot array is read through this function and no read falls outside its array: with N a
   // power of two the number's low bits name the slot; otherwise a number of N or more reads slot 0.
-  function automatic logic [SLOT_BITS-1:0] slot(input logic [WALKER_BITS-1:0] walker);
-    if (N == (1 << SLOT_BITS) || walker < WALKER_BITS'(N)) begin
-      return walker[SLOT_BITS-1:0];
-    end
-    return '0;
+  function automatic [SLOT_BITS-1:0] slot;
+    input [WALKER_BITS-1:0] walker;
+    slot = (N == (1 << SLOT_BITS) || walker < WALKER_BITS'(N)) ? walker[SLOT_BITS-1:0] : '0;
   endfunction
 
   localparam logic [3:0] FREE = 4'd0;
