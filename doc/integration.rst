@@ -6,15 +6,62 @@ I/O root-complex group. Each copy has a core clock, a register clock, two resets
 a scan interface for the chip's test controller. The Interface chapter gives the behaviour at every port and the
 register map, and the Specification chapter gives the design behind them.
 
+The figures in this chapter come from the final layout that the flow of commit ``7e88acb`` builds from the RTL of
+commit ``f9507ad``. Each table of figures names the run record that they come from, and most come from "Sign-off of
+the final layout". Coordinates are in micrometres from the die's lower-left corner.
+
 Outline
 -------
 
-The die is 231.444 x 176.58 um, with the core 2.16 um inside it on every side, and it is fixed at RTL freeze. Signals
-route on M1 to M7 inside the block, and M8 and M9 carry its power grid. Pins on the west and east edges are on M4 and
-pins on the north and south edges on M5. The south edge shares its length with the memories that stand on it, so its
-ports are grouped in three gaps, measured from the core's lower-left corner: the scan inputs and outputs between about x
-58 and 80 um, the clocks, resets and test controls between about x 98 and 105 um, and the register port between about x
-141 and 150 um.
+The die is a rectangle of 231.444 x 176.58 um (1.31:1), fixed at RTL freeze. The core lies 2.16 um inside the die on
+every side. Signals route on M1 to M7 inside the block, and M8 and M9 carry its power grid. Each interface takes the
+edge nearest the logic behind it. The memories stand on the south edge, so the south ports are placed in three gaps
+between them, kept 1 um clear of each memory.
+
+.. list-table:: Pin plan of the final layout (run record "Sign-off of the final layout")
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span along the edge (um)
+   * - West
+     - M4
+     - ``cmd_*``, ``prq_*``
+     - 260
+     - y 150.9 to 175.8
+   * - North
+     - M5
+     - ``fill_*``
+     - 314
+     - x 0.8 to 230.6
+   * - East
+     - M4
+     - ``axi_*``
+     - 382
+     - y 139.2 to 175.8
+   * - South, between ``u_st_data`` and ``u_cd_data0``
+     - M5
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 32
+     - x 60.3 to 81.9
+   * - South, between ``u_cd_data0`` and ``u_cd_data1``
+     - M5
+     - ``clk`` and ``scan_clk0`` to ``scan_clk3`` (x 100.7 to 101.1), ``scan_en``, ``test_mode`` and ``rst_n``
+       (x 106.6 to 106.9)
+     - 8
+     - x 100.7 to 106.9
+   * - South, between ``u_cd_data1`` and ``u_stg0``
+     - M5
+     - ``reg_*``, with ``reg_clk`` at x 144.7 and ``reg_rst_n`` at x 148.0
+     - 80
+     - x 143.6 to 151.2
+
+The block has 1,076 signal pins. The pin placer chooses each pin's position inside its group's edge or gap, and on
+the final layout the west and east groups take only the northern part of their edges. A later layout can move a pin
+within its group's region, so the LEF of the hand-off, not this table, gives the positions to connect to. The LEF
+gives ``VDD`` and ``VSS`` as pins on their M9 straps, which run north to south over the whole die.
 
 Clocks
 ------
