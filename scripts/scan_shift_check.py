@@ -9,10 +9,12 @@ import sys
 import time
 
 from cell_models import cell_models
+from scan_chains import compare_stitched, describe, kit_lefs, read_table, write_table
 
 CHAIN_COUNT = 16
 CELL_SHIFTS = 16
-REPORTED = ("shifting", "chain ", "cells checked", "stream mismatch", "cell mismatch", "SCAN SHIFT")
+REPORTED = ("shifting", "chain ", "cells checked", "segment ends", "lockup latches checked", "stream mismatch",
+            "cell mismatch", "clock mismatch", "latch mismatch", "SCAN SHIFT")
 INSTANCE = re.compile(r"^ (\w+) (\\\S+|\w+)\s+\(", re.M)
 
 
@@ -54,34 +56,93 @@ def check_description(description, cells):
     return faults
 
 
-def write_include(description, path):
-    chains = sorted(description["chains"], key=lambda chain: chain["chain"])
-    lengths = ", ".join(str(chain["length"]) for chain in chains)
-    inverted = ", ".join("1'b1" if chain["scan_out_inverted"] else "1'b0" for chain in chains)
+CLOCK_INDEX = {"scan_clk0": 0, "scan_clk1": 1, "scan_clk2": 2, "scan_clk3": 3, "reg_clk": 4}
+
+
+def quoted(name):
+    return name.replace("\\", "\\\\").replace('"', '\\"')
+
+
+def row_probes(description, rows):
+    """Clock probes at both ends of every chain and segment row, and latch probes after each segment that
+    ends on a lockup latch, at the positions that the rows' lengths give."""
+    stored = {cell["name"]: cell["inverted"] for chain in description["chains"] for cell in chain["cells"]}
+    latch_inversion = {latch["name"]: latch["inverted"] for chain in description["chains"]
+                       for latch in chain["lockup_latches"]}
+    edges = []
+    latches = []
+    start = {}
+    for row in rows:
+        chain = row["chain"]
+        if row["kind"] == "chain":
+            first = 0
+            last = row["length"] - 1
+        else:
+            first = start.get(chain, 0)
+            last = first + row["length"] - 1
+            start[chain] = last + 1
+        last_stored = not row["inverted"]
+        edges.append((row["first_clock"], chain, first, stored.get(row["first_cell"], False), row["first_cell"]))
+        edges.append((row["last_clock"], chain, last, last_stored, row["last_cell"]))
+        if row["kind"] == "segment" and not row["to"].startswith("scan_out"):
+            inverted = latch_inversion.get(row["to"], row["inverted"])
+            latches.append((row["last_clock"], chain, last, inverted, row["to"]))
+    return edges, latches
+
+
+def write_include(description, rows, path):
+    chain_rows = sorted((row for row in rows if row["kind"] == "chain"), key=lambda row: row["chain"])
+    lengths = ", ".join(str(row["length"]) for row in chain_rows)
+    inverted = ", ".join("1'b1" if row["inverted"] else "1'b0" for row in chain_rows)
     lines = [
         "// written by scripts/scan_shift_check.py from the chain description",
-        f"localparam int CHAIN_COUNT = {len(chains)};",
-        f"localparam int LONGEST = {max(chain['length'] for chain in chains)};",
+        f"localparam int CHAIN_COUNT = {len(chain_rows)};",
+        f"localparam int LONGEST = {max(row['length'] for row in chain_rows)};",
         f"localparam int CELL_SHIFTS = {CELL_SHIFTS};",
         f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{lengths}}};",
         f"localparam bit OUT_INVERTED [CHAIN_COUNT] = '{{{inverted}}};",
         "",
         "task automatic check_cells(int shift);",
     ]
+    chains = sorted(description["chains"], key=lambda chain: chain["chain"])
     for chain in chains:
         for position, cell in enumerate(chain["cells"]):
             flag = "1'b1" if cell["inverted"] else "1'b0"
             name = cell["name"]
-            quoted = name.replace("\\", "\\\\").replace('"', '\\"')
-            lines.append(f'  check_cell({chain["chain"]}, {position}, {flag}, dut.{escaped(name)}.QN, shift, "{quoted}");')
+            lines.append(f'  check_cell({chain["chain"]}, {position}, {flag}, dut.{escaped(name)}.QN, shift, '
+                         f'"{quoted(name)}");')
+    lines.append("endtask")
+
+    edges, latches = row_probes(description, rows)
+    lines += ["", "task automatic check_clocked(int shift, int clock, bit after);", "  case (clock)"]
+    for clock, index in CLOCK_INDEX.items():
+        lines.append(f"    {index}: begin")
+        for edge_clock, chain, position, stored, name in edges:
+            if edge_clock == clock:
+                flag = "1'b1" if stored else "1'b0"
+                lines.append(f'      check_edge({chain}, {position}, {flag}, dut.{escaped(name)}.QN, shift, after, '
+                             f'"{quoted(name)}", "{clock}");')
+        lines.append("    end")
+    unknown = sorted({edge[0] for edge in edges + latches} - set(CLOCK_INDEX))
+    lines += ["    default: begin", "    end", "  endcase", "endtask", "", "task automatic check_latches(int shift);"]
+    for clock, chain, position, inverted, name in latches:
+        flag = "1'b1" if inverted else "1'b0"
+        signal = clock if clock in CLOCK_INDEX else "1'bx"
+        lines.append(f'  check_latch({chain}, {position}, {flag}, dut.{escaped(name)}.Q, {signal}, shift, '
+                     f'"{quoted(name)}");')
     lines.append("endtask")
     path.write_text("\n".join(lines) + "\n")
+    return unknown
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains", required=True,
+                        help="chain description: the final one, with its table beside it, or the stitching's, "
+                             "from which the description is written anew from the netlist")
+    parser.add_argument("--table", help="the chain table; the .csv beside the description unless given")
+    parser.add_argument("--lef", nargs="+", help="LEF files for pin directions; the kit's LEF folder if left out")
     parser.add_argument("--cells", required=True, help="folder of the kit's behavioural cell models")
     parser.add_argument("--models", nargs="+", required=True, help="memory models")
     parser.add_argument("--bench", default="tests/scan_shift_tb.sv")
@@ -96,13 +157,30 @@ def main():
 
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    description = json.loads(pathlib.Path(args.chains).read_text())
+    # The stitching's description is only the plan: the chains are then written from the netlist itself by
+    # the generator of the hand-off's description, and compared with that plan.
+    given = json.loads(pathlib.Path(args.chains).read_text())
+    faults = []
+    if "segments" in given["chains"][0]:
+        description = given
+        table = pathlib.Path(args.table) if args.table else pathlib.Path(args.chains).with_suffix(".csv")
+    else:
+        description, faults = describe(args.netlist, args.lef or kit_lefs())
+        faults += compare_stitched(description, given)
+        (work / "gqr_top_scan_chains.json").write_text(json.dumps(description, indent=1) + "\n")
+        table = work / "gqr_top_scan_chains.csv"
+        write_table(description, table)
+    print(f"chain description: {args.chains}, table {table}")
+    rows = read_table(table)
     cells = netlist_cells(args.netlist)
-    faults = check_description(description, cells)
+    faults += check_description(description, cells)
     for fault in faults[:20]:
         print(f"description: {fault}")
 
-    write_include(description, work / "scan_chains.svh")
+    unknown_clocks = write_include(description, rows, work / "scan_chains.svh")
+    if unknown_clocks:
+        faults.append(f"the table names clocks that no group has: {', '.join(unknown_clocks)}")
+        print(f"description: {faults[-1]}")
     files = cell_models(args.cells, work / "cells") + args.models + [args.netlist, args.bench]
     (work / "files.f").write_text(f"+incdir+{work}\n" + "\n".join(files) + "\n")
 

@@ -2,9 +2,6 @@
 
 module scan_shift_tb;
 
-  // chain lengths, scan output polarity and the cell probes, written from the chain description
-  `include "scan_chains.svh"
-
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
   logic         reg_clk = 1'b0;
@@ -61,6 +58,9 @@ module scan_shift_tb;
   logic         reg_err;
   logic [15:0]  scan_out;
 
+  // chain lengths, scan output polarity, the cell, clock and latch probes, written from the chain description
+  `include "scan_chains.svh"
+
   gqr_top dut (.*);
 
   int          shifts;
@@ -69,6 +69,8 @@ module scan_shift_tb;
   logic [15:0] pattern [];
   int          stream_errors;
   int          cell_errors;
+  int          clock_errors;
+  int          latch_errors;
   int          checked [CHAIN_COUNT];
   int          mismatched [CHAIN_COUNT];
 
@@ -84,6 +86,46 @@ module scan_shift_tb;
       if (cell_errors <= 10) begin
         $display("cell mismatch: chain %0d position %0d %s after shift %0d: QN %b, expected %b",
                  chain, position, name, shift, qn, ~held);
+      end
+    end
+  endfunction
+
+  // A cell on the named clock holds the previous bit just before that clock's rising edge and the new bit
+  // just after it, so a cell on another clock shows up wherever two successive bits differ.
+  function automatic void check_edge(int chain, int position, bit inverted, logic qn, int shift, bit after,
+                                     string name, string clock);
+    logic held;
+    int index;
+    index = shift - position - (after ? 0 : 1);
+    if (index < 0) begin
+      return;
+    end
+    held = pattern[index][chain] ^ inverted;
+    if (qn !== ~held) begin
+      clock_errors++;
+      if (clock_errors <= 10) begin
+        $display("clock mismatch: chain %0d position %0d %s %s the rising edge of %s in shift %0d: QN %b, expected %b",
+                 chain, position, name, after ? "after" : "before", clock, shift, qn, ~held);
+      end
+    end
+  endfunction
+
+  // A lockup latch after the cell at POSITION passes that cell's output while its clock is low and holds
+  // the previous one while it is high.
+  function automatic void check_latch(int chain, int position, bit inverted, logic q, logic clock_high,
+                                      int shift, string name);
+    logic expected;
+    int index;
+    index = shift - position - (clock_high ? 1 : 0);
+    if (index < 0) begin
+      return;
+    end
+    expected = pattern[index][chain] ^ inverted;
+    if (q !== expected) begin
+      latch_errors++;
+      if (latch_errors <= 10) begin
+        $display("latch mismatch: chain %0d %s after position %0d in shift %0d: Q %b, expected %b", chain, name,
+                 position, shift, q, expected);
       end
     end
   endfunction
@@ -121,6 +163,48 @@ module scan_shift_tb;
     end
   endtask
 
+  // probes 0.1 ns either side of every rising edge of each shift, in time order
+  task automatic probe_edges();
+    realtime rising [5];
+    realtime times [10];
+    int clocks [10];
+    bit afters [10];
+    realtime elapsed;
+    realtime swap_time;
+    int swap_clock;
+    bit swap_after;
+    rising = '{0.0, 2.5, 5.0, 7.5, 7.5 + reg_clk_lag_ps / 1000.0};
+    for (int event_index = 0; event_index < 10; event_index++) begin
+      times[event_index] = rising[event_index / 2] + (event_index % 2 ? 0.1 : -0.1);
+      clocks[event_index] = event_index / 2;
+      afters[event_index] = event_index % 2;
+    end
+    for (int outer = 1; outer < 10; outer++) begin
+      for (int inner = outer; inner > 0 && times[inner] < times[inner - 1]; inner--) begin
+        swap_time = times[inner];
+        times[inner] = times[inner - 1];
+        times[inner - 1] = swap_time;
+        swap_clock = clocks[inner];
+        clocks[inner] = clocks[inner - 1];
+        clocks[inner - 1] = swap_clock;
+        swap_after = afters[inner];
+        afters[inner] = afters[inner - 1];
+        afters[inner - 1] = swap_after;
+      end
+    end
+    elapsed = 0.0;
+    for (int shift = 0; shift < shifts; shift++) begin
+      for (int event_index = 0; event_index < 10; event_index++) begin
+        if (10.0 * shift + times[event_index] < elapsed) begin
+          continue;
+        end
+        #(10.0 * shift + times[event_index] - elapsed);
+        elapsed = 10.0 * shift + times[event_index];
+        check_clocked(shift, clocks[event_index], afters[event_index]);
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -150,10 +234,12 @@ module scan_shift_tb;
       pulse(scan_clk2, 5.0);
       pulse(scan_clk3, 7.5);
       pulse(reg_clk, 7.5 + reg_clk_lag_ps / 1000.0);
+      probe_edges();
       begin
         #9.0;
         for (int shift = 0; shift < shifts; shift++) begin
           check_stream(shift);
+          check_latches(shift);
           if (shift >= shifts - CELL_SHIFTS) begin
             check_cells(shift);
           end
@@ -173,8 +259,11 @@ module scan_shift_tb;
       end
     end
     $display("cells checked over the last %0d shifts: %0d mismatches", CELL_SHIFTS, cell_errors);
-    if (stream_errors || cell_errors) begin
-      $error("SCAN SHIFT FAIL: %0d stream and %0d cell mismatches", stream_errors, cell_errors);
+    $display("segment ends checked at their clock edges: %0d mismatches", clock_errors);
+    $display("lockup latches checked: %0d mismatches", latch_errors);
+    if (stream_errors || cell_errors || clock_errors || latch_errors) begin
+      $error("SCAN SHIFT FAIL: %0d stream, %0d cell, %0d clock and %0d latch mismatches", stream_errors,
+             cell_errors, clock_errors, latch_errors);
     end else begin
       $display("SCAN SHIFT PASS");
     end
