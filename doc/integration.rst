@@ -73,21 +73,51 @@ Every clock that the block uses enters as a port of its own, and the block divid
 
    * - Port
      - Frequency
-     - Source and relation
+     - Source
+     - Relation
    * - ``clk``
-     - 1.0 GHz in the functional mode, 100 MHz in capture
-     - The core clock of the cmd, prq, fill and AXI interfaces, shared with their neighbours.
+     - 1.0 GHz in the functional mode, 100 MHz in capture, held low in shift
+     - The chip's core clock tree in the functional mode, the test controller in test
+     - The clock of the ``cmd_*``, ``prq_*``, ``fill_*`` and ``axi_*`` interfaces, shared with their neighbours
    * - ``reg_clk``
-     - 200 MHz in the functional mode, 100 MHz in test
-     - The register requester's clock, asynchronous to ``clk``. In test it is driven by the test controller with the
-       phases given below.
+     - 200 MHz in the functional mode, 100 MHz in shift and capture
+     - The register requester's clock in the functional mode, the test controller in test
+     - Asynchronous to ``clk`` in the functional mode. In test it has the phases that the section "Test controller"
+       gives.
    * - ``scan_clk0`` to ``scan_clk3``
-     - 100 MHz in shift
-     - The test controller's shift clocks, held low outside shift.
+     - 100 MHz in shift, held low in the functional mode and in capture
+     - The test controller
+     - Staggered by 2.5 ns, one for each shift group
 
 The block's timing assumes a 50% duty cycle, 30 ps of setup uncertainty and 8 ps of hold uncertainty on every clock.
-The four group clocks are built inside the block from ``clk`` and the shift clocks, so the chip's clock tree ends at
-the ``clk`` port.
+The four group clocks are built inside the block from ``clk`` and the shift clocks by the group multiplexers, so the
+chip's clock tree ends at the ``clk`` port. The port budgets count from the clock at the block's registers, so the
+chip's tree must clock each neighbour's registers at the same time as the block's own, which is the arrival of
+``clk`` at the port plus the insertion delay below.
+
+.. list-table:: Insertion delay in the functional mode (run record "Sign-off of the final layout", ``make targets``)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Mean latency at SS
+     - Skew at SS
+     - Mean latency at FF
+     - Skew at FF
+   * - ``clk``, groups 0 to 3
+     - 19,920
+     - 312 to 319 ps
+     - 34.4 to 39.7 ps
+     - 193 to 198 ps
+     - 19.6 to 22.3 ps
+   * - ``reg_clk``
+     - 85
+     - 69 ps
+     - 1.0 ps
+     - 43 ps
+     - 0.8 ps
+
+The memory clock pins are clocked 56 to 58 ps ahead of the mean at SS, by design, and are not counted in the skew.
 
 In the functional mode ``clk`` must run at least twice as fast as ``reg_clk``, because the register port's protection
 against a register-side reset relies on the core taking up a request within about one ``reg_clk`` cycle. At 1 GHz
@@ -111,59 +141,154 @@ state for at most 200 cycles, and its ports stay closed until then.
 should be reset with it. A register access in progress when either reset is asserted is handled as the Interface
 chapter gives, so software needs no recovery step beyond waiting for the acknowledge.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Functional mode (``test_mode`` low)
+     - Test mode (``test_mode`` high)
+   * - ``rst_n`` alone
+     - Resets the pipeline, wait lists, fetch slots, staging slot pool, error log, counters and every core register.
+       The caches and the state of all 64 queues are then cleared, every queue disabled, in at most 200 cycles, and
+       every core port stays closed until that ends. The register side keeps running, and an access in progress is
+       carried out on the reset state once the core is ready, then acknowledged.
+     - The synchronizer is bypassed, so the port acts on the core registers at the next edge of ``clk``. The tester
+       holds it high in shift and drives it as a capture input on ``clk`` in capture.
+   * - ``reg_rst_n`` alone
+     - Resets the register side, and ``reg_ack`` falls. The core keeps running, a core access in progress finishes
+       there and its acknowledge is discarded. The register side takes no new request until the core shows that no
+       access is in progress.
+     - The synchronizer is bypassed, so the port acts on the register-side registers at the next edge of
+       ``reg_clk``. The tester holds it high in shift and drives it as a capture input on ``reg_clk`` in capture.
+   * - Both
+     - The whole block is reset, and the core initializes as after ``rst_n``.
+     - Both sides are reset at the next edge of their clocks.
+
+No port accepts a transfer while the logic behind it is in reset or initializing. In the functional mode the reset
+ports are timed from their clock's edge with no external delay, bounded at 1.0 ns and with no hold check, because
+they enter through the synchronizers. In capture each is timed as an input of its clock at 40% of the period, with a
+hold check.
+
 Ports and budgets
 -----------------
 
-The port budgets count from the mean clock arrival at the block's port registers. The registers on port paths are
-clocked within 5% of the period or 30 ps of that mean. Hold is checked with no external delay, and every port is
-timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+The port budgets count from the mean clock arrival at the block's port registers. Sign-off requires the registers on
+port paths to be clocked within 5% of the period or 30 ps of that mean. Every input is timed with a
+``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load, so a weaker driver or a larger load on the chip is not
+covered by the block's timing.
 
-.. list-table::
+.. list-table:: Functional budgets, maximum delay outside the block (minimum 0 in every row)
    :header-rows: 1
 
    * - Interface
      - Edge
-     - Pins
      - Clock
+     - Inputs
      - Input delay
+     - Outputs
      - Output delay
-   * - ``cmd_*``, ``prq_*``
+   * - Ingress
      - West
-     - 260
      - ``clk``
+     - ``cmd_valid``, ``cmd_data``, ``prq_valid``, ``prq_data``
      - 400 ps
+     - ``cmd_ready``, ``prq_ready``
      - 400 ps
-   * - ``fill_*``
+   * - Fill port
      - North
-     - 314
      - ``clk``
+     - ``fill_req_ready``, ``fill_rsp_valid``, ``fill_rsp_id``, ``fill_rsp_data``, ``fill_rsp_err``
      - 500 ps
+     - ``fill_req_valid``, ``fill_req_addr``, ``fill_req_id``, ``fill_rsp_ready``
      - 450 ps
-   * - ``axi_*``
+   * - Write master
      - East
-     - 382
      - ``clk``
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bid``, ``axi_bresp``
      - 550 ps
+     - Every ``axi_aw*`` and ``axi_w*`` output, ``axi_bready``
      - 550 ps
-   * - ``reg_*``
+   * - Register port
      - South
-     - 80
      - ``reg_clk``
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 2.0 ns
+     - ``reg_ack``, ``reg_rdata``, ``reg_err``
      - 2.0 ns
-   * - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
-     - South
-     - 40
-     - As the mode selects
-     - 40% of the period
-     - 40% of the period
 
-The input delay is the part of the cycle that the neighbour and the wires between take before the block's input
-register, and the output delay is the part that they need after the block's output register. The ingress ready
-outputs come from flops. The AXI ready and response inputs are registered at the port.
+The input delay is the part of the cycle that the neighbour and the wires between may take before the block's input
+register, and the output delay is the part that they need after the block's output register. The neighbour must
+therefore meet the figures below, counted from the clock edge at its own registers, which the chip aligns with the
+block's (see Clocks).
 
-The fill responder sees at most eight requests outstanding, one for each fetch slot, and at most one new request
-every second cycle.
+.. list-table:: What the neighbour must meet in the functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - Neighbour's clock to output, logic and wire into the block, at most
+     - Block's outputs valid at the port after the edge, at most
+     - Wire, logic and setup after the block, at most
+   * - Ingress
+     - 1.0 ns
+     - 400 ps
+     - 600 ps
+     - 400 ps
+   * - Fill port
+     - 1.0 ns
+     - 500 ps
+     - 550 ps
+     - 450 ps
+   * - Write master
+     - 1.0 ns
+     - 550 ps
+     - 450 ps
+     - 550 ps
+   * - Register port
+     - 5.0 ns
+     - 2.0 ns
+     - 3.0 ns
+     - 2.0 ns
+
+The minimum delays are zero in both directions. An input must hold its value until the clock edge at the block's
+registers, and an output changes no earlier than that edge, so the neighbour's register must need no more hold time
+than its own wire provides. The ingress ready outputs, ``fill_rsp_ready``, ``axi_awvalid``, ``axi_wvalid`` and
+``axi_wstrb`` come from flops, and ``axi_awid``, ``axi_awaddr`` and ``axi_wdata`` are one gate level after flops. The
+AXI ready and response inputs are registered at the port. The fill responder sees at most eight requests outstanding,
+one for each fetch slot, and at most one new request every second cycle.
+
+.. list-table:: Other ports and modes
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Timing
+   * - ``rst_n``, ``reg_rst_n``
+     - Functional
+     - No external delay from the edge of its clock, bounded at 1.0 ns, no hold check
+   * - ``rst_n``, ``reg_rst_n``
+     - Capture
+     - 40% of the period on ``clk`` and ``reg_clk``, with a hold check
+   * - ``rst_n``, ``reg_rst_n``, every functional input
+     - Shift
+     - Held steady by the tester, resets high
+   * - Functional outputs
+     - Shift
+     - 40% of the period on the shift clock of their unit: ingress ``scan_clk0``, write master ``scan_clk1``, fill
+       port ``scan_clk2``, register port ``reg_clk``
+   * - Every functional port
+     - Capture
+     - 40% of the period on ``clk`` or ``reg_clk``
+   * - ``scan_in``, ``scan_out``
+     - Every mode
+     - 40% of the period of the clock of the register at the chain's end
+   * - ``scan_en``, ``test_mode``
+     - Every mode
+     - Constant in each mode, changed only while the tester holds every clock
+
+The sign-off slack check, which times these budgets with the rest of each mode, passed in every mode and corner on
+the final layout, and its sdc and constrained checks were not judged there (run record "Sign-off of the final
+layout").
 
 Register port
 -------------
