@@ -353,6 +353,76 @@ are generated from it and the netlist, with the capture pulse order given above.
 The memories are tested by the block's own memory BIST, which is started through the ``MBIST`` register as the
 Interface chapter gives.
 
+Memory test
+-----------
+
+Scan tests the logic, and the memory BIST tests the twelve memories, which shift neither writes nor reads. In shift the
+scan flops form four groups, each on its own shift clock (``scan_clk0`` to ``scan_clk3``), and the register side on
+``reg_clk``, as the section "Test controller" gives with the chains and the tester sequence.
+
+The memory BIST runs in the functional mode and is controlled through the register port. It runs March C- with a
+solid and a checkerboard background over the memories one after another, in 31,420 cycles of ``clk`` (31.4 us at
+1 GHz), and overwrites every memory.
+
+.. list-table:: Starting the test and reading its result
+   :header-rows: 1
+
+   * - Step
+     - Register
+     - Action
+   * - 1
+     - ``CTRL`` (0x004)
+     - Write ENABLE (bit 0) = 0, so that ingress accepts no message.
+   * - 2
+     - ``STATUS`` (0x008)
+     - Read until IDLE (bit 0) is 1.
+   * - 3
+     - ``MBIST`` (0x050)
+     - Write bit 0 = 1. The test starts only while ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and no test runs.
+       Otherwise the write is answered with ``reg_err`` and nothing starts.
+   * - 4
+     - ``MBIST`` (0x050)
+     - Read until BUSY (bit 0) is 0 and DONE (bit 1) is 1. ``STATUS.MBIST_BUSY`` (bit 1) shows the same busy state.
+   * - 5
+     - ``MBIST`` (0x050)
+     - Read FAIL (bit 2) and the failing-memory mask (bits 27:16).
+
+.. list-table:: Result in ``MBIST``
+   :header-rows: 1
+
+   * - Result
+     - BUSY
+     - DONE
+     - FAIL
+     - Bits 27:16
+     - Value read
+   * - Running or initializing
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0x0000_0001
+   * - Pass
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0x0000_0002
+   * - Fail
+     - 0
+     - 1
+     - 1
+     - One bit set for each failing memory
+     - 0x0nnn_0006
+
+Mask bits 16 to 27 stand for ``u_st_tag0``, ``u_st_tag1``, ``u_st_data``, ``u_cd_tag0``, ``u_cd_tag1``,
+``u_cd_data0``, ``u_cd_data1``, ``u_s2_data``, ``u_qs0``, ``u_qs1``, ``u_stg0`` and ``u_stg1``, in that order. When the
+test ends the block initializes its caches and queue state as after a core reset, so every queue is disabled and
+software must program the queues again before it sets ``CTRL.ENABLE``. The registers below 0x800 stay readable while
+the test runs, queue-register accesses and ``INV`` writes wait until it ends, and a core reset stops it at once. The
+bench run ``+test=mbist`` starts the test from the register and checks the block afterwards, and it passed on the
+final netlist in the gatesim check (run record "Sign-off of the final layout").
+
 Placement and bumps
 -------------------
 
