@@ -426,25 +426,222 @@ final netlist in the gatesim check (run record "Sign-off of the final layout").
 Placement and bumps
 -------------------
 
-The block's supply comes from bumps at 50 um pitch over it, at (25 + 50i, 25 + 50j) um from the die's lower-left corner,
-VDD where i + j is even and VSS where it is odd. Each bump is a 20 um square pad on M9. The die holds 5 x 4 sites, ten
-on each rail. The map repeats every 100 um, so every copy is placed at a multiple of 100 um on the chip's bump grid,
-neither rotated nor mirrored, with a VDD bump 25 um above and right of its lower-left corner. Every copy then sees the
-map that the block was signed off with.
+Every copy is placed at a multiple of 100 um on the chip's bump grid, neither rotated nor mirrored, with a VDD bump
+25 um above and to the right of its lower-left corner. Every copy then sees the bump map that the block was signed off
+with, and the power and drop figures below hold for each of the eight.
+
+Power grid
+~~~~~~~~~~
+
+The grid runs from the M1 and M2 rails of the cell rows through straps on M5 to M7 to the M8 and M9 meshes. Each row
+of the table gives the straps of one net, and the two nets alternate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of one net (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails along the cell rows
+   * - M5
+     - 0.12
+     - 2.16
+     - Straps over the rows and over the memories, which take them on their M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps
+   * - M7
+     - 0.544
+     - 10.8
+     - Straps
+   * - M8
+     - 2.0
+     - 6.75
+     - Mesh
+   * - M9
+     - 3.2
+     - 10.8
+     - Mesh, running north to south, under the bump pads
+
+The rails are thin, so the M5 straps stand 2.16 um apart. Each rail's bumps are 70.7 um apart on the diagonal, so M8
+and M9 carry twice the metal of a stock mesh of 1.6 um straps at 10.8 um, which halves their sheet resistance.
+
+Bumps
+~~~~~
+
+The supply comes from bumps at 50 um pitch over the block, at (25 + 50i, 25 + 50j) um, VDD where i + j is even and
+VSS where it is odd. Each bump is a 20 um square pad on M9. The die holds 5 x 4 sites, ten on each rail, and every
+one of them feeds the block. Sign-off feeds each rail at points on the M9 straps of its net under each of its pads,
+at 2.5 and 7.5 um either side of the pad's centre along each strap, 72 points on VDD and 68 on VSS. The pads of the
+top row reach past the die's north edge (y 165 to 185 against 176.58), so they have fewer points, and so do the
+pads under which fewer straps of their net pass.
+
+.. list-table:: Rail and feed points of each bump site (run record "Sign-off of the final layout")
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Bump centre y (um)
+     - x 25
+     - x 75
+     - x 125
+     - x 175
+     - x 225
+   * - 175
+     - VSS, 6
+     - VDD, 4
+     - VSS, 4
+     - VDD, 4
+     - VSS, 2
+   * - 125
+     - VDD, 8
+     - VSS, 8
+     - VDD, 8
+     - VSS, 8
+     - VDD, 8
+   * - 75
+     - VSS, 12
+     - VDD, 8
+     - VSS, 8
+     - VDD, 8
+     - VSS, 4
+   * - 25
+     - VDD, 8
+     - VSS, 8
+     - VDD, 8
+     - VSS, 8
+     - VDD, 8
+
+``scripts/bump_sources.py`` writes these points into ``signoff/gqr_power.toml`` from the floorplan's grid. The chip's
+bump plan must keep these properties over every copy, or the block's drop figures do not hold:
+
+* The pitch is 50 um in both directions.
+* The checkerboard has its phase, with VDD at the site 25 um above and to the right of the block's lower-left corner.
+* Every copy sits at a multiple of 100 um on that grid, the period of the checkerboard, neither rotated nor mirrored.
+* All 20 sites over the die carry a 20 um pad of their rail on M9, the pads of the top row and the east column
+  included, although they reach past the die's edges.
 
 Power and IR drop
 -----------------
 
-The block is signed off for static IR drop within 2.4% per rail at its measured power, which is 3% at 1.25 times
-that power. Its sources are the M9 straps under its bump pads, so that figure covers the drop inside the block only.
-The drops of the levels add, so the chip's budget for the package, the bumps and its own grid must be set apart from
-the block's.
+Power is computed by the sign-off command at the typical corner, with the typical libraries and the typical
+extraction, and the static drop with a nominal supply of 0.7 V. Timing is signed off at SS and 0.63 V, so the drop
+figures are not taken at the timing corner's supply. The functional workload is the bench run ``+test=workload``, a
+sustained hit workload in which every cache reads each cycle, at 1 GHz on ``clk`` and 200 MHz on ``reg_clk``. The shift
+workload is the bench run ``+test=shift`` with random scan data at the staggered shift clocks and ``reg_clk`` at 10 ns.
 
-On the final layout the sign-off command measured 46.0 mW a copy in the functional hit workload, with 1.5 mW added
-for each of the twelve SRAMs, and 14.4 mW in shift with random scan data and the SRAMs at leakage, both at the
-typical corner. The worst static drop was 0.76% on VDD and 0.74% on VSS in the functional workload, and 0.15% and
-0.14% in shift (run record "Sign-off of the final layout"). The SRAM figures are estimates, because the macros have
-typical views only.
+The memories' own views give leakage alone, 1.5 mW for the twelve. The functional run adds 1.5 mW for every memory,
+the figure that the requirements set for a memory enabled every cycle, and the shift run adds nothing. That memory
+power is an estimate (see Memory views and estimates).
+
+.. list-table:: Power of one copy (run record "Sign-off of the final layout", the power check's report)
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Memories
+     - Clock trees
+     - Registers
+     - Logic
+     - Current in each rail at 0.7 V
+     - Density over the die
+   * - Functional hits
+     - 46.0 mW
+     - 19.9 mW, 18.0 mW of it added
+     - 7.6 mW
+     - 12.1 mW
+     - 6.5 mW
+     - 65.7 mA
+     - 1.13 W/mm2
+   * - Shift, random scan data
+     - 14.4 mW
+     - 1.5 mW
+     - 2.1 mW
+     - 5.9 mW
+     - 4.8 mW
+     - 20.5 mA
+     - 0.35 W/mm2
+
+The whole current of a copy enters through VDD and leaves through VSS, so both rails carry the current in the table,
+which is the power divided by the 0.7 V supply. The density is over the die's 40,868 um2.
+
+The limit is a static drop of 3% per rail at 1.25 times the power of each workload. The drop is linear in current,
+so sign-off holds 2.4% per rail at the measured power. The sources are the M9 straps under the pads, so the figures
+cover the drop inside the block alone. The drops of the levels add, so the chip must keep its budget for the package,
+the bumps and its own grid apart from the block's 3%.
+
+.. list-table:: Worst static drop (run record "Sign-off of the final layout")
+   :header-rows: 1
+
+   * - Workload
+     - Rail
+     - Worst drop
+     - Limit
+     - At (um)
+     - Where
+   * - Functional hits
+     - VDD
+     - 0.76% (5.31 mV)
+     - 2.4%
+     - (49.9, 98.5)
+     - Supply pin of ``u_st_tag1``, the upper ST tag memory above ``u_st_data``
+   * - Functional hits
+     - VSS
+     - 0.74% (5.16 mV)
+     - 2.4%
+     - (49.9, 98.2)
+     - Supply pin of ``u_st_tag1``
+   * - Shift
+     - VDD
+     - 0.15% (1.04 mV)
+     - 2.4%
+     - (66.3, 152.6)
+     - Clock buffers of the ingress unit's gated clocks
+   * - Shift
+     - VSS
+     - 0.14% (0.95 mV)
+     - 2.4%
+     - (64.2, 152.3)
+     - Clock buffers of the ingress unit's gated clocks
+
+IR maps
+~~~~~~~
+
+Each map gives the worst drop in every 1.5 um square of the die as a share of the 0.7 V supply, on a scale from 0 to
+the 2.4% limit, with a ring at the worst node. Squares without a node of the grid are grey, which is the memories, but
+for their supply pins, and the margin outside the core. ``make ir-maps`` draws the maps with ``scripts/ir_map.py`` from the node voltages of the two
+sign-off runs, 46.0 mW in the functional workload and 14.4 mW in shift (run record "Sign-off of the final layout").
+
+VDD in the functional workload, worst 0.76% at (49.9, 98.5) um:
+
+.. image:: ../runs/ir_func_VDD.png
+   :alt: Static drop on VDD in the functional hit workload
+
+VSS in the functional workload, worst 0.74% at (49.9, 98.2) um:
+
+.. image:: ../runs/ir_func_VSS.png
+   :alt: Static drop on VSS in the functional hit workload
+
+VDD in shift, worst 0.15% at (66.3, 152.6) um:
+
+.. image:: ../runs/ir_shift_VDD.png
+   :alt: Static drop on VDD in the shift workload
+
+VSS in shift, worst 0.14% at (64.2, 152.3) um:
+
+.. image:: ../runs/ir_shift_VSS.png
+   :alt: Static drop on VSS in the shift workload
+
+The worst functional drop lies on the supply pins of the ST tag memories, about 35 um from the two nearest bumps of
+each rail (VDD at (75, 75) and (25, 125), VSS at (25, 75) and (75, 125)), where each memory's 1.5 mW enters the grid
+at its supply pins. The worst shift drop lies 24 um from the VDD bump at (75, 175), one of the top-row pads
+that reach past the die's edge, in a cluster of clock buffers. Both are far inside the limit, but they hold only for
+the bump plan above. A copy placed off the 100 um grid, or with a bump missing over it, has other sources and needs
+its own analysis.
 
 Hand-off
 --------
