@@ -643,6 +643,78 @@ that reach past the die's edge, in a cluster of clock buffers. Both are far insi
 the bump plan above. A copy placed off the 100 um grid, or with a bump missing over it, has other sources and needs
 its own analysis.
 
+Memory views and estimates
+--------------------------
+
+The twelve memories are the platform's macros of six types. Each type has one Liberty view, at the typical corner,
+with 218 ps from clock to output and 50 ps of setup and hold, and no slow or fast view. Timing at SS and FF therefore
+uses the typical view for the memories, with 10% OCV on their arcs where the cells have 5%. The build makes run-time
+copies of the six views with the clock-pin energy removed and the timing unchanged, and the flow and sign-off read
+these copies. Every figure in the table below rests on these views or on the 1.5 mW that the requirements set for a
+memory, and is an estimate.
+
+.. list-table:: Figures that are estimates because of the memories
+   :header-rows: 1
+
+   * - Figure
+     - Why
+   * - Setup and hold slack of every path into a memory pin or from a memory output to its wrapper's output register,
+       at every corner and in every mode. Among them are the stage-4 compare into the data memories' address pins,
+       the stage-9 queue-state write-back, and the stage-2 compare and select into ``u_s2_data``.
+     - The memory's clock to output, setup and hold come from its typical view at every corner.
+   * - Memory power, 19.9 mW of the 46.0 mW of the functional workload and 1.5 mW of the 14.4 mW of shift (run record
+       "Sign-off of the final layout")
+     - The 1.5 mW a memory is the requirements' estimate, and the leakage comes from the typical views.
+   * - Every power figure and every static drop of either workload
+     - They include the memory power. The worst functional drop lies at a memory's supply pins.
+
+The memory clock pins are clocked about 60 ps ahead of the registers that drive them, 56 to 58 ps at SS on the final
+layout (run record "Sign-off of the final layout", ``make targets``), so that the memories' 50 ps of hold needs no
+buffers. That margin rests on the typical hold figure too.
+
+The 64x28 and 128x64 macros come without a simulation model, and the register files with one whose ports do not
+match their LEF. The simulations, the memory BIST on the final netlist among them, therefore use the project's own
+models of all six types.
+
+Known limits
+------------
+
+The block does not do, or does not guarantee, the following. The chip's logic and software must keep to them.
+
+* A fill response whose ``fill_rsp_id`` is ``MISS_ENTRIES`` (8) or more is outside the protocol. The block reads the
+  fetch slot of the id's three low bits, and what follows is not specified. A response to a slot that has no request
+  outstanding, or a second response to one request, is outside the protocol too (Interface, section "Fill port").
+* The fill responder sees at most eight requests outstanding and one new request every second cycle, so miss
+  throughput is at most eight fetches per fill latency.
+* Invalid and failed descriptors are not cached, so every later message that needs one fetches it again.
+* The order of two messages for one queue that arrive on the two ingress ports is free. Only messages from one port
+  keep their acceptance order (Interface, section "Order").
+* While the ST entry of a waiting message is not known, every later message of every guest waits behind it.
+* An invalidation closes ingress for every guest until every earlier message has been written or dropped, every write
+  has its response and no fetch is outstanding, so it lasts as long as the slowest outstanding fill and write
+  response (Specification, section "Drops and invalidation").
+* A slave that holds back more than 127 write responses slows the pipeline.
+* The block is an AXI write master only, with no read channels. Every write is one 16-byte INCR beat with fixed
+  ``axi_awcache``, ``axi_awprot`` and ``axi_awqos``.
+* ASID and S1BASE are held with each CD and not used by the block.
+* Descriptor addresses are formed modulo 2\ :sup:`48`, and bits 7:1 of ``fill_rsp_data`` are not read.
+* Which messages see the old and which the new value of a queue register written while messages for that queue are
+  in flight is free (Interface, section "Register accesses that reach the pipeline").
+* ``clk`` must run at least twice as fast as ``reg_clk`` in the functional mode.
+* Every neighbour on a core-clock interface must be reset with ``rst_n``. Transfers in flight at a core reset are
+  abandoned, and nothing issued before it is answered after it.
+* The memory test overwrites every memory and leaves every queue disabled, so software programs the queues again
+  after it.
+* ``MSG_COUNT``, ``WRITE_COUNT``, ``DROP_COUNT`` and ``FETCH_COUNT`` wrap, ``ERR_COUNT`` and ``QSTAT.DROPS`` saturate,
+  and the error log keeps only the first error until software clears it.
+* ``STATUS.IDLE`` follows the units two cycles late and reads 0 while the block initializes.
+* In the functional mode ``scan_out`` follows the last cell of its chain, and its value carries no meaning.
+* The drop figures cover the block alone, on the bump plan of Placement and bumps, and every figure that rests on the
+  memories is an estimate (see Memory views and estimates).
+* The block is not signed off. On the final layout the sign-off command's rtl check stayed open, and its clocks, sdc,
+  constrained and exceptions checks were not judged because their audit of the shift constraints ran past its
+  time-out (run record "Sign-off of the final layout").
+
 Hand-off
 --------
 
