@@ -117,7 +117,8 @@ chip's tree must clock each neighbour's registers at the same time as the block'
      - 43 ps
      - 0.8 ps
 
-The memory clock pins are clocked 56 to 58 ps ahead of the mean at SS, by design, and are not counted in the skew.
+The memory clock pins are clocked ahead of the registers on purpose (see Memory views and estimates) and are not
+counted in the skew.
 
 In the functional mode ``clk`` must run at least twice as fast as ``reg_clk``, because the register port's protection
 against a register-side reset relies on the core taking up a request within about one ``reg_clk`` cycle. At 1 GHz
@@ -134,12 +135,8 @@ cycles of its running clock.
 ``rst_n`` is the reset of the core and of every core-clock interface. The command-queue fetcher on ``cmd_*``, the
 root complex on ``prq_*``, the fill responder on ``fill_*`` and the AXI slave on ``axi_*`` must be reset by the same
 reset, as AXI requires of ARESETn, because transfers in flight at a core reset are abandoned on both sides and
-nothing issued before it is answered after it. After ``rst_n`` is released the block initializes its caches and queue
-state for at most 200 cycles, and its ports stay closed until then.
-
-``reg_rst_n`` resets the register side alone and may be driven independently of ``rst_n``. The register requester
-should be reset with it. A register access in progress when either reset is asserted is handled as the Interface
-chapter gives, so software needs no recovery step beyond waiting for the acknowledge.
+nothing issued before it is answered after it. ``reg_rst_n`` may be driven independently of ``rst_n``, and the
+register requester should be reset with it.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +161,9 @@ chapter gives, so software needs no recovery step beyond waiting for the acknowl
      - The whole block is reset, and the core initializes as after ``rst_n``.
      - Both sides are reset at the next edge of their clocks.
 
-No port accepts a transfer while the logic behind it is in reset or initializing. In the functional mode the reset
-ports are timed from their clock's edge with no external delay, bounded at 1.0 ns and with no hold check, because
+No port accepts a transfer while the logic behind it is in reset or initializing. A register access in progress
+when either reset is asserted is handled as the table gives, so software needs no recovery step beyond waiting for the
+acknowledge. In the functional mode the reset ports are timed from their clock's edge with no external delay, bounded at 1.0 ns and with no hold check, because
 they enter through the synchronizers. In capture each is timed as an input of its clock at 40% of the period, with a
 hold check.
 
@@ -287,8 +285,8 @@ one for each fetch slot, and at most one new request every second cycle.
      - Constant in each mode, changed only while the tester holds every clock
 
 The sign-off slack check, which times these budgets with the rest of each mode, passed in every mode and corner on
-the final layout, and its sdc and constrained checks were not judged there (run record "Sign-off of the final
-layout").
+the final layout. The clocks check, which measures the spread of the port registers' clock, and the sdc and
+constrained checks were not judged there (run record "Sign-off of the final layout").
 
 Register port
 -------------
@@ -426,9 +424,8 @@ final netlist in the gatesim check (run record "Sign-off of the final layout").
 Placement and bumps
 -------------------
 
-Every copy is placed at a multiple of 100 um on the chip's bump grid, neither rotated nor mirrored, with a VDD bump
-25 um above and to the right of its lower-left corner. Every copy then sees the bump map that the block was signed off
-with, and the power and drop figures below hold for each of the eight.
+The eight copies are placed on the chip's bump grid as the end of this section requires, so that every copy sees the
+bump map that the block was signed off with and the power and drop figures hold for each of them.
 
 Power grid
 ~~~~~~~~~~
@@ -684,8 +681,8 @@ The block does not do, or does not guarantee, the following. The chip's logic an
 * A fill response whose ``fill_rsp_id`` is ``MISS_ENTRIES`` (8) or more is outside the protocol. The block reads the
   fetch slot of the id's three low bits, and what follows is not specified. A response to a slot that has no request
   outstanding, or a second response to one request, is outside the protocol too (Interface, section "Fill port").
-* The fill responder sees at most eight requests outstanding and one new request every second cycle, so miss
-  throughput is at most eight fetches per fill latency.
+* Miss throughput is at most eight fetches per fill latency, because the block keeps at most eight fill requests
+  outstanding.
 * Invalid and failed descriptors are not cached, so every later message that needs one fetches it again.
 * The order of two messages for one queue that arrive on the two ingress ports is free. Only messages from one port
   keep their acceptance order (Interface, section "Order").
