@@ -163,9 +163,9 @@ register requester should be reset with it.
 
 No port accepts a transfer while the logic behind it is in reset or initializing. A register access in progress
 when either reset is asserted is handled as the table gives, so software needs no recovery step beyond waiting for the
-acknowledge. In the functional mode the reset ports are timed from their clock's edge with no external delay, bounded at 1.0 ns and with no hold check, because
-they enter through the synchronizers. In capture each is timed as an input of its clock at 40% of the period, with a
-hold check.
+acknowledge. In the functional mode the reset ports are timed from their clock's edge with no external delay,
+bounded at 1.0 ns and with no hold check, because they enter through the synchronizers. In capture each is timed as
+an input of its clock at 40% of the period, with a hold check.
 
 Ports and budgets
 -----------------
@@ -609,36 +609,35 @@ IR maps
 ~~~~~~~
 
 Each map gives the worst drop in every 1.5 um square of the die as a share of the 0.7 V supply, on a scale from 0 to
-the 2.4% limit, with a ring at the worst node. Squares without a node of the grid are grey, which is the memories, but
-for their supply pins, and the margin outside the core. ``make ir-maps`` draws the maps with ``scripts/ir_map.py`` from the node voltages of the two
-sign-off runs, 46.0 mW in the functional workload and 14.4 mW in shift (run record "Sign-off of the final layout").
+the 2.4% limit, with a ring at the worst node. Squares that hold no node of the grid are grey. They cover the memories,
+apart from their supply pins, and the margin outside the core. ``make ir-maps`` draws the maps with
+``scripts/ir_map.py`` from the node voltages of the two sign-off runs (run record "Sign-off of the final layout").
 
-VDD in the functional workload, worst 0.76% at (49.9, 98.5) um:
+VDD in the functional workload at 46.0 mW, worst 0.76% at (49.9, 98.5) um:
 
 .. image:: ../runs/ir_func_VDD.png
    :alt: Static drop on VDD in the functional hit workload
 
-VSS in the functional workload, worst 0.74% at (49.9, 98.2) um:
+VSS in the functional workload at 46.0 mW, worst 0.74% at (49.9, 98.2) um:
 
 .. image:: ../runs/ir_func_VSS.png
    :alt: Static drop on VSS in the functional hit workload
 
-VDD in shift, worst 0.15% at (66.3, 152.6) um:
+VDD in shift at 14.4 mW, worst 0.15% at (66.3, 152.6) um:
 
 .. image:: ../runs/ir_shift_VDD.png
    :alt: Static drop on VDD in the shift workload
 
-VSS in shift, worst 0.14% at (64.2, 152.3) um:
+VSS in shift at 14.4 mW, worst 0.14% at (64.2, 152.3) um:
 
 .. image:: ../runs/ir_shift_VSS.png
    :alt: Static drop on VSS in the shift workload
 
-The worst functional drop lies on the supply pins of the ST tag memories, about 35 um from the two nearest bumps of
-each rail (VDD at (75, 75) and (25, 125), VSS at (25, 75) and (75, 125)), where each memory's 1.5 mW enters the grid
-at its supply pins. The worst shift drop lies 24 um from the VDD bump at (75, 175), one of the top-row pads
-that reach past the die's edge, in a cluster of clock buffers. Both are far inside the limit, but they hold only for
-the bump plan above. A copy placed off the 100 um grid, or with a bump missing over it, has other sources and needs
-its own analysis.
+The worst functional drop lies on the supply pins of ``u_st_tag1``, where that memory's 1.5 mW enters the grid, about
+35 um from the two nearest bumps of each rail (VDD at (75, 75) and (25, 125), VSS at (25, 75) and (75, 125)). The worst
+shift drop lies in a cluster of clock buffers 24 um from the VDD bump at (75, 175), one of the top-row pads that reach
+past the die's edge. Both are far inside the limit, but they hold only for the bump plan above. A copy placed off the
+100 um grid, or with a bump missing over it, has other sources and needs its own analysis.
 
 Memory views and estimates
 --------------------------
@@ -676,7 +675,7 @@ models of all six types.
 Known limits
 ------------
 
-The block does not do, or does not guarantee, the following. The chip's logic and software must keep to them.
+The block does not do, or does not guarantee, the following, and the chip's logic and software must allow for it.
 
 * A fill response whose ``fill_rsp_id`` is ``MISS_ENTRIES`` (8) or more is outside the protocol. The block reads the
   fetch slot of the id's three low bits, and what follows is not specified. A response to a slot that has no request
@@ -729,7 +728,7 @@ budget's reference register named. The IR maps are committed as ``runs/ir_func_V
    * - GDS
      - The routed block with its macros merged
    * - LEF
-     - The abstract, with pins, obstructions and power pads
+     - The abstract, with signal pins, supply pins and obstructions
    * - Liberty
      - Port timing of the block at the slow and fast corners
    * - Netlist
