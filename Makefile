@@ -169,29 +169,63 @@ final-timing: $(FINAL_DEF)
 	    head -3 $(REPORTS)/6_timing_$${mode}_$$corner.rpt | sed "s/^/$$mode $$corner /"; \
 	done; done
 
-# hand-off views: GDS, netlist, DEF, parasitics, abstract, a timing model for each corner (each in a session
-# of its own), the constraints of every mode as resolved on the final database, and the chains
-HANDOFF := build/handoff
-VIEW_RUN = LIBS="$(1) $(MEMORY_VIEWS)" ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
-    $(PNR_RUN) flow/handoff_views.tcl > $(LOGS)/handoff_$(2).log
-.PHONY: handoff
-handoff: $(RESULTS)/6_final.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/model_sdc/constraints
+# hand-off views of the final database: GDS, netlists, DEF, parasitics, abstract, timing models at SS, FF and
+# TT (each in a session of its own), the constraints of every mode as resolved on the final database, and the
+# chains as the final netlist has them. It only reads the final database and builds none of it.
+HANDOFF ?= build/handoff
+HANDOFF_FROM ?= $(RESULTS)
+HANDOFF_LOGS ?= $(LOGS)
+TYPICAL_LIBS := $(foreach flavour,$(FLAVOURS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*)))
+VIEW_RUN = LIBS="$(1) $(MEMORY_VIEWS)" ODB_FILE=$(HANDOFF_FROM)/6_final.odb SPEF_FILE=$(HANDOFF_FROM)/6_final.spef \
+    $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_LOGS)/handoff_$(2).log
+.PHONY: handoff handoff-check chains-doc
+handoff:
+	@for file in $(addprefix $(HANDOFF_FROM)/6_final.,odb gds v def spef) $(MEMORY_VIEWS) $(CHAINS); do \
+	    [ -s $$file ] || { echo "handoff: $$file is missing; build the final layout first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/model_sdc/constraints $(HANDOFF_LOGS)
 	for file in constraints/*.sdc; do grep -v '^set_driving_cell' $$file > $(HANDOFF)/model_sdc/$$file; done
-	VIEW=lef OUT=$(HANDOFF)/gqr_top.lef $(call VIEW_RUN,$(SLOW_LIBS),lef)
+	ODB_FILE=$(HANDOFF_FROM)/6_final.odb OUT=$(HANDOFF)/gqr_top.lef $(PNR_RUN) flow/handoff_lef.tcl \
+	    > $(HANDOFF_LOGS)/handoff_lef.log
 	for mode in func shift capture; do \
 	    VIEW=sdc MODE=$$mode SDC_ROOT=. OUT=$(HANDOFF)/gqr_top_$$mode.sdc $(call VIEW_RUN,$(SLOW_LIBS),sdc_$$mode) || exit 1; \
 	done
-	VIEW=lib MODE=func CORNER=slow SDC_ROOT=$(HANDOFF)/model_sdc OUT=$(HANDOFF)/gqr_top_slow.lib \
-	    $(call VIEW_RUN,$(SLOW_LIBS),lib_slow)
-	VIEW=lib MODE=func CORNER=fast SDC_ROOT=$(HANDOFF)/model_sdc OUT=$(HANDOFF)/gqr_top_fast.lib \
-	    $(call VIEW_RUN,$(FAST_LIBS),lib_fast)
+	python3 scripts/handoff_check.py sdc $(HANDOFF)/gqr_top_func.sdc $(HANDOFF)/gqr_top_shift.sdc \
+	    $(HANDOFF)/gqr_top_capture.sdc
+	VIEW=lib MODE=func CORNER=ss SDC_ROOT=$(HANDOFF)/model_sdc OUT=$(HANDOFF)/gqr_top_ss.lib \
+	    $(call VIEW_RUN,$(SLOW_LIBS),lib_ss)
+	VIEW=lib MODE=func CORNER=ff SDC_ROOT=$(HANDOFF)/model_sdc OUT=$(HANDOFF)/gqr_top_ff.lib \
+	    $(call VIEW_RUN,$(FAST_LIBS),lib_ff)
+	VIEW=lib MODE=func CORNER=tt SDC_ROOT=$(HANDOFF)/model_sdc OUT=$(HANDOFF)/gqr_top_tt.lib \
+	    $(call VIEW_RUN,$(TYPICAL_LIBS),lib_tt)
 	rm -r $(HANDOFF)/model_sdc
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/gqr_top.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/gqr_top.v
-	cp $(RESULTS)/6_final.def $(HANDOFF)/gqr_top.def
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/gqr_top.spef
-	cp $(CHAINS) $(HANDOFF)/gqr_top_scan_chains.json
+	VIEW=netlist OUT=$(HANDOFF)/gqr_top_physical.v $(call VIEW_RUN,$(SLOW_LIBS),netlist)
+	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/gqr_top.gds
+	cp $(HANDOFF_FROM)/6_final.v $(HANDOFF)/gqr_top.v
+	cp $(HANDOFF_FROM)/6_final.def $(HANDOFF)/gqr_top.def
+	cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF)/gqr_top.spef
+	python3 scripts/scan_chains.py --netlist $(HANDOFF)/gqr_top.v --lef $(CELL_LEFS) $(MEMORY_LEFS) \
+	    --stitched $(CHAINS) --json $(HANDOFF)/gqr_top_scan_chains.json --table $(HANDOFF)/gqr_top_scan_chains.csv
+	python3 scripts/handoff_check.py notes --views $(HANDOFF)
+
+# checks on the hand-off: each view read by the router and the timer, the timing models' port budgets against
+# the final database, and the scan shift through every chain as the hand-off's description gives it
+HANDOFF_CHECK_WORK ?= build/handoff_check
+handoff-check:
+	python3 scripts/handoff_check.py views --views $(HANDOFF) --work $(HANDOFF_CHECK_WORK) \
+	    --odb $(HANDOFF_FROM)/6_final.odb --router '$(PNR_RUN)' --tech-lef $(TECH_LEF) \
+	    --cell-lefs $(CELL_LEFS) $(MEMORY_LEFS) --memory-views $(MEMORY_VIEWS) \
+	    --ss-libs $(SLOW_LIBS) --ff-libs $(FAST_LIBS) --tt-libs $(TYPICAL_LIBS)
+	python3 scripts/scan_shift_check.py --netlist $(HANDOFF)/gqr_top.v --chains $(HANDOFF)/gqr_top_scan_chains.json \
+	    --lef $(CELL_LEFS) $(MEMORY_LEFS) --cells $(KIT_CELLS) --models $(MEMORY_MODELS) \
+	    --work $(HANDOFF_CHECK_WORK)/scan --simulator '$(call SIM_CHECK,scan_shift_tb)'
+
+# the test controller section of the integration notes, from the hand-off's netlist
+chains-doc:
+	mkdir -p $(HANDOFF_CHECK_WORK)
+	python3 scripts/scan_chains.py --netlist $(HANDOFF)/gqr_top.v --lef $(CELL_LEFS) $(MEMORY_LEFS) \
+	    --json $(HANDOFF_CHECK_WORK)/chains_doc.json --table $(HANDOFF_CHECK_WORK)/chains_doc.csv \
+	    --rst $(HANDOFF_CHECK_WORK)/test_controller.rst --document doc/integration.rst
 
 # checks on the placed design
 early: $(PLACED_DEF)

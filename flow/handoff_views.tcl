@@ -1,4 +1,4 @@
-# one hand-off view of the final database: a mode's constraints, a corner's timing model, or the abstract
+# one hand-off view of the final database: a mode's constraints, a corner's timing model or the physical netlist
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -6,8 +6,9 @@ read_db $::env(ODB_FILE)
 set view $::env(VIEW)
 set out $::env(OUT)
 
-if {$view eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $out
+# netlist with taps, fillers and decaps, for layout against schematic at the top
+if {$view eq "netlist"} {
+    write_verilog $out
     exit
 }
 
