@@ -203,7 +203,7 @@ def trace_chain(netlist, chain):
     return scan_in, scan_out, cells, latches, bool(inverted), faults
 
 
-def segments_of(chain, scan_in, scan_out, cells, latches):
+def segments_of(scan_in, scan_out, cells, latches):
     segments = []
     start = 0
     bounds = [latch["position"] for latch in latches] + [len(cells)]
@@ -234,7 +234,7 @@ def describe(netlist_path, lef_paths):
     for chain in range(CHAIN_COUNT):
         scan_in, scan_out, cells, latches, out_inverted, chain_faults = trace_chain(netlist, chain)
         faults += chain_faults
-        segments = segments_of(chain, scan_in, scan_out, cells, latches)
+        segments = segments_of(scan_in, scan_out, cells, latches)
         for segment in segments:
             if " " in segment["group"]:
                 faults.append(f"chain {chain} segment {segment['segment']} passes groups {segment['group']} "
@@ -553,7 +553,7 @@ def main():
     chains = description["chains"]
     lengths = [chain["length"] for chain in chains]
     print(f"{description['flops']} scan flops in {len(chains)} chains of {min(lengths)} to {max(lengths)}, "
-          f"{description['lockup_latches']} lockup latches, {sum(c['scan_out_inverted'] for c in chains)} "
+          f"{description['lockup_latches']} lockup latches, {sum(c['scan_out_inverted'] for c in chains)} of the "
           f"chains inverted, groups {description['group_flops']}")
     for fault in faults[:20]:
         print(f"chain description: {fault}")
