@@ -481,10 +481,19 @@ def write_notes(views, path):
     for name, contents in VIEWS.items():
         size = (views / name).stat().st_size if (views / name).is_file() else 0
         lines += [f"   * - ``{name}``", f"     - {size:,}", f"     - {contents}"]
-    lines += ["", "The memories (``fakeram*`` and ``fakeregfile*``) have abstracts only: the GDS holds an empty cell for "
+    lines += ["", "The memories (``fakeram*`` and ``fakeregfile*``) have abstracts only. The GDS holds an empty cell for "
               "each, to be replaced by the memory's own layout. The kit has one RC set, so one SPEF serves the SS, FF "
-              "and TT corners. The timing models were written in one session a corner from the functional "
-              "constraints without driving cells, with the parasitics of the final layout.", ""]
+              "and TT corners.", "",
+              "The timing models were written in one session a corner from the functional constraints without "
+              "driving cells, with the parasitics of the final layout. Their setup and hold arcs already hold the "
+              "block's 5% derates, and their clock-to-output arcs take the derates that the top sets on the cell. "
+              "The clock-to-output arcs include the block's clock tree, which a timer counts only for a propagated "
+              "clock. The models leave out path exceptions given with -through or -to, so on such paths they are "
+              "tighter than the block. Shift and capture have no model, and are timed with the netlist, the SPEF and "
+              "the SDC of the mode. The memories have typical timing views only, so every figure of a path through "
+              "a memory is an estimate.", "",
+              "The chains, the shift groups and the tester's sequence are described in the Integration chapter, "
+              "section Test controller.", ""]
     path.write_text("\n".join(lines))
 
 
