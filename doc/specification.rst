@@ -1211,6 +1211,363 @@ rail. Each bump is a 20 um square pad on M9, and the sign-off sources are the M9
 rail's bumps are 70.7 um apart on the diagonal, and a die corner lies 79 um from the nearest bump of one rail. Chip
 integration places the copies at multiples of 100 um on the bump grid, so every copy sees this map.
 
+Floorplan against the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro places were set on the first cut's core of 180 x 136 um and stretched to the final core, while the miss
+tracker with its fetch slots grew to 48,812 of the 79,722 netlist cells on the layout. The flow gives no unit a
+region, so each unit lands where its connections pull it. The figures in this section are measured on the final
+layout of main at ``583ac53`` (the final database with its sign-off parasitics, and the DEF written with it) by
+``scripts/floorplan_report.py``, in the run recorded as "Unit placement on the final layout". The layout picture
+(``make picture``) is drawn from the same DEF. Coordinates are measured from the core's lower-left corner.
+
+The data flow puts ingress at the west edge under its pins, the ST and CD cache logic in the channels that face
+their memories, the miss tracker and the fetch slots in the north band under the fill pins with the stage-2 cache
+beside ``u_s2_data``, the queue writer west of the register-file column, and the write master in the east band
+under its pins. On the final core the memories stand at x 40.4 to 57.1 (``u_st_data`` and the ST tags), 80.8 to
+97.5 (``u_cd_data0``, ``u_cd_tag0``), 123.7 to 140.4 (``u_cd_data1``, ``u_cd_tag1``) and 176.7 to 185.0 (the
+register-file column, y 1.1 to 127.6), and ``u_s2_data`` at (138.8, 150.6).
+
+.. list-table:: Units on the final layout
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Cell area (um2)
+     - Centroid (um)
+     - x, middle 90% (um)
+     - y, middle 90% (um)
+     - Planned place
+   * - ``u_ingress``
+     - 7,699
+     - 2,247
+     - (187, 82)
+     - 64 to 223
+     - 3 to 138
+     - West edge, under its pins
+   * - ``u_st_cache``
+     - 419
+     - 86
+     - (58, 60)
+     - 32 to 100
+     - 22 to 101
+     - West of ``u_st_data``
+   * - ``u_cd_cache``
+     - 570
+     - 110
+     - (112, 84)
+     - 100 to 131
+     - 29 to 112
+     - CD channel, x 97.5 to 123.7
+   * - ``u_s2_cache``
+     - 3,028
+     - 862
+     - (24, 50)
+     - 6 to 38
+     - 21 to 83
+     - Beside ``u_s2_data``, north band
+   * - ``u_miss_tracker``
+     - 39,193
+     - 5,870
+     - (94, 133)
+     - 14 to 209
+     - 84 to 166
+     - North band
+   * - ``u_miss_tracker.u_fetch_slots``
+     - 9,619
+     - 1,799
+     - (102, 77)
+     - 63 to 162
+     - 37 to 117
+     - North band, under the fill pins
+   * - ``u_queue_writer``
+     - 2,943
+     - 481
+     - (164, 57)
+     - 152 to 173
+     - 21 to 124
+     - West of the register-file column
+   * - ``u_axi_writer``
+     - 3,025
+     - 606
+     - (192, 85)
+     - 166 to 223
+     - 6 to 158
+     - East band, under its pins
+   * - ``u_reg_port``
+     - 431
+     - 87
+     - (162, 21)
+     - 154 to 168
+     - 1 to 52
+     - South edge, beside the ``reg_`` pins
+   * - ``u_reg_core``
+     - 1,669
+     - 286
+     - (156, 59)
+     - 147 to 170
+     - 39 to 108
+     - Beside the queue writer
+   * - ``u_mbist``
+     - 1,013
+     - 169
+     - (130, 37)
+     - 103 to 148
+     - 6 to 84
+     - Not set
+   * - SRAM wrappers
+     - 3,624
+     - 611
+     - (120, 54)
+     - 37 to 174
+     - 5 to 111
+     - At their memories' pins
+   * - Top level, no unit name
+     - 6,489
+     - 626
+     - (88, 56)
+     - 8 to 220
+     - 10 to 118
+     - Not set
+   * - Clock tree
+     - 2,917
+     - 311
+     - (136, 95)
+     - 18 to 216
+     - 26 to 162
+     - Whole core
+   * - Repair, ties, port buffers
+     - 15,761
+     - 1,202
+     - (117, 92)
+     - 17 to 215
+     - 5 to 166
+     - Whole core
+
+The centroid is weighted by cell area, and the extent is the range that holds the middle 90% of a unit's cells
+along each axis. The SRAM wrappers hold the test and bypass logic of the twelve memories. The cells named at the
+top level carry no unit name after synthesis, and most of them connect to the stage-2 cache and the write master.
+
+Five units are where the data flow puts them: the miss tracker fills the north band, the CD cache logic stands in
+the CD channel, the queue writer and the register file stand west of the register-file column, and the register port
+sits beside its pins. Ingress lies in the east half (centroid x 187), beside the staging buffer that takes every
+payload, and the registers behind the ``cmd_`` and ``prq_`` pins stand about 105 um east of them. The stage-2 cache
+lies in the south-west corner, about 215 um from ``u_s2_data`` in the north band. The fetch slots lie in the middle
+of the die, 50 um below the fill pins that they serve, and the ST cache logic stands east of ``u_st_data``, on the
+side away from the memory's pins. The write master stands in two parts, at the top of the east half and in the
+south-east corner, with ingress between them, and its pins spread along the whole east edge.
+
+.. list-table:: Pin groups and the cells behind them
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Pins
+     - Span along the edge (um)
+     - Cells behind, centroid (um)
+     - Distance from the pins (um)
+   * - ``axi_*``
+     - East
+     - 382
+     - -1.4 to 173.5
+     - (217.8, 30.3)
+     - 13.0
+   * - ``cmd_*``
+     - West
+     - 130
+     - 1.4 to 166.2
+     - (100.1, 30.9)
+     - 107.5
+   * - ``fill_*``
+     - North
+     - 314
+     - -1.4 to 228.4
+     - (90.9, 125.1)
+     - 50.0
+   * - ``clk``, ``rst_n``, ``test_mode``
+     - South
+     - 3
+     - 122.1 to 122.7
+     - (113.7, 47.2)
+     - 58.1
+   * - ``prq_*``
+     - West
+     - 130
+     - -0.8 to 165.6
+     - (98.7, 31.8)
+     - 105.1
+   * - ``reg_*``
+     - South
+     - 80
+     - 153.0 to 175.6
+     - (163.5, 4.7)
+     - 11.0
+   * - ``scan_*``
+     - South
+     - 37
+     - 58.1 to 122.5
+     - (133.6, 88.6)
+     - 143.5
+
+The cells behind a pin are the first cells past its port buffers. Ports that fan out to more than eight cells
+(clocks, resets, ``scan_en`` and ``test_mode``) are left out of the centroids.
+
+Each mode was timed at the slow corner on the final database, read as ``make final-timing`` reads a mode, and the
+100 worst setup endpoints of each were measured. The wire delay of a path is the sum of the delays from each
+driver pin to its load pin, and the repair-buffer delay is the delay through the buffers that the flow's repair
+inserted. Both are given as a share of the path's data delay, from the launching clock pin to the endpoint.
+Repair buffers serve fanout as well as distance, and the start-to-end distance tells which. The pin-to-pin length
+is the sum of the Manhattan distances from each driver to its load.
+
+.. list-table:: Worst setup paths of each mode at the slow corner
+   :header-rows: 1
+
+   * - Mode
+     - Rank
+     - Slack (ps)
+     - From, to
+     - Pin to pin (um)
+     - Start to end (um)
+     - Wire (ps)
+     - Repair buffers (ps)
+     - Share of the path
+     - Crosses
+   * - func
+     - 1
+     - 14.4
+     - ``axi_bvalid`` to ``u_axi_writer.response_queue[2]``
+     - 172
+     - 172
+     - 21.1
+     - 19.3
+     - 12%
+     - From the ``axi_`` pins to ``u_axi_writer``
+   * - func
+     - 2
+     - 16.6
+     - ``u_reg_core.event_front_drop`` to ``u_reg_core.drop_count[31]``
+     - 39
+     - 11
+     - 4.5
+     - 63.5
+     - 7%
+     - Within ``u_reg_core``
+   * - func
+     - 9
+     - 35.1
+     - ``u_miss_tracker.unknown_head[6]`` to ``u_miss_tracker.head_info_vmid[5]``
+     - 252
+     - 67
+     - 85.3
+     - 185.4
+     - 30%
+     - Within ``u_miss_tracker``, across the north band
+   * - shift
+     - 1
+     - 1,532.3
+     - ``u_miss_tracker.move_tail_slot[2]`` to ``u_miss_tracker.list_head[79]``
+     - 70
+     - 32
+     - 17.8
+     - 190.7
+     - 24%
+     - Within ``u_miss_tracker``
+   * - shift
+     - 9
+     - 1,537.3
+     - ``u_miss_tracker.pick_slot[5]`` to ``u_miss_tracker.list_head[60]``
+     - 131
+     - 28
+     - 35.2
+     - 42.2
+     - 9%
+     - Within ``u_miss_tracker``
+   * - capture
+     - 1
+     - 4,411.5
+     - ``u_reg_port.response_rdata_q[20]`` to ``u_reg_port.reg_rdata_q[20]``
+     - 10
+     - 9
+     - 0.9
+     - 0.0
+     - 0%
+     - Within ``u_reg_port``
+
+In the functional mode the worst path and four more of the ten worst start at ``axi_bvalid``, which the pin placer
+set at y 12.1 on the east edge, 116 um below the write master's response queue that it feeds, and two start at
+``axi_wready``. Wire and repair buffers take 40.4 ps of the worst path's 331.0 ps, and its 108.8 ps of hold buffers,
+which keep its hold at the fast corner, take more. The second path is the register file's drop counter, 11 um long,
+which placement does not affect. The miss tracker's wait-list paths cross the north band, and the worst of them
+(rank 9) spends 85.3 ps in wire and 185.4 ps in repair buffers, 30% of its delay, between registers 67 um apart.
+Over the 10 worst endpoints, wire is 4.3% of the data delay and wire with repair buffers 10.7%, and 7 of the 10
+start at a port or cross between units. Over the 100 worst endpoints the figures are 1.8%, 10.2% and 31.
+
+In shift the worst paths are the miss tracker's functional paths timed from ``scan_clk2`` to ``scan_clk3``, 2.5 ns
+apart, with 1,532.3 ps of slack. Their registers are about 30 um apart, so their repair buffers serve the fanout of
+``move_tail_slot`` and not distance, and none of the 10 worst crosses between units. In capture the worst paths are
+the register port's crossings from ``clk`` to ``reg_clk``, 10 to 40 um long, with wire under 2% of their delay.
+Placement costs nothing that matters at these slacks.
+
+The stage-2 lookup, whose compare and select the budget gives 710 ps, ends at the chip enable of ``u_s2_data`` and
+is the path into a memory that placement costs most. It runs 249 um from the stage-2 tags in the south-west corner
+to the memory in the north band and spends 113.2 ps in wire and repair buffers, leaving 66.4 ps of slack. The ST
+and CD lookups start at the ingress key registers in the east half and cross westward to ``u_st_data`` and
+``u_cd_data0``. The memory BIST fans one control out to all twelve memories, and its repair buffers serve that
+fanout.
+
+.. list-table:: Worst functional setup paths into memories
+   :header-rows: 1
+
+   * - Memory
+     - Slack (ps)
+     - From
+     - Start to end (um)
+     - Wire (ps)
+     - Repair buffers (ps)
+     - Share of the path
+   * - ``u_qs1``
+     - 48.0
+     - ``u_qs1.rdata_q[0]``
+     - 29
+     - 12.6
+     - 27.7
+     - 5%
+   * - ``u_s2_data``
+     - 66.4
+     - ``u_s2_cache.key_page[1][8]``
+     - 249
+     - 27.2
+     - 86.0
+     - 14%
+   * - ``u_stg0``
+     - 111.2
+     - ``u_mbist.running_q``
+     - 73
+     - 30.5
+     - 370.0
+     - 55%
+   * - ``u_cd_data0``
+     - 114.8
+     - ``u_ingress.sid4[6]``
+     - 56
+     - 19.0
+     - 148.9
+     - 23%
+   * - ``u_st_data``
+     - 123.4
+     - ``u_ingress.sid4[13]``
+     - 118
+     - 45.9
+     - 207.7
+     - 35%
+
+Global routing of the same build ended with 487 tracks of overflow on 482 gcell edges, none of them short of
+physical tracks: 233 on M4, 189 on M6 and 64 on M2. The router found 0.2% of the die above 100%, and its tightest
+area, at (60.5, 122.1) um, came to 105% of what detailed routing can fill. After the repair passes 391 tracks
+remained, 80% of them between x 100 and 130 in the north band and at the tops of the CD memory columns, where the
+miss tracker is densest. Detailed routing ended with no violation, so the congestion map shows no cost that a macro
+or pin move would recover.
+
 Budgets
 -------
 
