@@ -293,7 +293,7 @@ ci: test
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF_FILE=$(FINAL_DEF) PICTURE=runs/layout.png \
-	    SOURCE="final layout of main at $$(git log -1 --format=%h)" \
+	    SOURCE="final layout $(notdir $(FINAL_DEF)) of main at $$(git log -1 --format=%h)" \
 	    klayout -z -nc -rx -r scripts/layout_picture.py > $(LOGS)/picture.log
 
 # the project's own targets on the routed database, for what the sign-off command does not measure
