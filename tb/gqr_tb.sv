@@ -311,6 +311,7 @@ module gqr_tb;
 
   `include "gqr_tb_world.svh"
   `include "gqr_tb_tasks.svh"
+  `include "gqr_tb_capture.svh"
   `include "gqr_tb_tests.svh"
   `include "gqr_tb_review.svh"
   `include "gqr_tb_findings.svh"

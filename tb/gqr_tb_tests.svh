@@ -1238,7 +1238,10 @@
     drain("before the memory test");
 
     // A core reset in the middle of a test leaves nothing behind for the next one. An INV write made during the
-    // test waits for it, and the reset does not lose it.
+    // test waits for it, and the reset does not lose it. The last queue-state read before the test is of queue 60,
+    // and the reset falls in the first element of queue state 1, which only writes.
+    write_register(queue_register(60, REG_QCONS), 32'h0000_1234);
+    reg_expect(queue_register(60, REG_QCONS), 32'h0000_1234, 32'h0000_FFFF, "QCONS before the memory test");
     mbist_window = 1'b1;
     reg_access(1'b1, REG_MBIST, 32'd1, data, err);
     if (err)
@@ -1251,7 +1254,7 @@
           fail("an INV write made during the memory test was acknowledged before the test ended");
       end
       begin
-        cycles(3000);
+        cycles(MBIST_QS1_CYCLE);
         core_reset_begin();
         reset_seen = 1'b1;
         cycles(8);
@@ -1259,6 +1262,7 @@
         wait_init();
       end
     join
+    capture_queue_state();
     reg_check(REG_INV, "INV written during a memory test that a core reset ended");
     reg_expect(REG_MBIST, 32'd0, 32'hF000_FFFF, "MBIST after a core reset during the test");
     program_st_base(48'h0012_3450_0000);
@@ -1304,7 +1308,7 @@
     check_counters("after the memory test");
   endtask
 
-  // scan shift with the staggered clocks, then back to functional mode
+  // capture mode and scan shift with the staggered clocks, then back to functional mode
   task automatic test_shift();
     real from_ns;
     real to_ns;
@@ -1314,15 +1318,10 @@
     make_keys(4, 2, 40);
     warm_keys(1'b0);
 
-    // the tester stops every clock while scan_en and test_mode change
-    @(negedge clk_raw);
-    clk_run = 1'b0;
-    @(negedge reg_clk_raw);
-    reg_run = 1'b0;
-    core_judge = 1'b0;
+    // capture mode first, then shift; the tester stops every clock while scan_en and test_mode change
+    capture_st_tags();
+    stop_clocks();
     reg_judge = 1'b0;
-    #20;
-    test_mode = 1'b1;
     #10;
     scan_en = 1'b1;
     #20;
