@@ -1568,6 +1568,13 @@ remained, 80% of them between x 100 and 130 in the north band and at the tops of
 miss tracker is densest. Detailed routing ended with no violation, so the congestion map shows no cost that a macro
 or pin move would recover.
 
+The write-response pins were then tried on the upper part of the east edge (``axi_bvalid``, ``axi_bid``,
+``axi_bresp`` and ``axi_bready`` held to y 110 to 170 um, beside the response queue), with the rest of the flow
+unchanged. The rebuilt layout's own timing (``make final-timing``) gave a worst functional setup slack of +6.3 ps at
+SS, against +14.4 ps on the layout without the move, with the worst path moved into the register port, and hold at
+FF of +11.0 ps against +9.7 ps. The move gained nothing at the worst endpoint, so the pins stay where the pin placer
+puts them along the whole east edge.
+
 Budgets
 -------
 
