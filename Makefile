@@ -324,7 +324,7 @@ ir-maps:
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D workload=shift --only power,ir --out build/signoff/gqr_shift || status=1; \
 	for check in scan-sim xcheck targets ir-maps; do $(MAKE) $$check || status=1; done; \
 	exit $$status
