@@ -11,9 +11,12 @@ The block is hardened flat as one sign-off level, ``gqr``, whose top module is `
 a 1.0 GHz core clock at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports and registers is specified in
 the Interface chapter, and this chapter does not repeat it.
 
-The RTL is frozen at the RTL of commit ``f9507ad``, and the outline with it (die 231.444 x 176.58 um, core 227.124 x
+The RTL was frozen at the RTL of commit ``f9507ad``, and the outline with it (die 231.444 x 176.58 um, core 227.124 x
 172.26 um). A later change to either needs a reason from a sign-off or run report, a review finding or a failing test,
-and names it.
+and names it. One change has been made since: the sign-off command's rtl check found 1,812 registers of the fetch
+slots whose next state differed from the RTL, because 29 reads of per-slot arrays used walker numbers wider than
+their index (run record "RTL check of the fetch slots"). Commits ``aba53ea`` and ``b9d7a8e`` read every per-slot
+array through an in-range slot index, and the RTL is frozen at ``b9d7a8e``. The outline did not change.
 
 Units
 -----
