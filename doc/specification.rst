@@ -1220,7 +1220,7 @@ Floorplan against the data flow
 The macro places were set on the first cut's core of 180 x 136 um and stretched to the final core, while the miss
 tracker with its fetch slots grew to 48,812 of the 79,722 netlist cells on the layout. The flow gives no unit a
 region, so each unit lands where its connections pull it. The figures in this section are measured on the final
-layout of main at ``583ac53`` (the final database with its sign-off parasitics, and the DEF written with it) by
+layout of main at ``e74f549`` (the final database with its sign-off parasitics, and the DEF written with it) by
 ``scripts/floorplan_report.py``, in the run recorded as "Unit placement on the final layout". The layout picture
 (``make picture``) is drawn from the same DEF. Coordinates are measured from the core's lower-left corner.
 

@@ -9,7 +9,8 @@ extent, the cells behind each pin group, the 100 worst setup endpoints of each m
 wire and repair-buffer delay, the worst path into and out of each memory, and the overflow of global routing. The
 specification's section "Floorplan against the data flow" gives the results.
 
-Both ran on the final layout of main at ``583ac53``, from the repository's root::
+Both ran on the final layout of main at ``e74f549``, from the repository's root. A build of ``cf26028`` from a clean
+checkout gave the same DEF, netlist and parasitics byte for byte, so the figures hold for it too::
 
     make -o build/flow/results/asap7/gqr/base/6_final.def picture
     python3 scripts/floorplan_report.py --def $RESULTS/6_final.def --odb $RESULTS/6_final.odb \
@@ -18,14 +19,14 @@ Both ran on the final layout of main at ``583ac53``, from the repository's root:
         --route-log $LOGS/5_1_grt.log --work build/floorplan/final --rst build/floorplan/final/tables.rst
 
 ``RESULTS``, ``REPORTS``, ``LOGS``, the LEF lists, ``SLOW_LIBS`` and ``PNR_RUN`` are the Makefile's. The report
-sources ``flow/mode_timing.tcl`` for each mode with the clock tree built and the final parasitics, as ``make
-final-timing`` does, so each mode's standard report is also written to the work folder. The three modes took under
-two minutes at four threads.
+sources ``flow/mode_timing.tcl`` for each mode with the clock tree built and the final parasitics, as
+``make final-timing`` does, so each mode's standard report is also written to the work folder. The three modes took
+under two minutes at four threads.
 
 Results
 -------
 
-The picture is 1000 x 617 px and 73,763 bytes. The timing script that the report sources wrote each mode's standard
+The picture is 1000 x 617 px and 73,881 bytes. The timing script that the report sources wrote each mode's standard
 report into the work folder, with a worst setup slack at the slow corner of +14.4 ps in func, +1,532.3 ps in shift
 and +4,411.5 ps in capture. The left column of the table comes from the same report run on the earlier final layout
 (the copy of the layout that the flow of ``7e88acb`` built), with the congestion report and global-route log of that
@@ -85,7 +86,7 @@ stood in the south-west corner on both, far from ``u_s2_data``.
 Placement costs the most on two kinds of path. The first are the functional paths that start at ``axi_bvalid``,
 which the pin placer set 116 um from the response queue that it feeds, and they set the worst slack of the block.
 The second is the stage-2 lookup into ``u_s2_data``, which crosses 249 um and spends 113.2 ps in wire and repair
-buffers. Two moves would recover part of this cost, and neither was made:
+buffers. Two moves would recover part of this cost, and neither was made in this run:
 
 - ``u_s2_data`` beside the stage-2 logic in the west channel (x 0 to 40.4), pins facing it, would shorten the
   stage-2 lookup from 249 um to a few tens of microns. At the path's 0.45 ps of wire and repair buffers a micron,
@@ -95,7 +96,10 @@ buffers. Two moves would recover part of this cost, and neither was made:
   response queue (y about 120 to 135) would shorten the paths from ``axi_bvalid``, four of the five worst functional
   paths, from 172 um to about 56 um. At their 0.23 ps a micron that returns about 27 ps to each. The block's worst
   slack would then be the register file's drop counter at 16.6 ps, which placement does not affect, so the block
-  gains 2.2 ps.
+  gains 2.2 ps. The move was then tried with the rest of the flow unchanged, and the rebuilt layout's own worst
+  functional setup slack fell to +6.3 ps with the worst path in the register port (specification, section "Floorplan
+  against the data flow"), so the pins were left where the pin placer puts them. A rebuilt layout places every
+  cell anew, which an estimate scaled from one path does not foresee.
 
 No move recovers the miss tracker's wait-list paths, which cross the north band inside one unit, or the ingress
 input paths, whose registers stand beside the staging buffer in the east half. A placement region for each would.
