@@ -1087,7 +1087,7 @@ Macros
 Every SRAM has its pins on its west edge on M4, and the macros block M1 to M4. The tall macros stand on the south
 edge in facing pairs, so that data flows from west to east. The places were first set on a core of 180 x 136 um and
 are stretched to the core in x, and in y for the macros that do not sit on another, so the stacks keep their
-offsets. The placement is fixed before the cells are placed, and rows keep 2 um from every macro.
+offsets. The table gives the places on the final core, read from the final DEF. The placement is fixed before the cells are placed, and rows keep 2 um from every macro.
 
 .. list-table::
    :header-rows: 1
@@ -1097,23 +1097,23 @@ offsets. The placement is fixed before the cells are placed, and rows keep 2 um 
      - Orientation
      - Pins face
    * - ``u_st_data``, ``u_st_tag0`` and ``u_st_tag1`` above it
-     - (42.1, 0), (42.1, 84), (42.1, 90)
+     - (40.4, 1.1), (40.4, 86.2), (40.4, 93.3)
      - R0
      - The ST logic west of them, next to ingress
    * - ``u_cd_data0``, ``u_cd_tag0`` above it
-     - (84.2, 0), (84.2, 84)
+     - (80.8, 1.1), (80.8, 86.2)
      - MY
      - The CD channel
    * - ``u_cd_data1``, ``u_cd_tag1`` above it
-     - (128.9, 0), (128.9, 84)
+     - (123.7, 1.1), (123.7, 86.2)
      - R0
      - The CD channel
    * - ``u_stg0``, ``u_stg1``, ``u_qs0``, ``u_qs1``, stacked
-     - (184.1, 0), (184.1, 33.6), (184.1, 67.2), (184.1, 95.2)
+     - (176.7, 1.1), (176.7, 35.8), (176.7, 70.5), (176.7, 99.6)
      - R0
      - The queue-writer channel
    * - ``u_s2_data``
-     - (144.6, 155.8)
+     - (138.8, 150.6)
      - R0
      - The stage-2 tags and miss tracker in the north band
 
@@ -1125,28 +1125,28 @@ offsets. The placement is fixed before the cells are placed, and rows keep 2 um 
      - Width (um)
      - Contents
    * - ST logic
-     - 0 to 42.1
-     - 42.1
+     - 0 to 40.4
+     - 40.4
      - Ingress and the ST cache logic
    * - Between ST and CD
-     - 58.8 to 84.2
-     - 25.4
+     - 57.1 to 80.8
+     - 23.7
      - The scan ports at its south end
    * - CD channel
-     - 100.9 to 128.9
-     - 28.0
+     - 97.5 to 123.7
+     - 26.2
      - The CD cache logic and the clock multiplexers, facing both CD columns
    * - Queue writer
-     - 145.6 to 184.1
-     - 38.5
+     - 140.4 to 176.7
+     - 36.3
      - The queue writer, facing the four register files
    * - East band
-     - 192.4 to 236.7
-     - 44.2
+     - 185.0 to 227.1
+     - 42.1
      - The write master, under its pins
 
-The miss tracker and the fill logic take the north band, above the macro columns (y from 123.2 um at the register files
-and 105.6 um at the CD tags) and under the fill pins. Every channel is at least 15 um wide so that its rows get tap
+The miss tracker and the fill logic take the north band, above the macro columns (y from 127.6 um at the register files
+and 107.8 um at the CD tags) and under the fill pins. Every channel is at least 15 um wide so that its rows get tap
 cells. The 256-bit fill and write buses cross the channels and pass over the macros on M5 to M7.
 
 Power grid
