@@ -301,52 +301,297 @@ the synchronizer delays in each direction, and longer when it waits for the pipe
 Test controller
 ---------------
 
-The block has full scan in 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, whose lengths differ by at most
-one flop. ``test_mode`` is high for the whole test. ``scan_en`` is high in shift and low in capture, and the test
-controller stops every clock while ``scan_en`` changes.
+.. This section is written by scripts/scan_chains.py from the final netlist (make chains-doc).
+   Edit the script, not the text.
 
-In shift the flops form four groups and the register side. Each group is clocked by its own shift clock, and the
-controller staggers them to spread the shift current.
+The block has full scan in 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The final netlist (``gqr_top.v``)
+holds 20,001 scan flops, and the chains are 1250 to 1251 flops long, 0.08% apart. A lockup latch adds no shift cycle,
+so the longest chain sets a pattern's 1251 shift cycles.
+
+Shift groups
+~~~~~~~~~~~~
+
+In shift the flops form four groups and the register side. Each group is clocked by its own shift clock through its
+group multiplexer, and the register side by ``reg_clk``. The controller staggers the rising edges to spread the shift
+current.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock in shift
+   * - Flops
+     - Clock in shift
      - Rising edge in each 10 ns period
-     - Flops
-   * - ``scan_clk0``
+     - Scan flops
+   * - Group 0
+     - ``scan_clk0``
      - 0
-     - Group 0
-   * - ``scan_clk1``
+     - 4,717
+   * - Group 1
+     - ``scan_clk1``
      - 2.5 ns
-     - Group 1
-   * - ``scan_clk2``
+     - 5,072
+   * - Group 2
+     - ``scan_clk2``
      - 5.0 ns
-     - Group 2
-   * - ``scan_clk3``
+     - 5,287
+   * - Group 3
+     - ``scan_clk3``
      - 7.5 ns
-     - Group 3
-   * - ``reg_clk``
+     - 4,840
+   * - Register side
+     - ``reg_clk``
      - 7.5 ns, with ``scan_clk3``
-     - The register side
+     - 85
 
-A chain that passes from one group to the next, or from group 3 to the register side, does so through a lockup
-latch, so the controller needs no extra shift cycle for it. The first cell of a chain captures ``scan_in`` on the
-rising edge of its own group's clock, and ``scan_out`` changes after the rising edge of the clock of the chain's last
-cell. The scan flops have an inverted output, so a chain may invert its data. While ``test_mode`` is high the resets
-come straight from ``rst_n`` and ``reg_rst_n``. While it shifts the controller holds both resets inactive, ``clk``
-low and every functional input steady. Each scan input and output is timed at 40% of the period of the clock of the
-register at its end of the chain.
+The 85 register-side flops are the ``reg_clk`` side of the register port and the register reset synchronizer. The four
+groups capture on ``clk``, which every group multiplexer selects while ``scan_en`` is low, and the register side
+captures on ``reg_clk``.
 
-Capture is not staggered. The controller gives one pulse of ``clk`` and, 5.0 ns later, one pulse of ``reg_clk``,
-and holds the shift clocks low. Every crossing between the two clocks then captures the value launched by the other
-clock's earlier pulse.
+Chains
+~~~~~~
 
-The chain description is part of the hand-off, written when the chains are stitched. It gives the number of scan
-flops, the flops of each group and the number of lockup latches. For each chain it gives the scan input and output
-ports, the length, the groups and clocks the chain passes, each lockup latch with its clock and the cell it follows,
-whether the scan output is inverted, and every cell in order with its group, clock and inversion. The test patterns
-are generated from it and the netlist, with the capture pulse order given above.
+The first cell of a chain captures ``scan_in`` on the rising edge of its first clock, and ``scan_out`` changes after
+the rising edge of its last clock. A chain is inverted where ``scan_out`` gives the complement of the bit shifted in
+one chain length earlier. The ASAP7 scan flop has only an inverted output, so the data is inverted once at each flop,
+and inverters that repair placed on a scan path count as well. Chain 0 is inverted, and the others are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan input
+     - Scan output
+     - Length
+     - First cell's clock
+     - Last cell's clock
+     - Lockup latch
+     - Inverted
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1251
+     - ``scan_clk0``
+     - ``scan_clk0``
+     - None
+     - Yes
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1250
+     - ``scan_clk0``
+     - ``scan_clk0``
+     - None
+     - No
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1250
+     - ``scan_clk0``
+     - ``scan_clk0``
+     - None
+     - No
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1250
+     - ``scan_clk0``
+     - ``scan_clk1``
+     - ``scan_lockup_3_0``
+     - No
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1250
+     - ``scan_clk1``
+     - ``scan_clk1``
+     - None
+     - No
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1250
+     - ``scan_clk1``
+     - ``scan_clk1``
+     - None
+     - No
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1250
+     - ``scan_clk1``
+     - ``scan_clk1``
+     - None
+     - No
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1250
+     - ``scan_clk1``
+     - ``scan_clk2``
+     - ``scan_lockup_7_0``
+     - No
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - 1250
+     - ``scan_clk2``
+     - ``scan_clk2``
+     - None
+     - No
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 1250
+     - ``scan_clk2``
+     - ``scan_clk2``
+     - None
+     - No
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 1250
+     - ``scan_clk2``
+     - ``scan_clk2``
+     - None
+     - No
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 1250
+     - ``scan_clk2``
+     - ``scan_clk2``
+     - None
+     - No
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - 1250
+     - ``scan_clk2``
+     - ``scan_clk3``
+     - ``scan_lockup_12_0``
+     - No
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - 1250
+     - ``scan_clk3``
+     - ``scan_clk3``
+     - None
+     - No
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - 1250
+     - ``scan_clk3``
+     - ``scan_clk3``
+     - None
+     - No
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 1250
+     - ``scan_clk3``
+     - ``reg_clk``
+     - ``scan_lockup_15_0``
+     - No
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A chain that passes from one group to the next, or from group 3 to the register side, does so through one lockup latch
+(``DLLx1``). The latch is open while the launching clock is low, so the next group, which rises 2.5 ns later, captures
+the bit of the previous cycle. Each latch follows the last cell of a segment, on that cell's clock, and splits its
+chain into two segments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Latch
+     - Clock
+     - Follows
+     - Cells before
+     - Cells after
+     - Next cell's clock
+   * - 3
+     - ``scan_lockup_3_0``
+     - ``scan_clk0``
+     - ``u_ingress.prq_entry1[21]$_DFFE_PP_``
+     - 966
+     - 284
+     - ``scan_clk1``
+   * - 7
+     - ``scan_lockup_7_0``
+     - ``scan_clk1``
+     - ``u_ingress.g_key[86].key_q[4]$_DFF_P_``
+     - 1038
+     - 212
+     - ``scan_clk2``
+   * - 12
+     - ``scan_lockup_12_0``
+     - ``scan_clk2``
+     - ``u_miss_tracker.g_record[46].queue_q[2]$_DFFE_PP_``
+     - 75
+     - 1175
+     - ``scan_clk3``
+   * - 15
+     - ``scan_lockup_15_0``
+     - ``scan_clk3``
+     - ``u_miss_tracker.g_record[53].queue_q[2]$_DFFE_PP_``
+     - 1165
+     - 85
+     - ``reg_clk``
+
+Tester sequence
+~~~~~~~~~~~~~~~
+
+``test_mode`` is high for the whole test. While it is high the reset synchronizers pass ``rst_n`` and ``reg_rst_n``
+straight through and every memory wrapper's output register captures its bypass value.
+
+#. With every clock stopped and low, the controller raises ``test_mode`` and then ``scan_en``.
+#. It shifts with a 10 ns period. In each period ``scan_clk0`` rises at 0, ``scan_clk1`` at 2.5 ns, ``scan_clk2`` at
+   5.0 ns, and ``scan_clk3`` and ``reg_clk`` at 7.5 ns, each high for 5.0 ns. ``scan_in`` changes before the rising
+   edge of each chain's first clock, and ``scan_out`` is read after the rising edge of its last clock. Throughout the
+   shift ``clk`` is held low, ``rst_n`` and ``reg_rst_n`` are held high, and every functional input is held steady.
+#. It stops every clock and lowers ``scan_en``.
+#. It captures with one pulse of ``clk`` at 100 MHz and, 5.0 ns after its rising edge, one pulse of ``reg_clk``. The
+   shift clocks stay low. Capture is not staggered, because ``clk`` clocks all four groups. Every crossing between
+   ``clk`` and ``reg_clk`` then captures the value that the other clock launched at its earlier pulse.
+#. It stops every clock and raises ``scan_en`` again for the next shift, which unloads the captured values.
+
+Each scan input and output is timed at 40% of the period of its chain-end cell's clock, as the shift and capture
+constraints give.
+
+Chain description
+~~~~~~~~~~~~~~~~~
+
+The hand-off holds the chains in two files written together from the final netlist. ``gqr_top_scan_chains.csv`` has
+one row per chain and one per segment between lockup latches, with the columns below. ``gqr_top_scan_chains.json`` has
+the same chains and segments and, in addition, every cell in order with its group, clock and inversion. The scan shift
+simulation reads both files, so the description and the simulated netlist are checked against each other. Test
+patterns are generated from the description and the netlist, with the capture order given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``kind``
+     - ``chain`` or ``segment``
+   * - ``chain``, ``segment``
+     - The chain number, and the segment's number from 0 at ``scan_in``
+   * - ``from``, ``to``
+     - The scan port or lockup latch at each end
+   * - ``length``
+     - The number of scan flops
+   * - ``groups``
+     - The shift groups passed, in order
+   * - ``first_clock``, ``last_clock``
+     - The shift clocks of the first and last cell
+   * - ``first_cell``, ``last_cell``
+     - The instance names of the first and last cell
+   * - ``inverted``
+     - For a chain, 1 where ``scan_out`` is the complement of ``scan_in``. For a segment, 1 where its last cell's output is.
 
 The memories are tested by the block's own memory BIST, which is started through the ``MBIST`` register as the
 Interface chapter gives.

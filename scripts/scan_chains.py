@@ -476,7 +476,9 @@ def write_rst(description, path):
         "and every functional input is held steady.",
         "#. It stops every clock and lowers ``scan_en``.",
         "#. It captures with one pulse of ``clk`` at 100 MHz and, 5.0 ns after its rising edge, one pulse of "
-        "``reg_clk``. The shift clocks stay low. Capture is not staggered, because ``clk`` clocks all four groups.",
+        "``reg_clk``. The shift clocks stay low. Capture is not staggered, because ``clk`` clocks all four groups. Every "
+        "crossing between ``clk`` and ``reg_clk`` then captures the value that the other clock launched at its "
+        "earlier pulse.",
         "#. It stops every clock and raises ``scan_en`` again for the next shift, which unloads the captured "
         "values.",
         "",
@@ -490,7 +492,8 @@ def write_rst(description, path):
         "``gqr_top_scan_chains.csv`` has one row per chain and one per segment between lockup latches, with the "
         "columns below. ``gqr_top_scan_chains.json`` has the same chains and segments and, in addition, every cell "
         "in order with its group, clock and inversion. The scan shift simulation reads both files, so the "
-        "description and the simulated netlist are checked against each other.",
+        "description and the simulated netlist are checked against each other. Test patterns are generated from the "
+        "description and the netlist, with the capture order given above.",
         "",
     ]
     rows = [
