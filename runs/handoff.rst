@@ -254,7 +254,8 @@ The scan shift simulation (``scripts/scan_shift_check.py`` with ``tests/scan_shi
 the scan output stream and the cells of the last 16 shifts, it now probes the first and last cell of every chain and
 segment row 0.1 ns before and after the rising edge of the row's clock, and each lockup latch at the end of a segment.
 ``make scan-sim`` writes the same files from its own netlist with the same script, and ``make handoff-check``
-simulates the hand-off's files.
+simulates the hand-off's files. On the final database ``make scan-sim`` wrote the hand-off's table byte for byte and
+the same cell order, and both simulations passed.
 
 .. list-table::
    :header-rows: 1
