@@ -959,30 +959,49 @@ The block does not do, or does not guarantee, the following, and the chip's logi
 Hand-off
 --------
 
-``make handoff`` writes every view but the IR maps to ``build/handoff/`` from the final database. The timing models
-are written one corner a session, from the functional constraints without their driving cells, so that a driver is
-not counted twice at the top. The SDC of each mode is written as the final database resolves it, with each port
-budget's reference register named. The IR maps are committed as ``runs/ir_func_VDD.png``, ``runs/ir_func_VSS.png``,
-``runs/ir_shift_VDD.png`` and ``runs/ir_shift_VSS.png`` (``make ir-maps``).
+``make handoff`` writes every view but the IR maps to ``build/handoff/`` from the final database, and
+``make handoff-check`` reads each one back in the router and the timer (run record "Hand-off views"). The timing
+models are written one corner a session, from the functional constraints without their driving cells, so that a
+driver is not counted twice at the top. The SDC of each mode is written as the final database resolves it, with each
+port budget's reference register named, and is checked to hold plain constraints only. The IR maps are committed as
+``runs/ir_func_VDD.png``, ``runs/ir_func_VSS.png``, ``runs/ir_shift_VDD.png`` and ``runs/ir_shift_VSS.png``
+(``make ir-maps``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - The routed block with its macros merged
+     - ``gqr_top.gds``
+     - The routed block merged with the standard-cell layouts. The memories are abstracts only, with no layout
+       inside them.
    * - LEF
-     - The abstract, with signal pins, supply pins and obstructions
+     - ``gqr_top.lef``
+     - The abstract: signal pins on their edges and layers, obstructions on M1 to M7, and the M8 and M9 grid as
+       supply pins
    * - Liberty
-     - Port timing of the block at the slow and fast corners
+     - ``gqr_top_ss.lib``, ``gqr_top_ff.lib``, ``gqr_top_tt.lib``
+     - Port timing of the block in the functional mode at SS, FF and TT, from the final extracted layout
    * - Netlist
-     - The routed netlist with scan chains and lockup latches
+     - ``gqr_top.v``, ``gqr_top_physical.v``
+     - The routed netlist with scan chains and lockup latches, without and with taps, fillers and decaps
    * - SPEF
-     - The extracted parasitics of the routed block
+     - ``gqr_top.spef``
+     - The extracted parasitics of the routed block. The kit has one set of extraction rules, so the one file
+       serves every corner.
    * - SDC
-     - Constraints for the ``func``, ``shift`` and ``capture`` modes
+     - ``gqr_top_func.sdc``, ``gqr_top_shift.sdc``, ``gqr_top_capture.sdc``
+     - Constraints of each mode with every value resolved, no procedure, no sourced file and no path of the build
+       machine
    * - Chain description
-     - The chains, groups, clocks, lockup latches, polarity and cell order
+     - ``gqr_top_scan_chains.csv``, ``gqr_top_scan_chains.json``
+     - One row per chain and per segment between lockup latches, and the cell order, as section "Test controller"
+       gives them
+   * - Notes
+     - ``gqr_top_notes.rst``
+     - What the views hold and leave out
    * - IR maps
+     - ``runs/ir_*.png``
      - Static IR drop of the functional and shift workloads
