@@ -1028,7 +1028,8 @@ pulsing ``scan_clk0`` to ``scan_clk3`` at 0, 2.5, 5.0 and 7.5 ns and ``reg_clk``
 period. It then stops the clocks, lowers ``scan_en``, and captures with one pulse of ``clk`` followed 5.0 ns later by
 one pulse of ``reg_clk``. The scan clocks are held low in capture and in the functional mode.
 
-The stitching writes the chain description, which is part of the hand-off. It gives the number of scan flops, the
+The chain description, which is part of the hand-off, is written from the final netlist by
+``scripts/scan_chains.py``, and the scan shift simulation reads it. It gives the number of scan flops, the
 flops of each group and the number of lockup latches. For each chain it gives the scan input and output ports, the
 length, the groups and clocks the chain passes, each lockup latch with its clock and the cell it follows, whether
 the scan output is inverted, and every cell in order with its group, clock and inversion. The capture pulse order is
