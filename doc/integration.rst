@@ -960,7 +960,7 @@ Hand-off
 --------
 
 ``make handoff`` writes every view but the IR maps to ``build/handoff/`` from the final database, and
-``make handoff-check`` reads each one back in the router and the timer (run record "Hand-off views"). The timing
+``make handoff-check`` reads each one back in the router and the timer (run record "Hand-off views of the final layout"). The timing
 models are written one corner a session, from the functional constraints without their driving cells, so that a
 driver is not counted twice at the top. The SDC of each mode is written as the final database resolves it, with each
 port budget's reference register named, and is checked to hold plain constraints only. The IR maps are committed as
