@@ -313,6 +313,13 @@ targets:
 targets-self-test:
 	python3 scripts/targets.py $(TARGETS_ARGS) --out $(TARGETS_WORK)/self_test.tsv --self-test
 
+# the surviving memory-test mutant proved equal to the RTL, and the same proof failing on the memory test alone
+.PHONY: mutant-proof
+mutant-proof:
+	tests/equivalence/mbist_read_reset.sh
+	! WORK=build/equivalence/mbist_alone tests/equivalence/mbist_read_reset.sh --alone
+	grep -q "NOT EQUIVALENT" build/equivalence/mbist_alone/dprove.log
+
 # IR maps of both workloads for the hand-off
 ir-maps:
 	for run in $(TARGETS_IR_RUNS); do \
