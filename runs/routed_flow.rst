@@ -165,6 +165,53 @@ stage started the functional pass at -6.0 ps of setup and ended it at +16.2 ps.
 
 ``make gds`` from the placement on took 22 min 1 s at eight threads. After the ECO script and the tree builder's
 options moved to the tools folder, ``make gds`` rebuilt the layout from the synthesized netlist in 22 min 7 s, and
-its DEF and netlist were identical to those that were signed off (the same SHA-256). The GDS files differed; the
-difference was not looked into. The whole sign-off run on the final layout is recorded in "Sign-off of the final
-layout".
+its DEF and netlist were identical to those that were signed off (the same SHA-256). The GDS files differed only in
+the date stamps that the GDS writer sets in each library and structure header (run record "Hand-off views of the
+final layout").
+
+Layout after the fetch-slot fix
+-------------------------------
+
+The fetch-slot index fix (run record "RTL check of the fetch slots") gave a synthesized netlist of 80,815 cells, 708
+fewer than before, so the layout was built again with the flow unchanged. ``make gds THREADS=8`` from the new netlist
+took 12 min 26 s while a sign-off run shared the machine. The release run's ``make signoff THREADS=12``, from an empty
+build folder on a clean checkout of ``2ad31db``, reached the GDS in 8 min 44 s: synthesis 34 s, floorplan 21 s,
+placement 60 s, clock trees 96 s, global routing 49 s, detailed routing 48 s, the ECO stage 2 min 38 s, the final
+database 6 s and the GDS 46 s. Both builds, and a third of ``cf26028``, gave the same DEF and netlist, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final outline, RTL of ``f9507ad``
+     - After the fix, RTL of ``b9d7a8e``
+   * - Clock tree of ``clk``
+     - 19,936 sinks
+     - 19,936 sinks, latency 257.8 to 331.5 ps with the memory pins 60 ps ahead, largest slew at a register 55.0 ps
+   * - Global routing, over the adjusted capacity
+     - 3,713 tracks, none short of tracks
+     - 487 tracks (233 on M4, 189 on M6, 64 on M2), none short of tracks; tightest area 105% of what detailed
+       routing can fill, 0.2% of the die above 100%
+   * - Detailed routing markers
+     - 0
+     - 0, and no antenna violation
+   * - ECO stage, func pass with both corners loaded
+     - -6.0 to +16.2 ps
+     - +16.6 ps before and after: nothing to repair
+   * - Func setup at SS, FF (own)
+     - +16.2 ps, not recorded
+     - +14.4 ps, +221.6 ps
+   * - Shift setup at SS, FF (own)
+     - not recorded
+     - +1,532.3 ps, +1,976.8 ps
+   * - Capture setup at SS, FF (own)
+     - not recorded
+     - +4,411.5 ps, +4,675.0 ps
+   * - Worst hold at SS, FF, every mode (own)
+     - +30.1 ps, +10.3 ps
+     - +20.3 ps, +9.7 ps
+
+The worst functional path of the own timing runs from ``axi_bvalid`` to the write master's response queue. A trial
+that held the write-response pins beside that queue is recorded in the specification's section "Floorplan against
+the data flow": it gave +6.3 ps and was withdrawn. The release run's sign-off of this layout is recorded in
+"Sign-off of the final layout".
