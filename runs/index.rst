@@ -82,3 +82,25 @@ rests on typical-only views, so every slack that passes through a memory is an e
      - 3,713 tracks over the adjusted capacity, none short of tracks
      - 0 router markers; sign-off DRC passed
      - 15,814
+
+The records of checks and measurements that built no new layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it holds
+   * - Coverage and mutants
+     - Line and branch coverage, the mutant scores, and the test or proof that answers each survivor
+   * - The whole CI run
+     - How long ``.ci/run`` takes on a fresh clone, step by step
+   * - Scan shift through every chain
+     - The shift simulation of the chains and the faults it catches
+   * - Unknown control outputs after reset
+     - The four-state reset check of the RTL and the synthesized netlist
+   * - RTL check of the fetch slots
+     - Why the rtl check found 1,812 registers differing, the smallest construct that shows it, and the fix
+   * - Unit placement on the final layout
+     - Where each unit lands against the data flow, and what placement costs the worst paths
+   * - Hand-off views of the final layout
+     - The views for chip integration, how each was read back, and the cause of the GDS byte difference

@@ -63,7 +63,7 @@ check could read the RTL with neither reader. Commit ``b9d7a8e`` writes the func
 read. Lint then gives no index wider than its array.
 
 Synthesis gives 80,815 cells, against 81,523 before, and the same netlist byte for byte for both forms of the
-function. The layout was built again from it (run record "Routed flow").
+function. The layout was built again from it (run record "Routed runs").
 
 With the fix the bench's resets run failed on both reads of ``STATUS`` around a core reset. It printed the register
 model's expectation (1, mask ``fffffffd``) where the test had given its own (0, mask ``fffffffe``): the simulator had
