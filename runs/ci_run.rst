@@ -74,3 +74,13 @@ threads, passed in 18 min 24 s: the mutant check took 4.4 min and the early chec
 aim when the machine is not shared with a whole sign-off run.
 
 A fourth run, on a fresh clone of commit ``c280f10`` with the machine otherwise idle, passed in 18 min 34 s.
+
+Run after the fetch-slot fix
+----------------------------
+
+A fifth run, on a fresh clone of commit ``a5a29cc`` (the RTL of ``b9d7a8e``, the bench with the capture-mode checks)
+with an empty home folder and twelve threads, passed in 26 min 13 s while the release sign-off run used the machine
+at twelve threads too. Design passed 14 of 14 in 12 s, bench 16 of 16 in 88 s, coverage 6 of 6 in 112 s and
+mutants 2 of 2 in 401 s; the reference model's 20 tests and the four-state reset check passed; the early check on the
+placed design passed placement 2 of 2, exceptions 3 of 3, constrained 26 of 26 and sdc 33 of 33 in 896 s. The run is
+over its 20-minute aim on a shared machine; it was not timed on an idle one.
