@@ -328,10 +328,14 @@ ir-maps:
 
 # sign-off: the whole flow, the sign-off command with the functional workload and again for IR with the shift
 # workload, and the project's own checks; outside CI
+# The shift workload's power run, the chain shift and the reset check run beside the whole run, whose constraint
+# audits take most of two hours; the target script and the IR maps need both runs' results.
 .PHONY: signoff
 signoff: gds
 	status=0; \
+	{ signoff run $(SIGNOFF_CONFIG) -j 3 -D workload=shift --only power,ir --out build/signoff/gqr_shift \
+	    && $(MAKE) scan-sim && $(MAKE) xcheck; } > build/signoff_side.log 2>&1 & side=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D workload=shift --only power,ir --out build/signoff/gqr_shift || status=1; \
-	for check in scan-sim xcheck targets ir-maps; do $(MAKE) $$check || status=1; done; \
+	wait $$side || { status=1; tail -20 build/signoff_side.log; }; \
+	for check in targets ir-maps; do $(MAKE) $$check || status=1; done; \
 	exit $$status
