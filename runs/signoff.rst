@@ -1,45 +1,55 @@
 Sign-off of the final layout
 ============================
 
-``signoff run signoff/gqr.toml -j 12 --record`` ran on the final layout that the flow of commit ``7e88acb`` builds
-(the RTL of ``f9507ad``), and ``signoff run signoff/gqr.toml -j 3 -D workload=shift --only power,ir`` judged power and
-IR drop with the shift workload on the same layout. The two runs shared the machine with each other and with a CI
-run.
+The release runs were made with ``make signoff THREADS=12`` on a clean checkout in a folder of its own, with the
+build folder emptied first. The target builds the flow from synthesis to the GDS and runs ``signoff run
+signoff/gqr.toml -j 12 --record``, the shift workload's power and IR run, and the project's own checks. Memory timing
+rests on typical-only views, so every slack, power figure and drop through a memory is an estimate.
 
-Functional workload, whole run
-------------------------------
+First release run
+-----------------
 
-::
+Commit ``2ad31db`` (the RTL of ``b9d7a8e``, the pending list empty) reached the GDS in 8 min 44 s, and the whole
+sign-off run ended after 2 h 6 min::
 
-    PASS  size         2 of 2 items passed, 55 s
-    PASS  placement    4 of 4 items passed, 71 s
-    PASS  design       14 of 14 items passed, 76 s
-    PASS  structure    7 of 7 items passed, 101 s
-    PASS  grid         7 of 7 items passed, 127 s
-    PASS  bench        16 of 16 items passed, 140 s
-    PASS  crossings    8 of 8 items passed, 362 s
-    PASS  coverage     6 of 6 items passed, 364 s
-    PASS  equiv        6 of 6 items passed, 660 s
-    PASS  lvs          7 of 7 items passed, 880 s
-    PASS  macros       27 of 27 items passed, 1420 s
-    PASS  parasitics   3 of 3 items passed, 1445 s
-    PASS  electrical   19 of 19 items passed, 1446 s
-    PASS  slack        54 of 54 items passed, 1460 s
-    PASS  corners      14 of 14 items passed, 1464 s
-    PASS  gatesim      24 of 24 items passed, 2026 s
-    PASS  drc          3 of 3 items passed, 2095 s
-    PASS  mutants      2 of 2 items passed, 2142 s
-    OPEN  rtl          5 of 6 items passed, 2182 s
-            fail registers: 1812 of 20002 registers' next states differ from the RTL:
-            u_miss_tracker.u_fetch_slots.cause[0][0], u_miss_tracker.u_fetch_slots.cause[0][1], ...
-    PASS  power        4 of 4 items passed, 2275 s
-    PASS  ir           2 of 2 items passed, 2517 s
-    PASS  routing      5 of 5 items passed, 2517 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 94 s
+    PASS  size         2 of 2 items passed, 108 s
+    PASS  structure    7 of 7 items passed, 126 s
+    PASS  design       14 of 14 items passed, 137 s
+    PASS  grid         7 of 7 items passed, 160 s
+    PASS  bench        16 of 16 items passed, 178 s
+    PASS  coverage     6 of 6 items passed, 444 s
+    PASS  crossings    8 of 8 items passed, 519 s
+    PASS  equiv        6 of 6 items passed, 979 s
+    PASS  lvs          7 of 7 items passed, 1094 s
+    PASS  rtl          6 of 6 items passed, 2006 s
+    FAIL  electrical   18 of 19 items passed, 2381 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: prq_valid
+    PASS  parasitics   3 of 3 items passed, 2388 s
+    PASS  slack        54 of 54 items passed, 2402 s
+    PASS  corners      14 of 14 items passed, 2403 s
+    PASS  macros       27 of 27 items passed, 2593 s
+    PASS  routing      5 of 5 items passed, 2724 s
+    PASS  drc          3 of 3 items passed, 2778 s
+    PASS  gatesim      24 of 24 items passed, 2795 s
+    PASS  mutants      2 of 2 items passed, 2799 s
+    PASS  power        4 of 4 items passed, 3003 s
+    PASS  ir           2 of 2 items passed, 3317 s
+    PASS  exceptions   3 of 3 items passed, 7550 s
+    PASS  clocks       33 of 33 items passed, 7553 s
+    PASS  constrained  26 of 26 items passed, 7553 s
+    PASS  sdc          33 of 33 items passed, 7555 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL gqr (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
 
-The antenna check is not applicable, because the kit has no antenna rules. The DRC deck ran on 95 of the die's
-windows, drawn at random, as the command does at this size.
+Antenna is not applicable, because the kit has no antenna rules, and the record check wrote the run's 31 figures
+instead of comparing them (``--record``). The make target was stopped during the shift workload's run that
+follows the whole run, because the layout had to change. Its ``runs/signoff.csv`` was lost with the checkout, so the committed file is still
+the one of the earlier run below.
 
-Worst slack of each mode and corner, from the slack check's reports:
+Worst slack of each mode and corner, from the slack check:
 
 .. list-table::
    :header-rows: 1
@@ -52,88 +62,60 @@ Worst slack of each mode and corner, from the slack check's reports:
      - Hold TT (ps)
      - Hold FF (ps)
    * - ``func``
-     - +32.4
-     - +164.7
-     - +228.6
-     - +28.3
-     - +17.3
-     - +9.9
+     - +25.7
+     - +155.6
+     - +220.2
+     - +20.7
+     - +16.2
+     - +9.6
    * - ``shift``
-     - +1,576.5
-     - +1,824.5
-     - +1,959.8
-     - +28.3
-     - +17.3
-     - +9.9
+     - +1,549.2
+     - +1,831.8
+     - +1,984.4
+     - +20.7
+     - +16.2
+     - +9.6
    * - ``capture``
-     - +4,435.6
-     - +4,597.4
-     - +4,686.6
-     - +28.3
-     - +17.3
-     - +9.9
+     - +4,415.7
+     - +4,584.0
+     - +4,676.3
+     - +20.7
+     - +16.2
+     - +9.6
 
-The worst functional setup path is a crossing from ``reg_clk`` into ``clk``, bounded at 1 ns, whose data passes
-seven hold buffers that the shift mode asks for::
+The worst functional setup path at SS is the register file's drop counter (``u_reg_core.event_front_drop`` to
+``drop_count[31]``). The clocks check found the port registers of ``clk`` within 11.9 ps of their mean at SS (limit
+50 ps) and the clock slew at most 39.1 ps at TT (limit 60 ps). The functional workload drew 44.6 mW at TT, and the
+worst static drop was 0.77% on VDD (5.39 mV) and 0.75% on VSS (5.25 mV), both at ``u_st_tag1``, against 2.4%. The
+size check counted 80,612 cells, buffers and ties aside, and the goals passed with the die at 40,868 um2.
 
-    Startpoint: u_reg_port.request_wdata_q[4]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by reg_clk)
-    Endpoint: u_reg_port.access_wdata_q[4]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
-      0.6000   data arrival time
-      0.9823   data required time
+The failing item was real. The post-tree repair had swapped the inputs of an AND gate in ingress and put it on
+``prq_valid``'s net beside the port's buffer. The tree stage now buffers again every data input whose net has more
+than one load, or one load that is neither a buffer nor an inverter; on this layout that is ``prq_valid`` alone. The
+rebuilt layout's own timing gave func setup +30.0 ps at SS and hold +8.7 ps at FF, and every input of its netlist
+drives a single buffer or inverter.
 
-Memory timing rests on typical-only views, so every slack through a memory is an estimate.
+Where the constraint audits spend their time
+--------------------------------------------
 
-Power and IR drop
------------------
+The clocks, sdc, constrained and exceptions checks wait for one audit of the constraints per mode at SS. The audit
+of the shift mode is the longest. Its fact file was read once a minute during the run of these four checks alone on
+the earlier layout: the audit spent about 9 minutes on the design's data pins and clock pairs, about 33 minutes
+tracing each of the block's ports through the timer one at a time, about 10 minutes on the pins again after reading
+the exceptions, and about 33 minutes tracing every port a second time. The functional and capture audits took 52
+minutes each. The audit scripts that the command wrote show why: in the early run
+on the placed design the bits of each bus are traced together, while in a run on the layout each of the 1,076 ports
+is traced alone. The project's constraints add no search: each mode looks up each clock's mean
+arrival once. The audits are the command's own time, so the configuration gives the command three times its standard
+time (``patience = 3``). In the first release run the audits started 40 minutes after the run and took 71 minutes
+(func), 72 (capture) and 87 (shift), within the 180 minutes allowed.
 
-.. list-table::
-   :header-rows: 1
+Earlier run on the first final layout
+-------------------------------------
 
-   * - Workload
-     - Power at TT
-     - Drop on VDD
-     - Drop on VSS
-     - Limit
-   * - Functional hits, 1.5 mW in every SRAM
-     - 46.0 mW
-     - 0.76% (5.31 mV)
-     - 0.74% (5.16 mV)
-     - 2.4%
-   * - Shift with random scan data, SRAMs at leakage
-     - 14.4 mW
-     - 0.15% (1.04 mV)
-     - 0.14% (0.95 mV)
-     - 2.4%
-
-The shift run first failed: the power check measured ``reg_clk`` at the bench's 5 ns where the shift mode signs it
-off at 10 ns, and refused the workload. The bench now takes the register clock's period as a plusarg, and the shift
-workload runs it at 10 ns. The drop is fed at the 72 VDD and 68 VSS points on the M9 straps under the bump pads.
-Power and drop rest on the SRAMs' typical views and the 1.5 mW a memory that the requirements give, so they are
-estimates.
-
-Own checks on the same layout
------------------------------
-
-- ``make scan-sim``: 20,001 scan flops in 16 chains shift with ``reg_clk`` in phase and 1 ns late (run record
-  "Scan shift through every chain").
-- ``make xcheck``: no unknown control output after reset on the RTL and the synthesized netlist.
-- ``make targets``: every figure within its limit, listed in the README.
-
-Not finished
-------------
-
-The run ended after 84 min 50 s with ``SIGNOFF FAIL``: 23 checks passed, rtl stayed open, and four checks could not
-be judged::
-
-    ERROR sdc          0 of 1 items passed, 5045 s
-            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see
-            .../timing/shift/SS/audit.log
-
-The same error stopped ``exceptions``, ``constrained`` and ``clocks``. Their audit of the constraints, one session a
-mode at the slow corner, ended after about 52 minutes for ``func`` and ``capture``, and the ``shift`` session was still
-running at the time-out. The configuration now sets ``patience = 3``. A run of these four checks alone was started
-on the same layout and stopped during its extraction, because its audits would have outlasted the session, so the
-four checks have not been judged on the final layout and stand in the pending list. The early run on the placed design
-passed sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 (run record "The whole CI run").
-
-The run wrote its figures to ``runs/signoff.csv`` (``--record``), so the record check compares later runs with it.
+``signoff run signoff/gqr.toml -j 12 --record`` on the layout of the RTL of ``f9507ad`` (flow of ``7e88acb``) passed
+23 checks and wrote the committed ``runs/signoff.csv``. The rtl check stayed open on 1,812 registers of the fetch
+slots (run record "RTL check of the fetch slots"), and the shift audit ran past the standard 60-minute time-out, so
+clocks, sdc, constrained and exceptions were not judged. Its worst slacks were func setup +32.4 ps at SS and hold
++9.9 ps at FF; the functional workload drew 46.0 mW with drops of 0.76% on VDD and 0.74% on VSS, and the shift
+workload (``-D workload=shift --only power,ir``) 14.4 mW with 0.15% and 0.14%.
