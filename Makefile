@@ -333,9 +333,9 @@ ir-maps:
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	{ signoff run $(SIGNOFF_CONFIG) -j 3 -D workload=shift --only power,ir --out build/signoff/gqr_shift \
+	{ signoff run $(SIGNOFF_CONFIG) -j 3 -D workload=shift --only power,ir --out build/signoff/gqr_shift -v \
 	    && $(MAKE) scan-sim && $(MAKE) xcheck; } > build/signoff_side.log 2>&1 & side=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record -v || status=1; \
 	wait $$side || { status=1; tail -20 build/signoff_side.log; }; \
 	for check in targets ir-maps; do $(MAKE) $$check || status=1; done; \
 	exit $$status
