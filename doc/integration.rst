@@ -6,8 +6,8 @@ I/O root-complex group. Each copy has a core clock, a register clock, two resets
 a scan interface for the chip's test controller. The Interface chapter gives the behaviour at every port and the
 register map, and the Specification chapter gives the design behind them.
 
-The figures in this chapter come from the final layout that the flow of commit ``7e88acb`` builds from the RTL of
-commit ``f9507ad``. Each table of figures names the run record that they come from, and most come from "Sign-off of
+The figures in this chapter come from the final layout that the flow of commit ``c89b9ba`` builds from the RTL of
+commit ``b9d7a8e``. Each table of figures names the run record that they come from, and most come from "Sign-off of
 the final layout". Coordinates are in micrometres from the die's lower-left corner.
 
 Outline
@@ -106,16 +106,16 @@ chip's tree must clock each neighbour's registers at the same time as the block'
      - Skew at FF
    * - ``clk``, groups 0 to 3
      - 19,920
-     - 312 to 319 ps
-     - 34.4 to 39.7 ps
-     - 193 to 198 ps
-     - 19.6 to 22.3 ps
+     - 326 to 328 ps
+     - 22.9 to 36.3 ps
+     - 191 to 197 ps
+     - 15.5 to 26.6 ps
    * - ``reg_clk``
      - 85
-     - 69 ps
-     - 1.0 ps
-     - 43 ps
-     - 0.8 ps
+     - 57 ps
+     - 0.6 ps
+     - 37 ps
+     - 0.9 ps
 
 The memory clock pins are clocked ahead of the registers on purpose (see Memory views and estimates) and are not
 counted in the skew.
@@ -286,7 +286,8 @@ one for each fetch slot, and at most one new request every second cycle.
 
 The sign-off slack check, which times these budgets with the rest of each mode, passed in every mode and corner on
 the final layout. The clocks check, which measures the spread of the port registers' clock, and the sdc and
-constrained checks were not judged there (run record "Sign-off of the final layout").
+constrained checks passed on the layout before the last fix, which added one port buffer on ``prq_valid``, and were
+not judged on the final layout (run record "Sign-off of the final layout").
 
 Register port
 -------------
@@ -792,21 +793,21 @@ power is an estimate (see Memory views and estimates).
      - Current in each rail at 0.7 V
      - Density over the die
    * - Functional hits
-     - 46.0 mW
-     - 19.9 mW, 18.0 mW of it added
-     - 7.6 mW
-     - 12.1 mW
-     - 6.5 mW
-     - 65.7 mA
-     - 1.13 W/mm2
+     - 44.6 mW
+     - 19.7 mW, 18.0 mW of it added
+     - 7.2 mW
+     - 12.0 mW
+     - 5.7 mW
+     - 63.7 mA
+     - 1.09 W/mm2
    * - Shift, random scan data
-     - 14.4 mW
-     - 1.5 mW
+     - 13.6 mW
+     - 1.6 mW
      - 2.1 mW
-     - 5.9 mW
-     - 4.8 mW
-     - 20.5 mA
-     - 0.35 W/mm2
+     - 5.8 mW
+     - 4.2 mW
+     - 19.4 mA
+     - 0.33 W/mm2
 
 The whole current of a copy enters through VDD and leaves through VSS, so both rails carry the current in the table,
 which is the power divided by the 0.7 V supply. The density is over the die's 40,868 um2.
@@ -827,28 +828,28 @@ the bumps and its own grid apart from the block's 3%.
      - Where
    * - Functional hits
      - VDD
-     - 0.76% (5.31 mV)
+     - 0.77% (5.40 mV)
      - 2.4%
      - (49.9, 98.5)
      - Supply pin of ``u_st_tag1``, the upper ST tag memory above ``u_st_data``
    * - Functional hits
      - VSS
-     - 0.74% (5.16 mV)
+     - 0.75% (5.25 mV)
      - 2.4%
      - (49.9, 98.2)
      - Supply pin of ``u_st_tag1``
    * - Shift
      - VDD
-     - 0.15% (1.04 mV)
+     - 0.13% (0.90 mV)
      - 2.4%
-     - (66.3, 152.6)
-     - Clock buffers of the ingress unit's gated clocks
+     - (206.6, 96.9)
+     - Clock buffers of the ingress unit's gated clocks, in the east half
    * - Shift
      - VSS
-     - 0.14% (0.95 mV)
+     - 0.13% (0.94 mV)
      - 2.4%
-     - (64.2, 152.3)
-     - Clock buffers of the ingress unit's gated clocks
+     - (206.6, 97.2)
+     - Clock buffers of the ingress unit's gated clocks, in the east half
 
 IR maps
 ~~~~~~~
@@ -858,22 +859,22 @@ the 2.4% limit, with a ring at the worst node. Squares that hold no node of the 
 apart from their supply pins, and the margin outside the core. ``make ir-maps`` draws the maps with
 ``scripts/ir_map.py`` from the node voltages of the two sign-off runs (run record "Sign-off of the final layout").
 
-VDD in the functional workload at 46.0 mW, worst 0.76% at (49.9, 98.5) um:
+VDD in the functional workload at 44.6 mW, worst 0.77% at (49.9, 98.5) um:
 
 .. image:: ../runs/ir_func_VDD.png
    :alt: Static drop on VDD in the functional hit workload
 
-VSS in the functional workload at 46.0 mW, worst 0.74% at (49.9, 98.2) um:
+VSS in the functional workload at 44.6 mW, worst 0.75% at (49.9, 98.2) um:
 
 .. image:: ../runs/ir_func_VSS.png
    :alt: Static drop on VSS in the functional hit workload
 
-VDD in shift at 14.4 mW, worst 0.15% at (66.3, 152.6) um:
+VDD in shift at 13.6 mW, worst 0.13% at (206.6, 96.9) um:
 
 .. image:: ../runs/ir_shift_VDD.png
    :alt: Static drop on VDD in the shift workload
 
-VSS in shift at 14.4 mW, worst 0.14% at (64.2, 152.3) um:
+VSS in shift at 13.6 mW, worst 0.13% at (206.6, 97.2) um:
 
 .. image:: ../runs/ir_shift_VSS.png
    :alt: Static drop on VSS in the shift workload
@@ -903,7 +904,7 @@ memory, and is an estimate.
        at every corner and in every mode. Among them are the stage-4 compare into the data memories' address pins,
        the stage-9 queue-state write-back, and the stage-2 compare and select into ``u_s2_data``.
      - The memory's clock to output, setup and hold come from its typical view at every corner.
-   * - Memory power, 19.9 mW of the 46.0 mW of the functional workload and 1.5 mW of the 14.4 mW of shift (run record
+   * - Memory power, 19.7 mW of the 44.6 mW of the functional workload and 1.6 mW of the 13.6 mW of shift (run record
        "Sign-off of the final layout")
      - The 1.5 mW a memory is the requirements' estimate, and the leakage comes from the typical views.
    * - Every power figure and every static drop of either workload
@@ -952,9 +953,10 @@ The block does not do, or does not guarantee, the following, and the chip's logi
 * In the functional mode ``scan_out`` follows the last cell of its chain, and its value carries no meaning.
 * The drop figures cover the block alone, on the bump plan of Placement and bumps, and every figure that rests on the
   memories is an estimate (see Memory views and estimates).
-* The block is not signed off. On the final layout the sign-off command's rtl check stayed open, and its clocks, sdc,
-  constrained and exceptions checks were not judged because their audit of the shift constraints ran past its
-  time-out (run record "Sign-off of the final layout").
+* The block is not signed off. On the final layout every check of the sign-off command passed except the clocks,
+  sdc, constrained and exceptions checks, which were not judged there: their whole run was stopped when the machine
+  ran out of memory. They passed on the layout before the last fix, which added one port buffer on ``prq_valid``
+  (run record "Sign-off of the final layout").
 
 Hand-off
 --------
