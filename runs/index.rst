@@ -82,6 +82,24 @@ rests on typical-only views, so every slack that passes through a memory is an e
      - 3,713 tracks over the adjusted capacity, none short of tracks
      - 0 router markers; sign-off DRC passed
      - 15,814
+   * - First release run
+     - synthesis of the RTL of ``b9d7a8e``, 80,815 cells
+     - GDS and the whole sign-off (27 checks pass, electrical fails on ``prq_valid``)
+     - +14.4 (own, extracted); +25.7 (sign-off)
+     - 0
+     - +9.7 at FF (own); +9.6 at FF (sign-off)
+     - 487 tracks over the adjusted capacity, none short of tracks
+     - 0 router markers; sign-off DRC passed
+     - 15,355
+   * - Release run of the fixed layout
+     - synthesis of the RTL of ``b9d7a8e``, 80,815 cells
+     - GDS; every check but the four constraint checks, in runs of their own
+     - +30.0 (own, extracted); +35.3 (sign-off)
+     - 0
+     - +8.7 at FF (own); +7.8 at FF (sign-off)
+     - 577 tracks over the adjusted capacity, none short of tracks
+     - 0 router markers; sign-off DRC passed
+     - 15,366
 
 The records of checks and measurements that built no new layout:
 

@@ -211,7 +211,11 @@ database 6 s and the GDS 46 s. Both builds, and a third of ``cf26028``, gave the
      - +30.1 ps, +10.3 ps
      - +20.3 ps, +9.7 ps
 
-The worst functional path of the own timing runs from ``axi_bvalid`` to the write master's response queue. A trial
+The first release run failed the electrical check on ``prq_valid``, which the post-tree repair had left meeting an
+AND gate beside its buffer. The tree stage now buffers such a port again (commit ``c89b9ba``), and on that layout the
+own timing gave func setup +30.0 ps at SS and hold +8.7 ps at FF, global routing 577 tracks of overflow with no edge
+short of tracks, and detailed routing no marker. The worst functional path of the own timing on the layout before
+the fix runs from ``axi_bvalid`` to the write master's response queue. A trial
 that held the write-response pins beside that queue is recorded in the specification's section "Floorplan against
 the data flow": it gave +6.3 ps and was withdrawn. The release run's sign-off of this layout is recorded in
 "Sign-off of the final layout".

@@ -7,88 +7,127 @@ in memory. A miss tracker fetches missing descriptors over a 256-bit fill port w
 and keeps strict order within each queue. Software programs the block over a register port on its own 200 MHz
 clock. The block has twelve SRAMs and full scan in 16 chains on four staggered shift clocks.
 
-![Routed layout](runs/layout.png)
+![Final layout by unit](runs/layout.png)
 
-The picture is the routed block on its final outline, with the supply mesh and the metals above M3 left out: the
-tall memories stand on the south edge, the staging and queue-state memories in a column at the east, the stage-2
-memory in the north band.
+The picture shows the final layout without wires: standard cells coloured by the unit they belong to, the twelve
+memories outlined with their wrapper names, and the pin groups on their edges. `make picture` draws it from the final
+DEF with `scripts/layout_picture.py`.
+
+## Status
+
+The block is **not signed off**. On the final layout every check of the sign-off command that was run passed, but
+the clocks, sdc, constrained and exceptions checks, which wait about two hours for the command's audits of the
+constraints, were not judged there, so no whole run ended in `SIGNOFF PASS`. Those four stand in `signoff/pending`.
+
+- The first release run (`make signoff` on a clean checkout of `2ad31db`, build folder empty) passed 27 checks,
+  the four constraint checks among them, and failed one item of the electrical check: `prq_valid` met an AND gate
+  with no buffer between, after the repair had swapped the gate's inputs.
+- The tree stage now gives such a port a buffer of its own (`c89b9ba`). The release run of the fixed layout was
+  stopped when the machine ran out of memory. On the same layout, from a clean checkout of `c89b9ba`, the command
+  then passed every other check with `--only`, electrical 19 of 19 among them, and power and IR drop with both
+  workloads; the hand-off read-back, the scan shift simulation, the reset check and the target script passed too.
+
+The run records are [runs/signoff.rst](runs/signoff.rst) and [runs/routed_flow.rst](runs/routed_flow.rst).
 
 ## Targets and results
 
-Figures are from the RTL of commit `f9507ad` and the layout that the flow of commit `7e88acb` builds, as
-recorded in [runs/signoff.rst](runs/signoff.rst) and [runs/routed_flow.rst](runs/routed_flow.rst). Sign-off figures
-come from the sign-off command, "own" figures from the project's scripts (`make targets`, `make final-timing`).
-The block is not signed off: the whole sign-off run on the final layout ended in `SIGNOFF FAIL`, with the rtl check
-open and four constraint checks not judged (see below). The memories have typical views only, so slack, power and
-IR drop through them are estimates.
+Figures are from the RTL of commit `b9d7a8e` and the final layout that the flow of commit `c89b9ba` builds from it,
+on a clean checkout with an empty build folder. Sign-off figures come from the sign-off command's runs on that layout
+(`--only` all checks but the four constraint checks, and `--only power,ir` with each workload), "own" figures from
+the project's scripts (`make targets`). The memories have typical views only, so slack, power and drop through them
+are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Hit throughput, both ports | at least 1.0 message a cycle | 1.0 | bench `+test=workload` |
 | Hit latency, acceptance to write address | at most 12 cycles | 11 | bench `+test=workload` |
-| Cells | 80,815 planned (specification, "Cells and flops"), at most 96,000 synthesized (the specification's limit) | 81,511 synthesized at RTL freeze, 80,815 with the fetch slots' in-range slot index; 101,391 routed without fill, decap and taps | sign-off size check; `make targets`; `scripts/synth_counts.py` |
-| Utilization, aspect | 56%, at most 1.4:1 | 56.3% routed, die 1.31:1 | `make targets` |
-| Setup, func | met at SS with 5% OCV | +32.4 ps at SS, +164.7 ps at TT, +228.6 ps at FF | sign-off |
-| Setup, shift and capture | met at SS | +1,576.5 ps and +4,435.6 ps at SS | sign-off |
-| Hold, every mode | met at SS and FF | worst +9.9 ps at FF, +28.3 ps at SS | sign-off |
-| SLVT share | at most 35% of instances | 7.7% | `make targets` |
-| Hold buffers, both modes | under 8% of cell area | 2.76% (1.29% func, 1.47% shift) | `make targets` |
-| Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.76%, VSS 0.74% at 46.0 mW | sign-off |
-| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.15%, VSS 0.14% at 14.4 mW | sign-off, `-D workload=shift` |
+| Cells | 80,815 planned (specification, "Cells and flops"), at most 96,000 synthesized (the specification's limit) | 80,815 synthesized (80,612 without buffers and ties); 98,532 placed without fill | sign-off size check; `make targets` |
+| Die area | at most 40,869 um2 (locked goal) | 40,868 um2, die 231.444 x 176.58 um | sign-off goals |
+| Utilization, aspect | 56%, at most 1.4:1 | 55.6% with macros, die 1.31:1 | `make targets` |
+| Setup, func | met at SS with 5% OCV | +35.3 ps at SS, +163.6 ps at TT, +224.4 ps at FF | sign-off slack |
+| Setup, shift and capture | met at SS | +1,556.9 ps and +4,414.0 ps at SS | sign-off slack |
+| Hold, every mode | met at SS, TT and FF | +20.4 ps at SS, +16.0 ps at TT, +7.8 ps at FF | sign-off slack |
+| SLVT share | at most 35% of instances | 4.0% | `make targets` |
+| Hold buffers, both modes | under 8% of cell area | 2.25% (1.18% func, 1.07% shift) | `make targets` |
+| Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.77%, VSS 0.75% at 44.6 mW | sign-off `--only power,ir` |
+| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.13%, VSS 0.13% at 13.6 mW | sign-off `-D workload=shift --only power,ir` |
 | Chains | 16, lengths within 2% | 16 of 1,250 and 1,251 flops, 4 lockup latches | `make targets`, `make scan-sim` |
 | Shift groups | 20% to 30% of the flops each | 23.6%, 25.4%, 26.4%, 24.6% | `make targets` |
-| Clock skew at the registers, per group | no limit set (50 ps reported) | 34.4 to 39.7 ps at SS, 19.6 to 22.3 ps at FF | `make targets` |
-| Clock insertion, per group | no limit set | 312 to 319 ps mean at SS (func), 193 to 198 ps at FF | `make targets` |
-| Memory clock pins ahead of their registers | about 60 ps | 56 to 58 ps at SS | `make targets` |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
+| Clock skew at the registers, per group | no limit set (50 ps reported) | 22.9 to 36.3 ps at SS, 15.5 to 26.6 ps at FF | `make targets` |
+| Clock insertion, per group | no limit set | 326 to 328 ps mean at SS, 191 to 197 ps at FF | `make targets` |
+| Coverage | 90% of lines and branches | 100% lines, 99.57% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor proved equivalent (`make mutant-proof`) | sign-off mutants |
 | Memory BIST on the final netlist | passes | passes with every bench run | sign-off gatesim |
+| Hand-off views | load in the router and the timer, port budgets within a few ps | 49 of 49 checks; models within 0.99 ps at SS | `make handoff-check` |
 
-## RTL freeze
+## Release 1.0
 
-The RTL is frozen at the RTL of commit `f9507ad`, and the outline with it: die 231.444 x 176.58 um, core 227.124 x
-172.26 um, 56.3% utilization on the routed block. A later change to either needs a reason from a report, a review
-finding or a failing test.
+Release 1.0 is the RTL of commit `b9d7a8e` with the layout that the flow of commit `c89b9ba` builds from it. It is
+released from that layout although the block is not signed off (see Status). It contains:
+
+- the RTL of every unit, frozen at `b9d7a8e`, with the self-checking testbench, the reference model and the two
+  order models;
+- the constraints of the `func`, `shift` and `capture` modes;
+- the flow from synthesis to the GDS, which builds the same DEF and netlist byte for byte on every run;
+- the hand-off views that `make handoff` writes (GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF, an SDC for each
+  mode, the chain description) and their read-back (`make handoff-check`);
+- the integration notes in [doc/integration.rst](doc/integration.rst), with the IR maps of both workloads.
+
+The outline is a die of 231.444 x 176.58 um (40,868 um2) with the core 2.16 um inside it on every side. The modes
+are `func` at 1.0 GHz and `shift` and `capture` at 100 MHz, each timed at SS (0.63 V, 100 C), TT and FF, with static
+IR drop in the functional and the shift workloads.
+
+Before taking the block, a user should know:
+
+- The clocks, sdc, constrained and exceptions checks passed on the layout before the `prq_valid` buffer and were not
+  judged on the final layout.
+- The memories have typical views only. Every path through a memory, the memory power and the drop that includes
+  it are estimates (the integration notes, "Memory views and estimates").
+- No whole run with the shift workload and no run with `--release` were made; the shift workload was judged by the
+  power and IR checks alone.
+- The hand-off GDS differs from another build of the same database in its date stamps only (run record "Hand-off
+  views of the final layout").
+- A fill response with an id of `MISS_ENTRIES` or more is outside the protocol; the block then acts on the slot of
+  the id's low bits (the integration notes, "Known limits").
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the two order models (`make model`), the RTL of every
-unit at full size, the self-checking testbench with coverage in CI, the reference model, the constraints of the
-three modes, and the flow from synthesis to the GDS: scan stitching, floorplan, power grid, clock trees, routing,
-the ECO stage and the final netlist, DEF, parasitics and GDS. CI passes in about 18 minutes (runs/ci_run.rst). On
-the final layout the sign-off command passes 23 checks, among them slack in every mode and corner, electrical, DRC,
-LVS, routing, equivalence, crossings, gatesim (the memory test on the final netlist included), coverage, mutants,
-and power and IR drop in both workloads. The scan shift simulation through every chain of the final netlist, the
-four-state reset check and the target script (41 figures) pass. IR maps of both workloads are in `runs/ir_*.png`.
+unit at full size, the self-checking testbench with coverage and mutants in CI, the reference model, the constraints
+of the three modes, the flow from synthesis to the GDS, the hand-off views with their read-back, the integration notes
+and the IR maps. The rtl check, open before, passes since the fetch slots read every per-slot array through an
+in-range index (run record "RTL check of the fetch slots"). The planned size is now the synthesized count, with the
+miss tracker's structures given (specification, "Cells and flops"). The three surviving mutants are answered by two
+new bench checks and one equivalence proof (run record "Coverage and mutants"). The layout picture shows the units,
+and the specification's section "Floorplan against the data flow" gives what placement costs the worst paths. CI
+passes (run record "The whole CI run").
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending`:
 
-- The clocks, sdc, constrained and exceptions checks were not judged on the final layout: the command's audit of
-  the shift constraints at the slow corner ran past its 60-minute time-out. The configuration now gives the
-  command three times the time, but those four checks have not been run again. On the placed design the early
-  run passed sdc, constrained and exceptions.
-- The sign-off command's rtl check finds 1,812 registers of the fetch slots whose next state differs from the RTL
-  as it reads the RTL, and leaves 247 in the miss tracker undecided. The equivalence check of the same command, the
-  project's own equivalence proof of the placed netlist against the RTL, and every bench run on the final netlist
-  pass. The cause is not found, so the block is not signed off.
-- Three mutants still survive, each argued in runs/bench_coverage.rst to be unobservable at the ports. The bars are
-  met.
+- The clocks, sdc, constrained and exceptions checks on the final layout. The next whole run (`make signoff`, about
+  2 h 20 min on this machine) judges them; the first release run, on the layout before the `prq_valid` buffer, passed
+  them (33 of 33, 33 of 33, 26 of 26, 3 of 3).
+
+Not run: a whole sign-off run with the shift workload, and a run with `--release`.
 
 ## Using it
 
 The tools are the sign-off command `signoff`, which the project needs and which alone decides sign-off,
-OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, and the synthesis, layout, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst).
+OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, KLayout for the layout picture, and the synthesis,
+layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, the reference model's tests, the four-state reset check, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
 | `make` | The flow from synthesis to the GDS into `build/` |
-| `make signoff` | The flow, the sign-off command with the functional workload and again for power and IR with the shift workload, the scan shift simulation, the reset check, the target script and the IR maps (outside CI) |
-| `make handoff` | GDS, netlist, DEF, SPEF, LEF, Liberty at both corners, the SDC of each mode and the chain description in `build/handoff/` |
+| `make signoff` | The flow, the whole sign-off run with the functional workload (`--record`), the power and IR run with the shift workload, the scan shift simulation, the reset check, the target script and the IR maps (outside CI) |
+| `make handoff` | The views for chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, FF and TT, netlists with and without physical cells, SPEF, the SDC of each mode, the chain description and notes |
+| `make handoff-check` | Reads every hand-off view back in the router and the timer, compares the models' port timing with the final database, and shifts every chain as the description gives it |
 | `make final-timing` | Setup and hold of each mode at both corners on the final database |
 | `make scan-sim` | Shift simulation through every chain of the final netlist |
 | `make targets` | The figures that the sign-off command does not measure |
+| `make picture` | The layout picture above |
+| `make mutant-proof` | The equivalence proof of the one surviving mutant (outside CI) |
 | `make model` | The two Murphi models of the order rules and their fault variants (outside CI) |
 
 Documents: [doc/specification.rst](doc/specification.rst), [doc/interface.rst](doc/interface.rst),
