@@ -22,8 +22,8 @@ constraints, were not judged there, so no whole run ended in `SIGNOFF PASS`. Tho
 - The first release run (`make signoff` on a clean checkout of `2ad31db`, build folder empty) passed 27 checks,
   the four constraint checks among them, and failed one item of the electrical check: `prq_valid` met an AND gate
   with no buffer between, after the repair had swapped the gate's inputs.
-- The tree stage now gives such a port a buffer of its own (`c89b9ba`). The release run of the fixed layout was
-  stopped when the machine ran out of memory. On the same layout, from a clean checkout of `c89b9ba`, the command
+- The tree stage now gives such a port a buffer of its own (`c89b9ba`). The whole run of the fixed layout was
+  killed when the machine ran out of memory, with other runs started beside it. On the same layout, from a clean checkout of `c89b9ba`, the command
   then passed every other check with `--only`, electrical 19 of 19 among them, and power and IR drop with both
   workloads; the hand-off read-back, the scan shift simulation, the reset check and the target script passed too.
 
