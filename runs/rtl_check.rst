@@ -50,8 +50,8 @@ With ``av`` = 32'h87654321 and ``i`` = 9, Yosys's ``sat -enable_undef`` gave the
      - ``0010``
 
 The SystemVerilog reader keeps the language's X for a read outside the array, and the Verilog reader takes the
-entry of the index's low bits (entry 1). Synthesis was free to choose either, and chose differently from slot to
-slot. The RTL was at fault, not a reader.
+entry of the index's low bits (entry 1). Synthesis was free to choose any value there; its choice was not traced
+register by register. The RTL was at fault, not a reader.
 
 Fix
 ---
