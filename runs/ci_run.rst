@@ -84,3 +84,7 @@ at twelve threads too. Design passed 14 of 14 in 12 s, bench 16 of 16 in 88 s, c
 mutants 2 of 2 in 401 s; the reference model's 20 tests and the four-state reset check passed; the early check on the
 placed design passed placement 2 of 2, exceptions 3 of 3, constrained 26 of 26 and sdc 33 of 33 in 896 s. The run is
 over its 20-minute aim on a shared machine; it was not timed on an idle one.
+
+A sixth run, on a fresh clone of commit ``47bfad4`` (the tree stage's port buffers and the release records) with an
+empty home folder and twelve threads, passed in 22 min 23 s with no other run on the machine: mutants 364 s, and the
+early check's placement, exceptions, constrained and sdc passed.
