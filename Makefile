@@ -326,16 +326,20 @@ ir-maps:
 	    python3 scripts/ir_map.py $${run#*=} --workload $${run%%=*} --def $(TARGETS_DEF) --out-dir runs || exit 1; \
 	done
 
-# sign-off: the whole flow, the sign-off command with the functional workload and again for IR with the shift
-# workload, and the project's own checks; outside CI
-# The shift workload's power run, the chain shift and the reset check run beside the whole run, whose constraint
-# audits take most of two hours; the target script and the IR maps need both runs' results.
+# sign-off: the whole flow, the whole sign-off run with the functional workload and again with the shift workload,
+# and the project's own checks; outside CI, about four and a half hours
+# The two whole runs go one after the other (each holds about 30 GB at its peak). Both record their figures
+# (--record writes runs/signoff.csv); the shift workload's file is moved beside its report, and runs/signoff.csv
+# keeps the functional workload's. The chain shift and the reset check run beside the first run; the target
+# script and the IR maps need both runs' results.
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	{ signoff run $(SIGNOFF_CONFIG) -j 3 -D workload=shift --only power,ir --out build/signoff/gqr_shift -v \
-	    && $(MAKE) scan-sim && $(MAKE) xcheck; } > build/signoff_side.log 2>&1 & side=$$!; \
+	{ $(MAKE) scan-sim && $(MAKE) xcheck; } > build/signoff_side.log 2>&1 & side=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record -v || status=1; \
+	cp runs/signoff.csv build/signoff/gqr/signoff.csv; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D workload=shift --record --out build/signoff/gqr_shift -v || status=1; \
+	mv runs/signoff.csv build/signoff/gqr_shift/signoff.csv; cp build/signoff/gqr/signoff.csv runs/signoff.csv; \
 	wait $$side || { status=1; tail -20 build/signoff_side.log; }; \
 	for check in targets ir-maps; do $(MAKE) $$check || status=1; done; \
 	exit $$status
