@@ -285,9 +285,9 @@ one for each fetch slot, and at most one new request every second cycle.
      - Constant in each mode, changed only while the tester holds every clock
 
 The sign-off slack check, which times these budgets with the rest of each mode, passed in every mode and corner on
-the final layout. The clocks check, which measures the spread of the port registers' clock, and the sdc and
-constrained checks passed on the layout before the last fix, which added one port buffer on ``prq_valid``, and were
-not judged on the final layout (run record "Sign-off of the final layout").
+the final layout, and so did the clocks check, which measures the spread of the port registers' clock, and the sdc
+and constrained checks, in both whole runs of the release run of commit ``07d716d`` (run record "Sign-off of the
+final layout").
 
 Register port
 -------------
@@ -953,10 +953,8 @@ The block does not do, or does not guarantee, the following, and the chip's logi
 * In the functional mode ``scan_out`` follows the last cell of its chain, and its value carries no meaning.
 * The drop figures cover the block alone, on the bump plan of Placement and bumps, and every figure that rests on the
   memories is an estimate (see Memory views and estimates).
-* The block is not signed off. On the final layout every check of the sign-off command passed except the clocks,
-  sdc, constrained and exceptions checks, which were not judged there: their whole run was stopped when the machine
-  ran out of memory. They passed on the layout before the last fix, which added one port buffer on ``prq_valid``
-  (run record "Sign-off of the final layout").
+* The block is signed off: the release run of commit ``07d716d`` gave ``SIGNOFF PASS`` in a whole run with the
+  functional workload and in one with the shift workload (run record "Sign-off of the final layout").
 
 Hand-off
 --------

@@ -100,6 +100,15 @@ rests on typical-only views, so every slack that passes through a memory is an e
      - 577 tracks over the adjusted capacity, none short of tracks
      - 0 router markers; sign-off DRC passed
      - 15,366
+   * - Release run of commit ``07d716d`` (the sign-off)
+     - synthesis of the RTL of ``b9d7a8e``, 80,815 cells
+     - GDS and two whole sign-off runs, functional and shift workloads, each ``SIGNOFF PASS`` (28 checks)
+     - +35.3 (sign-off)
+     - 0
+     - +7.8 at FF (sign-off)
+     - not read in this run (same flow and layout figures as the row above)
+     - sign-off DRC and routing passed, 0 router violations
+     - 15,366
 
 The records of checks and measurements that built no new layout:
 
@@ -122,3 +131,8 @@ The records of checks and measurements that built no new layout:
      - Where each unit lands against the data flow, and what placement costs the worst paths
    * - Hand-off views of the final layout
      - The views for chip integration, how each was read back, and the cause of the GDS byte difference
+
+The sign-off command writes ``runs/signoff.csv`` (the figures of the functional whole run of the release run of
+``07d716d``, ``--record``) and, in the same run, the figures of the shift whole run, which ``make signoff`` moves to
+``build/signoff/gqr_shift/signoff.csv``; ``runs/signoff_shift.csv`` is a copy of that file from the release run. The IR maps ``runs/ir_*.png`` are drawn by ``make ir-maps`` (``scripts/ir_map.py``) and the
+layout picture ``runs/layout.png`` by ``make picture`` (``scripts/layout_picture.py``).

@@ -12,17 +12,21 @@ gqr,bench_power_from_ns,5118.5
 gqr,bench_power_to_ns,8118.5
 gqr,bench_review_replay_alone_cycles,20
 gqr,bench_review_replay_cycles,20
-gqr,bench_shift_from_ns,2126.37
-gqr,bench_shift_to_ns,5133.87
+gqr,bench_shift_from_ns,3306.37
+gqr,bench_shift_to_ns,6313.87
 gqr,bench_stall_accepted_late,0
 gqr,bench_waiting_capacity_messages,128
 gqr,bench_workload_window_fetches,0
-gqr,cell_area_um2,15629.6
+gqr,cell_area_um2,15365.9
 gqr,core_area_um2,39124.4
 gqr,die_area_um2,40868.4
-gqr,hold_slack_ns,0.009881
+gqr,excepted_endpoints,168
+gqr,exceptions,17
+gqr,hold_slack_ns,0.007846
+gqr,max_delays_ns,1
 gqr,period_ns,1
-gqr,power_mw,46.0111
-gqr,setup_slack_ns,0.032434
-gqr,synth_cells,81511
-gqr,wire_length_um,1.12817e+06
+gqr,power_mw,44.5928
+gqr,setup_slack_ns,0.035292
+gqr,synth_cells,80803
+gqr,timed_endpoints,125462
+gqr,wire_length_um,1.02027e+06

@@ -2,9 +2,201 @@ Sign-off of the final layout
 ============================
 
 The release runs were made with ``make signoff THREADS=12`` on a clean checkout in a folder of its own, with the
-build folder emptied first. The target builds the flow from synthesis to the GDS and runs ``signoff run
-signoff/gqr.toml -j 12 --record``, the shift workload's power and IR run, and the project's own checks. Memory timing
-rests on typical-only views, so every slack, power figure and drop through a memory is an estimate.
+build folder emptied first. Since commit ``07d716d`` the target builds the flow from synthesis to the GDS and runs two
+whole sign-off runs one after the other, ``signoff run signoff/gqr.toml -j 12 --record -v`` with the functional
+workload and the same with ``-D workload=shift --out build/signoff/gqr_shift``, with the scan shift simulation and
+the reset check beside them, and then ``make targets`` and ``make ir-maps``. Before it, the target ran one whole run
+and the shift workload's power and IR checks alone. Memory timing rests on typical-only views, so every slack, power
+figure and drop through a memory is an estimate.
+
+Release run of commit 07d716d
+-----------------------------
+
+This is the sign-off of the block. ``make signoff THREADS=12`` on a clean checkout of ``07d716d`` (the RTL of
+``b9d7a8e``, the flow of ``c89b9ba``, ``signoff/pending`` empty), with an empty build folder, ended with exit status 0
+after 2 h 3 min. The flow reached the GDS in 3 min 29 s, on a faster machine than the earlier runs; the layout's
+figures below (slacks, power, drop, cell area) equal those of the fixed layout's runs further down. The
+whole run with the functional workload took 56 min::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  grid         7 of 7 items passed, 61 s
+    PASS  design       14 of 14 items passed, 89 s
+    PASS  bench        16 of 16 items passed, 91 s
+    PASS  crossings    8 of 8 items passed, 171 s
+    PASS  coverage     6 of 6 items passed, 232 s
+    PASS  equiv        6 of 6 items passed, 338 s
+    PASS  lvs          7 of 7 items passed, 385 s
+    PASS  rtl          6 of 6 items passed, 548 s
+    PASS  parasitics   3 of 3 items passed, 727 s
+    PASS  electrical   19 of 19 items passed, 728 s
+    PASS  slack        54 of 54 items passed, 732 s
+    PASS  corners      14 of 14 items passed, 732 s
+    PASS  macros       27 of 27 items passed, 827 s
+    PASS  gatesim      24 of 24 items passed, 904 s
+    PASS  power        4 of 4 items passed, 945 s
+    PASS  drc          3 of 3 items passed, 1000 s
+    PASS  mutants      2 of 2 items passed, 1031 s
+    PASS  routing      5 of 5 items passed, 1056 s
+    PASS  ir           2 of 2 items passed, 1106 s
+    PASS  exceptions   3 of 3 items passed, 3361 s
+    PASS  constrained  26 of 26 items passed, 3362 s
+    PASS  clocks       33 of 33 items passed, 3362 s
+    PASS  sdc          33 of 33 items passed, 3363 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gqr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The whole run with the shift workload took 63 min::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  design       14 of 14 items passed, 89 s
+    PASS  bench        16 of 16 items passed, 115 s
+    PASS  crossings    8 of 8 items passed, 205 s
+    PASS  coverage     6 of 6 items passed, 281 s
+    PASS  equiv        6 of 6 items passed, 463 s
+    PASS  lvs          7 of 7 items passed, 489 s
+    PASS  rtl          6 of 6 items passed, 740 s
+    PASS  parasitics   3 of 3 items passed, 942 s
+    PASS  electrical   19 of 19 items passed, 942 s
+    PASS  corners      14 of 14 items passed, 948 s
+    PASS  slack        54 of 54 items passed, 949 s
+    PASS  macros       27 of 27 items passed, 1031 s
+    PASS  gatesim      24 of 24 items passed, 1052 s
+    PASS  drc          3 of 3 items passed, 1147 s
+    PASS  mutants      2 of 2 items passed, 1173 s
+    PASS  routing      5 of 5 items passed, 1238 s
+    PASS  power        4 of 4 items passed, 1329 s
+    PASS  ir           2 of 2 items passed, 1474 s
+    PASS  exceptions   3 of 3 items passed, 3792 s
+    PASS  clocks       33 of 33 items passed, 3793 s
+    PASS  constrained  26 of 26 items passed, 3793 s
+    PASS  sdc          33 of 33 items passed, 3794 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gqr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Antenna is not applicable, because the kit has no antenna rules, and in each run the record check wrote the run's
+31 figures instead of comparing them (``--record``). ``runs/signoff.csv`` is the functional run's record and
+``runs/signoff_shift.csv`` the shift run's, which ``make signoff`` moves beside its report; both are written by the
+sign-off command. The constraint checks (exceptions, constrained, clocks, sdc) ended 3,361 s and 3,792 s into the
+runs, within the configuration's 180 minutes.
+
+Beside the runs, ``make scan-sim`` shifted 20,001 scan flops in 16 chains (``SCAN     N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  design       14 of 14 items passed, 89 s
+    PASS  bench        16 of 16 items passed, 115 s
+    PASS  crossings    8 of 8 items passed, 205 s
+    PASS  coverage     6 of 6 items passed, 281 s
+    PASS  equiv        6 of 6 items passed, 463 s
+    PASS  lvs          7 of 7 items passed, 489 s
+    PASS  rtl          6 of 6 items passed, 740 s
+    PASS  parasitics   3 of 3 items passed, 942 s
+    PASS  electrical   19 of 19 items passed, 942 s
+    PASS  corners      14 of 14 items passed, 948 s
+    PASS  slack        54 of 54 items passed, 949 s
+    PASS  macros       27 of 27 items passed, 1031 s
+    PASS  gatesim      24 of 24 items passed, 1052 s
+    PASS  drc          3 of 3 items passed, 1147 s
+    PASS  mutants      2 of 2 items passed, 1173 s
+    PASS  routing      5 of 5 items passed, 1238 s
+    PASS  power        4 of 4 items passed, 1329 s
+    PASS  ir           2 of 2 items passed, 1474 s
+    PASS  exceptions   3 of 3 items passed, 3792 s
+    PASS  clocks       33 of 33 items passed, 3793 s
+    PASS  constrained  26 of 26 items passed, 3793 s
+    PASS  sdc          33 of 33 items passed, 3794 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gqr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record PASS``) and ``make xcheck``
+found no unknown control output after reset in the RTL or the netlist. ``make targets`` then gave 41 of 41 figures
+within their limits, and ``make ir-maps`` drew the four IR maps, byte for byte the committed ones.
+
+Worst slack of each mode and corner, from the slack check of both runs (the two agree to the last digit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Setup TT (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+   * - ``func``
+     - +35.3
+     - +163.6
+     - +224.4
+     - +20.4
+     - +16.0
+     - +7.8
+   * - ``shift``
+     - +1,556.9
+     - +1,848.0
+     - +1,994.3
+     - +20.4
+     - +16.0
+     - +7.8
+   * - ``capture``
+     - +4,414.0
+     - +4,582.7
+     - +4,675.1
+     - +20.4
+     - +16.0
+     - +7.8
+
+The worst functional setup path at SS runs from ``axi_bvalid`` to the write master's response queue, and the worst
+shift setup path at SS from ``u_miss_tracker.move_tail_slot[2]`` to ``list_head[51]``. The worst hold is a scan path
+inside the ingress key store (``g_key[118]`` to ``g_key[119]``) at FF, +7.8 ps. The clocks check found the port
+registers of ``clk`` within 11.4 ps of their mean at SS (limit 50 ps) and the clock slew at most 39.6 ps at TT (limit
+60 ps).
+
+.. list-table:: Power and static drop at TT
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+     - Worst place
+   * - Functional (3,000 ns of ``test=workload``)
+     - 44.59
+     - 0.77% (5.40 mV)
+     - 0.75% (5.25 mV)
+     - ``u_st_tag1``
+   * - Shift (3,007.5 ns of ``test=shift``)
+     - 13.57
+     - 0.13% (0.90 mV)
+     - 0.13% (0.94 mV)
+     - clock buffers of ingress in the east half
+
+The size check counted 80,803 cells (80,612 buffers and ties aside, 20,001 registers), and the goals passed with the
+die at 40,868 um2 (limit 40,869), hit throughput 1.0 message a cycle and hit latency 11 cycles.
 
 First release run
 -----------------
@@ -46,8 +238,7 @@ sign-off run ended after 2 h 6 min::
 
 Antenna is not applicable, because the kit has no antenna rules, and the record check wrote the run's 31 figures
 instead of comparing them (``--record``). The make target was stopped during the shift workload's run that
-follows the whole run, because the layout had to change. Its ``runs/signoff.csv`` was lost with the checkout, so the committed file is still
-the one of the earlier run below.
+follows the whole run, because the layout had to change. Its ``runs/signoff.csv`` was lost with the checkout.
 
 Worst slack of each mode and corner, from the slack check:
 
@@ -183,8 +374,9 @@ Worst slack of each mode and corner on the fixed layout, from the slack check:
 
 The worst functional setup path at SS runs from ``axi_bvalid`` to the write master's response queue, and the worst
 hold at FF is a scan path inside the ingress key store. The clocks, sdc, constrained and exceptions checks were not
-run on this layout: they wait for the constraint audits, which take about two hours, and the session had to land.
-They stand in ``signoff/pending``. The layout differs from that of the first release run by one buffer on
+run in these runs: they wait for the constraint audits, which took about two hours on that machine, and the
+session had to land. They stood in ``signoff/pending`` until the release run of ``07d716d`` above passed them on the
+same layout. The layout differs from that of the first release run by one buffer on
 ``prq_valid`` and the routing around it, and the constraints are the same.
 
 Where the constraint audits spend their time
@@ -200,13 +392,14 @@ on the placed design the bits of each bus are traced together, while in a run on
 is traced alone. The project's constraints add no search: each mode looks up each clock's mean
 arrival once. The audits are the command's own time, so the configuration gives the command three times its standard
 time (``patience = 3``). In the first release run the audits started 40 minutes after the run and took 71 minutes
-(func), 72 (capture) and 87 (shift), within the 180 minutes allowed.
+(func), 72 (capture) and 87 (shift), within the 180 minutes allowed. In the release run of ``07d716d``, on a faster machine,
+the four checks ended 56 minutes into the functional whole run and 63 minutes into the shift one.
 
 Earlier run on the first final layout
 -------------------------------------
 
 ``signoff run signoff/gqr.toml -j 12 --record`` on the layout of the RTL of ``f9507ad`` (flow of ``7e88acb``) passed
-23 checks and wrote the committed ``runs/signoff.csv``. The rtl check stayed open on 1,812 registers of the fetch
+23 checks and wrote the ``runs/signoff.csv`` committed then. The rtl check stayed open on 1,812 registers of the fetch
 slots (run record "RTL check of the fetch slots"), and the shift audit ran past the standard 60-minute time-out, so
 clocks, sdc, constrained and exceptions were not judged. Its worst slacks were func setup +32.4 ps at SS and hold
 +9.9 ps at FF; the functional workload drew 46.0 mW with drops of 0.76% on VDD and 0.74% on VSS, and the shift

@@ -15,27 +15,21 @@ DEF with `scripts/layout_picture.py`.
 
 ## Status
 
-The block is **not signed off**. On the final layout every check of the sign-off command that was run passed, but
-the clocks, sdc, constrained and exceptions checks, which wait about two hours for the command's audits of the
-constraints, were not judged there, so no whole run ended in `SIGNOFF PASS`. Those four stand in `signoff/pending`.
-
-- The first release run (`make signoff` on a clean checkout of `2ad31db`, build folder empty) passed 27 checks,
-  the four constraint checks among them, and failed one item of the electrical check: `prq_valid` met an AND gate
-  with no buffer between, after the repair had swapped the gate's inputs.
-- The tree stage now gives such a port a buffer of its own (`c89b9ba`). The whole run of the fixed layout was
-  killed when the machine ran out of memory, with other runs started beside it. On the same layout, from a clean checkout of `c89b9ba`, the command
-  then passed every other check with `--only`, electrical 19 of 19 among them, and power and IR drop with both
-  workloads; the hand-off read-back, the scan shift simulation, the reset check and the target script passed too.
-
-The run records are [runs/signoff.rst](runs/signoff.rst) and [runs/routed_flow.rst](runs/routed_flow.rst).
+The block is **signed off**. `make signoff THREADS=12` on a clean checkout of commit `07d716d`, with an empty build
+folder, built the layout from the RTL and gave `SIGNOFF PASS` for `gqr` in a whole run with the functional workload
+and in a whole run with the shift workload (28 checks passed in each, none pending). The scan shift simulation
+through every chain, the four-state reset check and the target script passed on that layout. This is the release
+run of the run record [runs/signoff.rst](runs/signoff.rst), "Release run of commit 07d716d"; `runs/signoff.csv` is
+its functional run's record and `runs/signoff_shift.csv` its shift run's. The earlier runs are in the same record
+and in [runs/routed_flow.rst](runs/routed_flow.rst).
 
 ## Targets and results
 
-Figures are from the RTL of commit `b9d7a8e` and the final layout that the flow of commit `c89b9ba` builds from it,
-on a clean checkout with an empty build folder. Sign-off figures come from the sign-off command's runs on that layout
-(`--only` all checks but the four constraint checks, and `--only power,ir` with each workload), "own" figures from
-the project's scripts (`make targets`). The memories have typical views only, so slack, power and drop through them
-are estimates.
+Figures are from the release run of commit `07d716d`: the RTL of commit `b9d7a8e` and the final layout that the flow
+of commit `c89b9ba` builds from it, on a clean checkout with an empty build folder. Sign-off figures come from that
+run's two whole sign-off runs, "own" figures from the project's scripts in the same run (`make targets`,
+`make scan-sim`). Bench figures are the sign-off command's bench and goals checks. The memories have typical views
+only, so slack, power and drop through them are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -44,13 +38,13 @@ are estimates.
 | Cells | 80,815 planned (specification, "Cells and flops"), at most 96,000 synthesized (the specification's limit) | 80,815 synthesized (80,612 without buffers and ties); 98,532 placed without fill | sign-off size check; `make targets` |
 | Die area | at most 40,869 um2 (locked goal) | 40,868 um2, die 231.444 x 176.58 um | sign-off goals |
 | Utilization, aspect | 56%, at most 1.4:1 | 55.6% with macros, die 1.31:1 | `make targets` |
-| Setup, func | met at SS with 5% OCV | +35.3 ps at SS, +163.6 ps at TT, +224.4 ps at FF | sign-off slack |
-| Setup, shift and capture | met at SS | +1,556.9 ps and +4,414.0 ps at SS | sign-off slack |
-| Hold, every mode | met at SS, TT and FF | +20.4 ps at SS, +16.0 ps at TT, +7.8 ps at FF | sign-off slack |
+| Setup, func | met at SS with 5% OCV | +35.3 ps at SS, +163.6 ps at TT, +224.4 ps at FF | sign-off slack, both whole runs |
+| Setup, shift and capture | met at SS | shift +1,556.9 / +1,848.0 / +1,994.3 ps, capture +4,414.0 / +4,582.7 / +4,675.1 ps at SS / TT / FF | sign-off slack, both whole runs |
+| Hold, every mode | met at SS, TT and FF | +20.4 ps at SS, +16.0 ps at TT, +7.8 ps at FF in each of func, shift and capture | sign-off slack, both whole runs |
 | SLVT share | at most 35% of instances | 4.0% | `make targets` |
 | Hold buffers, both modes | under 8% of cell area | 2.25% (1.18% func, 1.07% shift) | `make targets` |
-| Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.77%, VSS 0.75% at 44.6 mW | sign-off `--only power,ir` |
-| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.13%, VSS 0.13% at 13.6 mW | sign-off `-D workload=shift --only power,ir` |
+| Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.77% (5.40 mV), VSS 0.75% (5.25 mV) at 44.6 mW | sign-off whole run, functional workload |
+| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.13% (0.90 mV), VSS 0.13% (0.94 mV) at 13.6 mW | sign-off whole run, shift workload |
 | Chains | 16, lengths within 2% | 16 of 1,250 and 1,251 flops, 4 lockup latches | `make targets`, `make scan-sim` |
 | Shift groups | 20% to 30% of the flops each | 23.6%, 25.4%, 26.4%, 24.6% | `make targets` |
 | Clock skew at the registers, per group | no limit set (50 ps reported) | 22.9 to 36.3 ps at SS, 15.5 to 26.6 ps at FF | `make targets` |
@@ -58,12 +52,12 @@ are estimates.
 | Coverage | 90% of lines and branches | 100% lines, 99.57% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor proved equivalent (`make mutant-proof`) | sign-off mutants |
 | Memory BIST on the final netlist | passes | passes with every bench run | sign-off gatesim |
-| Hand-off views | load in the router and the timer, port budgets within a few ps | 49 of 49 checks; models within 0.99 ps at SS | `make handoff-check` |
+| Hand-off views | load in the router and the timer, port budgets within a few ps | 49 of 49 checks; models within 0.99 ps at SS | `make handoff-check` on the same layout, built from `c89b9ba` (run record "Hand-off views of the final layout") |
 
 ## Release 1.0
 
 Release 1.0 is the RTL of commit `b9d7a8e` with the layout that the flow of commit `c89b9ba` builds from it. It is
-released from that layout although the block is not signed off (see Status). It contains:
+signed off by the release run of commit `07d716d` (see Status). It contains:
 
 - the RTL of every unit, frozen at `b9d7a8e`, with the self-checking testbench, the reference model and the two
   order models;
@@ -79,12 +73,9 @@ IR drop in the functional and the shift workloads.
 
 Before taking the block, a user should know:
 
-- The clocks, sdc, constrained and exceptions checks passed on the layout before the `prq_valid` buffer and were not
-  judged on the final layout.
 - The memories have typical views only. Every path through a memory, the memory power and the drop that includes
   it are estimates (the integration notes, "Memory views and estimates").
-- No whole run with the shift workload and no run with `--release` were made; the shift workload was judged by the
-  power and IR checks alone.
+- No sign-off run with `--release` was made.
 - The hand-off GDS differs from another build of the same database in its date stamps only (run record "Hand-off
   views of the final layout").
 - A fill response with an id of `MISS_ENTRIES` or more is outside the protocol; the block then acts on the slot of
@@ -102,13 +93,11 @@ new bench checks and one equivalence proof (run record "Coverage and mutants"). 
 and the specification's section "Floorplan against the data flow" gives what placement costs the worst paths. CI
 passes (run record "The whole CI run").
 
-Open, each listed in `signoff/pending`:
+Open: nothing is listed in `signoff/pending`.
 
-- The clocks, sdc, constrained and exceptions checks on the final layout. The next whole run (`make signoff`, about
-  2 h 20 min on this machine) judges them; the first release run, on the layout before the `prq_valid` buffer, passed
-  them (33 of 33, 33 of 33, 26 of 26, 3 of 3).
-
-Not run: a whole sign-off run with the shift workload, and a run with `--release`.
+Not run: a sign-off run with `--release`. The hand-off views and their read-back (`make handoff`,
+`make handoff-check`) are not part of `make signoff`; they were run on the same layout built from `c89b9ba`, not in
+the release run.
 
 ## Using it
 
@@ -120,7 +109,7 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, the reference model's tests, the four-state reset check, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
 | `make` | The flow from synthesis to the GDS into `build/` |
-| `make signoff` | The flow, the whole sign-off run with the functional workload (`--record`), the power and IR run with the shift workload, the scan shift simulation, the reset check, the target script and the IR maps (outside CI) |
+| `make signoff` | The flow, a whole sign-off run with the functional workload and then one with the shift workload (each `--record`), the scan shift simulation, the reset check, the target script and the IR maps (outside CI; 2 h 3 min at 12 threads in the release run) |
 | `make handoff` | The views for chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, FF and TT, netlists with and without physical cells, SPEF, the SDC of each mode, the chain description and notes |
 | `make handoff-check` | Reads every hand-off view back in the router and the timer, compares the models' port timing with the final database, and shifts every chain as the description gives it |
 | `make final-timing` | Setup and hold of each mode at both corners on the final database |
