@@ -88,3 +88,8 @@ over its 20-minute aim on a shared machine; it was not timed on an idle one.
 A sixth run, on a fresh clone of commit ``47bfad4`` (the tree stage's port buffers and the release records) with an
 empty home folder and twelve threads, passed in 22 min 23 s with no other run on the machine: mutants 364 s, and the
 early check's placement, exceptions, constrained and sdc passed.
+
+A seventh run, on a fresh clone of commit ``52c8558`` (the sign-off record) with an empty home folder and twelve
+threads, on the faster machine of the release run of ``07d716d`` and with no other run on it, passed in 9 min 35 s:
+design, bench, coverage and mutants (mutants 148 s), both halves of the reset check, and the early check's placement,
+exceptions, constrained and sdc (346 s). The lock check read not applicable, as it does in a clone that stands alone.

@@ -91,7 +91,7 @@ in-range index (run record "RTL check of the fetch slots"). The planned size is 
 miss tracker's structures given (specification, "Cells and flops"). The three surviving mutants are answered by two
 new bench checks and one equivalence proof (run record "Coverage and mutants"). The layout picture shows the units,
 and the specification's section "Floorplan against the data flow" gives what placement costs the worst paths. CI
-passes (run record "The whole CI run").
+passes (run record "The whole CI run": 9 min 35 s on a fresh clone of `52c8558`).
 
 Open: nothing is listed in `signoff/pending`.
 
