@@ -136,6 +136,12 @@ Beside the runs, ``make scan-sim`` shifted 20,001 scan flops in 16 chains (``SCA
 found no unknown control output after reset in the RTL or the netlist. ``make targets`` then gave 41 of 41 figures
 within their limits, and ``make ir-maps`` drew the four IR maps, byte for byte the committed ones.
 
+After the release run, ``signoff run signoff/gqr.toml -j 12 --release --out build/signoff/gqr_release -v`` ran on
+the same checkout and build folder, with ``runs/signoff.csv`` as the functional run had written it. It took 57 min 35
+s and ended ``SIGNOFF PASS gqr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The record
+check, which ``--record`` had left not applicable, compared the run's figures with that file and passed 33 of 33
+items; every other check gave the same item counts and figures as the functional whole run.
+
 Worst slack of each mode and corner, from the slack check of both runs (the two agree to the last digit):
 
 .. list-table::

@@ -20,7 +20,8 @@ folder, built the layout from the RTL and gave `SIGNOFF PASS` for `gqr` in a who
 and in a whole run with the shift workload (28 checks passed in each, none pending). The scan shift simulation
 through every chain, the four-state reset check and the target script passed on that layout. This is the release
 run of the run record [runs/signoff.rst](runs/signoff.rst), "Release run of commit 07d716d"; `runs/signoff.csv` is
-its functional run's record and `runs/signoff_shift.csv` its shift run's. The earlier runs are in the same record
+its functional run's record and `runs/signoff_shift.csv` its shift run's. A run with `--release` on the same build
+then gave `SIGNOFF PASS` too (29 checks, the record check among them). The earlier runs are in the same record
 and in [runs/routed_flow.rst](runs/routed_flow.rst).
 
 ## Targets and results
@@ -75,7 +76,6 @@ Before taking the block, a user should know:
 
 - The memories have typical views only. Every path through a memory, the memory power and the drop that includes
   it are estimates (the integration notes, "Memory views and estimates").
-- No sign-off run with `--release` was made.
 - The hand-off GDS differs from another build of the same database in its date stamps only (run record "Hand-off
   views of the final layout").
 - A fill response with an id of `MISS_ENTRIES` or more is outside the protocol; the block then acts on the slot of
@@ -95,9 +95,8 @@ passes (run record "The whole CI run": 9 min 35 s on a fresh clone of `52c8558`)
 
 Open: nothing is listed in `signoff/pending`.
 
-Not run: a sign-off run with `--release`. The hand-off views and their read-back (`make handoff`,
-`make handoff-check`) are not part of `make signoff`; they were run on the same layout built from `c89b9ba`, not in
-the release run.
+Not run in the release run: the hand-off views and their read-back (`make handoff`, `make handoff-check`), which are
+not part of `make signoff`. They passed 49 of 49 on the same layout built from `c89b9ba` in an earlier session.
 
 ## Using it
 
