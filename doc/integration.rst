@@ -923,9 +923,15 @@ Known limits
 
 The block does not do, or does not guarantee, the following, and the chip's logic and software must allow for it.
 
-* A fill response whose ``fill_rsp_id`` is ``MISS_ENTRIES`` (8) or more is outside the protocol. The block reads the
-  fetch slot of the id's three low bits, and what follows is not specified. A response to a slot that has no request
-  outstanding, or a second response to one request, is outside the protocol too (Interface, section "Fill port").
+* The block checks a fill response only against the outstanding flag of the slot that its id names. A response whose
+  id names a slot with a request outstanding is used as that slot's response, whatever request it answers: a
+  misrouted response to a busy slot, a response offered before its slot's request is taken and taken after it, a
+  second response to one request once the slot's next request has been taken, and a response to a request made
+  before a core reset once the slot has issued a new one. A response displaced in this way is used by the slot's
+  following request or discarded, and one from before an ``INV`` can install a descriptor after the command's
+  acknowledge. Every other unexpected response (an id of ``MISS_ENTRIES`` or more, a slot with no request
+  outstanding, a response in the cycle in which its request is taken) is discarded and logged with cause 8
+  (Interface, sections "Fill port" and "Requests that meet").
 * Miss throughput is at most eight fetches per fill latency, because the block keeps at most eight fill requests
   outstanding.
 * Invalid and failed descriptors are not cached, so every later message that needs one fetches it again.

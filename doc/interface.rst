@@ -151,9 +151,23 @@ The fill port, north edge, fetches descriptors from memory, one 32-byte line per
      - The fetch failed; the data is ignored.
 
 Every request gets exactly one response, with the request's ``fill_req_id``. Responses may come in any order and
-after any delay. A fetch slot is not reused until its response has been taken, so at most ``MISS_ENTRIES``
-requests are outstanding. ``MISS_ENTRIES`` is 8 in this design. ``fill_rsp_ready`` may be low for some cycles
-while the block makes room for the fill in its pipeline.
+after any delay, but not in the cycle in which the request is taken. A fetch slot is not reused until its response
+has been taken, so at most ``MISS_ENTRIES`` requests are outstanding. ``MISS_ENTRIES`` is 8 in this design.
+``fill_rsp_ready`` may be low for some cycles while the block makes room for the fill in its pipeline. It is low in
+at least the cycle after each response that is taken.
+
+A request is outstanding from the cycle after its ``fill_req_valid`` and ``fill_req_ready`` handshake until its
+response is taken. A response is judged in the cycle in which it is taken (``fill_rsp_valid`` and ``fill_rsp_ready``
+both high). It is unexpected when its ``fill_rsp_id`` is ``MISS_ENTRIES`` or more, or names a fetch slot that has no
+request outstanding in that cycle. Such a response is outside the protocol. The block discards it in the cycle after
+it is taken: no fetch slot, cache entry, waiting message, queue state or AXI write changes because of it, and its
+``fill_rsp_err`` and data are not read. ``fill_rsp_ready`` is low in that one cycle, as after every response, and
+high again in the next, so the port takes unexpected responses at its full rate of one every two cycles and never
+waits for the pipeline because of them. It is logged with cause 8 and its id, and counted in ``ERR_COUNT``. A response whose id names a slot with a request outstanding is used
+as that slot's response, whatever request it answers; "Requests that meet" gives the cases.
+
+``fill_rsp_ready`` is low while the block initializes, after a core reset and after a memory test, and while a used
+response waits for the pipeline. A response offered meanwhile, expected or not, waits until it is taken.
 
 Descriptors
 -----------
@@ -320,7 +334,8 @@ A message that cannot be written is dropped. It produces no write and frees its 
      - no
      - ``DROP_COUNT`` and the queue's ``QSTAT.DROPS``, and ``QSTAT.OVERFLOW`` is set
 
-Cause 7 is a write response error, which is logged but is no drop. The queue checks are made in the order disabled,
+Cause 7 is a write response error and cause 8 an unexpected fill response (see Fill port). Both are logged but are
+no drop. The queue checks are made in the order disabled,
 VMID, full. A queue is full when ``(WIDX - QCONS) mod 2^16`` is at least 2\ :sup:`LOG2SIZE`. An invalid or failed
 descriptor is not cached, so every later message that needs it fetches it again.
 
@@ -421,8 +436,9 @@ registers reset to zero with ``rst_n`` unless listed otherwise.
    * - 0x030
      - ``ERR_LOG0``
      - RO, write clears
-     - [0] VALID; [1] LOST: another error came while VALID; [6:4] CAUSE; [13:8] QUEUE (causes 5, 6, 7); [31:16]
-       SID (causes 1 to 6). A write of any value clears VALID and LOST.
+     - [0] VALID; [1] LOST: another error came while VALID; [7:4] CAUSE; [13:8] QUEUE (causes 5, 6, 7), or the
+       unexpected response's ``fill_rsp_id`` in [12:8] with [13] zero (cause 8); [31:16] SID (causes 1 to 6). A
+       write of any value clears VALID and LOST.
    * - 0x034
      - ``ERR_LOG1``
      - RO
@@ -484,7 +500,7 @@ registers reset to zero with ``rst_n`` unless listed otherwise.
 ``QBASE`` in the write address is ``{QBASE_HI[15:0], QBASE_LO[31:6]}``. Writes to read-only registers are ignored
 and answered without ``reg_err``. ``INV`` and ``INV_SSID`` read back the last value written.
 
-The error log keeps the first error until software clears it. ``ERR_COUNT`` counts every error of causes 1 to 7,
+The error log keeps the first error until software clears it. ``ERR_COUNT`` counts every error of causes 1 to 8,
 including one that only sets LOST. A write to ``ERR_LOG0`` clears VALID and LOST only, and the other fields of the
 log are meaningful only while VALID is 1 and only for the causes listed with them. ``STATUS.IDLE`` does not depend
 on ``CTRL.ENABLE``. It follows the units' idle signals two cycles late and reads 0 while the block initializes after a core reset,
@@ -551,6 +567,28 @@ Requests that meet
      - Every message waiting on that fetch is dropped and logged with cause 4; the descriptor is not cached.
    * - A write response error
      - The write counts as done for ``QPROD`` and is logged with cause 7.
+   * - An unexpected fill response (see Fill port)
+     - Discarded in the cycle after it is taken, logged with cause 8 and counted. Nothing else changes, and
+       ``fill_rsp_ready`` is high again two cycles after it was taken.
+   * - Errors that reach the log in one cycle
+     - Each is counted in ``ERR_COUNT``, up to four in a cycle. The log takes the first in the order queue check
+       (causes 5 and 6), front drop (causes 1 to 4), write response error (cause 7), unexpected fill response
+       (cause 8), and sets LOST. An unexpected fill response and a write response error each reach the log and the
+       count three cycles after they are taken, so of the two taken in one cycle the write response error is logged
+       and the fill response sets LOST.
+   * - A write to ``ERR_LOG0`` and an error that reach the log in one cycle
+     - The log is cleared and then takes the error, so VALID reads 1.
+   * - A response offered for a slot before that slot's request is taken, and taken after it
+     - It is judged when it is taken, so it is used as the slot's response.
+   * - A second response to one request
+     - Until the cycle after the slot's next request is taken, it is unexpected and discarded with cause 8. From
+       then on it cannot be told from the next request's response and is used as that response. The response that
+       it displaces is then used by the request after that if the slot has issued one, and discarded with cause 8
+       otherwise, so a slot that issues its ST, stage-2 and CD requests in turn carries the displacement along.
+       Such a response from before an ``INV`` can then install a descriptor after the command's acknowledge.
+   * - A response to a request made before a core reset
+     - It is discarded with cause 8 while its slot has no request outstanding, and used if the slot has issued a
+       new request since the reset.
    * - A core reset with messages, fetches and writes in flight
      - All are abandoned; the neighbours are reset with the core.
    * - A register-side reset during a long access

@@ -385,6 +385,20 @@ register, which loads only when it is empty, so at most one request leaves every
 taken one at a time into a 256-bit register, and ``fill_rsp_ready`` comes from a flop and rises one cycle after
 ``axi_bready``.
 
+Each slot has an outstanding flag, which reads 1 from the cycle after its request's handshake on the fill port and 0
+from the cycle after its response is taken. Every response is taken into the response register as before, and beside
+it a known flag is registered: the id is below ``MISS_ENTRIES`` and names a slot whose flag reads 1 in the cycle in
+which the response is taken. The rest of the miss path sees the register as holding a response only while the known
+flag is set. An unknown response is therefore dropped in the next cycle, in which it only sends an event with its id
+to the error log (cause 8), and ``fill_rsp_ready`` rises again one cycle later, as after a response that is used at
+once. The check sits behind the response register because the port's inputs reach the response register with 145 ps
+to spare at the slow corner on release 1.0's final layout (commit 48ac2b5), less than the eight-way selection of the flag would take. Because the flag rather than
+the slot's state decides, a response to a slot that is free, merged, waits for a stage-2 lookup, is about to issue
+its request, has had its response taken, or has completed while its messages are replayed is dropped in the same
+way. So is a response to a request made before a core reset, as long as its slot has not issued a new request since.
+The flag cannot tell which request a response answers: a response that names a slot with a request outstanding is
+used as that slot's response.
+
 The stage-2 cache is looked up only on this path. Its 32 comparators of about 52 bits each take one key, which is
 registered four times, once for each group of eight entries, to split the fan-out, and the compare and select drive the
 address of ``u_s2_data`` in the same cycle, within the 710 ps budget. Each entry's tag sits behind its own clock
@@ -532,13 +546,16 @@ follows the hit pipeline cycle by cycle with all its memories, the fill's probe 
 queue-state bypass. Both check that the messages of one queue are written in the order in which stage 1 took them,
 counted where each write is pushed into the write master, and that no state is stuck. The message model also checks
 that no descriptor is fetched while it is cached, that the caches hold only current descriptors outside an
-invalidation, and that no write that used a descriptor completes after its invalidation. The pipeline model also
-checks that no key is cached in two ways and that no queue index is used twice.
+invalidation, and that no write that used a descriptor completes after its invalidation. Its responder may also
+send fill responses that the block does not expect: to a free slot, to a busy slot whose request has not left or whose
+response has been taken, and with an id of ``MISS_ENTRIES`` or more. The model checks that such a response changes no
+fetch slot, cache or message. The pipeline model also checks that no key is cached in two ways and that no queue index
+is used twice.
 
 ``make model`` compiles each model with rumur (4 threads, stuck-state detection) and a C compiler at ``-O2
 -mcx16``, and runs it under a 300 s limit. It fails on any error, unreached cover, liveness violation, crash or
 time-out. It then builds each model once more with one rule removed and requires each such run to stop at that
-rule's own check.
+rule's own check. The figures below are from ``make model`` on 2026-12-22, started with no ``build/model`` folder.
 
 .. list-table::
    :header-rows: 1
@@ -549,19 +566,19 @@ rule's own check.
      - Time at 4 threads
      - Result
    * - ``order_messages``
-     - 813,580
-     - 4,112,092
-     - 62 s
-     - No error, 7 covers reached
+     - 1,019,946
+     - 10,876,107
+     - 77 s
+     - No error, 8 covers reached
    * - ``order_pipeline``
      - 570,456
      - 1,175,765
-     - 45 s
+     - 22 s
      - No error, 6 covers reached
-   * - Both models and the ten runs without a rule, from clean
+   * - Both models and the twelve runs without a rule, from clean
      -
      -
-     - 5 min 7 s
+     - 2 min 44 s
      - Pass
 
 .. list-table::
@@ -588,6 +605,12 @@ rule's own check.
    * - The drain waits for write responses
      - ``order_messages``
      - A write that completes after the invalidation of its descriptor
+   * - The fill port discards an id of ``MISS_ENTRIES`` or more
+     - ``order_messages``
+     - An unexpected fill response that changes a fetch slot, cache or message
+   * - The fill port discards a response to a slot with no request outstanding
+     - ``order_messages``
+     - An unexpected fill response that changes a fetch slot, cache or message
    * - Bypass depth 2 (set to 1)
      - ``order_pipeline``
      - A queue index used twice
@@ -635,7 +658,13 @@ function of a consumer index. A fill's write enters stage 1 at the earliest edge
 the edge on which its write leaves stage 6, one cycle before the RTL delivers the result, which no message can
 observe. A picked head is always the current head of its list, so two replays of one list are two cycles apart.
 Fetches of keys outside the model can hold fetch slots, which is how a miss without a free slot is reached with two
-streams.
+streams. A fetch slot's request leaves in a step of its own, after the slot is taken and again after its ST response,
+and its outstanding flag is set in that step, so a slot can be busy with no request outstanding. An unexpected
+response goes through the same port check as an expected one and carries the descriptor that memory holds at that
+moment. One with an id of ``MISS_ENTRIES`` or more names a modelled slot, busy or not, in its low bits. The responder
+may send any number of unexpected responses, because one that is discarded leaves the state as it was. In the
+invalidation part one comes only while some fetch slot is busy, so that a state in which nothing else can happen is
+still reported as stuck.
 
 The message model has one substream for each stream, so a CD key is a stream key and copying an ST entry from a slot
 of the same SID is not exercised. The stage-2 fetch is folded into the CD step, and each VMID owns one queue. It
@@ -643,8 +672,12 @@ models invalidation by stream and of all entries, but not by stream and substrea
 either a capacity part, with fill errors, up to two evictions and fetches of keys outside the model, or an
 invalidation part, with fill errors, at most one eviction and one command, after which ingress stays closed. The
 invalidation part leaves out the fetches of outside keys and a second eviction, because with them the run did not
-finish within 290 s. AW and W are one write, every response is OKAY, and the producer index, resets and the register
-port are not modelled.
+finish within 290 s. AW and W are one write, every response is OKAY, and the producer index, the error log and
+``ERR_COUNT``, resets and the register port are not modelled. The responder sends no unexpected response with the id
+of a slot that has a request outstanding, because the block cannot tell it from the expected one. This leaves out a
+second response that comes after the slot's next request has left, a misrouted response to a busy slot and a
+response to a slot held by a fetch of an outside key (Integration, section "Known limits"). In the invalidation part
+no unexpected response comes while every fetch slot is free.
 
 The pipeline model has one CD set with two ways, two keys (key k of VMID k and queue k), two fetch slots, four
 staging slots and a 2-bit producer index, which covers every write-back that a bypass of depth 2 can miss. It leaves
@@ -731,7 +764,10 @@ and fallen, and registers below 0x800 stay readable meanwhile. The core then sta
 both the queue state and the caches are initialized again, and only then does ``MBIST.DONE`` rise. ``STATUS.IDLE`` is
 taken from the front and back idle signals on two cycles in a row. The counters take their events through a register, so
 they lag the events by two cycles. The error log records the first error of a cycle in the order queue-check drop, front
-drop, response error, and sets LOST when more than one arrives.
+drop, write response error, unexpected fill response, and sets LOST when more than one arrives. ``ERR_COUNT`` adds
+all of them, up to four in a cycle. An unexpected fill response is seen one cycle after it is taken, as a write
+response is in the write master's response register, and both events are registered as they enter, so both reach
+the log three cycles after they are taken.
 
 Resets
 ------

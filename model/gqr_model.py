@@ -14,7 +14,9 @@ FILL_ERROR = 4
 WRONG_VMID = 5
 QUEUE_DISABLED = 6
 WRITE_ERROR = 7
+UNEXPECTED_FILL = 8
 QUEUE_FULL = "full"
+FILL_IDS = 32
 
 REGISTERS = {
     "ID": 0x000,
@@ -161,6 +163,7 @@ class Error:
     queue: int = 0
     sid: int = 0
     ssid: int = 0
+    fill_id: int = 0
 
 
 @dataclass
@@ -179,6 +182,8 @@ class ErrorLog:
     lost: int = 0
     entry: Error = None
     certain: bool = True
+    # a cleared or uncertain log may still hold cause 8, so bit 7 is then not fixed
+    unexpected_seen: bool = False
 
 
 class Block:
@@ -308,6 +313,13 @@ class Block:
         self.outcomes.append(outcome)
         return outcome
 
+    # a fill response with an id of MISS_ENTRIES or more, or for a slot with no request outstanding
+    def unexpected_fill(self, fill_id):
+        """Taken and discarded at the fill port; only logged and counted."""
+        if not 0 <= fill_id < FILL_IDS:
+            raise ValueError(f"fill_rsp_id {fill_id} is wider than the port")
+        self.group_errors.append(Error(cause=UNEXPECTED_FILL, fill_id=fill_id))
+
     # every message done and every response back
     def drain(self):
         for write in self.open_writes:
@@ -325,7 +337,8 @@ class Block:
                 self.log.lost = 1
             else:
                 self.log = ErrorLog(valid=1, lost=int(len(self.group_errors) > 1), entry=self.group_errors[0],
-                                    certain=len(self.group_errors) == 1)
+                                    certain=len(self.group_errors) == 1,
+                                    unexpected_seen=any(e.cause == UNEXPECTED_FILL for e in self.group_errors))
         self.group_errors = []
         self.group_failed_lines = {}
         self.group_ports = {}
@@ -436,17 +449,22 @@ class Block:
             return self.inv_ssid, full, False
         if address == REGISTERS["ERR_LOG0"]:
             value = self.log.valid | (self.log.lost << 1)
-            mask = 0x0000C08F
+            mask = 0x0000C00F
             entry = self.log.entry
             if self.log.valid and self.log.certain and entry is not None:
                 value |= entry.cause << 4
-                mask |= 0x70
+                mask |= 0xF0
                 if entry.cause in (WRONG_VMID, QUEUE_DISABLED, WRITE_ERROR):
                     value |= entry.queue << 8
+                    mask |= 0x3F00
+                if entry.cause == UNEXPECTED_FILL:
+                    value |= entry.fill_id << 8
                     mask |= 0x3F00
                 if 1 <= entry.cause <= 6:
                     value |= entry.sid << 16
                     mask |= 0xFFFF0000
+            elif not self.log.unexpected_seen:
+                mask |= 0x80
             return value, mask, False
         if address == REGISTERS["ERR_LOG1"]:
             entry = self.log.entry

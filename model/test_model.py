@@ -154,6 +154,144 @@ def test_fill_error_is_fetched_again():
     assert block.fetch_count == 4
 
 
+# unexpected fill responses
+def seen_outside(block):
+    """Everything that a response may not change: outcomes, writes, caches, queues and the counters of messages."""
+    queues = [(q.widx, q.prod, q.drops, q.overflow) for q in block.queues]
+    return ([(o.message, o.port, o.write, o.cause) for o in block.outcomes], list(block.writes),
+            dict(block.st_cache), dict(block.cd_cache), dict(block.s2_cache), queues,
+            block.msg_count, block.write_count, block.drop_count, block.fetch_count)
+
+
+def log_fields(block):
+    value, mask, err = block.read_register(gm.REGISTERS["ERR_LOG0"])
+    assert not err
+    return value, mask
+
+
+@pytest.mark.parametrize("fill_id", range(gm.MISS_ENTRIES, gm.FILL_IDS))
+def test_unexpected_fill_id_above_the_slots(fill_id):
+    block = stream_block()
+    block.unexpected_fill(fill_id)
+    block.drain()
+    assert log_fields(block) == (1 | (8 << 4) | (fill_id << 8), 0x0000FFFF)
+    assert block.read_register(gm.REGISTERS["ERR_COUNT"])[0] == 1
+    assert block.read_register(gm.REGISTERS["ERR_LOG1"]) == (0, 0xFFF00000, False)
+    assert seen_outside(block) == seen_outside(stream_block())
+
+
+def test_unexpected_fill_to_an_idle_slot():
+    block = stream_block()
+    plain = stream_block()
+    for fill_id in range(gm.MISS_ENTRIES):
+        block.unexpected_fill(fill_id)
+        block.drain()
+        assert log_fields(block)[0] & 0x3FFF == 1 | (8 << 4) | (fill_id << 8)
+        block.write_register(gm.REGISTERS["ERR_LOG0"], 0)
+    assert block.read_register(gm.REGISTERS["ERR_COUNT"])[0] == gm.MISS_ENTRIES
+    for data in (5 | (2 << 16), 5 | (2 << 16) | (1 << 36)):
+        block.message(0, data)
+        plain.message(0, data)
+    block.drain()
+    plain.drain()
+    assert seen_outside(block) == seen_outside(plain)
+
+
+def test_second_response_after_the_first_was_taken():
+    block = stream_block()
+    plain = stream_block()
+    for target in (block, plain):
+        target.message(0, 5 | (2 << 16))
+    block.unexpected_fill(0)
+    for target in (block, plain):
+        target.message(0, 5 | (2 << 16) | (7 << 36))
+        target.drain()
+    assert seen_outside(block) == seen_outside(plain)
+    assert block.fetch_count == 3
+    assert [w.address for w in block.writes] == [0xA00000000000, 0xA00000000010]
+    assert log_fields(block)[0] & 0x3FFF == 0x0081
+    assert block.read_register(gm.register_address("QPROD", 3))[0] == 2
+
+
+def test_unexpected_fill_among_misses():
+    def misses(block, strays):
+        block.memory.write(0x40000060, 16, gm.st_entry(1, 0x101, 0x80000, 0x100000))
+        block.memory.write(0x03001030, 16, gm.cd_entry(1, 3))
+        block.memory.write(0x03001040, 16, gm.cd_entry(1, 3))
+        stray = iter(strays)
+        for sid, ssid in ((5, 2), (6, 3), (5, 4), (6, 2)):
+            block.message(0, sid | (ssid << 16) | (ssid << 36))
+            fill_id = next(stray, None)
+            if fill_id is not None:
+                block.unexpected_fill(fill_id)
+        block.drain()
+
+    block = stream_block()
+    plain = stream_block()
+    misses(block, [3, 8, 31])
+    misses(plain, [])
+    assert seen_outside(block) == seen_outside(plain)
+    assert [w.message & ((1 << 36) - 1) for w in block.writes] == [5 | (2 << 16), 6 | (3 << 16), 5 | (4 << 16),
+                                                                   6 | (2 << 16)]
+    assert block.fetch_count == 7
+    assert block.read_register(gm.REGISTERS["ERR_COUNT"])[0] == 3
+    value, mask = log_fields(block)
+    assert value & 3 == 3
+    assert mask & 0xFFFF3FF0 == 0
+    assert plain.read_register(gm.REGISTERS["ERR_COUNT"])[0] == 0
+
+
+def test_unexpected_fill_with_other_errors_in_one_group():
+    block = stream_block()
+    block.write_errors.add(0xA00000000000)
+    block.message(0, 9 | (7 << 16))
+    block.message(0, 5 | (2 << 16))
+    block.unexpected_fill(12)
+    block.drain()
+    assert block.read_register(gm.REGISTERS["ERR_COUNT"])[0] == 3
+    assert block.read_register(gm.REGISTERS["DROP_COUNT"])[0] == 1
+    assert block.read_register(gm.REGISTERS["WRITE_COUNT"])[0] == 1
+    value, mask = log_fields(block)
+    assert value & 3 == 3
+    assert mask & 0xFFFF3FF0 == 0
+    assert block.read_register(gm.REGISTERS["ERR_LOG1"]) == (0, 0xFFF00000, False)
+
+
+def test_unexpected_fill_while_the_log_holds_an_error():
+    block = stream_block()
+    block.message(0, 9 | (7 << 16))
+    block.drain()
+    block.unexpected_fill(20)
+    block.drain()
+    assert log_fields(block) == (0x00090013, 0xFFFFC0FF)
+    assert block.read_register(gm.REGISTERS["ERR_COUNT"])[0] == 2
+
+
+def test_cause_field_after_an_unexpected_fill():
+    block = stream_block()
+    block.unexpected_fill(9)
+    block.drain()
+    block.write_register(gm.REGISTERS["ERR_LOG0"], 0)
+    assert log_fields(block) == (0, 0x0000C00F)
+    block.message(0, 9 | (7 << 16))
+    block.drain()
+    assert log_fields(block) == (0x00090011, 0xFFFFC0FF)
+    block.write_register(gm.REGISTERS["ERR_LOG0"], 0)
+    assert log_fields(block) == (0, 0x0000C08F)
+    block.unexpected_fill(9)
+    block.drain()
+    block.reset()
+    assert log_fields(block) == (0, 0x0000C08F)
+
+
+def test_unexpected_fill_id_outside_the_port():
+    block = stream_block()
+    for fill_id in (-1, gm.FILL_IDS):
+        with pytest.raises(ValueError):
+            block.unexpected_fill(fill_id)
+    assert not block.busy()
+
+
 # the directed cases against their hand-computed expectations
 @pytest.mark.parametrize("case", gen_cases.load_cases(), ids=lambda case: case["name"])
 def test_case_expectations(case):

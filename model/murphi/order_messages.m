@@ -13,6 +13,8 @@ const
   invalidate_waits_for_messages: true;
   sweep_after_drain: true;
   drain_waits_for_write_responses: true;
+  fill_port_checks_id_range: true;
+  fill_port_checks_outstanding: true;
 
 type
   slot_id: scalarset(slot_count);
@@ -63,6 +65,7 @@ type
     step: table_id;
     vmid: guest_id;
     queue: guest_id;
+    outstanding: boolean;
     value: guest_id;
   end;
 
@@ -216,7 +219,7 @@ begin
   return !isundefined(cd_cache[s]);
 end;
 
--- one request at a time per slot, memory read when it is sent
+-- one request at a time per slot, sent by its own rule
 procedure next_step(f: fetch_id);
 begin
   alias e: fetches[f] do
@@ -228,7 +231,8 @@ begin
     if cached(e.step, e.stream) then
       error "descriptor fetched while cached";
     endif;
-    e.value := memory[e.stream];
+    e.outstanding := false;
+    undefine e.value;
   endalias;
 end;
 
@@ -515,59 +519,125 @@ ruleset g: guest_id; full: boolean do
   endrule;
 endruleset;
 
--- fill responses
-ruleset f: fetch_id; err: boolean do
-  rule "fill response"
-    fetches[f].state = fetching
+-- fill requests, memory read when one leaves
+ruleset f: fetch_id do
+  rule "fill request"
+    fetches[f].state = fetching & !fetches[f].outstanding
   ==>
-  var done: boolean;
   begin
-    alias e: fetches[f] do
-      done := err | e.step = cd | !isundefined(e.queue);
-      if !err then
-        if e.step = st then
-          if isundefined(st_cache[e.stream]) then
-            st_cache[e.stream] := e.value;
-          endif;
-          e.vmid := e.value;
-        else
-          if isundefined(cd_cache[e.stream]) then
-            cd_cache[e.stream] := e.value;
-          endif;
-          e.queue := e.value;
-        endif;
-      endif;
+    fetches[f].value := memory[fetches[f].stream];
+    fetches[f].outstanding := true;
+  endrule;
+endruleset;
 
-      for r: slot_id do
-        alias m: records[r] do
-          if m.state = waiting & !isundefined(m.fetch) then
-            if m.fetch = f then
-              if err then
-                m.failed := true;
-              else
-                if isundefined(m.vmid) then
-                  m.vmid := e.vmid;
-                endif;
-                if done & isundefined(m.queue) then
-                  take_queue(r, e.queue);
-                endif;
+-- fill responses
+function port_takes(f: fetch_id; high: boolean): boolean;
+begin
+  if high & fill_port_checks_id_range then
+    return false;
+  endif;
+  if fetches[f].state != fetching then
+    return false;
+  endif;
+  return fetches[f].outstanding | !fill_port_checks_outstanding;
+end;
+
+procedure take_response(f: fetch_id; err: boolean; data: guest_id);
+var done: boolean;
+begin
+  alias e: fetches[f] do
+    done := err | e.step = cd | !isundefined(e.queue);
+    if !err then
+      if e.step = st then
+        if isundefined(st_cache[e.stream]) then
+          st_cache[e.stream] := data;
+        endif;
+        e.vmid := data;
+      else
+        if isundefined(cd_cache[e.stream]) then
+          cd_cache[e.stream] := data;
+        endif;
+        e.queue := data;
+      endif;
+    endif;
+
+    for r: slot_id do
+      alias m: records[r] do
+        if m.state = waiting & !isundefined(m.fetch) then
+          if m.fetch = f then
+            if err then
+              m.failed := true;
+            else
+              if isundefined(m.vmid) then
+                m.vmid := e.vmid;
               endif;
-              if done then
-                undefine m.fetch;
+              if done & isundefined(m.queue) then
+                take_queue(r, e.queue);
               endif;
             endif;
+            if done then
+              undefine m.fetch;
+            endif;
           endif;
-        endalias;
-      endfor;
+        endif;
+      endalias;
+    endfor;
 
-      if done then
-        undefine fetches[f];
-        fetches[f].state := free;
-      else
-        undefine e.value;
-        next_step(f);
-      endif;
-    endalias;
+    if done then
+      undefine fetches[f];
+      fetches[f].state := free;
+    else
+      next_step(f);
+    endif;
+  endalias;
+end;
+
+ruleset f: fetch_id; err: boolean do
+  rule "fill response"
+    fetches[f].state = fetching & fetches[f].outstanding
+  ==>
+  begin
+    if port_takes(f, false) then
+      take_response(f, err, fetches[f].value);
+    endif;
+  endrule;
+endruleset;
+
+-- a response to slot f with no request outstanding, or one whose id is MISS_ENTRIES or more with f in its
+-- low bits (high). when invalidating it comes only while some slot is busy, so that a stuck state is still seen.
+ruleset f: fetch_id; high: boolean; err: boolean do
+  rule "unexpected fill response"
+    (high | fetches[f].state = free | (fetches[f].state = fetching & !fetches[f].outstanding))
+    & (!invalidating | exists g: fetch_id do fetches[g].state != free endexists)
+  ==>
+  var records_before: array [slot_id] of wait_record;
+  var fetches_before: array [fetch_id] of fetch_slot;
+  var st_before: array [stream_id] of guest_id;
+  var cd_before: array [stream_id] of guest_id;
+  var pipe_before: pass_fifo;
+  var unknown_before: slot_fifo;
+  var lists_before: array [guest_id] of slot_fifo;
+  var bus_before: array [guest_id] of slot_fifo;
+  begin
+    records_before := records;
+    fetches_before := fetches;
+    st_before := st_cache;
+    cd_before := cd_cache;
+    pipe_before := pipe;
+    unknown_before := unknown;
+    lists_before := lists;
+    bus_before := bus;
+
+    if port_takes(f, high) then
+      take_response(f, err, memory[fetches[f].stream]);
+    endif;
+
+    if records != records_before | fetches != fetches_before
+       | st_cache != st_before | cd_cache != cd_before
+       | pipe != pipe_before | unknown != unknown_before
+       | lists != lists_before | bus != bus_before then
+      error "unexpected fill response changes a fetch slot, cache or message";
+    endif;
   endrule;
 endruleset;
 
@@ -780,6 +850,9 @@ cover "invalidation drains a write response"
 cover "invalidation drains a fetch"
   invalidation.state = draining
   & exists f: fetch_id do fetches[f].state = fetching endexists;
+
+cover "fetch slot busy without a request outstanding"
+  exists f: fetch_id do fetches[f].state = fetching & !fetches[f].outstanding endexists;
 
 cover "fill error drops a waiting message"
   exists r: slot_id do records[r].state = waiting & records[r].failed endexists;
