@@ -30,3 +30,21 @@ SIM_CHECK = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -nospecif
 
 # ECO on the routed database, with the router's own mending and repair of routed timing
 ECO_SCRIPT := tools/eco.tcl
+ECO_SCRIPT_STRAY := tools/eco_stray.tcl
+
+# Warning classes of a build's synthesis log and the router's stage logs against those of release 1.0
+# (log_excerpts.rst); a class that the baseline lacks, a missing or empty log, or a warning line without a
+# class fails. LOG_BUILD=build/eco checks the ECO's build, with LOG_STAGES set to the stages that it ran.
+LOG_BUILD ?= build
+LOG_SYNTH ?= $(LOG_BUILD)/synth/synth.log
+LOG_FLOW ?= $(LOG_BUILD)/flow/logs/asap7/gqr/base
+LOG_STAGES ?= 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io \
+    3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_func \
+    5_4_eco_shift 5_4_eco_capture 6_1_fill 6_1_merge 6_report
+.PHONY: log-classes
+log-classes:
+	status=0; \
+	python3 tools/log_classes.py --baseline tools/log_classes_synth.txt $(LOG_SYNTH) || status=1; \
+	python3 tools/log_classes.py --per-log --baseline tools/log_classes_router.txt \
+	    $(LOG_STAGES:%=$(LOG_FLOW)/%.log) || status=1; \
+	exit $$status
