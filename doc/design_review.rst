@@ -3,7 +3,10 @@ Design review
 
 Findings DR-1 to DR-13 come from the design review of the architecture, made before any design work. A second review
 of the architecture found the cases DR-14 to DR-17 in the miss path and the order rules. The Specification chapter carries every fix.
-``order_messages`` and ``order_pipeline`` are the Murphi models that ``make model`` runs, each also with one rule
+A review of the release 1.1 change, which discards fill responses outside the protocol, worked stray responses
+through the changed sections of the specification and interface and found DR-18 to DR-25. After the check moved
+behind the response register, a second review of the changed text found DR-26 to DR-30. ``order_messages`` and
+``order_pipeline`` are the Murphi models that ``make model`` runs, each also with one rule
 removed at a time.
 
 .. list-table::
@@ -164,3 +167,99 @@ removed at a time.
        ``+test=errors``, with each kind of invalidation written while fetches are outstanding, and
        ``order_messages``, which fails without the drain, without the write responses in it, or with the sweep
        first.
+   * - DR-18
+     - A stray response with the id of a slot whose request waits on ``fill_req_ready`` is offered while
+       ``fill_rsp_ready`` is low. The request is taken before the response is, so the text that judged a response
+       when offered and the text that judged it when taken gave different outcomes, and one of them installs
+       another stream's line.
+     - Major
+     - Fixed in the text. A response is judged in the cycle in which it is taken, and such a response is used as
+       the slot's response. The integration notes list it among the responses that the flag cannot tell apart.
+     - ``+test=errors +stray``, which offers a response for a slot whose request waits and holds it until the
+       request is taken.
+   * - DR-19
+     - The flag was said to be set "in the cycle after" the handshake. Read as taking effect one cycle later, a
+       responder that answers in the next cycle has its response discarded and the slot waits for ever.
+     - Major
+     - Fixed in the text. The flag reads 1 from the cycle after the handshake, and a response in the handshake cycle
+       itself is unexpected.
+     - ``+test=errors +stray``, with responses in the cycle after their request and one in the handshake cycle.
+   * - DR-20
+     - A response to a request made before a core reset, or a misrouted response, that names a slot with a request
+       outstanding is used. The text promised that such responses are dropped.
+     - Minor
+     - Fixed in the text. The specification drops a late response only while its slot has no request outstanding,
+       and the integration notes state that any response naming an outstanding slot is used.
+     - ``+test=errors +stray``, with a response from before ``rst_n`` to a slot that has no request outstanding.
+   * - DR-21
+     - A second response used by the slot's next request displaces that request's response, which the next
+       request then uses, down the slot's ST, stage-2 and CD fetches. The text said the displaced response is
+       discarded, and did not say that a response from before an ``INV`` can then install a descriptor after it.
+     - Minor
+     - Fixed in the text (Interface, "Requests that meet", and the integration notes' known limits).
+     - ``+test=errors +stray`` sends second responses before the slot is reused and checks that they are
+       discarded. The displacement after reuse is a known limit and is not tested.
+   * - DR-22
+     - A stray response and a write response error taken in one cycle reach the log in cycles that the text did
+       not give, so the logged cause could not be predicted.
+     - Minor
+     - Fixed. Both reach the log three cycles after they are taken, and the write response error is logged first.
+     - ``+test=errors +stray``, with the two taken one cycle apart in each order and in one cycle.
+   * - DR-23
+     - A write to ``ERR_LOG0`` and an error that reach the log in one cycle had no stated outcome.
+     - Minor
+     - Fixed in the text: the log is cleared and then takes the error.
+     - ``+test=errors +stray``, which clears the log in the cycle in which a stray event reaches it.
+   * - DR-24
+     - The specification and the interface gave ``fill_rsp_ready`` differently during the initialization after a
+       memory test, so a stray offered then was either taken at once or held.
+     - Minor
+     - Fixed in the text: ``fill_rsp_ready`` is low while the block initializes, and a response waits.
+     - ``+test=errors +stray``, with a stray offered during the initialization after a memory test.
+   * - DR-25
+     - The message order model had no rule for unexpected responses, and one that offered any id would stop at
+       the known limits above.
+     - Minor
+     - Fixed. ``order_messages`` sends responses to free slots, to slots with no request outstanding and with ids
+       of ``MISS_ENTRIES`` or more, and checks that nothing changes. Responses that name an outstanding slot are
+       left out as the known limit.
+     - ``make model``, with the two runs that drop the id check or the flag check each stopping at that check.
+   * - DR-26
+     - The text registered the known flag from the flags of the take cycle, cleared the flag in the next cycle and
+       gave a timing reason against the selection at the port. Built behind the register from the live flags, every
+       expected response would be judged unknown and its slot would hang; built from the live flags with a late
+       clear, a stray taken in its slot's handshake cycle would be used.
+     - Major
+     - Fixed in the text. The known flag is a flop loaded at the take from the id and the flags of that cycle, and
+       the take clears the flag of the slot that all five id bits name. The timing reason now names the valid and
+       ready flops, which the selection missed, and not the known flag, which meets.
+     - ``+test=errors +stray``, with responses in the cycle after their request's handshake, responses that wait
+       for the pipeline, and a stray in its slot's handshake cycle; the ECO's sign-off slack on the known flag.
+   * - DR-27
+     - The change request asks that the fill port never stall on a stray response. A stray holds
+       ``fill_rsp_ready`` low for one cycle, so an expected response offered in that cycle waits one cycle.
+     - Minor
+     - Not met as written, stated as a known limit with its reason (the first form, which kept the port ready,
+       missed setup by up to 437 ps on the ECO layout). The port keeps its rate of one response every two cycles.
+     - ``+test=errors +stray``, which sends strays back to back and checks one taken every two cycles.
+   * - DR-28
+     - What clears a flag was not stated for an id of ``MISS_ENTRIES`` or more. A clear by the id's three low bits
+       would drop a busy slot's flag on a stray with id 9, and the slot's own response would then be discarded.
+     - Minor
+     - Fixed in the text: the take clears only the flag of the slot that all five id bits name.
+     - ``+test=errors +stray``, which sends ids 8 to 31 while every slot has a request outstanding and then checks
+       every message written.
+   * - DR-29
+     - "High again two cycles after a stray" contradicted ``fill_rsp_ready`` low during the initialization after a
+       core reset, and ``fill_rsp_ready`` during a memory test was not stated.
+     - Minor
+     - Fixed in the text: high again unless a core reset or a memory test has begun, and low from the start of a
+       memory test until the initialization after it ends.
+     - ``+test=errors +stray``, with ``rst_n`` in the cycle after a stray and a stray offered around a memory test.
+   * - DR-30
+     - The log order of cause 8 against causes 1 to 6, and the outcome of a log clear written near an error, could
+       not be set up from the ports, since their cycles depend on the pipeline and on the crossing from ``reg_clk``.
+     - Minor
+     - Fixed in the text: the order against causes 1 to 6 is free, and near an error VALID may read 1 or 0 after a
+       clear, with ``ERR_COUNT`` counting the error either way.
+     - ``+test=errors +stray``, whose checks accept either outcome there and require the count.

@@ -923,6 +923,10 @@ Known limits
 
 The block does not do, or does not guarantee, the following, and the chip's logic and software must allow for it.
 
+* An unexpected fill response takes one turn of the fill port, two cycles, as a response that is used at once does:
+  ``fill_rsp_ready`` is low in the cycle after it is taken, so an expected response offered then waits one cycle.
+  The port keeps its rate of one response every two cycles and never waits for the pipeline because of an
+  unexpected one (Specification, section "Miss path").
 * The block checks a fill response only against the outstanding flag of the slot that its id names. A response whose
   id names a slot with a request outstanding is used as that slot's response, whatever request it answers: a
   misrouted response to a busy slot, a response offered before its slot's request is taken and taken after it, a

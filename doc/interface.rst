@@ -162,12 +162,14 @@ both high). It is unexpected when its ``fill_rsp_id`` is ``MISS_ENTRIES`` or mor
 request outstanding in that cycle. Such a response is outside the protocol. The block discards it in the cycle after
 it is taken: no fetch slot, cache entry, waiting message, queue state or AXI write changes because of it, and its
 ``fill_rsp_err`` and data are not read. ``fill_rsp_ready`` is low in that one cycle, as after every response, and
-high again in the next, so the port takes unexpected responses at its full rate of one every two cycles and never
-waits for the pipeline because of them. It is logged with cause 8 and its id, and counted in ``ERR_COUNT``. A response whose id names a slot with a request outstanding is used
+high again in the next unless a core reset or a memory test has begun. The port so takes unexpected responses at its
+full rate of one every two cycles and never waits for the pipeline because of them, but an expected response
+offered in the cycle after an unexpected one waits one cycle. It is logged with cause 8 and its id, and counted in ``ERR_COUNT``. A response whose id names a slot with a request outstanding is used
 as that slot's response, whatever request it answers; "Requests that meet" gives the cases.
 
-``fill_rsp_ready`` is low while the block initializes, after a core reset and after a memory test, and while a used
-response waits for the pipeline. A response offered meanwhile, expected or not, waits until it is taken.
+``fill_rsp_ready`` is low while the block initializes after a core reset, from the start of a memory test until
+the initialization after it ends, and while a used response waits for the pipeline. A response offered meanwhile,
+expected or not, waits until it is taken.
 
 Descriptors
 -----------
@@ -569,15 +571,19 @@ Requests that meet
      - The write counts as done for ``QPROD`` and is logged with cause 7.
    * - An unexpected fill response (see Fill port)
      - Discarded in the cycle after it is taken, logged with cause 8 and counted. Nothing else changes, and
-       ``fill_rsp_ready`` is high again two cycles after it was taken.
+       ``fill_rsp_ready`` is high again two cycles after it was taken unless a core reset or a memory test has
+       begun.
    * - Errors that reach the log in one cycle
      - Each is counted in ``ERR_COUNT``, up to four in a cycle. The log takes the first in the order queue check
        (causes 5 and 6), front drop (causes 1 to 4), write response error (cause 7), unexpected fill response
        (cause 8), and sets LOST. An unexpected fill response and a write response error each reach the log and the
        count three cycles after they are taken, so of the two taken in one cycle the write response error is logged
-       and the fill response sets LOST.
+       and the fill response sets LOST. Against causes 1 to 6, whose delay to the log depends on the pipeline, the
+       order of an unexpected fill response is free.
    * - A write to ``ERR_LOG0`` and an error that reach the log in one cycle
-     - The log is cleared and then takes the error, so VALID reads 1.
+     - The log is cleared and then takes the error, so VALID reads 1. Because the write crosses from ``reg_clk``,
+       the core cycle in which it acts is free within one cycle, so for a write made near an error VALID may read
+       1 or 0. ``ERR_COUNT`` counts the error either way.
    * - A response offered for a slot before that slot's request is taken, and taken after it
      - It is judged when it is taken, so it is used as the slot's response.
    * - A second response to one request

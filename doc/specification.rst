@@ -385,19 +385,30 @@ register, which loads only when it is empty, so at most one request leaves every
 taken one at a time into a 256-bit register, and ``fill_rsp_ready`` comes from a flop and rises one cycle after
 ``axi_bready``.
 
-Each slot has an outstanding flag, which reads 1 from the cycle after its request's handshake on the fill port and 0
-from the cycle after its response is taken. Every response is taken into the response register as before, and beside
-it a known flag is registered: the id is below ``MISS_ENTRIES`` and names a slot whose flag reads 1 in the cycle in
-which the response is taken. The rest of the miss path sees the register as holding a response only while the known
-flag is set. An unknown response is therefore dropped in the next cycle, in which it only sends an event with its id
-to the error log (cause 8), and ``fill_rsp_ready`` rises again one cycle later, as after a response that is used at
-once. The check sits behind the response register because the port's inputs reach the response register with 145 ps
-to spare at the slow corner on release 1.0's final layout (commit 48ac2b5), less than the eight-way selection of the flag would take. Because the flag rather than
-the slot's state decides, a response to a slot that is free, merged, waits for a stage-2 lookup, is about to issue
-its request, has had its response taken, or has completed while its messages are replayed is dropped in the same
-way. So is a response to a request made before a core reset, as long as its slot has not issued a new request since.
-The flag cannot tell which request a response answers: a response that names a slot with a request outstanding is
-used as that slot's response.
+Each slot has an outstanding flag, which reads 1 from the cycle after its request's handshake on the fill port. Every
+response is taken into the response register as in release 1.0, and a known flag is loaded beside it in the same
+cycle, from the port's id and the flags of that cycle: the id is below ``MISS_ENTRIES`` and names a slot whose flag
+reads 1. The flag of the slot that all five bits of the id name is cleared by that take, so it reads 0 from the next
+cycle. A response whose id names no outstanding slot clears nothing, because the slot that its id names has its flag
+clear already, and an id of ``MISS_ENTRIES`` or more names no slot. The rest of the miss path sees the response
+register as holding a response only while the known flag is set. An unknown response is therefore dropped in the
+next cycle, in which it only sends an event with its id to the error log (cause 8), and ``fill_rsp_ready`` rises
+again one cycle later, as after a response that is used at once.
+
+The known flag is a flop of its own, loaded from the id inputs like the response register's id field. The first
+form of the change put the eight-way selection of the flags between ``fill_rsp_valid`` and both the response
+register's valid flop and the ``fill_rsp_ready`` flop, so that an unknown response never loaded the register and
+``fill_rsp_ready`` stayed high. On release 1.0's layout those two flops take ``fill_rsp_valid`` with 145 ps to spare
+at the slow corner, and the ECO built from that form missed setup on them and on the flags by up to 437 ps, so the
+selection was moved to the known flag. A stray response therefore takes one turn of the port (two cycles), as a
+response that is used at once does, and a response offered in the cycle after it waits one cycle (Integration
+notes, "Known limits").
+
+Because the flag rather than the slot's state decides, a response to a slot that is free, merged, waits for a
+stage-2 lookup, is about to issue its request, has had its response taken, or has completed while its messages are
+replayed is dropped in the same way. So is a response to a request made before a core reset, as long as its slot has
+not issued a new request since. The flag cannot tell which request a response answers: a response that names a slot
+with a request outstanding is used as that slot's response.
 
 The stage-2 cache is looked up only on this path. Its 32 comparators of about 52 bits each take one key, which is
 registered four times, once for each group of eight entries, to split the fan-out, and the compare and select drive the
