@@ -306,8 +306,8 @@ Test controller
    Edit the script, not the text.
 
 The block has full scan in 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The final netlist (``gqr_top.v``)
-holds 20,001 scan flops, and the chains are 1250 to 1251 flops long, 0.08% apart. A lockup latch adds no shift cycle,
-so the longest chain sets a pattern's 1251 shift cycles.
+holds 20,017 scan flops, and the chains are 1250 to 1259 flops long, 0.71% apart. A lockup latch adds no shift cycle,
+so the longest chain sets a pattern's 1259 shift cycles.
 
 Shift groups
 ~~~~~~~~~~~~
@@ -334,11 +334,11 @@ current.
    * - Group 2
      - ``scan_clk2``
      - 5.0 ns
-     - 5,287
+     - 5,296
    * - Group 3
      - ``scan_clk3``
      - 7.5 ns
-     - 4,840
+     - 4,847
    * - Register side
      - ``reg_clk``
      - 7.5 ns, with ``scan_clk3``
@@ -354,7 +354,8 @@ Chains
 The first cell of a chain captures ``scan_in`` on the rising edge of its first clock, and ``scan_out`` changes after
 the rising edge of its last clock. A chain is inverted where ``scan_out`` gives the complement of the bit shifted in
 one chain length earlier. The ASAP7 scan flop has only an inverted output, so the data is inverted once at each flop,
-and inverters that repair placed on a scan path count as well. Chain 0 is inverted, and the others are not.
+and inverters that repair placed on a scan path count as well. Chains 0, 9 and 12 are inverted, and the others are
+not.
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +443,11 @@ and inverters that repair placed on a scan path count as well. Chain 0 is invert
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 1250
+     - 1259
      - ``scan_clk2``
      - ``scan_clk2``
      - None
-     - No
+     - Yes
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
@@ -466,11 +467,11 @@ and inverters that repair placed on a scan path count as well. Chain 0 is invert
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 1250
+     - 1257
      - ``scan_clk2``
      - ``scan_clk3``
      - ``scan_lockup_12_0``
-     - No
+     - Yes
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
@@ -533,7 +534,7 @@ chain into two segments.
      - ``scan_clk2``
      - ``u_miss_tracker.g_record[46].queue_q[2]$_DFFE_PP_``
      - 75
-     - 1175
+     - 1182
      - ``scan_clk3``
    * - 15
      - ``scan_lockup_15_0``

@@ -22,7 +22,8 @@ ECO_REPORTS := $(ECO_FLOW)/reports/asap7/gqr/base
 ECO_STAMPS := $(ECO_FLOW)/stamps
 ECO_RTL_FILES = $(shell python3 scripts/design_files.py $(ECO)/design.json files)
 
-$(eval $(call content_stamp,eco_synth,$(ECO)/design.json $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(MEMORY_VIEWS),$(FLAVOURS) $(BARRED_CELLS),$(MEMORY_VIEWS) $(ECO)/design.json))
+# The patched copy is made from release 1.0's sources and the patches, so those are what the stamp hashes.
+$(eval $(call content_stamp,eco_synth,$(ECO_PATCHES) design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(MEMORY_VIEWS),$(FLAVOURS) $(BARRED_CELLS),$(MEMORY_VIEWS)))
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/gqr_top.v
 $(ECO_SYNTH)/gqr_top.v: $(STAMPS)/eco_synth.sha $(ECO)/design.json
