@@ -247,8 +247,8 @@ removed at a time.
        would drop a busy slot's flag on a stray with id 9, and the slot's own response would then be discarded.
      - Minor
      - Fixed in the text: the take clears only the flag of the slot that all five id bits name.
-     - ``+test=errors +stray``, which sends ids 8 to 31 while every slot has a request outstanding and then checks
-       every message written.
+     - ``+test=errors +stray``, which sends ids 8 to 31 in mid-traffic while misses are outstanding and checks every
+       message written, and the mutant that drops the id compare.
    * - DR-29
      - "High again two cycles after a stray" contradicted ``fill_rsp_ready`` low during the initialization after a
        core reset, and ``fill_rsp_ready`` during a memory test was not stated.
@@ -262,4 +262,5 @@ removed at a time.
      - Minor
      - Fixed in the text: the order against causes 1 to 6 is free, and near an error VALID may read 1 or 0 after a
        clear, with ``ERR_COUNT`` counting the error either way.
-     - ``+test=errors +stray``, whose checks accept either outcome there and require the count.
+     - ``+test=errors +stray``, which finds the core cycle in which a register access acts by sweeping a stray
+       around a read, then checks both sides of that cycle after a write, with the count.
