@@ -22,14 +22,36 @@ def strip_outputs(netlist, top, ports):
     netlist.write_text(text)
 
 
+def tie_latches(netlist, prefix):
+    """Replaces the named latches of a copy of the netlist by a constant 0 on their outputs. Lockup latches feed
+    only the next scan flop's SI, which scan_en held at 0 leaves unread, and the other design has no partner for them."""
+    text = netlist.read_text()
+    outputs = []
+
+    def drop(match):
+        outputs.append(re.search(r"\.Q\(([^)]+)\)", match.group(0)).group(1).strip())
+        return ""
+
+    text = re.sub(rf"^\s*DLL\w+ {re.escape(prefix)}\w* \(.*?\);\n", drop, text, flags=re.S | re.M)
+    if not outputs:
+        raise SystemExit(f"{netlist}: no latch named {prefix}*")
+    ties = "".join(f" assign {name} = 1'b0;\n" for name in outputs)
+    netlist.write_text(text.replace("endmodule", ties + "endmodule", 1))
+    return len(outputs)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Job file of the equivalence check between the RTL and a netlist.")
     parser.add_argument("--dir", required=True, type=pathlib.Path, help="real folder of the check; inputs lie in in/")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True, help="netlist, relative to --dir")
     parser.add_argument("--reference", required=True, help="reference of gatesyn ref, relative to --dir")
+    parser.add_argument("--netlist-reference", action="store_true",
+                        help="the reference is a synthesized netlist with the same register names: compare register "
+                             "by register, in mode strict")
+    parser.add_argument("--tie-latches", help="instance name prefix of lockup latches to take out of the netlist's copy")
     parser.add_argument("--stages", required=True, help="stages of the synthesis, relative to --dir")
-    parser.add_argument("--findings", required=True, help="findings of gatesyn ref, relative to --dir")
+    parser.add_argument("--findings", help="findings of gatesyn ref, relative to --dir")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", default=["clk", "reg_clk", "scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"])
     parser.add_argument("--held", nargs="+", default=["scan_en=0"])
@@ -40,24 +62,40 @@ def main():
 
     folder = arguments.dir.resolve()
     strip_outputs(folder / arguments.netlist, arguments.top, arguments.removed)
+    if arguments.tie_latches:
+        tied = tie_latches(folder / arguments.netlist, arguments.tie_latches)
+        print(f"{tied} latches {arguments.tie_latches}* taken out of {arguments.netlist}")
 
-    # an x of the reference that comes from text which leaves the value free may take any value
-    findings = (folder / arguments.findings).read_text().split()
-    free_values = {"x", "undriven", "full_case", "parallel_case"} & set(findings)
-    golden_x = "dont_care" if free_values else "free"
-
-    boxes = f"{arguments.reference}.boxes"
     held = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in arguments.held))
     libs = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in arguments.libs)
     clocks = ", ".join(f"'{clock}'" for clock in arguments.clocks)
-    lines = [
-        "input_paths:",
-        f"  - ['{arguments.reference}', '{boxes}']",
-        f"  - ['{arguments.netlist}', '{boxes}']",
+    if arguments.netlist_reference:
+        # two netlists of one synthesis script keep the register names, so registers pair one to one
+        strip_outputs(folder / arguments.reference, arguments.top, arguments.removed)
+        golden_x = "free"
+        lines = [
+            "input_paths:",
+            f"  - '{arguments.reference}'",
+            f"  - '{arguments.netlist}'",
+            "mode: strict",
+            "registers: paired",
+        ]
+    else:
+        # an x of the reference that comes from text which leaves the value free may take any value
+        findings = (folder / arguments.findings).read_text().split()
+        free_values = {"x", "undriven", "full_case", "parallel_case"} & set(findings)
+        golden_x = "dont_care" if free_values else "free"
+        boxes = f"{arguments.reference}.boxes"
+        lines = [
+            "input_paths:",
+            f"  - ['{arguments.reference}', '{boxes}']",
+            f"  - ['{arguments.netlist}', '{boxes}']",
+            "mode: replace",
+        ]
+    lines += [
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: [{libs}]",
-        "mode: replace",
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: [{clocks}]",
