@@ -75,20 +75,36 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ORFS_ECO) do-gds
 
-# equivalence of the ECO's final netlist with the patched RTL, scan held off and scan outputs left out; the
-# hints come from release 1.0's synthesis, whose cells the netlist keeps, and from the patched netlist's
+# Equivalence of the ECO's final netlist with the patched RTL as synthesized, register by register, with scan held
+# off, the scan outputs left out of both and the lockup latches taken out of the final netlist's copy. The patched
+# netlist is the one that the sign-off command's equiv check compares with, and its rtl check compares the final
+# netlist with the patched RTL.
 ECO_EQUIV_DIR = $(realpath $(ECO))/equivalence
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_RESULTS)/6_final.def
 	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
 	ODB_FILE=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQUIV_DIR)/in/final.v $(PNR_RUN) flow/write_netlist.tcl
-	$(REF_RUN) --top $(RTL_TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MEMORY_VIEWS)) $(addprefix -I ,$(RTL_INCLUDES)) \
-	    --remove-port scan_out --findings $(ECO_EQUIV_DIR)/in/ref.found -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL_FILES)
-	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
-	python3 $(EQUIV_JOB) --dir $(ECO_EQUIV_DIR) --top $(RTL_TOP) --netlist in/final.v --reference in/ref.v \
-	    --stages in/stages --findings in/ref.found --libs $(SLOW_LIBS) $(MEMORY_VIEWS) --threads $(THREADS) \
-	    --wall $(EQUIV_WALL_S)
+	cp $(ECO_SYNTH)/gqr_top.v $(ECO_EQUIV_DIR)/in/patched.v
+	cp -r $(ECO_SYNTH)/stages $(ECO_EQUIV_DIR)/in/stages
+	python3 $(EQUIV_JOB) --dir $(ECO_EQUIV_DIR) --top $(RTL_TOP) --netlist in/final.v --reference in/patched.v \
+	    --netlist-reference --tie-latches scan_lockup_ --stages in/stages --libs $(SLOW_LIBS) $(MEMORY_VIEWS) \
+	    --threads $(THREADS) --wall $(EQUIV_WALL_S)
 	cd $(ECO_EQUIV_DIR) && $(EQUIV_RUN) job.yaml
+
+# The same proof must fail on a final netlist whose held-response gate is an AND in place of the OR.
+.PHONY: eco-equivalence-fault
+eco-equivalence-fault: $(ECO_RESULTS)/6_final.def
+	rm -rf $(ECO_EQUIV_DIR)_fault && mkdir -p $(ECO_EQUIV_DIR)_fault/in
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQUIV_DIR)_fault/in/final.v $(PNR_RUN) flow/write_netlist.tcl
+	sed -i 's/^ OR2x2_ASAP7_75t_R \\u_miss_tracker.u_fetch_slots.eco_response_held / AND2x2_ASAP7_75t_R \\u_miss_tracker.u_fetch_slots.eco_response_held /' \
+	    $(ECO_EQUIV_DIR)_fault/in/final.v
+	grep -q '^ AND2x2_ASAP7_75t_R .u_miss_tracker.u_fetch_slots.eco_response_held ' $(ECO_EQUIV_DIR)_fault/in/final.v
+	cp $(ECO_SYNTH)/gqr_top.v $(ECO_EQUIV_DIR)_fault/in/patched.v
+	cp -r $(ECO_SYNTH)/stages $(ECO_EQUIV_DIR)_fault/in/stages
+	python3 $(EQUIV_JOB) --dir $(ECO_EQUIV_DIR)_fault --top $(RTL_TOP) --netlist in/final.v --reference in/patched.v \
+	    --netlist-reference --tie-latches scan_lockup_ --stages in/stages --libs $(SLOW_LIBS) $(MEMORY_VIEWS) \
+	    --threads $(THREADS) --wall $(EQUIV_WALL_S)
+	cd $(ECO_EQUIV_DIR)_fault && { $(EQUIV_RUN) job.yaml; test $$? -eq 1; }
 
 # the chains as the ECO's final netlist has them, for the shift simulation, the hand-off and the integration notes
 ECO_CHAINS := $(ECO)/scan_chains.json
