@@ -6,9 +6,15 @@ I/O root-complex group. Each copy has a core clock, a register clock, two resets
 a scan interface for the chip's test controller. The Interface chapter gives the behaviour at every port and the
 register map, and the Specification chapter gives the design behind them.
 
-The figures in this chapter come from the final layout that the flow of commit ``c89b9ba`` builds from the RTL of
+The current release is release 1.1: release 1.0's routed layout with one functional ECO, which discards fill
+responses outside the protocol and logs them with cause 8 (Interface, section "Fill port"). The ECO keeps release
+1.0's outline, ports, pins, pin order and the place and size of every one of its cells. It adds 16 scan flops and
+the gates of the changed logic, removes the old gates of that logic, and reroutes the nets that it touches. The
+test controller section below, the known limits and the hand-off views describe release 1.1. The other figures in
+this chapter come from release 1.0's final layout, which the flow of commit ``c89b9ba`` builds from the RTL of
 commit ``b9d7a8e``. Each table of figures names the run record that they come from, and most come from "Sign-off of
-the final layout". Coordinates are in micrometres from the die's lower-left corner.
+the final layout". Release 1.1's slacks, power and drop are given beside release 1.0's in the run record "ECO of
+release 1.1". Coordinates are in micrometres from the die's lower-left corner.
 
 Outline
 -------
@@ -969,6 +975,10 @@ The block does not do, or does not guarantee, the following, and the chip's logi
 
 Hand-off
 --------
+
+``make eco-handoff`` writes the views of release 1.1 to ``build/eco/handoff/``, and ``make eco-handoff-check``
+reads them back. ``make handoff`` and ``make handoff-check`` do the same for release 1.0's layout in
+``build/handoff/``. The rest of this section holds for both.
 
 ``make handoff`` writes every view but the IR maps to ``build/handoff/`` from the final database, and
 ``make handoff-check`` reads each one back in the router and the timer (run record "Hand-off views of the final layout"). The timing

@@ -149,3 +149,9 @@ signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_CHAINS)
 	wait $$side || { status=1; tail -20 $(ECO)/signoff_side.log; }; \
 	for check in eco-targets eco-handoff eco-handoff-check; do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# the test command's part for release 1.1: the sign-off command on lock, design, bench, mutants and coverage of
+# the patched sources
+.PHONY: eco-test
+eco-test: $(ECO)/design.json
+	signoff run signoff/gqr_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/gqr_eco_test
