@@ -1656,6 +1656,11 @@ list that synthesis writes with the netlist, and the area is that of each cell's
 at their LEF outlines, 6,209.4 um2 in all. Synthesis's own total of 18,451.6 um2 takes 6,037.1 um2 for them from
 their Liberty views and agrees on the standard cells.
 
+Release 1.1 is release 1.0's layout with an ECO, so these tables hold for it but for the logic of the change. Its
+patched RTL synthesizes to 81,404 cells with 20,017 registers, but that netlist is only the source of the ECO's
+cones: the ECO adds 399 cells to release 1.0's layout, 16 flops among them, and removes 237, and the sign-off size
+check counts 81,194 cells without buffers and ties (run record "ECO of release 1.1").
+
 .. list-table:: Cells by unit
    :header-rows: 1
 

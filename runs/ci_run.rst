@@ -93,3 +93,12 @@ A seventh run, on a fresh clone of commit ``52c8558`` (the sign-off record) with
 threads, on the faster machine of the release run of ``07d716d`` and with no other run on it, passed in 9 min 35 s:
 design, bench, coverage and mutants (mutants 148 s), both halves of the reset check, and the early check's placement,
 exceptions, constrained and sdc (346 s). The lock check read not applicable, as it does in a clone that stands alone.
+
+Run with release 1.1
+--------------------
+
+An eighth run, on a fresh clone of commit ``992b784`` (the ECO of release 1.1, whose test command also runs the
+sign-off command on the patched sources) with an empty home folder and twelve threads, passed in 15 min 38 s while
+the release run of release 1.1 ran its single-threaded constraint audits on the same machine. Both configurations
+passed design, bench, coverage and mutants, the reference model's 51 tests and the four-state reset check passed,
+and the early check on the placed design passed.

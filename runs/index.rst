@@ -109,6 +109,33 @@ rests on typical-only views, so every slack that passes through a memory is an e
      - not read in this run (same flow and layout figures as the row above)
      - sign-off DRC and routing passed, 0 router violations
      - 15,366
+   * - First ECO of release 1.1, the check at the port (record "ECO of release 1.1")
+     - release 1.0's final database with the cones of the patched netlist
+     - routed ECO, router pass only
+     - -750.4 (own)
+     - -14,857.2
+     - +9.7 (own), 1,533 hold buffers added
+     - not read
+     - not read
+     - not read
+   * - ECO with the check behind the response register, before the fix of ``error_sid`` and ``error_ssid``
+     - the same, the second form of the patch
+     - routed ECO, GDS; sign-off equiv found 36 registers differing
+     - +34.4 (own)
+     - 0
+     - +8.7 (own)
+     - not read
+     - not read
+     - not read
+   * - Release run of release 1.1, commit ``8471b22``
+     - release 1.0's layout with the ECO, 399 cells added and 237 removed
+     - GDS and two whole sign-off runs of ``signoff/gqr_eco.toml``, functional and shift workloads, each ``SIGNOFF PASS`` (29 checks)
+     - +33.2 (sign-off)
+     - 0
+     - +7.8 at FF (sign-off)
+     - not read
+     - sign-off DRC and routing passed
+     - not read
 
 The records of checks and measurements that built no new layout:
 
@@ -132,7 +159,9 @@ The records of checks and measurements that built no new layout:
    * - Hand-off views of the final layout
      - The views for chip integration, how each was read back, and the cause of the GDS byte difference
 
-The sign-off command writes ``runs/signoff.csv`` (the figures of the functional whole run of the release run of
-``07d716d``, ``--record``) and, in the same run, the figures of the shift whole run, which ``make signoff`` moves to
-``build/signoff/gqr_shift/signoff.csv``; ``runs/signoff_shift.csv`` is a copy of that file from the release run. The IR maps ``runs/ir_*.png`` are drawn by ``make ir-maps`` (``scripts/ir_map.py``) and the
+``runs/signoff.csv`` holds the figures of the functional whole run of release 1.1's release run (commit
+``8471b22``, ``make signoff-eco``, ``--record``) and ``runs/signoff_shift.csv`` those of its shift whole run, which
+``make signoff-eco`` moves beside that run's report. Release 1.0's records, from the release run of ``07d716d``, are
+kept as ``runs/signoff_release_1_0.csv`` and ``runs/signoff_shift_release_1_0.csv``; ``make signoff`` writes the
+first of them again. The layout picture shows release 1.1's final layout. The IR maps ``runs/ir_*.png`` are drawn by ``make ir-maps`` (``scripts/ir_map.py``) and the
 layout picture ``runs/layout.png`` by ``make picture`` (``scripts/layout_picture.py``).

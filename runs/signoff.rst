@@ -9,6 +9,9 @@ the reset check beside them, and then ``make targets`` and ``make ir-maps``. Bef
 and the shift workload's power and IR checks alone. Memory timing rests on typical-only views, so every slack, power
 figure and drop through a memory is an estimate.
 
+Release 1.1's release run (commit ``8471b22``, ``make signoff-eco``) is recorded in "ECO of release 1.1"; the
+runs below are release 1.0's.
+
 Release run of commit 07d716d
 -----------------------------
 

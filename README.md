@@ -15,57 +15,66 @@ DEF with `scripts/layout_picture.py`.
 
 ## Status
 
-The block is **signed off**. `make signoff THREADS=12` on a clean checkout of commit `07d716d`, with an empty build
-folder, built the layout from the RTL and gave `SIGNOFF PASS` for `gqr` in a whole run with the functional workload
-and in a whole run with the shift workload (28 checks passed in each, none pending). The scan shift simulation
-through every chain, the four-state reset check and the target script passed on that layout. This is the release
-run of the run record [runs/signoff.rst](runs/signoff.rst), "Release run of commit 07d716d"; `runs/signoff.csv` is
-its functional run's record and `runs/signoff_shift.csv` its shift run's. A run with `--release` on the same build
-then gave `SIGNOFF PASS` too (29 checks, the record check among them). The earlier runs are in the same record
-and in [runs/routed_flow.rst](runs/routed_flow.rst).
+The current release is **release 1.1**: release 1.0 with one functional ECO, which discards fill responses outside
+the protocol and logs them with cause 8 (Interface, section "Fill port"). It is **signed off**. `make signoff-eco
+THREADS=12` on a clean checkout of commit `8471b22`, with an empty build folder, built release 1.0's layout, applied
+the ECO to its routed database and gave `SIGNOFF PASS` for `gqr` with `signoff/gqr_eco.toml` in a whole run with the
+functional workload (29 checks passed, the frozen check and the ECO's own goals among them) and in a whole run with
+the shift workload (29 passed), which was run again alone on the same build after the first one was killed for
+memory by other runs beside it. The
+scan shift simulation through every chain, the four-state reset check, the target script (41 of 41), and the hand-off
+views with their read-back (49 of 49) passed on that layout. The record is [runs/eco_release_1_1.rst](runs/eco_release_1_1.rst);
+`runs/signoff.csv` is its functional run's record and `runs/signoff_shift.csv` its shift run's.
+
+Release 1.0 is still built and signed off as before: `make` and `make signoff` build it from the frozen RTL and
+flow, and a build of commit `d1a1e5a` gave the same DEF and netlist, byte for byte, as a build of `48ac2b5`. Its
+release run is in [runs/signoff.rst](runs/signoff.rst), "Release run of commit 07d716d", and its records are kept as
+`runs/signoff_release_1_0.csv` and `runs/signoff_shift_release_1_0.csv`.
 
 ## Targets and results
 
-Figures are from the release run of commit `07d716d`: the RTL of commit `b9d7a8e` and the final layout that the flow
-of commit `c89b9ba` builds from it, on a clean checkout with an empty build folder. Sign-off figures come from that
-run's two whole sign-off runs, "own" figures from the project's scripts in the same run (`make targets`,
-`make scan-sim`). Bench figures are the sign-off command's bench and goals checks. The memories have typical views
-only, so slack, power and drop through them are estimates.
+Figures are release 1.1's, from the release run of commit `8471b22` (`make signoff-eco`), with release 1.0's from
+the release run of commit `07d716d` beside them where the ECO moved them. Sign-off figures come from the two whole
+sign-off runs, "own" figures from the project's scripts in the same run (`make eco-targets`, `make eco-scan-sim`).
+The memories have typical views only, so slack, power and drop through them are estimates.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Hit throughput, both ports | at least 1.0 message a cycle | 1.0 | bench `+test=workload` |
-| Hit latency, acceptance to write address | at most 12 cycles | 11 | bench `+test=workload` |
-| Cells | 80,815 planned (specification, "Cells and flops"), at most 96,000 synthesized (the specification's limit) | 80,815 synthesized (80,612 without buffers and ties); 98,532 placed without fill | sign-off size check; `make targets` |
-| Die area | at most 40,869 um2 (locked goal) | 40,868 um2, die 231.444 x 176.58 um | sign-off goals |
-| Utilization, aspect | 56%, at most 1.4:1 | 55.6% with macros, die 1.31:1 | `make targets` |
-| Setup, func | met at SS with 5% OCV | +35.3 ps at SS, +163.6 ps at TT, +224.4 ps at FF | sign-off slack, both whole runs |
-| Setup, shift and capture | met at SS | shift +1,556.9 / +1,848.0 / +1,994.3 ps, capture +4,414.0 / +4,582.7 / +4,675.1 ps at SS / TT / FF | sign-off slack, both whole runs |
-| Hold, every mode | met at SS, TT and FF | +20.4 ps at SS, +16.0 ps at TT, +7.8 ps at FF in each of func, shift and capture | sign-off slack, both whole runs |
-| SLVT share | at most 35% of instances | 4.0% | `make targets` |
-| Hold buffers, both modes | under 8% of cell area | 2.25% (1.18% func, 1.07% shift) | `make targets` |
-| Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.77% (5.40 mV), VSS 0.75% (5.25 mV) at 44.6 mW | sign-off whole run, functional workload |
-| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.13% (0.90 mV), VSS 0.13% (0.94 mV) at 13.6 mW | sign-off whole run, shift workload |
-| Chains | 16, lengths within 2% | 16 of 1,250 and 1,251 flops, 4 lockup latches | `make targets`, `make scan-sim` |
-| Shift groups | 20% to 30% of the flops each | 23.6%, 25.4%, 26.4%, 24.6% | `make targets` |
-| Clock skew at the registers, per group | no limit set (50 ps reported) | 22.9 to 36.3 ps at SS, 15.5 to 26.6 ps at FF | `make targets` |
-| Clock insertion, per group | no limit set | 326 to 328 ps mean at SS, 191 to 197 ps at FF | `make targets` |
-| Coverage | 90% of lines and branches | 100% lines, 99.57% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor proved equivalent (`make mutant-proof`) | sign-off mutants |
-| Memory BIST on the final netlist | passes | passes with every bench run | sign-off gatesim |
-| Hand-off views | load in the router and the timer, port budgets within a few ps | 49 of 49 checks; models within 0.99 ps at SS | `make handoff-check` on the same layout, built from `c89b9ba` (run record "Hand-off views of the final layout") |
+| Target | Limit | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Hit throughput, both ports | at least 1.0 message a cycle | 1.0 | 1.0 | bench `+test=workload` |
+| Hit latency, acceptance to write address | at most 12 cycles | 11 | 11 | bench `+test=workload` |
+| Cells | at most 96,000 synthesized (the specification's limit) | 81,194 in the size check (81,404 synthesized from the patched RTL); 98,694 placed without fill | 80,612 in the size check; 98,532 placed | sign-off size check; `make eco-targets` |
+| ECO changes | the ECO's goals | 399 cells added, 237 removed, 0 moved, 0 resized, 1,032 nets rerouted | | sign-off frozen and goals |
+| Die area | at most 40,869 um2 (locked goal) | 40,868 um2, die 231.444 x 176.58 um, unchanged | 40,868 um2 | sign-off goals |
+| Utilization, aspect | 56%, at most 1.4:1 | 55.7% with macros, die 1.31:1 | 55.6% | `make eco-targets` |
+| Setup, func | met at SS with 5% OCV | +33.2 ps at SS, +163.6 ps at TT, +225.4 ps at FF | +35.3, +163.6, +224.4 ps | sign-off slack |
+| Setup, shift and capture | met at SS | shift +1,553.7 / +1,845.8 / +1,994.1 ps; capture +4,413.2 / +4,582.2 / +4,674.7 ps at SS / TT / FF | shift +1,556.9 / +1,848.0 / +1,994.3, capture +4,414.0 / +4,582.7 / +4,675.1 ps | sign-off slack |
+| Hold, every mode | met at SS, TT and FF | +20.4 ps at SS, +16.0 ps at TT, +7.8 ps at FF in each mode | the same | sign-off slack |
+| SLVT share | at most 35% of instances | 4.1% (4,004 of 98,694) | 4.0% | `make eco-targets` |
+| Hold buffers, both modes | under 8% of cell area | 2.25% (1.18% func, 1.07% shift) | 2.25% | `make eco-targets` |
+| Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.77% (5.40 mV), VSS 0.75% (5.25 mV) at 44.63 mW | the same at 44.59 mW | sign-off, functional workload |
+| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.13% (0.90 mV), VSS 0.13% (0.94 mV) at 13.61 mW | VDD 0.13%, VSS 0.13% at 13.57 mW | sign-off, shift workload |
+| Chains | 16, lengths within 2% | 16 of 1,250 to 1,259 flops (20,017 scan flops), 4 lockup latches | 1,250 and 1,251 (20,001) | `make eco-targets`, `make eco-scan-sim` |
+| Shift groups | 20% to 30% of the flops each | 23.6%, 25.3%, 26.5%, 24.6% | 23.6%, 25.4%, 26.4%, 24.6% | `make eco-targets` |
+| Clock skew at the registers, per group | no limit set (50 ps reported) | 21.9 to 36.3 ps at SS, 15.6 to 26.6 ps at FF | 22.9 to 36.3, 15.5 to 26.6 ps | `make eco-targets` |
+| Coverage | 90% of lines and branches | 100% lines, 99.57% branches | the same | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the 14 mutants of the patched logic are killed (`eco/run_mutants.sh`) | 29 of 30, 20 of 20 | sign-off mutants |
+| Equivalence | equal to the patched RTL | equiv and rtl 20,020 of 20,020 registers; `make eco-equivalence` equivalent | | sign-off, project proof |
+| Hand-off views | load in the router and the timer, port budgets within a few ps | 49 of 49 checks; models within 0.99 ps at SS | 49 of 49 | `make eco-handoff-check` in the release run |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the RTL of commit `b9d7a8e` with the layout that the flow of commit `c89b9ba` builds from it. It is
-signed off by the release run of commit `07d716d` (see Status). It contains:
+Release 1.0 is the RTL of commit `b9d7a8e` with the layout that the flow of commit `c89b9ba` builds from it, signed
+off by the release run of commit `07d716d`. Release 1.1 is release 1.0's routed database with the ECO in `eco/`:
+the RTL and testbench patches that `make eco-src` applies to a copy, the cones of the changed registers taken from
+the patched RTL's synthesis (`eco/cones.py`), the edits of the database (`eco/stray_response.tcl`) and the router
+pass. The ECO keeps release 1.0's outline, ports, pins, pin order and the place and size of every one of its cells;
+it adds 399 cells, 16 scan flops among them, and removes 237 gates of the old logic. Both releases contain:
 
-- the RTL of every unit, frozen at `b9d7a8e`, with the self-checking testbench, the reference model and the two
-  order models;
+- the RTL of every unit with the self-checking testbench, the reference model and the two order models;
 - the constraints of the `func`, `shift` and `capture` modes;
 - the flow from synthesis to the GDS, which builds the same DEF and netlist byte for byte on every run;
-- the hand-off views that `make handoff` writes (GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF, an SDC for each
-  mode, the chain description) and their read-back (`make handoff-check`);
+- the hand-off views (`make handoff` for release 1.0, `make eco-handoff` for release 1.1: GDS, LEF, Liberty at SS,
+  FF and TT, netlists, SPEF, an SDC for each mode, the chain description) and their read-back;
 - the integration notes in [doc/integration.rst](doc/integration.rst), with the IR maps of both workloads.
 
 The outline is a die of 231.444 x 176.58 um (40,868 um2) with the core 2.16 um inside it on every side. The modes
@@ -78,25 +87,28 @@ Before taking the block, a user should know:
   it are estimates (the integration notes, "Memory views and estimates").
 - The hand-off GDS differs from another build of the same database in its date stamps only (run record "Hand-off
   views of the final layout").
-- A fill response with an id of `MISS_ENTRIES` or more is outside the protocol; the block then acts on the slot of
-  the id's low bits (the integration notes, "Known limits").
+- In release 1.1 an unexpected fill response takes one turn of the fill port (two cycles), like a used response, so
+  the port is not free of it in the cycle after it, and a response whose id names a slot with a request outstanding
+  is used whatever request it answers (the integration notes, "Known limits"). In release 1.0 a fill response with
+  an id of `MISS_ENTRIES` or more, or to a slot with no request outstanding, is acted on.
+- The specification, the interface and the integration notes describe release 1.1; the IR maps and the figures of
+  the integration notes other than those it names are release 1.0's (run record "ECO of release 1.1").
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the two order models (`make model`), the RTL of every
-unit at full size, the self-checking testbench with coverage and mutants in CI, the reference model, the constraints
-of the three modes, the flow from synthesis to the GDS, the hand-off views with their read-back, the integration notes
-and the IR maps. The rtl check, open before, passes since the fetch slots read every per-slot array through an
-in-range index (run record "RTL check of the fetch slots"). The planned size is now the synthesized count, with the
-miss tracker's structures given (specification, "Cells and flops"). The three surviving mutants are answered by two
-new bench checks and one equivalence proof (run record "Coverage and mutants"). The layout picture shows the units,
-and the specification's section "Floorplan against the data flow" gives what placement costs the worst paths. CI
-passes (run record "The whole CI run": 9 min 35 s on a fresh clone of `52c8558`).
+Closed: the specification and interface, the review table with the two reviews of the release 1.1 change (DR-18 to
+DR-30), the two order models (`make model`), the RTL of every unit at full size, the self-checking testbench with
+coverage and mutants in CI for both releases, the reference model, the constraints of the three modes, the flow
+from synthesis to the GDS, the ECO with its own sign-off configuration, the equivalence proof of the ECO's netlist
+(`make eco-equivalence`), the hand-off views with their read-back, the integration notes and the IR maps. The
+warning classes of synthesis and the router are recorded with count and reason in the tools' log excerpts
+(`make log-classes`). CI passes (run record "The whole CI run": 15 min 38 s on a fresh clone of `992b784`).
 
-Open: nothing is listed in `signoff/pending`.
-
-Not run in the release run: the hand-off views and their read-back (`make handoff`, `make handoff-check`), which are
-not part of `make signoff`. They passed 49 of 49 on the same layout built from `c89b9ba` in an earlier session.
+Open: nothing is listed in `signoff/pending`. The change request asked that the fill port never stall on a stray
+response; the ECO that kept the port ready missed setup by up to 437 ps, so a stray takes one port turn, as stated
+above (design review DR-27). An equivalence proof of the ECO's netlist against the patched RTL itself, in the mode
+that release 1.0's proof uses, ended without an answer; the proof against the patched RTL's synthesized netlist
+passes, and the sign-off command's rtl check compares with the RTL.
 
 ## Using it
 
@@ -106,9 +118,12 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, the reference model's tests, the four-state reset check, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
+| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage for release 1.0 and for release 1.1's patched sources, the reference model's tests, the four-state reset check, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
 | `make` | The flow from synthesis to the GDS into `build/` |
-| `make signoff` | The flow, a whole sign-off run with the functional workload and then one with the shift workload (each `--record`), the scan shift simulation, the reset check, the target script and the IR maps (outside CI; 2 h 3 min at 12 threads in the release run) |
+| `make signoff` | Release 1.0: the flow, a whole sign-off run with the functional workload and then one with the shift workload (each `--record`), the scan shift simulation, the reset check, the target script and the IR maps (outside CI; 2 h 3 min at 12 threads in its release run) |
+| `make signoff-eco` | Release 1.1: release 1.0's flow to its final database, the ECO, the two whole sign-off runs of `signoff/gqr_eco.toml` (each `--record`), the scan shift simulation, the reset check, the target script and the hand-off views with their read-back, all on the ECO's layout (outside CI; the flow and the ECO take about 20 min at 12 threads, each whole run about an hour) |
+| `make eco-gds` | Release 1.1's layout in `build/eco/` (`make eco-src`, `eco-synth`, `eco-layout` and `eco-final` are its steps) |
+| `make eco-equivalence` | The ECO's final netlist proved equal to the patched RTL's synthesized netlist; `make eco-equivalence-fault` shows the proof failing on a changed gate |
 | `make handoff` | The views for chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, FF and TT, netlists with and without physical cells, SPEF, the SDC of each mode, the chain description and notes |
 | `make handoff-check` | Reads every hand-off view back in the router and the timer, compares the models' port timing with the final database, and shifts every chain as the description gives it |
 | `make final-timing` | Setup and hold of each mode at both corners on the final database |
