@@ -74,7 +74,7 @@ Release 1.0's final database reads +37.0 ps of setup and +8.7 ps of hold there.
    * - Final ECO
      - -154.2
      - +34.6, hold +8.7
-     - equiv and rtl pass (20,020 registers), ``eqcheck`` proof passes. This is the layout of the release run.
+     - equiv and rtl pass (20,020 registers), the project's equivalence proof passes. This is the layout of the release run.
 
 The first form of the change kept ``fill_rsp_ready`` high for a stray response. The form that met timing takes a
 stray into the response register and drops it in the next cycle, so a stray takes one turn of the port, two cycles,
