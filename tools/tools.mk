@@ -30,11 +30,10 @@ SIM_CHECK = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -nospecif
 
 # ECO on the routed database, with the router's own mending and repair of routed timing
 ECO_SCRIPT := tools/eco.tcl
-ECO_SCRIPT_STRAY := tools/eco_stray.tcl
 
 # Warning classes of a build's synthesis log and the router's stage logs against those of release 1.0
 # (log_excerpts.rst); a class that the baseline lacks, a missing or empty log, or a warning line without a
-# class fails. LOG_BUILD=build/eco checks the ECO's build, with LOG_STAGES set to the stages that it ran.
+# class fails. LOG_BUILD names another build.
 LOG_BUILD ?= build
 LOG_SYNTH ?= $(LOG_BUILD)/synth/synth.log
 LOG_FLOW ?= $(LOG_BUILD)/flow/logs/asap7/gqr/base
