@@ -277,11 +277,8 @@ xcheck: $(SYNTH_DIR)/gqr_top.v
 # order models, outside CI
 include model/murphi/Makefile.inc
 
-# release 1.1, the ECO on release 1.0's routed database
-include eco/eco.mk
-
-# the test command: the sign-off command on lock, design, bench, mutants and coverage of release 1.0 and of release
-# 1.1, the reference model, the four-state reset check, and the flow through placement with its checks
+# the test command: the sign-off command on lock, design, bench, mutants and coverage, the reference model, the
+# four-state reset check, and the flow through placement with its checks
 PYTHON ?= python3
 .PHONY: test ci picture
 test:
@@ -289,7 +286,6 @@ test:
 	$(PYTHON) -m pytest -q model
 
 ci: test
-	$(MAKE) eco-test
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
 
@@ -331,21 +327,17 @@ ir-maps:
 	done
 
 # sign-off: the whole flow, the whole sign-off run with the functional workload and again with the shift workload,
-# and the project's own checks; outside CI, about four and a half hours
-# The two whole runs go one after the other (each holds about 30 GB at its peak). Both record their figures
-# (--record writes runs/signoff.csv); the functional workload's file becomes runs/signoff_release_1_0.csv and
-# the shift workload's is moved beside its report, while runs/signoff.csv keeps the record of release 1.1, the
-# current release. The chain shift and the reset check run beside the first run; the target script and the IR
-# maps need both runs' results.
+# and the project's own checks; outside CI
+# The two whole runs go one after the other and nothing heavy runs beside them (each holds about 30 GB at its
+# peak). Both record their figures (--record writes runs/signoff.csv): the functional workload's record stays as
+# runs/signoff.csv and the shift workload's becomes runs/signoff_shift.csv. The chain shift and the reset check run
+# after them; the target script, the IR maps and the hand-off views need both runs' results.
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	cp runs/signoff.csv build/signoff_current.csv; \
-	{ $(MAKE) scan-sim && $(MAKE) xcheck; } > build/signoff_side.log 2>&1 & side=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record -v || status=1; \
-	cp runs/signoff.csv build/signoff/gqr/signoff.csv; cp runs/signoff.csv runs/signoff_release_1_0.csv; \
+	cp runs/signoff.csv build/signoff/gqr/signoff.csv; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D workload=shift --record --out build/signoff/gqr_shift -v || status=1; \
-	mv runs/signoff.csv build/signoff/gqr_shift/signoff.csv; cp build/signoff_current.csv runs/signoff.csv; \
-	wait $$side || { status=1; tail -20 build/signoff_side.log; }; \
-	for check in targets ir-maps; do $(MAKE) $$check || status=1; done; \
+	mv runs/signoff.csv runs/signoff_shift.csv; cp build/signoff/gqr/signoff.csv runs/signoff.csv; \
+	for check in scan-sim xcheck targets ir-maps handoff handoff-check; do $(MAKE) $$check || status=1; done; \
 	exit $$status

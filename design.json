@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=miss",
-      "+test=errors",
+      "+test=errors +stray",
       "+test=resets",
       "+test=spacing",
       "+test=backpressure",

@@ -976,9 +976,9 @@ The block does not do, or does not guarantee, the following, and the chip's logi
 Hand-off
 --------
 
-``make eco-handoff`` writes the views of release 1.1 to ``build/eco/handoff/``, and ``make eco-handoff-check``
-reads them back. ``make handoff`` and ``make handoff-check`` do the same for release 1.0's layout in
-``build/handoff/``. The rest of this section holds for both.
+The views of release 1.1 come from its release commit (``make eco-handoff`` and ``make eco-handoff-check`` at
+``8471b22``); on main, ``make handoff`` and ``make handoff-check`` write and read back the views of the layout that
+main builds. The rest of this section holds for both.
 
 ``make handoff`` writes every view but the IR maps to ``build/handoff/`` from the final database, and
 ``make handoff-check`` reads each one back in the router and the timer (run record "Hand-off views of the final layout"). The timing

@@ -85,6 +85,8 @@ module gqr_fetch_slots #(
   input  logic                   fill_rsp_err,
   input  logic [47:4]            st_base,
   output logic                   fetch_issued,
+  output logic                   fill_stray,
+  output logic [4:0]             fill_stray_id,
 
   output logic                   idle
 );
@@ -357,6 +359,8 @@ module gqr_fetch_slots #(
 
   // fill responses, one held at a time
   logic                   response_valid;
+  logic                   response_known;
+  logic                   response_held;
   logic [WALKER_BITS-1:0] response_walker;
   logic                   response_error;
   logic [255:0]           response_line;
@@ -402,15 +406,39 @@ module gqr_fetch_slots #(
 
   // Wait while stage 6 or a stage-2 result writes walkers, so that no walker merges onto a fetch in the cycle
   // in which that fetch's result is handed to the walkers merged on it.
-  assign go3 = response_valid && !take6 && !s2_result_valid && !result_valid && !(response_install && install_valid)
+  assign go3 = response_held && !take6 && !s2_result_valid && !result_valid && !(response_install && install_valid)
                && (response_st || response_s2 || response_cd);
-  assign consume3 = go3 || (response_valid && !(response_st || response_s2 || response_cd));
+  assign consume3 = go3 || (response_held && !(response_st || response_s2 || response_cd));
 
   for (genvar w = 0; w < N; w++) begin : g_target3
     assign target3[w] = (response_walker == WALKER_BITS'(w))
                         || (response_st && phase[w] == ST_MERGED && source[w] == response_walker)
                         || (response_s2 && phase[w] == S2_MERGED && source[w] == response_walker);
   end
+
+  // fetch slots whose request has gone out on the fill port and whose response has not been taken
+  logic [N-1:0] outstanding;
+
+  // Every response taken clears the flag of the slot its id names, which for an unexpected one is clear already.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding <= '0;
+    end else begin
+      for (int w = 0; w < N; w++) begin
+        if (fetch_issued && fill_req_id == 5'(w)) begin
+          outstanding[w] <= 1'b1;
+        end else if (fill_rsp_valid && fill_rsp_ready && fill_rsp_id == 5'(w)) begin
+          outstanding[w] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A response whose id names no slot with an outstanding request is held for one cycle as unknown and then
+  // dropped: the rest of the miss path sees only known responses.
+  assign response_held = response_valid && response_known;
+  assign fill_stray = response_valid && !response_known;
+  assign fill_stray_id = response_walker;
 
   // the fill port opens one cycle after axi_bready, when the whole core is initialized
   logic initialized_last;
@@ -422,8 +450,8 @@ module gqr_fetch_slots #(
       initialized_last <= 1'b0;
     end else begin
       initialized_last <= initialized;
-      response_valid <= (response_valid && !consume3) || (fill_rsp_valid && fill_rsp_ready);
-      fill_rsp_ready <= initialized_last && !((response_valid && !consume3) || (fill_rsp_valid && fill_rsp_ready));
+      response_valid <= (response_held && !consume3) || (fill_rsp_valid && fill_rsp_ready);
+      fill_rsp_ready <= initialized_last && !((response_held && !consume3) || (fill_rsp_valid && fill_rsp_ready));
     end
   end
 
@@ -431,6 +459,7 @@ module gqr_fetch_slots #(
   always_ff @(posedge clk) begin
     if (fill_rsp_ready) begin
       response_walker <= WALKER_BITS'(fill_rsp_id);
+      response_known <= fill_rsp_id < 5'(N) && outstanding[slot(WALKER_BITS'(fill_rsp_id))];
       response_error <= fill_rsp_err;
       response_line <= fill_rsp_data;
     end
@@ -953,7 +982,7 @@ module gqr_fetch_slots #(
   assign info_has_st = has_st[slot(info_walker)];
   assign info_vmid = vmid[slot(info_walker)];
 
-  assign idle = !(|busy) && !response_valid && !install_valid && !fill_req_valid && !probe_valid && !s2_op_valid
+  assign idle = !(|busy) && !response_held && !install_valid && !fill_req_valid && !probe_valid && !s2_op_valid
                 && !complete_valid && !stage_valid && !sum_valid && !lookup_valid && !result_valid;
 
 endmodule

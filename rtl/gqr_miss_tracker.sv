@@ -92,6 +92,8 @@ module gqr_miss_tracker #(
   input  logic         fill_rsp_err,
   input  logic [47:4]  st_base,
   output logic         fetch_issued,
+  output logic         fill_stray,
+  output logic [4:0]   fill_stray_id,
 
   input  logic         ingress_idle,
   output logic         front_idle
@@ -215,6 +217,8 @@ module gqr_miss_tracker #(
     .fill_rsp_err     (fill_rsp_err),
     .st_base          (st_base),
     .fetch_issued     (fetch_issued),
+    .fill_stray       (fill_stray),
+    .fill_stray_id    (fill_stray_id),
     .idle             (walkers_idle)
   );
 

@@ -61,7 +61,9 @@ module gqr_reg_core #(
   input  logic [19:0]  queue_error_ssid,
   input  logic         response_valid,
   input  logic         response_error,
-  input  logic [5:0]   response_queue
+  input  logic [5:0]   response_queue,
+  input  logic         fill_stray,
+  input  logic [4:0]   fill_stray_id
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4751_5201;
@@ -114,7 +116,7 @@ module gqr_reg_core #(
   // registers
   logic        error_valid;
   logic        error_lost;
-  logic [2:0]  error_cause;
+  logic [3:0]  error_cause;
   logic [5:0]  error_queue;
   logic [15:0] error_sid;
   logic [19:0] error_ssid;
@@ -145,14 +147,16 @@ module gqr_reg_core #(
   logic        event_response;
   logic        event_response_error;
   logic [5:0]  event_response_queue;
+  logic        event_stray;
+  logic [4:0]  event_stray_id;
 
   // error log inputs
   logic        error_clear;
   logic        error_open;
   logic        error_any;
   logic        error_many;
-  logic [1:0]  error_number;
-  logic [2:0]  error_new_cause;
+  logic [2:0]  error_number;
+  logic [3:0]  error_new_cause;
   logic [5:0]  error_new_queue;
   logic [15:0] error_new_sid;
   logic [19:0] error_new_ssid;
@@ -178,7 +182,7 @@ module gqr_reg_core #(
       WORD_ST_BASE_HI: direct_rdata = {16'd0, st_base[47:32]};
       WORD_INV: direct_rdata = {inv_sid, 14'd0, inv_kind};
       WORD_INV_SSID: direct_rdata = {12'd0, inv_ssid};
-      WORD_ERR_LOG0: direct_rdata = {error_sid, 2'd0, error_queue, 1'd0, error_cause, 2'd0, error_lost, error_valid};
+      WORD_ERR_LOG0: direct_rdata = {error_sid, 2'd0, error_queue, error_cause, 2'd0, error_lost, error_valid};
       WORD_ERR_LOG1: direct_rdata = {12'd0, error_ssid};
       WORD_ERR_COUNT: direct_rdata = {16'd0, error_count};
       WORD_MSG_COUNT: direct_rdata = msg_count;
@@ -353,6 +357,7 @@ module gqr_reg_core #(
       event_queue_error <= 1'b0;
       event_response <= 1'b0;
       event_response_error <= 1'b0;
+      event_stray <= 1'b0;
     end else begin
       event_accepted <= msg_accepted;
       event_fetch <= fetch_issued;
@@ -361,6 +366,7 @@ module gqr_reg_core #(
       event_queue_error <= queue_error;
       event_response <= response_valid;
       event_response_error <= response_valid && response_error;
+      event_stray <= fill_stray;
     end
   end
 
@@ -373,6 +379,7 @@ module gqr_reg_core #(
     event_queue_sid <= queue_error_sid;
     event_queue_ssid <= queue_error_ssid;
     event_response_queue <= response_queue;
+    event_stray_id <= fill_stray_id;
   end
 
   // counters
@@ -393,25 +400,30 @@ module gqr_reg_core #(
   // error log: the first error is kept until a write to ERR_LOG0 clears it
   assign error_clear = direct_write && access_addr == WORD_ERR_LOG0;
   assign error_open = !error_valid || error_clear;
-  assign error_number = 2'(event_queue_error) + 2'(event_front_drop) + 2'(event_response_error);
-  assign error_any = error_number != 2'd0;
-  assign error_many = error_number > 2'd1;
+  assign error_number = 3'(event_queue_error) + 3'(event_front_drop) + 3'(event_response_error) + 3'(event_stray);
+  assign error_any = error_number != 3'd0;
+  assign error_many = error_number > 3'd1;
   assign error_sum = {1'b0, error_count} + 17'(error_number);
 
   always_comb begin
     if (event_queue_error) begin
-      error_new_cause = event_queue_cause;
+      error_new_cause = {1'b0, event_queue_cause};
       error_new_queue = event_queue_queue;
       error_new_sid = event_queue_sid;
       error_new_ssid = event_queue_ssid;
     end else if (event_front_drop) begin
-      error_new_cause = event_front_cause;
+      error_new_cause = {1'b0, event_front_cause};
       error_new_queue = 6'd0;
       error_new_sid = event_front_sid;
       error_new_ssid = event_front_ssid & {20{event_front_cause != 3'd1}};
-    end else begin
-      error_new_cause = 3'd7;
+    end else if (event_response_error) begin
+      error_new_cause = 4'd7;
       error_new_queue = event_response_queue;
+      error_new_sid = 16'd0;
+      error_new_ssid = 20'd0;
+    end else begin
+      error_new_cause = 4'd8;
+      error_new_queue = {1'b0, event_stray_id};
       error_new_sid = 16'd0;
       error_new_ssid = 20'd0;
     end
@@ -421,7 +433,7 @@ module gqr_reg_core #(
     if (!reset_n) begin
       error_valid <= 1'b0;
       error_lost <= 1'b0;
-      error_cause <= 3'd0;
+      error_cause <= 4'd0;
       error_queue <= 6'd0;
       error_sid <= 16'd0;
       error_ssid <= 20'd0;

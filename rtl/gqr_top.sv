@@ -249,6 +249,8 @@ module gqr_top #(
   logic [15:0] drop_sid;
   logic [19:0] drop_ssid;
   logic        fetch_issued;
+  logic        fill_stray;
+  logic [4:0]  fill_stray_id;
 
   // stage-2 cache
   logic                   s2_op_valid;
@@ -885,6 +887,8 @@ module gqr_top #(
     .fill_rsp_err     (fill_rsp_err),
     .st_base          (st_base),
     .fetch_issued     (fetch_issued),
+    .fill_stray       (fill_stray),
+    .fill_stray_id    (fill_stray_id),
     .ingress_idle     (ingress_idle),
     .front_idle       (front_idle)
   );
@@ -1083,7 +1087,9 @@ module gqr_top #(
     .queue_error_ssid  (queue_error_ssid),
     .response_valid    (response_valid),
     .response_error    (response_error),
-    .response_queue    (response_queue)
+    .response_queue    (response_queue),
+    .fill_stray        (fill_stray),
+    .fill_stray_id     (fill_stray_id)
   );
 
   // register port; the reg_clk half runs on reg_clk in every mode

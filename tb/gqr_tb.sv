@@ -267,6 +267,7 @@ module gqr_tb;
   bit enabled = 1'b0;
   bit mbist_window = 1'b0;
   bit run_ready = 1'b0;
+  bit stray_after = 1'b0;
 
   // acceptance record
   longint unsigned accepted [2];
@@ -317,6 +318,7 @@ module gqr_tb;
   `include "gqr_tb_findings.svh"
   `include "gqr_tb_cases.svh"
   `include "gqr_tb_case_runner.svh"
+  `include "gqr_tb_stray.svh"
 
   // cycle counts
   always @(posedge clk)
@@ -338,6 +340,16 @@ module gqr_tb;
         accepted[1] <= accepted[1] + 1;
       end
     end
+  end
+
+  // an unexpected fill response is an error of its own, logged with its id
+  function automatic bit stray_taken_now();
+    return fill_rsp_valid === 1'b1 && fill_rsp_ready === 1'b1 && u_fill.fill_rsp_stray;
+  endfunction
+
+  always @(posedge clk) begin
+    if (core_judge && rst_n && stray_taken_now())
+      u_board.add_event(CAUSE_STRAY, {1'b0, fill_rsp_id}, 16'd0, 20'd0);
   end
 
   always @(posedge clk) begin
@@ -423,6 +435,7 @@ module gqr_tb;
       test_name = text;
     if ($value$plusargs("seed=%d", value))
       seed = value;
+    stray_after = $test$plusargs("stray");
     random_state = next_random(seed ^ 64'h5DEE_CE66_D1CE_4E5B);
     u_cmd.random_state = next_random(seed ^ 64'h1111);
     u_prq.random_state = next_random(seed ^ 64'h2222);
@@ -432,7 +445,7 @@ module gqr_tb;
     accepted[1] = 0;
     $display("BENCH run %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "miss", "errors", "resets", "spacing", "backpressure", "registers", "mbist",
-                            "shift", "review", "cases", "random"})) begin
+                            "shift", "review", "cases", "random", "stray"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -536,7 +549,25 @@ module gqr_tb;
     end
   end
 
+  initial begin
+    wait (run_ready);
+    if (test_name == "stray") begin
+      test_stray();
+      finish_run();
+    end
+  end
+
   task automatic finish_run();
+    // +stray follows the selected test with the unexpected fill responses
+    if (stray_after && total_errors() == 0) begin
+      stray_after = 1'b0;
+      if (!rst_n || test_mode || core_initializing) begin
+        fail("+stray: the block is not in functional mode when the test ends");
+      end else begin
+        program_world();
+        stray_responses();
+      end
+    end
     // every queue that the run wrote keeps its drop count and overflow flag as the scoreboard has them
     if (total_errors() == 0 && rst_n && !test_mode && !core_initializing)
       for (int q = 0; q < queue_count; q++)

@@ -41,6 +41,20 @@ package gqr_tb_pkg;
   localparam int CAUSE_VMID = 5;
   localparam int CAUSE_DISABLED = 6;
   localparam int CAUSE_WRITE_ERROR = 7;
+  localparam int CAUSE_STRAY = 8;
+
+  // unexpected fill responses that the bench's responder can offer
+  localparam int STRAY_ID = 0;
+  localparam int STRAY_IDLE = 1;
+  localparam int STRAY_REPEAT = 2;
+  localparam int STRAY_WAITING = 3;
+  localparam int STRAY_AGAIN = 4;
+  localparam int STRAY_OLD = 5;
+
+  // real responses offered around their request's handshake, judged when they are taken
+  localparam int RESPONSE_EARLY = 6;
+  localparam int RESPONSE_SAME_CYCLE = 7;
+  localparam int RESPONSE_NEXT_CYCLE = 8;
 
   // the outcome of one message as the specification gives it
   typedef struct packed {

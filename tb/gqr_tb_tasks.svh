@@ -74,7 +74,7 @@
       REG_INV_SSID: value = inv_ssid_value;
       REG_ERR_LOG0: begin
         value = {30'd0, u_board.events.size() > 1, u_board.events.size() > 0};
-        mask = 32'h0000_C08F;
+        mask = 32'h0000_C00F;
       end
       REG_ERR_LOG1: mask = 32'hFFF0_0000;
       REG_ERR_COUNT: value = {16'd0, u_board.err_count};
@@ -251,8 +251,8 @@
       bit match;
       int cause;
       cause = u_board.events[i].cause;
-      match = int'(log0[6:4]) == cause;
-      if (cause == CAUSE_VMID || cause == CAUSE_DISABLED || cause == CAUSE_WRITE_ERROR)
+      match = int'(log0[7:4]) == cause;
+      if (cause == CAUSE_VMID || cause == CAUSE_DISABLED || cause == CAUSE_WRITE_ERROR || cause == CAUSE_STRAY)
         match = match && log0[13:8] == u_board.events[i].queue;
       if (cause >= CAUSE_ST_INVALID && cause <= CAUSE_DISABLED)
         match = match && log0[31:16] == u_board.events[i].sid;

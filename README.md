@@ -15,21 +15,17 @@ DEF with `scripts/layout_picture.py`.
 
 ## Status
 
-The current release is **release 1.1**: release 1.0 with one functional ECO, which discards fill responses outside
-the protocol and logs them with cause 8 (Interface, section "Fill port"). It is **signed off**. `make signoff-eco
-THREADS=12` on a clean checkout of commit `8471b22`, with an empty build folder, built release 1.0's layout, applied
-the ECO to its routed database and gave `SIGNOFF PASS` for `gqr` with `signoff/gqr_eco.toml` in a whole run with the
-functional workload (29 checks passed, the frozen check and the ECO's own goals among them) and in a whole run with
-the shift workload (29 passed), which was run again alone on the same build after the first one was killed for
-memory by other runs beside it. The
-scan shift simulation through every chain, the four-state reset check, the target script (41 of 41), and the hand-off
-views with their read-back (49 of 49) passed on that layout. The record is [runs/eco_release_1_1.rst](runs/eco_release_1_1.rst);
-`runs/signoff.csv` is its functional run's record and `runs/signoff_shift.csv` its shift run's.
+The signed-off release is **release 1.1**: release 1.0 with one functional ECO, which discards fill responses
+outside the protocol and logs them with cause 8 (Interface, section "Fill port"). `make signoff-eco THREADS=12` on a
+clean checkout of commit `8471b22`, with an empty build folder, gave `SIGNOFF PASS` for `gqr` with the functional and
+the shift workload (29 checks passed in each), and the scan shift simulation, the four-state reset check, the target
+script (41 of 41) and the hand-off views with their read-back (49 of 49) passed on that layout. The record is
+[runs/eco_release_1_1.rst](runs/eco_release_1_1.rst).
 
-Release 1.0 is still built and signed off as before: `make` and `make signoff` build it from the frozen RTL and
-flow, and a build of commit `d1a1e5a` gave the same DEF and netlist, byte for byte, as a build of `48ac2b5`. Its
-release run is in [runs/signoff.rst](runs/signoff.rst), "Release run of commit 07d716d", and its records are kept as
-`runs/signoff_release_1_0.csv` and `runs/signoff_shift_release_1_0.csv`.
+Main is release 2.0 in the making: release 1.1's function in the RTL (the fill response change is now part of the
+RTL and the testbench, and the ECO's machinery has left main), a floorplan designed from the data flow, and spare
+cells for metal-only fixes. Release 2.0 is **not yet signed off**; the section "What is closed and what is open"
+says where it stands. The figures below are release 1.1's until release 2.0's release run replaces them.
 
 ## Targets and results
 
@@ -63,18 +59,24 @@ The memories have typical views only, so slack, power and drop through them are 
 
 ## Releases
 
-Release 1.0 is the RTL of commit `b9d7a8e` with the layout that the flow of commit `c89b9ba` builds from it, signed
-off by the release run of commit `07d716d`. Release 1.1 is release 1.0's routed database with the ECO in `eco/`:
-the RTL and testbench patches that `make eco-src` applies to a copy, the cones of the changed registers taken from
-the patched RTL's synthesis (`eco/cones.py`), the edits of the database (`eco/stray_response.tcl`) and the router
-pass. The ECO keeps release 1.0's outline, ports, pins, pin order and the place and size of every one of its cells;
-it adds 399 cells, 16 scan flops among them, and removes 237 gates of the old logic. Both releases contain:
+Each release builds and signs off from its own commit, in a clean checkout with an empty build folder:
+
+| Release | What it is | Commit | Build and sign-off |
+|---|---|---|---|
+| 1.0 | The RTL of commit `b9d7a8e` with the layout that the flow of commit `c89b9ba` builds from it; release run of commit `07d716d` ([runs/signoff.rst](runs/signoff.rst)) | `ae69a3d` (or `07d716d`) | `make gds`, then `make signoff THREADS=12` |
+| 1.1 | Release 1.0's routed database with an all-layer functional ECO (fill responses outside the protocol); release run of commit `8471b22` ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)) | `ae69a3d` (or `8471b22`) | `make eco-gds`, then `make signoff-eco THREADS=12` |
+| 2.0 | Release 1.1's function in the RTL, laid out again from the data flow with spare cells | main | `make gds`, then `make signoff THREADS=12` |
+
+A build of commit `d1a1e5a` gave release 1.0's DEF and netlist byte for byte equal to a build of `48ac2b5`. The
+records of release 1.0 are `runs/signoff_release_1_0.csv` and `runs/signoff_shift_release_1_0.csv`; those of release
+1.1 are `runs/signoff.csv` and `runs/signoff_shift.csv` until release 2.0's release run writes its own, when they are
+kept as `runs/signoff_release_1_1.csv` and `runs/signoff_shift_release_1_1.csv`. Each release contains:
 
 - the RTL of every unit with the self-checking testbench, the reference model and the two order models;
 - the constraints of the `func`, `shift` and `capture` modes;
 - the flow from synthesis to the GDS, which builds the same DEF and netlist byte for byte on every run;
-- the hand-off views (`make handoff` for release 1.0, `make eco-handoff` for release 1.1: GDS, LEF, Liberty at SS,
-  FF and TT, netlists, SPEF, an SDC for each mode, the chain description) and their read-back;
+- the hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF, an SDC for each mode, the chain
+  description) and their read-back;
 - the integration notes in [doc/integration.rst](doc/integration.rst), with the IR maps of both workloads.
 
 The outline is a die of 231.444 x 176.58 um (40,868 um2) with the core 2.16 um inside it on every side. The modes
@@ -96,7 +98,12 @@ Before taking the block, a user should know:
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table with the two reviews of the release 1.1 change (DR-18 to
+Release 2.0, on main: the RTL and testbench are release 1.1's (the lock check and the bench pass on them, 16 of 16
+bench items in the run of `signoff run signoff/gqr.toml --only lock,design,bench` on the first commit of release
+2.0). Open: the floorplan plan and its review, the spare cells, the layout and its sign-off. The two weaknesses of
+the bench listed below stay as they are, since the testbench is locked.
+
+Release 1.1. Closed: the specification and interface, the review table with the two reviews of the release 1.1 change (DR-18 to
 DR-30), the two order models (`make model`), the RTL of every unit at full size, the self-checking testbench with
 coverage and mutants in CI for both releases, the reference model, the constraints of the three modes, the flow
 from synthesis to the GDS, the ECO with its own sign-off configuration, the equivalence proof of the ECO's netlist
@@ -104,7 +111,7 @@ from synthesis to the GDS, the ECO with its own sign-off configuration, the equi
 warning classes of synthesis and the router are recorded with count and reason in the tools' log excerpts
 (`make log-classes`). CI passes (run record "The whole CI run": 15 min 38 s on a fresh clone of `992b784`).
 
-Open: nothing is listed in `signoff/pending`. The change request asked that the fill port never stall on a stray
+Release 1.1. Open: nothing was listed in `signoff/pending`. The change request asked that the fill port never stall on a stray
 response; the ECO that kept the port ready missed setup by up to 437 ps, so a stray takes one port turn, as stated
 above (design review DR-27). An equivalence proof of the ECO's netlist against the patched RTL itself, in the mode
 that release 1.0's proof uses, ended without an answer; the proof against the patched RTL's synthesized netlist
@@ -118,12 +125,9 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage for release 1.0 and for release 1.1's patched sources, the reference model's tests, the four-state reset check, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
+| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, the reference model's tests, the four-state reset check, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
 | `make` | The flow from synthesis to the GDS into `build/` |
-| `make signoff` | Release 1.0: the flow, a whole sign-off run with the functional workload and then one with the shift workload (each `--record`), the scan shift simulation, the reset check, the target script and the IR maps (outside CI; 2 h 3 min at 12 threads in its release run) |
-| `make signoff-eco` | Release 1.1: release 1.0's flow to its final database, the ECO, the two whole sign-off runs of `signoff/gqr_eco.toml` (each `--record`), the scan shift simulation, the reset check, the target script and the hand-off views with their read-back, all on the ECO's layout (outside CI; the flow and the ECO take about 20 min at 12 threads, each whole run about an hour) |
-| `make eco-gds` | Release 1.1's layout in `build/eco/` (`make eco-src`, `eco-synth`, `eco-layout` and `eco-final` are its steps) |
-| `make eco-equivalence` | The ECO's final netlist proved equal to the patched RTL's synthesized netlist; `make eco-equivalence-fault` shows the proof failing on a changed gate |
+| `make signoff` | The flow, a whole sign-off run with the functional workload and then one with the shift workload (each `--record`, one after the other), the scan shift simulation, the reset check, the target script, the IR maps, and the hand-off views with their read-back (outside CI; each whole run about an hour at 12 threads) |
 | `make handoff` | The views for chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, FF and TT, netlists with and without physical cells, SPEF, the SDC of each mode, the chain description and notes |
 | `make handoff-check` | Reads every hand-off view back in the router and the timer, compares the models' port timing with the final database, and shifts every chain as the description gives it |
 | `make final-timing` | Setup and hold of each mode at both corners on the final database |
