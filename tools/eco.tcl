@@ -31,7 +31,7 @@ report_tns -digits 1
 # repair on extracted wires
 # Fillers come out first so that new and resized cells find room, and go back once the routes are final.
 remove_fillers
-repair_routed_timing -setup_margin 0 -hold_margin 5 -extract_args "-ext_model_file $rules"
+repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin 5 -extract_args "-ext_model_file $rules"
 filler_placement $::env(FILLERS)
 global_connect
 check_placement
