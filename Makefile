@@ -57,6 +57,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 all: gds
 
 .PHONY: views synth floorplan place place-timing cts route eco final gds final-timing early check-floorplan equivalence \
+    final-equivalence check-floorplan-fault \
     ci-flow FORCE
 FORCE:
 
@@ -94,7 +95,8 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha
 	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/1_synth.log
 
 # floorplan: outline, memories, scan flops, taps, power grid, bump sources
-$(eval $(call content_stamp,floorplan,flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/bump_sources.py))
+$(eval $(call content_stamp,floorplan,flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl scripts/bump_sources.py \
+    flow/floorplan_plan.json flow/plan.tcl flow/regions.tcl flow/floorplan_finish.tcl scripts/floorplan_plan.py))
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan
@@ -103,7 +105,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	    --vsrc-dir $(FLOW_WORK)/sources --toml signoff/gqr_power.toml
 
 # placement: pins, global placement, chains, repair, legal placement and its checks
-$(eval $(call content_stamp,place,flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_checks.tcl))
+$(eval $(call content_stamp,place,flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/floorplan_plan.json \
+    flow/regions_release.tcl))
 place: $(PLACED_DEF)
 $(PLACED_DEF): $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-place
@@ -133,16 +136,18 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # ECO on the routed database: the last setup and hold misses on extracted wires, one mode a pass, each at
-# both corners so that hold buffers at the fast corner see setup at the slow one
+# both corners so that hold buffers at the fast corner see setup at the slow one; setup is repaired to the
+# release's goal of +50 ps
 ECO_MODES := func shift capture
-$(eval $(call content_stamp,eco,$(ECO_SCRIPT) flow/final_prepare.tcl $(MODE_SDC),$(ECO_MODES)))
+ECO_SETUP_MARGIN := 50
+$(eval $(call content_stamp,eco,$(ECO_SCRIPT) flow/final_prepare.tcl $(MODE_SDC),$(ECO_MODES) $(ECO_SETUP_MARGIN)))
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	cp $< $(RESULTS)/5_4_eco.odb
 	rm -f $(REPORTS)/5_4_eco.rpt
 	for mode in $(ECO_MODES); do \
 	    SLOW_LIBS='$(SLOW_LIBS) $(MEMORY_VIEWS)' FAST_LIBS='$(FAST_LIBS) $(MEMORY_VIEWS)' MODE=$$mode \
-	    ODB_IN=$(RESULTS)/5_4_eco.odb ODB_OUT=$(RESULTS)/5_4_eco.odb FILLERS='$(FILLERS)' THREADS=$(THREADS) \
+	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) ODB_IN=$(RESULTS)/5_4_eco.odb ODB_OUT=$(RESULTS)/5_4_eco.odb FILLERS='$(FILLERS)' THREADS=$(THREADS) \
 	    $(PNR_RUN) $(ECO_SCRIPT) > $(LOGS)/5_4_eco_$$mode.log || exit 1; \
 	    grep -E -A3 '^(before|after):' $(LOGS)/5_4_eco_$$mode.log | grep -v '^--' | tee -a $(REPORTS)/5_4_eco.rpt; \
 	    ! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/5_4_eco_$$mode.log || exit 1; \
@@ -235,10 +240,12 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(CHAINS) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 
-# equivalence of the placed netlist with the RTL, scan held off and scan outputs left out
-equivalence: $(PLACED_DEF)
+# equivalence of the placed netlist (or of the final one, EQUIV_STAGE=6_final) with the RTL, scan held off and scan
+# outputs left out
+EQUIV_STAGE ?= 3_place
+equivalence: $(if $(filter 6_final,$(EQUIV_STAGE)),$(FINAL_DEF),$(PLACED_DEF))
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	ODB_FILE=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/in/placed.v $(PNR_RUN) flow/write_netlist.tcl
+	ODB_FILE=$(RESULTS)/$(EQUIV_STAGE).odb NETLIST=$(EQUIV_DIR)/in/placed.v $(PNR_RUN) flow/write_netlist.tcl
 	$(REF_RUN) --top $(RTL_TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MEMORY_VIEWS)) $(addprefix -I ,$(RTL_INCLUDES)) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
@@ -247,11 +254,20 @@ equivalence: $(PLACED_DEF)
 	    --wall $(EQUIV_WALL_S)
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml
 
+final-equivalence: $(FINAL_DEF)
+	$(MAKE) equivalence EQUIV_STAGE=6_final
+
+# the floorplan check seen to fail on a copy of the placed design with a unit's cells and a memory moved
+check-floorplan-fault: $(PLACED_DEF)
+	python3 tests/floorplan/misplaced.py --def $(PLACED_DEF) --config flow/config.mk --chains $(CHAINS) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) --work build/floorplan/misplaced
+
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fault
 	$(MAKE) equivalence
 	$(MAKE) early
 

@@ -1085,117 +1085,295 @@ the one given above.
 Floorplan
 ---------
 
-Utilization is the area of the standard cells (taps included, fill and decap not) and macros over the core area, and
-it is 56% on the routed block. The outline is a rectangle no more elongated than 1.4:1, and it is fixed at RTL freeze.
-It is sized from the synthesized netlist's cell area, with the scan flops, the 11% that the clock trees and repair
-added in the first routed run, the taps and the memories, at 56%. The die is 231.444 x 176.58 um. The core is
-227.124 x 172.26 um (4,206 sites by 638 rows, 1.32:1), 2.16 um inside the die on every side. Every coordinate below is
-measured from the core's lower-left corner.
+The floorplan of release 2.0 is laid out from the data flow. Messages enter on the west edge, the lookups run
+through the memories in the south half, misses leave and fills return on the north edge, and the writes leave on the
+east edge. Each unit has a region in that order, each memory stands beside the logic that its pins serve, and the pins
+of each edge are ordered by interface and bit to match the units behind them. The plan's coordinates, regions and pin
+order are kept in ``flow/floorplan_plan.json``, which the flow, the floorplan check and the floorplan report read.
+Every coordinate in this section is measured from the core's lower-left corner.
 
-Each interface takes the edge nearest the logic behind it. The macros stand on the south edge, so the south ports
-are placed in the gaps between them, found from the placed macros and kept 1 um clear of each.
+Utilization is the area of the standard cells (taps included, fill and decap not) and macros over the core area, and
+it is 56% on the routed block. The outline is that of release 1.0 and stays fixed: a die of 231.444 x 176.58 um, and
+a core of 227.124 x 172.26 um (4,206 sites by 638 rows, 1.32:1) 2.16 um inside the die on every side. It was sized
+from the synthesized netlist's cell area with the scan flops, the 11% that the clock trees and repair added in the
+first routed run, the taps and the memories.
+
+Data flow and unit order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's connections decide the order more than its pipeline does. Ingress holds the two skid buffers, the
+arbiter, the lookup pipeline's key registers and the key store, whose 4,608 registers feed only the miss tracker's
+replay multiplexers (15,174 loads). The miss tracker, with 5,870 um2 of cells, is 40% of the block, and it connects to
+ingress, the fetch slots, the lookup results and the queue writer. The plan therefore puts the miss tracker in the
+middle of the west half, as one compact region, and the key store inside that region. Ingress keeps a narrow region
+along its pins, west of the staging memories that its payloads fill. A first plan that kept the key store in the ingress
+region made 4,671 nets cross one region edge, and detailed routing left 972 markers there (run record "Release
+2.0").
+
+From west to east the core holds ingress (x 3 to 13.5) and the staging memories, the miss tracker (x 13.5 to 112) with
+the fetch slots above it under the fill pins and the register file below it on the south pins, the ST and CD memories
+with their logic (x 112 to 191), the queue-state memories, and the queue writer and write master under the east
+pins. The stage-2 cache takes the north-east corner beside the fetch slots, whose lookups it serves.
+
+Memories
+~~~~~~~~
+
+Every SRAM has its pins on its west edge on M4, so a mirrored (MY) memory has them on its east edge. The macros block
+M1 to M4 and keep 2 um of keep-out, in which no row is placed. Memories that stand side by side abut, since a gap
+under 15 um would leave rows too short for tap cells. Stacked memories stand 1.08 um apart, and the lowest 1.08 um
+above the core's edge, so that a pin at a memory's edge can be reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - ``u_stg0``, ``u_stg1`` above it
+     - (15.5, 1.08), (15.5, 35.76)
+     - R0
+     - Ingress, which writes every payload into them
+   * - ``u_st_data``, ``u_st_tag0`` and ``u_st_tag1`` above it
+     - (122, 1.08), (124.09, 86.16), (124.09, 93.24)
+     - R0
+     - The ST logic, x 112 to 120
+   * - ``u_cd_data0``, ``u_cd_tag0`` above it
+     - (138.72, 1.08), (138.72, 86.16)
+     - MY
+     - The CD channel, x 157.44 to 172.72
+   * - ``u_cd_data1``, ``u_cd_tag1`` above it
+     - (174.72, 1.08), (174.72, 86.16)
+     - R0
+     - The CD channel
+   * - ``u_qs0``, ``u_qs1`` above it
+     - (191.44, 1.08), (191.44, 30.16)
+     - MY
+     - The queue writer, x 201.8 to 227.1
+   * - ``u_s2_data``
+     - (186.02, 152.01)
+     - R0
+     - The stage-2 cache around it
+
+``u_st_data`` abuts ``u_cd_data0``, ``u_cd_data1`` abuts ``u_qs0``, and the ST tags are aligned with the east edge
+of ``u_st_data`` so that they abut ``u_cd_tag0``. Release 1.x kept all four register files in one column on the east
+side. The staging memories moved to the west edge, between ingress and the miss tracker, because ingress writes 128 payload bits into them in every cycle
+that takes a message, while the write master reads one slot per write.
+
+Regions
+~~~~~~~
+
+A cell belongs to a unit when its name starts with the unit's instance. A cell that synthesis left at the top level
+joins a unit when its nets reach that unit and no other, and cells of a memory wrapper join the region of the unit
+that the memory's pins face. Port buffers, the memory test, the clock multiplexers and top-level cells that reach
+several units have no region. The regions shape global placement and are released before repair and legalization,
+because the placer keeps every cell outside a region that is not its own; the floorplan check then holds the placed
+units to their regions.
+
+Each region is sized from its cells' area in the synthesized netlist (with the scan flops), grown by 11% for the
+repair, hold buffers and clock buffers that the first routed run added and by 0.4% for the spare cells, at a planned
+density of at most 0.66. The ST, CD, ingress and queue-writer regions are looser, because their width is set by the
+memory faces and pin stretches that they serve. The rest of the core (some 3,500 um2 between the regions, over the
+memory tops and along the pins) takes the cells without a region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Region (um)
+     - Area (um2)
+     - Cells (um2)
+     - Planned density
+     - Centroid (um)
+   * - Ingress, with the staging memories' wrappers
+     - x 3 to 13.5, y 0 to 172.26
+     - 1,809
+     - 647
+     - 0.40
+     - (8.2, 86.1)
+   * - Miss tracker, with the ingress key store
+     - x 25.86 to 112, y 20 to 142; x 13.5 to 25.86, y 71 to 142; x 25.86 to 40 and 90 to 112, y 0 to 20;
+       x 112 to 150, y 110 to 142
+     - 13,325
+     - 7,610
+     - 0.64
+     - (71.6, 82.9)
+   * - Fetch slots
+     - x 13.5 to 150, y 142 to 169.26
+     - 3,721
+     - 1,814
+     - 0.54
+     - (81.7, 155.6)
+   * - Register file and register port
+     - x 40 to 90, y 3 to 20
+     - 850
+     - 377
+     - 0.49
+     - (65.0, 11.5)
+   * - ST cache, with the ST memories' wrappers
+     - x 112 to 120, y 3 to 100
+     - 776
+     - 227
+     - 0.33
+     - (116.0, 51.5)
+   * - CD cache, with the CD memories' wrappers
+     - x 157.44 to 172.72, y 3 to 108
+     - 1,604
+     - 363
+     - 0.25
+     - (165.1, 55.5)
+   * - Stage-2 cache, with its memory's wrapper
+     - x 150 to 227.12, y 136 to 172.26
+     - 2,797
+     - 1,189
+     - 0.50
+     - (188.6, 154.1)
+   * - Queue writer, with the queue-state memories' wrappers
+     - x 201.8 to 227.12, y 0 to 62
+     - 1,570
+     - 599
+     - 0.42
+     - (214.5, 31.0)
+   * - Write master
+     - x 201.8 to 224.12, y 62 to 134
+     - 1,607
+     - 707
+     - 0.49
+     - (213.0, 98.0)
+
+The cell areas are those of the regions' groups on the floorplan of the release run, and the planned density counts
+the 11.4% that repair and spares add. The miss tracker's region is the densest, since every micron that it gives up
+lengthens its replay and pick paths. The ST, CD, register-file, ingress and queue-writer regions keep 3 um from the
+die's edge where pins stand, so that the port buffers have room.
+
+Buses
+~~~~~
+
+The widest connections between units are given below with their planned length, from the driver to its farthest
+load, which the floorplan check measures as the median over the bus's bits. A repeated wire on M4 to M7 takes about
+0.4 ps/um at SS (a buffer every 60 um, 20 ps each with its 5.8 ps of wire). Every bus leaves a register and has at
+least 800 ps of the period after the clock-to-output time, the 30 ps of setup uncertainty, the 5% derate and a
+memory's 50 ps setup, so none needs a register stage at 1.0 GHz; the longest, the staging buffer to the write master,
+spends about 90 ps in its wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - From, to
+     - Route
+     - Tracks
+     - Planned length (um)
+   * - Ingress payloads to the staging buffer
+     - 128 data, 7 address
+     - Ingress skid buffers to the staging memories' west-facing pins
+     - M4 across the keep-out
+     - 135 of M4 (6.5 um)
+     - 20
+   * - Key store to the miss tracker
+     - 4,608
+     - Inside the miss tracker's region
+     - M2 to M6, spread over the region
+     - spread
+     - 40
+   * - Fill data into the fetch slots
+     - 256 data, 8 control
+     - North pins to the response register
+     - M5 down from the pins
+     - 264 of M5 (12.7 um)
+     - 30
+   * - Fill data to the cache memories
+     - 128
+     - Fetch slots to the ST and CD write data
+     - M5 and M7 south over the miss tracker
+     - 128 of M7 (8.2 um)
+     - 150
+   * - Lookup results to the fetch slots
+     - 94
+     - ST data registers to the fetch slots
+     - M5 and M7 north
+     - 94 of M7 (6.0 um)
+     - 150
+   * - Stage-2 lookups of the fetch slots
+     - 157
+     - Fetch slots to the stage-2 cache
+     - M4 and M6 east
+     - 157 of M6 (10.0 um)
+     - 110
+   * - Staging buffer to the write master
+     - 128
+     - Staging memories' read registers to the write buffer
+     - M6 east over the miss tracker and the memories
+     - 128 of M6 (8.2 um)
+     - 230
+   * - Write data to the east edge
+     - 256 data, 32 strobes
+     - Write buffer to the east pins
+     - M4 to the pins
+     - 288 of M4 (13.8 um)
+     - 40
+
+Pins
+~~~~
+
+Each interface takes the edge that the requirements give it, on a stretch of the edge facing its unit. Within a
+stretch every pin has an equal slot, in order from the stretch's south or west end: control pins first, then buses by
+ascending bit, and the two ingress ports interleaved bit by bit, since the arbiter selects between the same bit of
+both. Slots are 0.18 to 0.50 um wide, so every pin has at least three tracks of its layer (M4 pitch 0.048 um, M5
+0.048 um) and two between neighbours.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
-     - Pins
-     - Place
+     - Stretch (um)
+     - Layer
+     - Pins, in order
    * - West
-     - ``cmd_*``, ``prq_*``
-     - 260
-     - Whole edge, M4
+     - y 4 to 100
+     - M4
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]``, ``prq_data[0]`` and so on to bit 127, ``prq_valid``,
+       ``prq_ready`` (260)
    * - North
-     - ``fill_*``
-     - 314
-     - Whole edge, M5
+     - x 24 to 148
+     - M5
+     - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_id``, ``fill_req_addr``, then ``fill_rsp_valid``,
+       ``fill_rsp_ready``, ``fill_rsp_err``, ``fill_rsp_id``, ``fill_rsp_data`` (314)
    * - East
-     - ``axi_*``
-     - 382
-     - Whole edge, M4
+     - y 64 to 132
+     - M4
+     - The B channel (``axi_bvalid``, ``axi_bready``, ``axi_bid``, ``axi_bresp``), the AW channel, then the W
+       channel (``axi_wvalid``, ``axi_wready``, ``axi_wlast``, ``axi_wstrb``, ``axi_wdata``) (382)
    * - South
-     - ``reg_*``, ``reg_clk`` and ``reg_rst_n`` included
-     - 80
-     - Between ``u_cd_data1`` and ``u_stg0``, M5, beside the queue writer and register file
+     - x 44 to 86
+     - M5
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_err``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rdata`` (80)
    * - South
-     - ``clk``, ``rst_n``, ``scan_clk0`` to ``scan_clk3``, ``scan_en``, ``test_mode``
-     - 8
-     - Between ``u_cd_data0`` and ``u_cd_data1``, M5, under the clock multiplexers in the CD channel
+     - x 100 to 108
+     - M5
+     - ``scan_clk0``, ``scan_clk1``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk2``, ``scan_clk3`` (8)
    * - South
-     - ``scan_in``, ``scan_out``
-     - 32
-     - Between ``u_st_data`` and ``u_cd_data0``, M5
+     - x 28 to 38
+     - M5
+     - ``scan_in[0]``, ``scan_out[0]`` and so on to chain 15 (32)
 
-The block has 1,076 signal pins.
+The block has 1,076 signal pins. Against release 1.1, the ingress pins moved to the lower part of the west edge
+in front of the staging memories, the fill pins to the west part of the north edge over the fetch slots, the write-master
+pins to the middle of the east edge, and the register, clock and scan pins along the south edge under the miss tracker.
 
-Macros
-~~~~~~
+Planned figures
+~~~~~~~~~~~~~~~
 
-Every SRAM has its pins on its west edge on M4, and the macros block M1 to M4. The tall macros stand on the south
-edge in facing pairs, so that data flows from west to east. The places were first set on a core of 180 x 136 um and
-are stretched to the core in x, and in y for the macros that do not sit on another, so the stacks keep their
-offsets. The table gives the places on the final core, read from the final DEF. The placement is fixed before the cells are placed, and rows keep 2 um from every macro.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Macros
-     - Lower left (um)
-     - Orientation
-     - Pins face
-   * - ``u_st_data``, ``u_st_tag0`` and ``u_st_tag1`` above it
-     - (40.4, 1.1), (40.4, 86.2), (40.4, 93.3)
-     - R0
-     - The ST logic west of them, next to ingress
-   * - ``u_cd_data0``, ``u_cd_tag0`` above it
-     - (80.8, 1.1), (80.8, 86.2)
-     - MY
-     - The CD channel
-   * - ``u_cd_data1``, ``u_cd_tag1`` above it
-     - (123.7, 1.1), (123.7, 86.2)
-     - R0
-     - The CD channel
-   * - ``u_stg0``, ``u_stg1``, ``u_qs0``, ``u_qs1``, stacked
-     - (176.7, 1.1), (176.7, 35.8), (176.7, 70.5), (176.7, 99.6)
-     - R0
-     - The queue-writer channel
-   * - ``u_s2_data``
-     - (138.8, 150.6)
-     - R0
-     - The stage-2 tags and miss tracker in the north band
-
-.. list-table:: Channels
-   :header-rows: 1
-
-   * - Channel
-     - x (um)
-     - Width (um)
-     - Contents
-   * - ST logic
-     - 0 to 40.4
-     - 40.4
-     - Ingress and the ST cache logic
-   * - Between ST and CD
-     - 57.1 to 80.8
-     - 23.7
-     - The scan ports at its south end
-   * - CD channel
-     - 97.5 to 123.7
-     - 26.2
-     - The CD cache logic and the clock multiplexers, facing both CD columns
-   * - Queue writer
-     - 140.4 to 176.7
-     - 36.3
-     - The queue writer, facing the four register files
-   * - East band
-     - 185.0 to 227.1
-     - 42.1
-     - The write master, under its pins
-
-The miss tracker and the fill logic take the north band, above the macro columns (y from 127.6 um at the register files
-and 107.8 um at the CD tags) and under the fill pins. Every channel is at least 15 um wide so that its rows get tap
-cells. The 256-bit fill and write buses cross the channels and pass over the macros on M5 to M7.
+The floorplan check (``make check-floorplan``, part of the test command) holds the placed design to the plan, and the
+floorplan report (``scripts/floorplan_report.py``) gives the same figures on a final layout against the plan. A unit
+stands in its region when its cells, with its guests, lie within 3 um of the region's boxes (legalization and repair
+move cells after the regions are released), with at most 0.1% of them further out, and when its cell-area centroid
+lies inside the region's bounds and within 25 um of the region's centroid in the table above. Each memory stands
+within 0.05 um of its planned corner in its planned orientation, and each pin in its slot and order. The median
+distance from a pin group to the first registers or unit cells behind it is at most 30 um for ``cmd_`` and ``prq_``,
+35 um for ``fill_`` and ``axi_`` and 25 um for ``reg_``, and each bus's median length is at most its planned length.
 
 Power grid
 ~~~~~~~~~~
@@ -1217,7 +1395,7 @@ alternate.
    * - M5
      - 0.12
      - 2.16
-     - Straps over the rows and over the macros, which take them on their M4 supply pins
+     - Straps over the rows and over the macros, which take them on their M4 supply pins wherever the macros stand
    * - M6
      - 0.288
      - 5.4
@@ -1262,369 +1440,19 @@ rail. Each bump is a 20 um square pad on M9, and the sign-off sources are the M9
 rail's bumps are 70.7 um apart on the diagonal, and a die corner lies 79 um from the nearest bump of one rail. Chip
 integration places the copies at multiples of 100 um on the bump grid, so every copy sees this map.
 
-Floorplan against the data flow
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clocks and hold repair
+~~~~~~~~~~~~~~~~~~~~~~
 
-The macro places were set on the first cut's core of 180 x 136 um and stretched to the final core, while the miss
-tracker with its fetch slots grew to 48,812 of the 79,722 netlist cells on the layout. The flow gives no unit a
-region, so each unit lands where its connections pull it. The figures in this section are measured on the final
-layout of main at ``e74f549`` (the final database with its sign-off parasitics, and the DEF written with it) by
-``scripts/floorplan_report.py``, in the run recorded as "Unit placement on the final layout". The layout picture
-(``make picture``) is drawn from the same DEF. Coordinates are measured from the core's lower-left corner.
+``clk`` and the shift clocks enter on the south edge at x 100 to 108 um, under the miss tracker. The four clock
+multiplexers, which select ``clk`` or a shift clock for each group, have no region and stand near these pins, and
+each group's tree reaches its registers over the whole core. ``reg_clk`` enters among the register pins and drives
+the register file's and register port's registers and the synchronizers.
 
-The data flow puts ingress at the west edge under its pins, the ST and CD cache logic in the channels that face
-their memories, the miss tracker and the fetch slots in the north band under the fill pins with the stage-2 cache
-beside ``u_s2_data``, the queue writer west of the register-file column, and the write master in the east band
-under its pins. On the final core the memories stand at x 40.4 to 57.1 (``u_st_data`` and the ST tags), 80.8 to
-97.5 (``u_cd_data0``, ``u_cd_tag0``), 123.7 to 140.4 (``u_cd_data1``, ``u_cd_tag1``) and 176.7 to 185.0 (the
-register-file column, y 1.1 to 127.6), and ``u_s2_data`` at (138.8, 150.6).
-
-.. list-table:: Units on the final layout
-   :header-rows: 1
-
-   * - Unit
-     - Cells
-     - Cell area (um2)
-     - Centroid (um)
-     - x, middle 90% (um)
-     - y, middle 90% (um)
-     - Planned place
-   * - ``u_ingress``
-     - 7,699
-     - 2,247
-     - (187, 82)
-     - 64 to 223
-     - 3 to 138
-     - West edge, under its pins
-   * - ``u_st_cache``
-     - 419
-     - 86
-     - (58, 60)
-     - 32 to 100
-     - 22 to 101
-     - West of ``u_st_data``
-   * - ``u_cd_cache``
-     - 570
-     - 110
-     - (112, 84)
-     - 100 to 131
-     - 29 to 112
-     - CD channel, x 97.5 to 123.7
-   * - ``u_s2_cache``
-     - 3,028
-     - 862
-     - (24, 50)
-     - 6 to 38
-     - 21 to 83
-     - Beside ``u_s2_data``, north band
-   * - ``u_miss_tracker``
-     - 39,193
-     - 5,870
-     - (94, 133)
-     - 14 to 209
-     - 84 to 166
-     - North band
-   * - ``u_miss_tracker.u_fetch_slots``
-     - 9,619
-     - 1,799
-     - (102, 77)
-     - 63 to 162
-     - 37 to 117
-     - North band, under the fill pins
-   * - ``u_queue_writer``
-     - 2,943
-     - 481
-     - (164, 57)
-     - 152 to 173
-     - 21 to 124
-     - West of the register-file column
-   * - ``u_axi_writer``
-     - 3,025
-     - 606
-     - (192, 85)
-     - 166 to 223
-     - 6 to 158
-     - East band, under its pins
-   * - ``u_reg_port``
-     - 431
-     - 87
-     - (162, 21)
-     - 154 to 168
-     - 1 to 52
-     - South edge, beside the ``reg_`` pins
-   * - ``u_reg_core``
-     - 1,669
-     - 286
-     - (156, 59)
-     - 147 to 170
-     - 39 to 108
-     - Beside the queue writer
-   * - ``u_mbist``
-     - 1,013
-     - 169
-     - (130, 37)
-     - 103 to 148
-     - 6 to 84
-     - Not set
-   * - SRAM wrappers
-     - 3,624
-     - 611
-     - (120, 54)
-     - 37 to 174
-     - 5 to 111
-     - At their memories' pins
-   * - Top level, no unit name
-     - 6,489
-     - 626
-     - (88, 56)
-     - 8 to 220
-     - 10 to 118
-     - Not set
-   * - Clock tree
-     - 2,917
-     - 311
-     - (136, 95)
-     - 18 to 216
-     - 26 to 162
-     - Whole core
-   * - Repair, ties, port buffers
-     - 15,761
-     - 1,202
-     - (117, 92)
-     - 17 to 215
-     - 5 to 166
-     - Whole core
-
-The centroid is weighted by cell area, and the extent is the range that holds the middle 90% of a unit's cells
-along each axis. The SRAM wrappers hold the test and bypass logic of the twelve memories. The cells named at the
-top level carry no unit name after synthesis, and most of them connect to the stage-2 cache and the write master.
-
-Five units are where the data flow puts them: the miss tracker fills the north band, the CD cache logic stands in
-the CD channel, the queue writer and the register file stand west of the register-file column, and the register port
-sits beside its pins. Ingress lies in the east half (centroid x 187), beside the staging buffer that takes every
-payload, and the registers behind the ``cmd_`` and ``prq_`` pins stand about 105 um east of them. The stage-2 cache
-lies in the south-west corner, about 215 um from ``u_s2_data`` in the north band. The fetch slots lie in the middle
-of the die, 50 um below the fill pins that they serve, and the ST cache logic stands east of ``u_st_data``, on the
-side away from the memory's pins. The write master stands in two parts, at the top of the east half and in the
-south-east corner, with ingress between them, and its pins spread along the whole east edge.
-
-.. list-table:: Pin groups and the cells behind them
-   :header-rows: 1
-
-   * - Group
-     - Edge
-     - Pins
-     - Span along the edge (um)
-     - Cells behind, centroid (um)
-     - Distance from the pins (um)
-   * - ``axi_*``
-     - East
-     - 382
-     - -1.4 to 173.5
-     - (217.8, 30.3)
-     - 13.0
-   * - ``cmd_*``
-     - West
-     - 130
-     - 1.4 to 166.2
-     - (100.1, 30.9)
-     - 107.5
-   * - ``fill_*``
-     - North
-     - 314
-     - -1.4 to 228.4
-     - (90.9, 125.1)
-     - 50.0
-   * - ``clk``, ``rst_n``, ``test_mode``
-     - South
-     - 3
-     - 122.1 to 122.7
-     - (113.7, 47.2)
-     - 58.1
-   * - ``prq_*``
-     - West
-     - 130
-     - -0.8 to 165.6
-     - (98.7, 31.8)
-     - 105.1
-   * - ``reg_*``
-     - South
-     - 80
-     - 153.0 to 175.6
-     - (163.5, 4.7)
-     - 11.0
-   * - ``scan_*``
-     - South
-     - 37
-     - 58.1 to 122.5
-     - (133.6, 88.6)
-     - 143.5
-
-The cells behind a pin are the first cells past its port buffers. Ports that fan out to more than eight cells
-(clocks, resets, ``scan_en`` and ``test_mode``) are left out of the centroids.
-
-Each mode was timed at the slow corner on the final database, read as ``make final-timing`` reads a mode, and the
-100 worst setup endpoints of each were measured. The wire delay of a path is the sum of the delays from each
-driver pin to its load pin, and the repair-buffer delay is the delay through the buffers that the flow's repair
-inserted. Both are given as a share of the path's data delay, from the launching clock pin to the endpoint.
-Repair buffers serve fanout as well as distance, and the start-to-end distance tells which. The pin-to-pin length
-is the sum of the Manhattan distances from each driver to its load.
-
-.. list-table:: Worst setup paths of each mode at the slow corner
-   :header-rows: 1
-
-   * - Mode
-     - Rank
-     - Slack (ps)
-     - From, to
-     - Pin to pin (um)
-     - Start to end (um)
-     - Wire (ps)
-     - Repair buffers (ps)
-     - Share of the path
-     - Crosses
-   * - func
-     - 1
-     - 14.4
-     - ``axi_bvalid`` to ``u_axi_writer.response_queue[2]``
-     - 172
-     - 172
-     - 21.1
-     - 19.3
-     - 12%
-     - From the ``axi_`` pins to ``u_axi_writer``
-   * - func
-     - 2
-     - 16.6
-     - ``u_reg_core.event_front_drop`` to ``u_reg_core.drop_count[31]``
-     - 39
-     - 11
-     - 4.5
-     - 63.5
-     - 7%
-     - Within ``u_reg_core``
-   * - func
-     - 9
-     - 35.1
-     - ``u_miss_tracker.unknown_head[6]`` to ``u_miss_tracker.head_info_vmid[5]``
-     - 252
-     - 67
-     - 85.3
-     - 185.4
-     - 30%
-     - Within ``u_miss_tracker``, across the north band
-   * - shift
-     - 1
-     - 1,532.3
-     - ``u_miss_tracker.move_tail_slot[2]`` to ``u_miss_tracker.list_head[79]``
-     - 70
-     - 32
-     - 17.8
-     - 190.7
-     - 24%
-     - Within ``u_miss_tracker``
-   * - shift
-     - 9
-     - 1,537.3
-     - ``u_miss_tracker.pick_slot[5]`` to ``u_miss_tracker.list_head[60]``
-     - 131
-     - 28
-     - 35.2
-     - 42.2
-     - 9%
-     - Within ``u_miss_tracker``
-   * - capture
-     - 1
-     - 4,411.5
-     - ``u_reg_port.response_rdata_q[20]`` to ``u_reg_port.reg_rdata_q[20]``
-     - 10
-     - 9
-     - 0.9
-     - 0.0
-     - 0%
-     - Within ``u_reg_port``
-
-In the functional mode the worst path and four more of the ten worst start at ``axi_bvalid``, which the pin placer
-set at y 12.1 on the east edge, 116 um below the write master's response queue that it feeds, and two start at
-``axi_wready``. Wire and repair buffers take 40.4 ps of the worst path's 331.0 ps, and its 108.8 ps of hold buffers,
-which keep its hold at the fast corner, take more. The second path is the register file's drop counter, 11 um long,
-which placement does not affect. The miss tracker's wait-list paths cross the north band, and the worst of them
-(rank 9) spends 85.3 ps in wire and 185.4 ps in repair buffers, 30% of its delay, between registers 67 um apart.
-Over the 10 worst endpoints, wire is 4.3% of the data delay and wire with repair buffers 10.7%, and 7 of the 10
-start at a port or cross between units. Over the 100 worst endpoints the figures are 1.8%, 10.2% and 31.
-
-In shift the worst paths are the miss tracker's functional paths timed from ``scan_clk2`` to ``scan_clk3``, 2.5 ns
-apart, with 1,532.3 ps of slack. Their registers are about 30 um apart, so their repair buffers serve the fanout of
-``move_tail_slot`` and not distance, and none of the 10 worst crosses between units. In capture the worst paths are
-the register port's crossings from ``clk`` to ``reg_clk``, 10 to 40 um long, with wire under 2% of their delay.
-Placement costs nothing that matters at these slacks.
-
-The stage-2 lookup, whose compare and select the budget gives 710 ps, ends at the chip enable of ``u_s2_data`` and
-is the path into a memory that placement costs most. It runs 249 um from the stage-2 tags in the south-west corner
-to the memory in the north band and spends 113.2 ps in wire and repair buffers, leaving 66.4 ps of slack. The ST
-and CD lookups start at the ingress key registers in the east half and cross westward to ``u_st_data`` and
-``u_cd_data0``. The memory BIST fans one control out to all twelve memories, and its repair buffers serve that
-fanout.
-
-.. list-table:: Worst functional setup paths into memories
-   :header-rows: 1
-
-   * - Memory
-     - Slack (ps)
-     - From
-     - Start to end (um)
-     - Wire (ps)
-     - Repair buffers (ps)
-     - Share of the path
-   * - ``u_qs1``
-     - 48.0
-     - ``u_qs1.rdata_q[0]``
-     - 29
-     - 12.6
-     - 27.7
-     - 5%
-   * - ``u_s2_data``
-     - 66.4
-     - ``u_s2_cache.key_page[1][8]``
-     - 249
-     - 27.2
-     - 86.0
-     - 14%
-   * - ``u_stg0``
-     - 111.2
-     - ``u_mbist.running_q``
-     - 73
-     - 30.5
-     - 370.0
-     - 55%
-   * - ``u_cd_data0``
-     - 114.8
-     - ``u_ingress.sid4[6]``
-     - 56
-     - 19.0
-     - 148.9
-     - 23%
-   * - ``u_st_data``
-     - 123.4
-     - ``u_ingress.sid4[13]``
-     - 118
-     - 45.9
-     - 207.7
-     - 35%
-
-Global routing of the same build ended with 487 tracks of overflow on 482 gcell edges, none of them short of
-physical tracks: 233 on M4, 189 on M6 and 64 on M2. The router found 0.2% of the die above 100%, and its tightest
-area, at (60.5, 122.1) um, came to 105% of what detailed routing can fill. After the repair passes 391 tracks
-remained, 80% of them between x 100 and 130 in the north band and at the tops of the CD memory columns, where the
-miss tracker is densest. Detailed routing ended with no violation, so the congestion map shows no cost that a macro
-or pin move would recover.
-
-The write-response pins were then tried on the upper part of the east edge (``axi_bvalid``, ``axi_bid``,
-``axi_bresp`` and ``axi_bready`` held to y 110 to 170 um, beside the response queue), with the rest of the flow
-unchanged. The rebuilt layout's own timing (``make final-timing``) gave a worst functional setup slack of +6.3 ps at
-SS, against +14.4 ps on the layout without the move, with the worst path moved into the register port, and hold at
-FF of +11.0 ps against +9.7 ps. The move gained nothing at the worst endpoint, so the pins stay where the pin placer
-puts them along the whole east edge.
+Hold repair goes where the short paths end: in each region, beside the registers that a scan chain links, and on the
+input paths under the pins. In shift mode the groups rise 2.5 ns apart, so paths between groups have 2.5 ns of setup
+and meet hold without buffers; the chains change group only through lockup latches, and the hold buffers of shift mode
+serve the scan links within a group. Release 1.1 spent 2.25% of its cell area on hold buffers (1.18% in the functional
+mode, 1.07% in shift), which the 11% growth of every region includes.
 
 Budgets
 -------

@@ -25,9 +25,12 @@ export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memo
 export DIE_AREA = 0 0 231.444 176.580
 export CORE_AREA = 2.16 2.16 229.284 174.420
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export GQR_FLOW_DIR = $(FLOW_DIR)
+export GQR_PLAN = $(FLOW_DIR)/floorplan_plan.json
+export GQR_PLAN_SCRIPT = $(PROJECT_DIR)/scripts/floorplan_plan.py
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_finish.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # pins
@@ -42,6 +45,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export TNS_END_PERCENT = 100
 
@@ -53,7 +57,7 @@ export GQR_SOURCES_DIR = $(PROJECT_DIR)/build/flow/sources
 
 # repair
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 60
 
 # clock tree
 # Multiplexers to the centre and memory clock pins ahead of their registers before the tree; the flow's

@@ -1,40 +1,73 @@
-# pins by edge
-# Each interface takes the edge nearest the logic behind it. The south edge shares its length with the
-# memories that stand on it, so its ports go to the gaps between them, a micron clear of each.
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] {get_name $port}
+# pins by edge, interface and bit
+# Each edge entry of the floorplan plan gives a stretch of the edge and the pin groups on it, from its lower
+# end (south or west) up. Every pin gets an equal slot of the stretch, in order: control pins first, then
+# buses by ascending bit, two interleaved buses bit by bit (specification, section "Floorplan"). A slot per pin
+# keeps both the order and the spread, where a group constraint would pack the pins at one spot.
+source $::env(GQR_FLOW_DIR)/plan.tcl
+
+proc bit_of {name} {
+    if {[regexp {\[(\d+)\]$} $name -> bit]} {
+        return $bit
+    }
+    return -1
 }
 
-proc memory_edges {wrapper} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
-            set box [$inst getBBox]
-            return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+# ports of a pattern list, each pattern's ports by ascending bit
+proc plan_ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found [lmap port [get_ports -quiet $pattern] {get_name $port}]
+        if {[llength $found] == 0} {
+            utl::error FLW 941 "pin pattern $pattern finds no port"
+        }
+        set found [lsort -command {apply {{a b} {expr {[bit_of $a] - [bit_of $b]}}}} $found]
+        lappend names {*}$found
+    }
+    return $names
+}
+
+proc group_ports {group} {
+    set kind [lindex $group 0]
+    if {$kind eq "ports"} {
+        return [plan_ports [lindex $group 1]]
+    }
+    lassign $group kind buses width
+    set names {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        foreach bus $buses {
+            lappend names [get_name [get_ports "$bus\\\[$bit\\\]"]]
         }
     }
-    utl::error FLW 941 "no memory in $wrapper"
+    return $names
 }
 
-proc south_gap {west east} {
-    set from [expr {[lindex [memory_edges $west] 1] + 1.0}]
-    set to [expr {[lindex [memory_edges $east] 0] - 1.0}]
-    format "bottom:%.3f-%.3f" $from $to
+set sides {west left east right north top south bottom}
+set placed {}
+foreach edge $::plan_edges {
+    lassign $edge side from to layer group_names
+    set lists {}
+    set total 0
+    foreach name $group_names {
+        set ports [group_ports [dict get $::plan_pin_groups $name]]
+        lappend lists $ports
+        incr total [llength $ports]
+        lappend placed {*}$ports
+    }
+    set slot [expr {($to - $from) / double($total)}]
+    set start [expr {$from + $::plan_offset}]
+    foreach name $group_names ports $lists {
+        puts [format "pins %-14s %4d on %s from %.2f, %.3f um each" $name [llength $ports] $side $start $slot]
+        foreach port $ports {
+            set region [format "%s:%.3f-%.3f" [dict get $sides $side] $start [expr {$start + $slot}]]
+            set_io_pin_constraint -pin_names [list $port] -region $region
+            set start [expr {$start + $slot}]
+        }
+    }
 }
 
-# ingress, west
-set_io_pin_constraint -pin_names [port_names {cmd_* prq_*}] -region left:*
-
-# fill port, north
-set_io_pin_constraint -pin_names [port_names {fill_*}] -region top:*
-
-# write master, east
-set_io_pin_constraint -pin_names [port_names {axi_*}] -region right:*
-
-# register port, south, beside the queue writer and register file
-set_io_pin_constraint -pin_names [port_names {reg_*}] -region [south_gap u_cd_data1 u_stg0]
-
-# clocks, resets and test controls, south, under the clock multiplexers in the CD channel
-set_io_pin_constraint -pin_names [port_names {clk rst_n scan_clk* scan_en test_mode}] -region [south_gap u_cd_data0 u_cd_data1]
-
-# scan ports, south, in the channel between the ST and CD memories
-set_io_pin_constraint -pin_names [port_names {scan_in* scan_out*}] -region [south_gap u_st_data u_cd_data0]
+# every signal port has a place in the plan
+set missing [lmap port [all_inputs] {expr {[get_name $port] in $placed ? [continue] : [get_name $port]}}]
+lappend missing {*}[lmap port [all_outputs] {expr {[get_name $port] in $placed ? [continue] : [get_name $port]}}]
+if {[llength $missing]} {
+    utl::error FLW 942 "ports without a planned place: [lrange $missing 0 9]"
+}

@@ -7,7 +7,7 @@ its standard cells coloured by unit, the memories outlined and named, and the pi
 (``scripts/layout_picture.py``). ``scripts/floorplan_report.py`` measures each unit's cells, area, centroid and
 extent, the cells behind each pin group, the 100 worst setup endpoints of each mode at the slow corner with their
 wire and repair-buffer delay, the worst path into and out of each memory, and the overflow of global routing. The
-specification's section "Floorplan against the data flow" gives the results.
+specification gave the results for release 1.0; release 2.0 replaced that section with its floorplan plan, and the run record "Release 2.0" measures both layouts against it.
 
 Both ran on the final layout of main at ``e74f549``, from the repository's root. A build of ``cf26028`` from a clean
 checkout gave the same DEF, netlist and parasitics byte for byte, so the figures hold for it too::

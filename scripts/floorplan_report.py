@@ -3,11 +3,13 @@ import collections
 import os
 import re
 import shlex
+import statistics
 import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan_layout as fl
+import floorplan_plan
 
 # The router reads a mode as the project's timing script does, then lists the worst setup paths point by
 # point and the cells behind every port.
@@ -144,10 +146,11 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--paths", type=int, default=100)
 parser.add_argument("--work", required=True)
 parser.add_argument("--rst", help="write the unit and path tables here as reStructuredText")
+parser.add_argument("--plan", default=str(floorplan_plan.PLAN), help="the floorplan plan")
 args = parser.parse_args()
 os.makedirs(args.work, exist_ok=True)
 
-layout, macros, cells = fl.load(args.def_file, args.lef)
+layout, macros, cells = fl.load(args.def_file, args.lef, with_nets=True)
 core_x, core_y = layout.core[0], layout.core[1]
 instances = {cell.name: cell for cell in cells}
 for macro in macros:
@@ -156,11 +159,6 @@ for macro in macros:
 
 def core(x, y):
     return x - core_x, y - core_y
-
-
-def percentile(values, share):
-    ordered = sorted(values)
-    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
 
 
 # units: cells, area, centroid and the box that holds the middle 90% of the cells in each axis
@@ -181,10 +179,60 @@ for unit, _, _ in fl.UNITS + [("macros", "", "")]:
     centre_y = sum(member.centre[1] * member.width * member.height for member in members) / area - core_y
     xs = [member.centre[0] - core_x for member in members]
     ys = [member.centre[1] - core_y for member in members]
-    unit_rows[unit] = (len(members), area, centre_x, centre_y, percentile(xs, 0.05), percentile(xs, 0.95),
-                       percentile(ys, 0.05), percentile(ys, 0.95))
+    unit_rows[unit] = (len(members), area, centre_x, centre_y, fl.percentile(xs, 0.05), fl.percentile(xs, 0.95),
+                       fl.percentile(ys, 0.05), fl.percentile(ys, 0.95))
     print(unit + "\t" + "\t".join(f"{value:.1f}" if isinstance(value, float) else str(value)
                                   for value in unit_rows[unit]))
+
+
+# the floorplan plan against the layout
+plan = floorplan_plan.load(args.plan)
+origin = (layout.die[0] + plan["core_offset"], layout.die[1] + plan["core_offset"])
+netlist = fl.Netlist(layout)
+plan_rows = []
+print("\nplan against the layout (core coordinates, um)")
+print("item\tplanned\tmeasured")
+for unit, measured in fl.unit_placement(plan, cells, origin).items():
+    planned = plan["units"][unit]
+    left, bottom, right, top = planned["bounds"]
+    wanted = (f"centroid ({planned['centroid'][0]:.0f}, {planned['centroid'][1]:.0f}), x {left:.0f} to {right:.0f}, "
+              f"y {bottom:.0f} to {top:.0f}")
+    if measured is None:
+        found = "no cells"
+    else:
+        x_low, x_high = measured["x"]
+        y_low, y_high = measured["y"]
+        inside = 1 - len(measured["outside"]) / measured["cells"]
+        found = (f"centroid ({measured['centroid'][0]:.0f}, {measured['centroid'][1]:.0f}), x {x_low:.0f} to "
+                 f"{x_high:.0f}, y {y_low:.0f} to {y_high:.0f} (middle 90%), {inside:.1%} of cells inside")
+    plan_rows.append([f"``{unit}``", wanted, found])
+
+ports = {pin.name: pin for pin in layout.pins}
+slots = floorplan_plan.pin_slots(plan, ports)
+for prefix, distance in plan["pin_distance_um"].items():
+    stretches = [(edge, start, end) for edge, start, end, names in slots.values()
+                 if any(name.startswith(prefix) for name in names)]
+    low, high = min(start for _, start, _ in stretches), max(end for _, _, end in stretches)
+    wanted = ", ".join(sorted({edge for edge, _, _ in stretches})) + f" {low:.0f} to {high:.0f}, distance {distance}"
+    pins = [pin for pin in layout.pins if pin.name.startswith(prefix)]
+    edges = collections.Counter(fl.pin_edge(pin, layout.die) for pin in pins)
+    edge = edges.most_common(1)[0][0]
+    along = [fl.along_edge(pin, edge, origin) for pin in pins if fl.pin_edge(pin, layout.die) == edge]
+    measured = [value for value in (fl.pin_distance(netlist, plan, pin) for pin in pins) if value is not None]
+    found = f"{edge} {min(along):.0f} to {max(along):.0f}"
+    if len(along) < len(pins):
+        found += f" and {len(pins) - len(along)} pins on other edges"
+    found += f", distance {statistics.median(measured):.0f} (median of {len(measured)} pins)" if measured \
+        else ", no logic found"
+    plan_rows.append([f"``{prefix}`` pins", wanted, found])
+
+for bus in plan["buses"]:
+    lengths = fl.bus_lengths(netlist, plan, bus)
+    found = f"length {statistics.median(lengths):.0f} (median of {len(lengths)} nets)" if lengths else "no net found"
+    plan_rows.append([f"{bus['name'][0].upper()}{bus['name'][1:]}", f"length {bus['length_um']}, {bus['width']} bits",
+                      found])
+for row in plan_rows:
+    print("\t".join(cell.replace("``", "") for cell in row))
 
 
 macro_names = {macro.name for macro in macros}
@@ -465,5 +513,6 @@ if args.rst:
     text.append(list_table("Worst functional setup path into and out of each memory", [
         "Memory", "Way", "Slack (ps)", "Path", "Pin to pin (um)", "Start to end (um)",
         "Wire and repair-buffer share"], memory_table[:8]))
+    text.append(list_table("Plan against the layout", ["Unit, pins or bus", "Plan (um)", "Layout (um)"], plan_rows))
     with open(args.rst, "w") as handle:
         handle.write("\n".join(text))
