@@ -106,7 +106,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 
 # placement: pins, global placement, chains, repair, legal placement and its checks
 $(eval $(call content_stamp,place,flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/floorplan_plan.json \
-    flow/regions_release.tcl))
+    flow/regions_release.tcl flow/spares.tcl))
 place: $(PLACED_DEF)
 $(PLACED_DEF): $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-place
@@ -300,6 +300,7 @@ PYTHON ?= python3
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(PYTHON) -m pytest -q model
+	python3 tests/floorplan/spec_tables.py
 
 ci: test
 	$(MAKE) xcheck

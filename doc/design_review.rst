@@ -5,7 +5,12 @@ Findings DR-1 to DR-13 come from the design review of the architecture, made bef
 of the architecture found the cases DR-14 to DR-17 in the miss path and the order rules. The Specification chapter carries every fix.
 A review of the release 1.1 change, which discards fill responses outside the protocol, worked stray responses
 through the changed sections of the specification and interface and found DR-18 to DR-25. After the check moved
-behind the response register, a second review of the changed text found DR-26 to DR-30. ``order_messages`` and
+behind the response register, a second review of the changed text found DR-26 to DR-30. A review of release 2.0's
+floorplan plan (the Specification's section "Floorplan" and ``flow/floorplan_plan.json``) worked its cases through
+the trial layout of run K (run record "Release 2.0") and found DR-31 to DR-42. Three of its cases held: every region's
+density at the end of the flow stayed at or under 0.63 (the miss tracker's region was at 0.60 when placed, the
+placer's target density), the stage-2 lookup met its 710 ps budget with +126.5 ps over 18 um, and the hold buffers
+took 2.55% of the cell area, none on the links where a chain changes group. ``order_messages`` and
 ``order_pipeline`` are the Murphi models that ``make model`` runs, each also with one rule
 removed at a time.
 
@@ -264,3 +269,95 @@ removed at a time.
        clear, with ``ERR_COUNT`` counting the error either way.
      - ``+test=errors +stray``, which finds the core cycle in which a register access acts by sweeping a stray
        around a read, then checks both sides of that cycle after a write, with the count.
+   * - DR-31
+     - The section said that every pin had three tracks of its layer with two free between neighbours. The pin
+       placer puts pins on a grid of two tracks, so 118 neighbouring pairs stood 0.096 um apart with one free track,
+       and nothing checked the spacing.
+     - Minor
+     - Fixed in the text (two tracks at least, one free between, slots 0.178 to 1.0 um), and the floorplan check
+       holds every edge to two tracks.
+     - ``make check-floorplan``, and ``make check-floorplan-fault``, which moves ``prq_data[10]`` one track past
+       ``cmd_data[10]`` and sees the check fail on exactly that pair.
+   * - DR-32
+     - The bus table gave 30 um and 230 um where the plan file gave 40 um and 280 um, run K measured 33.1 um and
+       260.3 um, and the stage-2 lookup bus was given 157 bits for its 95, without its 95-bit result bus.
+     - Major
+     - Fixed: one set of lengths, in the file and the table, the stage-2 buses at 95 bits each way.
+     - ``tests/floorplan/spec_tables.py`` in the test command, which compares the specification's bus, region and
+       memory tables with the plan file; it failed on the first draft of the fix (three renamed buses and the miss
+       tracker's changed area) before the text was made to agree.
+   * - DR-33
+     - The bus delays were derived at 0.4 ps/um with 20 ps a buffer and 800 ps a cycle. At SS an RVT BUFx4 takes
+       55 ps for 60 um of M4, buses into SRAM pins have the 710 ps budget, and in run K the repair built the long
+       routes at 1.0 to 2.4 ps/um (540 ps, not 90 ps, on the staging read-out).
+     - Major
+     - Fixed in the text: the measured costs, the 710 ps budget for buses into SRAM pins, and each long bus judged
+       by its slack in the layout. No bus needs a register stage: the worst kept +156 ps in run K.
+     - The review's timing of run K, and the sign-off slack of the release run (run record "Release 2.0").
+   * - DR-34
+     - The plan made long paths that its bus table left out: the lookup keys from ingress to the ST and CD memory
+       address pins (273 um), the staging and queue-state read addresses, and the CD results to the miss tracker.
+       The check counts nets, not bits.
+     - Major
+     - Fixed: the four buses in the table and the plan file with planned lengths, paths into SRAM pins marked,
+       and the text says what the check counts. The memory test is timed as any other path.
+     - ``make check-floorplan`` on the release layout, and the review's run of the check with planned lengths under
+       the measured ones, which failed on exactly those buses.
+   * - DR-35
+     - The drop table and its memory power were release 1.x's trial placement, and the worst drop at placement,
+       at the clock multiplexers before the tree, was not named. The integration notes placed the worst drop at
+       ``u_st_tag1``'s old place.
+     - Minor
+     - Fixed in the text with run K's placement figures (1.30% VDD, 1.35% VSS at the multiplexers; 0.82% at the
+       worst memory); the integration notes take the release run's figures.
+     - The placement check of the release layout (``3_place_checks.rpt``) and the sign-off ir check with both
+       workloads.
+   * - DR-36
+     - The section gave 56% for the routed block and held units to their regions without saying at which stage.
+       Run K's routed block was at 56.2%, and after repair a few dozen resized cells stood outside their regions,
+       up to 153 um.
+     - Minor
+     - Fixed in the text: 56% planned, the placed and routed figures given, and the region criteria hold the placed
+       design, where repair has not yet moved cells.
+     - ``make check-floorplan`` on the placed design; the floorplan report on the final layout.
+   * - DR-37
+     - The regions counted 0.4% of their area for spare cells, but the plan named no spare set, place, tie or
+       protection, and no script placed or checked them.
+     - Major
+     - Fixed: ``flow/spares.tcl`` places a set of spare gates and scan flops in every region before the first
+       global placement, inputs tied low, fixed and kept from repair, and the integration notes list them by
+       region.
+     - ``scripts/spare_cells.py`` on the final DEF, which fails when a region lacks its set or a spare its tie, and
+       the sign-off checks of the release run.
+   * - DR-38
+     - The section put the clock multiplexers beside the clock pins and gave ``reg_clk`` the register file. The
+       clock-tree step moves the multiplexers to the core's centre, and the register file runs on ``clk``.
+     - Minor
+     - Fixed in the text.
+     - Read against the section "Clock trees" and the chain description of the release layout.
+   * - DR-39
+     - The reason given for moving the staging memories (ingress writes 128 bits, the write master reads a slot)
+       was no difference: both move 128 bits per message.
+     - Minor
+     - Fixed in the text: the write ends at SRAM pins with the 710 ps budget, the read-out runs register to
+       register, and the move makes the read-out and its address the long buses.
+     - The bus table and the timing of the release layout.
+   * - DR-40
+     - The 3 um strip for port buffers was stated for regions that keep it from no pins, and the miss tracker's south
+       boxes reached the core's edge under the scan and clock pins. The plan file's strip width was read by nothing.
+     - Minor
+     - Fixed: the miss tracker's south boxes start 3 um up, the text names the regions under pin stretches, and the
+       floorplan check holds every box under a pin stretch 3 um from the core's edge.
+     - ``make check-floorplan``; with run K's plan file the check failed on exactly the two south boxes.
+   * - DR-41
+     - Comments in ``flow/macros.tcl`` and ``flow/regions.tcl`` described the memory column and inclusive regions of
+       an earlier plan.
+     - Minor
+     - Fixed.
+     - Read against the plan file.
+   * - DR-42
+     - The section cited the run record "Release 2.0" for the key-store crossing and its routing markers, and no
+       such record stood in ``runs/``.
+     - Minor
+     - Fixed: the record holds the runs that decided the floorplan, with those figures.
+     - The run index lists the record.

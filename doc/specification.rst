@@ -1093,7 +1093,7 @@ order are kept in ``flow/floorplan_plan.json``, which the flow, the floorplan ch
 Every coordinate in this section is measured from the core's lower-left corner.
 
 Utilization is the area of the standard cells (taps included, fill and decap not) and macros over the core area, and
-it is 56% on the routed block. The outline is that of release 1.0 and stays fixed: a die of 231.444 x 176.58 um, and
+it is planned at 56% (run K of the plan: 54.3% placed, 56.2% routed). The outline is that of release 1.0 and stays fixed: a die of 231.444 x 176.58 um, and
 a core of 227.124 x 172.26 um (4,206 sites by 638 rows, 1.32:1) 2.16 um inside the die on every side. It was sized
 from the synthesized netlist's cell area with the scan flops, the 11% that the clock trees and repair added in the
 first routed run, the taps and the memories.
@@ -1157,8 +1157,10 @@ above the core's edge, so that a pin at a memory's edge can be reached.
 
 ``u_st_data`` abuts ``u_cd_data0``, ``u_cd_data1`` abuts ``u_qs0``, and the ST tags are aligned with the east edge
 of ``u_st_data`` so that they abut ``u_cd_tag0``. Release 1.x kept all four register files in one column on the east
-side. The staging memories moved to the west edge, between ingress and the miss tracker, because ingress writes 128 payload bits into them in every cycle
-that takes a message, while the write master reads one slot per write.
+side. The staging memories moved to the west edge, between ingress and the miss tracker. Both sides carry 128 bits per
+message, but the write from ingress ends at the memories' pins with the 710 ps budget of a path into an SRAM, while
+the read-out to the write master runs from the wrapper's output register to the write buffer, register to register.
+The move makes the read-out and the queue writer's read address the long buses of the block (section "Buses").
 
 Regions
 ~~~~~~~
@@ -1192,12 +1194,12 @@ memory tops and along the pins) takes the cells without a region.
      - 0.40
      - (8.2, 86.1)
    * - Miss tracker, with the ingress key store
-     - x 25.86 to 112, y 20 to 142; x 13.5 to 25.86, y 71 to 142; x 25.86 to 40 and 90 to 112, y 0 to 20;
+     - x 25.86 to 112, y 20 to 142; x 13.5 to 25.86, y 71 to 142; x 25.86 to 40 and 90 to 112, y 3 to 20;
        x 112 to 150, y 110 to 142
-     - 13,325
+     - 13,217
      - 7,610
      - 0.64
-     - (71.6, 82.9)
+     - (71.6, 83.6)
    * - Fetch slots
      - x 13.5 to 150, y 142 to 169.26
      - 3,721
@@ -1243,18 +1245,26 @@ memory tops and along the pins) takes the cells without a region.
 
 The cell areas are those of the regions' groups on the floorplan of the release run, and the planned density counts
 the 11.4% that repair and spares add. The miss tracker's region is the densest, since every micron that it gives up
-lengthens its replay and pick paths. The ST, CD, register-file, ingress and queue-writer regions keep 3 um from the
-die's edge where pins stand, so that the port buffers have room.
+lengthens its replay and pick paths. The regions under pin stretches (ingress, the register
+file, the fetch slots, the write master, and the miss tracker's two south boxes under the scan and clock pins) keep
+3 um from the core's edge, so that the port buffers have room.
 
 Buses
 ~~~~~
 
-The widest connections between units are given below with their planned length, from the driver to its farthest
-load, which the floorplan check measures as the median over the bus's bits. A repeated wire on M4 to M7 takes about
-0.4 ps/um at SS (a buffer every 60 um, 20 ps each with its 5.8 ps of wire). Every bus leaves a register and has at
-least 800 ps of the period after the clock-to-output time, the 30 ps of setup uncertainty, the 5% derate and a
-memory's 50 ps setup, so none needs a register stage at 1.0 GHz; the longest, the staging buffer to the write master,
-spends about 90 ps in its wire.
+The connections between units that the plan makes long, or that are widest, are given below with their planned
+length. A bit's length runs from its driver to its farthest load, and the floorplan check measures a bus as the
+median over the nets that leave its first end and reach the other through cells without a unit name (select and
+control nets included, so the count is not always the bit count). Paths that end at SRAM pins have the 710 ps budget
+of the section "Budgets"; the others are register to register, with about 850 ps of logic and wire once the clock
+uncertainty, the clock-to-output time and the derate are taken.
+
+Repair builds these routes from RVT and LVT buffers and inverters 60 to 100 um apart, at slews up to 150 ps, because
+it stops at its margin. At SS a BUFx4 in RVT takes 55 ps for 60 um of M4, and in the trial layout of the plan (run K
+of the run record "Release 2.0") the long routes cost 1.0 to 2.4 ps/um. The staging buffer's read-out, the longest,
+then spends about 540 ps of its cycle in wire and buffers and keeps +214 ps, and the lookup keys reach the CD data
+memory's address pins 273 um away with +156 ps. Every bus kept more than 150 ps of slack there, so none has a
+register stage at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -1267,14 +1277,14 @@ spends about 90 ps in its wire.
      - Planned length (um)
    * - Ingress payloads to the staging buffer
      - 128 data, 7 address
-     - Ingress skid buffers to the staging memories' west-facing pins
+     - Ingress skid buffers to the staging memories' pins (SRAM)
      - M4 across the keep-out
      - 135 of M4 (6.5 um)
      - 20
    * - Key store to the miss tracker
      - 4,608
      - Inside the miss tracker's region
-     - M2 to M6, spread over the region
+     - M2 to M6, over the region
      - spread
      - 40
    * - Fill data into the fetch slots
@@ -1282,7 +1292,7 @@ spends about 90 ps in its wire.
      - North pins to the response register
      - M5 down from the pins
      - 264 of M5 (12.7 um)
-     - 30
+     - 40
    * - Fill data to the cache memories
      - 128
      - Fetch slots to the ST and CD write data
@@ -1296,23 +1306,55 @@ spends about 90 ps in its wire.
      - 94 of M7 (6.0 um)
      - 150
    * - Stage-2 lookups of the fetch slots
-     - 157
+     - 95
      - Fetch slots to the stage-2 cache
      - M4 and M6 east
-     - 157 of M6 (10.0 um)
+     - 95 of M6 (6.1 um)
      - 110
+   * - Stage-2 results to the fetch slots
+     - 95
+     - Stage-2 cache to every fetch slot, across the fetch slots' region
+     - M4 and M6 west
+     - 95 of M6 (6.1 um)
+     - 150
    * - Staging buffer to the write master
      - 128
      - Staging memories' read registers to the write buffer
      - M6 east over the miss tracker and the memories
      - 128 of M6 (8.2 um)
-     - 230
+     - 280
    * - Write data to the east edge
      - 256 data, 32 strobes
      - Write buffer to the east pins
      - M4 to the pins
      - 288 of M4 (13.8 um)
      - 40
+   * - Lookup keys to the ST and CD memories
+     - about 40
+     - Ingress stage-2 and stage-4 registers to the tag and data address pins (SRAM)
+     - M4 and M6 east
+     - 40 of M6 (2.6 um)
+     - 280
+   * - Staging read address
+     - 7
+     - Queue writer to the staging memories (SRAM)
+     - M4 and M6 west
+     - 7 of M6
+     - 260
+   * - Queue-state read address
+     - 6
+     - Miss tracker to the queue-state memories (SRAM)
+     - M4 and M6 east
+     - 6 of M6
+     - 220
+   * - CD lookup results to the miss tracker
+     - 12
+     - CD data registers to the miss tracker's records
+     - M4 and M6 west
+     - 12 of M6
+     - 250
+
+The memory test reaches every memory, up to 263 um, and is timed like any other path; it has no bus of its own.
 
 Pins
 ~~~~
@@ -1320,8 +1362,9 @@ Pins
 Each interface takes the edge that the requirements give it, on a stretch of the edge facing its unit. Within a
 stretch every pin has an equal slot, in order from the stretch's south or west end: control pins first, then buses by
 ascending bit, and the two ingress ports interleaved bit by bit, since the arbiter selects between the same bit of
-both. Slots are 0.18 to 0.50 um wide, so every pin has at least three tracks of its layer (M4 pitch 0.048 um, M5
-0.048 um) and two between neighbours.
+both. Slots are 0.178 um (east) to 1.0 um (clocks) wide, 3.7 to 21 tracks of the pin's layer (M4 and M5 pitch
+0.048 um). The pin placer puts pins on a grid of two tracks, so neighbours stand at least 0.096 um apart with one free
+track between, which the floorplan check holds. The east stretch, the fullest, uses 382 of its 1,416 M4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -1363,6 +1406,20 @@ The block has 1,076 signal pins. Against release 1.1, the ingress pins moved to 
 in front of the staging memories, the fill pins to the west part of the north edge over the fetch slots, the write-master
 pins to the middle of the east edge, and the register, clock and scan pins along the south edge under the miss tracker.
 
+Spare cells
+~~~~~~~~~~~
+
+Every unit region holds clusters of spare cells for metal-only fixes. A cluster holds one each of ``NAND2x1``,
+``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``AOI22x1``, ``OAI22x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``XOR2x2``,
+``INVx1``, ``INVx2`` and ``BUFx2`` in RVT, and one scan flop (``SDFHx1``). Each region gets clusters for 0.4% of its
+cells' area, at least one, spread on a grid over its boxes. ``flow/spares.tcl`` places them on free sites before the
+first global placement and fixes them, so that placement and repair work around them. Every spare input is tied low
+by a tie cell of its own, which a fix disconnects, and the gates and ties are dont_touch. The spare flop hangs on the
+region's group clock ahead of any clock gate and on a scan chain, with only its data input tied, so that a fix needs
+no change to the clock tree or the chains. Instances are named ``spare_<unit>_<cell>_<cluster>`` and their ties
+``tie_spare_<unit>_<cell>_<cluster>``. The integration notes list them by region, from the final layout
+(``scripts/spare_cells.py``).
+
 Planned figures
 ~~~~~~~~~~~~~~~
 
@@ -1374,6 +1431,9 @@ lies inside the region's bounds and within 25 um of the region's centroid in the
 within 0.05 um of its planned corner in its planned orientation, and each pin in its slot and order. The median
 distance from a pin group to the first registers or unit cells behind it is at most 30 um for ``cmd_`` and ``prq_``,
 35 um for ``fill_`` and ``axi_`` and 25 um for ``reg_``, and each bus's median length is at most its planned length.
+These criteria hold the placed design. Repair after placement resizes and moves some cells, so on the routed block a
+few dozen of them stand further out (run K: up to 0.66% of the register file's cells, the farthest 153 um away);
+the floorplan report lists them against the plan.
 
 Power grid
 ~~~~~~~~~~
@@ -1418,8 +1478,13 @@ rail from a strap. A sheet estimate at 1.6 W/mm2 gives about 3% drop on VSS with
 10.8 um. M8 and M9 therefore carry twice that metal for each micron of width, which halves their sheet resistance.
 M8 is at its 2 um width limit and takes a shorter pitch instead. The grid is proved at placement with the router's
 static analysis on the bump sources, at the slow corner's supply with 1.5 mW in every memory, against the 2.4% limit
-and before the clock tree is built. The trial placement (run record "Trial synthesis and placement") drew 36 mW in
-that analysis, 18 mW of it in the memories, with the router's default activity, so the drops are estimates.
+and before the clock tree is built. The table below is release 1.x's trial placement (run record "Trial synthesis
+and placement"), which drew 36 mW in that analysis, 18 mW of it in the memories, with the router's default activity,
+so the drops are estimates. With the memories in release 2.0's places, run K's placement dropped 8.16 mV (1.30%) on
+VDD and 8.51 mV (1.35%) on VSS, both at the four clock multiplexers beside the clock pins, which drive the whole
+unbuffered group clocks until the tree is built. The worst memory was ``u_st_tag0`` at 5.16 mV (0.82%) on VDD and
+``u_s2_data`` at 4.78 mV (0.76%) on VSS. ``u_stg0`` now stands 53 um from its nearest VSS bump, against 9 um before,
+and every memory still takes at least three M5 straps of each net.
 
 .. list-table::
    :header-rows: 1
@@ -1444,15 +1509,20 @@ Clocks and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk`` and the shift clocks enter on the south edge at x 100 to 108 um, under the miss tracker. The four clock
-multiplexers, which select ``clk`` or a shift clock for each group, have no region and stand near these pins, and
-each group's tree reaches its registers over the whole core. ``reg_clk`` enters among the register pins and drives
-the register file's and register port's registers and the synchronizers.
+multiplexers, which select ``clk`` or a shift clock for each group, have no region: placement puts them beside these
+pins, and the clock-tree step moves them to the centre of the core (section "Clock trees") so that each group's tree
+reaches its registers over the whole core from the middle. ``reg_clk`` enters among the register pins and clocks the
+register port's ``reg_clk`` side and its reset synchronizer. The register file itself runs on ``clk`` and shifts in
+group 3.
 
 Hold repair goes where the short paths end: in each region, beside the registers that a scan chain links, and on the
 input paths under the pins. In shift mode the groups rise 2.5 ns apart, so paths between groups have 2.5 ns of setup
 and meet hold without buffers; the chains change group only through lockup latches, and the hold buffers of shift mode
 serve the scan links within a group. Release 1.1 spent 2.25% of its cell area on hold buffers (1.18% in the functional
-mode, 1.07% in shift), which the 11% growth of every region includes.
+mode, 1.07% in shift), which the 11% growth of every region includes. In the trial layout of the plan (run K) the
+hold buffers took 402 um2, 2.55% of the cell area: 158 um2 on scan inputs, most of it on the links of group 0, none on
+the four links where a chain changes group, and the rest on functional and port paths, 116 um2 of it in the miss
+tracker's region.
 
 Budgets
 -------

@@ -44,8 +44,12 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_release.tcl
+
+# spare cells: a share of each region's cell area
+export GQR_SPARE_AREA_PCT = 0.4
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export TNS_END_PERCENT = 100
 

@@ -1,8 +1,8 @@
 # memories
 # Each memory stands where the floorplan plan puts it (specification, section "Floorplan"): the tall data
 # memories on the south edge with their tags above them, their pins (west edge, M4; east once mirrored) facing
-# the logic that serves them; the staging and queue-state register files in one column west of the write
-# master with the queue writer facing their pins; the stage-2 memory inside the stage-2 cache's region.
+# the logic that serves them; the staging memories on the west edge facing ingress; the queue-state memories
+# facing the queue writer under the east pins; the stage-2 memory inside the stage-2 cache's region.
 source $::env(GQR_FLOW_DIR)/plan.tcl
 
 set block [ord::get_db_block]

@@ -2,9 +2,11 @@
 # Each unit of the floorplan plan gets a region of its boxes, and its cells a group in it, so that the placer
 # keeps them there (specification, section "Floorplan"). A cell belongs to a unit when its name starts with the
 # unit's instance. Synthesis leaves some of a unit's logic at the top level without a name; such a cell joins
-# the unit when the nets of its pins reach that unit and no other. Regions are inclusive: clock-tree, repair and
-# unplaced top-level cells may stand in them, and cells of the memory wrappers and the memory test, which serve
-# memories in several places, have no region.
+# the unit when the nets of its pins reach that unit and no other. Some cells stand with another unit, as the
+# plan's guests: a memory wrapper's cells join the region of the unit that the memory's pins face, and the ingress
+# key store, which only the miss tracker reads, joins the miss tracker's. The placer keeps every other cell out of
+# a region, so port buffers, the memory test, the clock multiplexers and top-level cells that reach several units
+# stand in the room between the regions.
 source $::env(GQR_FLOW_DIR)/plan.tcl
 
 set block [ord::get_db_block]

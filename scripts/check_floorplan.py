@@ -34,6 +34,11 @@ MEMORY_SLACK_UM = 0.05
 REGION_SLACK_UM = 3.0
 OUTSIDE_SHARE = 0.001
 PIN_SLACK_UM = 0.05
+# regions keep this far from the core's edge under a pin stretch, for the port buffers
+PORT_STRIP_UM = 3.0
+# pins stand at least two tracks of their layer apart, one free track between
+PIN_PITCH_TRACKS = 2
+LAYER_PITCH_UM = {"M4": 0.048, "M5": 0.048}
 CENTROID_UM = 25.0
 
 
@@ -138,6 +143,18 @@ def main():
                 faults.append(f"{cell.name} lies within {KEEP_OUT_UM} um of {macro}")
                 break
 
+    # regions clear of the core's edge under the pin stretches
+    width, height = plan["core"]
+    for entry in plan["pins"]:
+        low, high = entry["span"]
+        for unit, planned in plan["units"].items():
+            for x0, y0, x1, y1 in planned["boxes"]:
+                along = (y0, y1) if entry["edge"] in ("west", "east") else (x0, x1)
+                gap = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}[entry["edge"]]
+                if along[0] < high and low < along[1] and gap < PORT_STRIP_UM - 0.001:
+                    faults.append(f"{unit}: region box ({x0}, {y0}) to ({x1}, {y1}) is {gap:.2f} um from the "
+                                  f"{entry['edge']} edge under the pins at {low} to {high} um, under {PORT_STRIP_UM} um")
+
     # units: cells inside their region, centroid near the planned one
     placement = fl.unit_placement(plan, cells, origin, REGION_SLACK_UM)
     for unit, planned in plan["units"].items():
@@ -175,6 +192,22 @@ def main():
         if not set(pin.layers) <= SIGNAL_LAYERS:
             faults.append(f"pin {pin.name} on {', '.join(pin.layers)}, above M7")
     figures["outline"].append("pins " + ", ".join(f"{side} {count}" for side, count in sorted(sides.items())))
+
+    # spacing of neighbouring pins along each edge
+    origin_die = (layout.die[0], layout.die[1])
+    for side in sorted(sides):
+        row = sorted((fl.along_edge(pin, side, origin_die), pin) for pin in layout.pins
+                     if fl.pin_edge(pin, layout.die) == side)
+        closest = None
+        for (before, first), (after, second) in zip(row, row[1:]):
+            layer = (second.layers or ["M4"])[0]
+            least = PIN_PITCH_TRACKS * LAYER_PITCH_UM.get(layer, 0.048)
+            if after - before < least - 0.001:
+                faults.append(f"pins {first.name} and {second.name} on the {side} edge {after - before:.3f} um "
+                              f"apart, under {PIN_PITCH_TRACKS} tracks of {layer}")
+            closest = after - before if closest is None else min(closest, after - before)
+        if closest is not None:
+            figures["outline"].append(f"closest pins {side} {closest:.3f} um")
 
     # pin groups: each in its share of the edge's span, in the planned order
     ports = {pin.name: pin for pin in layout.pins}

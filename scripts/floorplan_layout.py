@@ -7,6 +7,7 @@ import floorplan_plan
 # units in drawing order, with the colour that the picture gives them
 UNITS = [
     ("u_ingress", "ingress", "#e6194b"),
+    ("u_ingress.g_key", "ingress key store", "#fabed4"),
     ("u_st_cache", "ST cache", "#f58231"),
     ("u_cd_cache", "CD cache", "#ffd000"),
     ("u_s2_cache", "stage-2 cache", "#3cb44b"),
@@ -280,6 +281,8 @@ def unit_of(component, wrappers):
     top = name.split(".")[0]
     if top == "u_miss_tracker" and name.startswith("u_miss_tracker.u_fetch_slots."):
         return "u_miss_tracker.u_fetch_slots"
+    if top == "u_ingress" and name.replace("\\", "").startswith("u_ingress.g_key["):
+        return "u_ingress.g_key"
     if top in wrappers:
         return "memory wrappers"
     if "." in name and any(top == unit for unit, _, _ in UNITS):

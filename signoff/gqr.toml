@@ -14,3 +14,11 @@ synth = "build/synth/gqr_top.v"
 def = "build/flow/results/asap7/gqr/base/6_final.def"
 gds = "build/flow/results/asap7/gqr/base/6_final.gds"
 
+# release 2.0's own goals
+# The floorplan laid out from the data flow is to buy 5% of the period: setup at least +50 ps at SS in every mode
+# (release 1.1 had +33.2 ps). Its other goal, every unit in its planned region, is no figure of this run: the
+# floorplan check of the test command holds the placed design to flow/floorplan_plan.json.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+

@@ -18,6 +18,10 @@ SHARE = 0.002
 DESTINATION = "u_ingress"
 MEMORY = "u_st_data"
 MEMORY_DOWN_UM = 0.54
+# and one ingress pin to one track past its neighbour
+PIN = "prq_data[10]"
+NEIGHBOUR = "cmd_data[10]"
+TRACK_UM = 0.048
 
 
 def run_check(def_file, arguments):
@@ -68,13 +72,24 @@ def main():
     memory = re.compile(r"^(\s*-\s+" + re.escape(macro.name) + r"\s+\S+\s.*?)" + place, re.M)
     text, shifted = memory.subn(lambda match: f"{match.group(1)}{match.group(2)}{match.group(3)} "
                                               f"{int(match.group(4)) - round(MEMORY_DOWN_UM * units)}", text, count=1)
-    if moved != count or shifted != 1:
-        raise SystemExit(f"{arguments.def_file}: {count - moved} of the cells or {macro.name} not found")
+    # the pin: its PLACED point one track past the neighbour's along the west edge
+    pin_place = r"(\+\s+PLACED\s+\(\s*)(-?\d+)\s+(-?\d+)"
+
+    def pin_block(name):
+        return re.compile(r"^(\s*-\s+" + re.escape(name) + r"\s+\+\s+NET\b.*?)" + pin_place, re.M | re.S)
+    neighbour = pin_block(NEIGHBOUR).search(text)
+    if neighbour is None:
+        raise SystemExit(f"{arguments.def_file}: pin {NEIGHBOUR} not found")
+    pin_y = int(neighbour.group(4)) + round(TRACK_UM * units)
+    text, repinned = pin_block(PIN).subn(lambda match: f"{match.group(1)}{match.group(2)}{match.group(3)} {pin_y}",
+                                         text, count=1)
+    if moved != count or shifted != 1 or repinned != 1:
+        raise SystemExit(f"{arguments.def_file}: {count - moved} of the cells, {macro.name} or {PIN} not found")
     copy = os.path.join(arguments.work, "misplaced.def")
     with open(copy, "w") as handle:
         handle.write(text)
     print(f"{copy}: {count} cells of {UNIT} ({len(members)}) moved to ({target[0]:.1f}, {target[1]:.1f}), "
-          f"{macro.name} {MEMORY_DOWN_UM} um down")
+          f"{macro.name} {MEMORY_DOWN_UM} um down, {PIN} one track past {NEIGHBOUR}")
 
     # faults of the copy against those of the original
     _, before = run_check(arguments.def_file, arguments)
@@ -87,18 +102,20 @@ def main():
     expected_cell = [fault for fault in added if fault.startswith(f"FAIL {UNIT}: ") and "outside its region" in fault
                      and any(name in fault for name in names)]
     expected_memory = [fault for fault in added if fault.startswith(f"FAIL {MEMORY}.") and " at (" in fault]
+    expected_pin = [fault for fault in added if PIN in fault and "apart, under" in fault]
+    unplanted = [fault for fault in added if fault not in expected_cell + expected_memory and PIN not in fault]
     faults = []
     if status != 1:
         faults.append("the check passed the copy")
-    if len(added) != 2 or len(expected_cell) != 1 or len(expected_memory) != 1:
-        faults.append(f"{len(added)} new faults, not exactly the moved cell and the moved memory")
+    if unplanted or len(expected_cell) != 1 or len(expected_memory) != 1 or len(expected_pin) != 1:
+        faults.append(f"{len(added)} new faults, not exactly the moved cells, the moved memory and the crowded pin")
     if any(not fault.startswith((f"FAIL {UNIT}: ", f"FAIL {macro.name}: ")) for fault in dropped):
         faults.append("faults of the original went missing: " + "; ".join(dropped))
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
         sys.exit(1)
-    print("the check fails on the copy with exactly the two planted faults")
+    print("the check fails on the copy with exactly the planted faults")
 
 
 if __name__ == "__main__":
