@@ -6,66 +6,71 @@ I/O root-complex group. Each copy has a core clock, a register clock, two resets
 a scan interface for the chip's test controller. The Interface chapter gives the behaviour at every port and the
 register map, and the Specification chapter gives the design behind them.
 
-The current release is release 1.1: release 1.0's routed layout with one functional ECO, which discards fill
-responses outside the protocol and logs them with cause 8 (Interface, section "Fill port"). The ECO keeps release
-1.0's outline, ports, pins, pin order and the place and size of every one of its cells. It adds 16 scan flops and
-the gates of the changed logic, removes the old gates of that logic, and reroutes the nets that it touches. The
-test controller section below, the known limits and the hand-off views describe release 1.1. The other figures in
-this chapter come from release 1.0's final layout, which the flow of commit ``c89b9ba`` builds from the RTL of
-commit ``b9d7a8e``. Each table of figures names the run record that they come from, and most come from "Sign-off of
-the final layout". Release 1.1's slacks, power and drop are given beside release 1.0's in the run record "ECO of
-release 1.1". Coordinates are in micrometres from the die's lower-left corner.
+The current release is release 2.0: release 1.1's function (fill responses outside the protocol are discarded and
+logged with cause 8, Interface, section "Fill port") in the RTL, laid out again from the floorplan plan of the
+Specification's section "Floorplan", with spare cells in every unit region. The outline and the edge of every
+interface are release 1.0's; the pins' places along their edges, the memories' places and every cell moved. The
+pin plan, the spare cells, the slacks and the chain description below are release 2.0's, from the release run
+recorded in "Release 2.0". Figures that a table marks as release 1.0's or 1.1's come from those releases' run
+records ("Sign-off of the final layout", "ECO of release 1.1"). Coordinates are in micrometres from the die's
+lower-left corner.
 
 Outline
 -------
 
 The die is a rectangle of 231.444 x 176.58 um (1.31:1), fixed at RTL freeze. The core lies 2.16 um inside the die on
 every side. Signals route on M1 to M7 inside the block, and M8 and M9 carry its power grid. Each interface takes the
-edge nearest the logic behind it. The memories stand on the south edge, so the south ports are placed in three gaps
-between them, kept 1 um clear of each memory.
+edge that the requirements give it, on a stretch facing the unit behind it, with one slot a pin in interface and bit
+order (the two ingress ports interleaved bit by bit).
 
-.. list-table:: Pin plan of the final layout (run record "Sign-off of the final layout")
+.. list-table:: Pin plan of release 2.0's final layout (run record "Release 2.0")
    :header-rows: 1
 
    * - Edge
      - Layer
-     - Ports
+     - Ports, in order
      - Pins
      - Span along the edge (um)
    * - West
      - M4
-     - ``cmd_*``, ``prq_*``
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]``, ``prq_data[0]`` and so on to bit 127, ``prq_valid``,
+       ``prq_ready``
      - 260
-     - y 150.9 to 175.8
+     - y 6.4 to 101.9
    * - North
      - M5
-     - ``fill_*``
+     - ``fill_req_*`` (x 26.5 to 45.9), then ``fill_rsp_valid``, ``fill_rsp_ready``, ``fill_rsp_err``,
+       ``fill_rsp_id``, ``fill_rsp_data``
      - 314
-     - x 0.8 to 230.6
+     - x 26.5 to 149.8
    * - East
      - M4
-     - ``axi_*``
+     - The B channel (y 66.3 to 67.9), the AW channel, then the W channel
      - 382
-     - y 139.2 to 175.8
-   * - South, between ``u_st_data`` and ``u_cd_data0``
+     - y 66.3 to 134.0
+   * - South
      - M5
-     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``scan_in[0]``, ``scan_out[0]`` and so on to chain 15
      - 32
-     - x 60.3 to 81.9
-   * - South, between ``u_cd_data0`` and ``u_cd_data1``
+     - x 30.4 to 40.1
+   * - South
      - M5
-     - ``clk`` and ``scan_clk0`` to ``scan_clk3`` (x 100.7 to 101.1), ``scan_en``, ``test_mode`` and ``rst_n``
-       (x 106.6 to 106.9)
-     - 8
-     - x 100.7 to 106.9
-   * - South, between ``u_cd_data1`` and ``u_stg0``
-     - M5
-     - ``reg_*``, with ``reg_clk`` at x 144.7 and ``reg_rst_n`` at x 148.0
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_err``, ``reg_addr``,
+       ``reg_wdata``, ``reg_rdata``
      - 80
-     - x 143.6 to 151.2
+     - x 46.7 to 87.7
+   * - South
+     - M5
+     - ``scan_clk0``, ``scan_clk1``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk2``, ``scan_clk3``
+     - 8
+     - x 102.3 to 109.2
 
-The block has 1,076 signal pins. The pin placer chooses each pin's position inside its group's edge or gap, and on
-the final layout the west and east groups take only the northern part of their edges. A later layout can move a pin
+Against release 1.1 the ingress pins moved from y 150.9 to 175.8 to the stretch in front of the staging memories,
+the fill pins from the whole north edge to the stretch over the fetch slots, the write-master pins from y 139.2 to
+175.8 to the middle of the east edge, and the scan, register and clock pins from the gaps between the south memories
+to the stretch under the miss tracker.
+
+The block has 1,076 signal pins. A later layout can move a pin
 within its group's region, so the LEF of the hand-off, not this table, gives the positions to connect to. The LEF
 gives ``VDD`` and ``VSS`` as pins on their M9 straps, which run north to south over the whole die.
 
@@ -674,6 +679,141 @@ the test runs, queue-register accesses and ``INV`` writes wait until it ends, an
 bench run ``+test=mbist`` starts the test from the register and checks the block afterwards, and it passed on the
 final netlist in the gatesim check (run record "Sign-off of the final layout").
 
+Spare cells
+-----------
+
+Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of the cell area with their tie cells. The clusters are spread evenly over each region and fixed in place. Each cluster contains one of each cell below. Every spare input is tied low by a separate ``TIELOx1`` cell, which a fix disconnects. Spare gates and their tie cells are dont_touch, and repair leaves them alone. The spare scan flop is on a scan chain and on its region's group clock, ahead of any clock gate, and only its data input is tied. A fix can therefore use it without changing the clock tree or the chains. It is not dont_touch, because the clock tree builder and the chain stitching connect it. Instances are named ``spare_<unit>_<cell>_<cluster>``, and their tie cells ``tie_spare_<unit>_<cell>_<cluster>``. ``scripts/spare_cells.py`` writes the tables below from the final DEF and fails when a region lacks its cluster, a spare its tie, or a gate its dont_touch flag.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Tied inputs
+     - Area (um2)
+   * - ``NAND2x1_ASAP7_75t_R``
+     - A, B
+     - 0.0875
+   * - ``NAND2x2_ASAP7_75t_R``
+     - A, B
+     - 0.1458
+   * - ``NOR2x1_ASAP7_75t_R``
+     - A, B
+     - 0.0875
+   * - ``NOR2x2_ASAP7_75t_R``
+     - A, B
+     - 0.1458
+   * - ``AOI22x1_ASAP7_75t_R``
+     - A1, A2, B1, B2
+     - 0.1458
+   * - ``OAI22x1_ASAP7_75t_R``
+     - A1, A2, B1, B2
+     - 0.1458
+   * - ``AND2x2_ASAP7_75t_R``
+     - A, B
+     - 0.0875
+   * - ``OR2x2_ASAP7_75t_R``
+     - A, B
+     - 0.0875
+   * - ``XOR2x1_ASAP7_75t_R``
+     - A, B
+     - 0.1750
+   * - ``XOR2x2_ASAP7_75t_R``
+     - A, B
+     - 0.1604
+   * - ``INVx1_ASAP7_75t_R``
+     - A
+     - 0.0437
+   * - ``INVx2_ASAP7_75t_R``
+     - A
+     - 0.0583
+   * - ``BUFx2_ASAP7_75t_R``
+     - A
+     - 0.0729
+   * - ``SDFHx1_ASAP7_75t_R``
+     - D
+     - 0.3645
+
+.. list-table:: Spare cells by unit region, tie cells of 0.0437 um2 each included in the area (6_final.def)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clusters
+     - Gates
+     - Scan flops
+     - Tie cells
+     - Area (um2)
+   * - ingress
+     - ``u_ingress``
+     - 1
+     - 13
+     - 1
+     - 14
+     - 2.42
+   * - ST cache
+     - ``u_st_cache``
+     - 1
+     - 13
+     - 1
+     - 14
+     - 2.42
+   * - CD cache
+     - ``u_cd_cache``
+     - 1
+     - 13
+     - 1
+     - 14
+     - 2.42
+   * - miss tracker
+     - ``u_miss_tracker``
+     - 13
+     - 169
+     - 13
+     - 182
+     - 31.46
+   * - fetch slots
+     - ``u_miss_tracker.u_fetch_slots``
+     - 3
+     - 39
+     - 3
+     - 42
+     - 7.26
+   * - stage-2 cache
+     - ``u_s2_cache``
+     - 2
+     - 26
+     - 2
+     - 28
+     - 4.84
+   * - queue writer
+     - ``u_queue_writer``
+     - 1
+     - 13
+     - 1
+     - 14
+     - 2.42
+   * - register file and register port
+     - ``u_reg_core``
+     - 1
+     - 13
+     - 1
+     - 14
+     - 2.42
+   * - write master
+     - ``u_axi_writer``
+     - 1
+     - 13
+     - 1
+     - 14
+     - 2.42
+   * - Total
+     - 
+     - 24
+     - 312
+     - 24
+     - 336
+     - 58.09
+
 Placement and bumps
 -------------------
 
@@ -788,7 +928,7 @@ The memories' own views give leakage alone, 1.5 mW for the twelve. The functiona
 the figure that the requirements set for a memory enabled every cycle, and the shift run adds nothing. That memory
 power is an estimate (see Memory views and estimates).
 
-.. list-table:: Power of one copy (run record "Sign-off of the final layout", the power check's report)
+.. list-table:: Power of one copy (run record "Release 2.0", the power check's figures)
    :header-rows: 1
 
    * - Workload
@@ -800,13 +940,13 @@ power is an estimate (see Memory views and estimates).
      - Current in each rail at 0.7 V
      - Density over the die
    * - Functional hits
-     - 44.6 mW
+     - 45.7 mW
      - 19.7 mW, 18.0 mW of it added
-     - 7.2 mW
-     - 12.0 mW
-     - 5.7 mW
-     - 63.7 mA
-     - 1.09 W/mm2
+     - 7.1 mW
+     - 12.1 mW
+     - 6.7 mW
+     - 65.3 mA
+     - 1.12 W/mm2
    * - Shift, random scan data
      - 13.6 mW
      - 1.6 mW
@@ -824,7 +964,7 @@ so sign-off holds 2.4% per rail at the measured power. The sources are the M9 st
 cover the drop inside the block alone. The drops of the levels add, so the chip must keep its budget for the package,
 the bumps and its own grid apart from the block's 3%.
 
-.. list-table:: Worst static drop (run record "Sign-off of the final layout")
+.. list-table:: Worst static drop (run record "Release 2.0")
    :header-rows: 1
 
    * - Workload
@@ -835,15 +975,15 @@ the bumps and its own grid apart from the block's 3%.
      - Where
    * - Functional hits
      - VDD
-     - 0.77% (5.40 mV)
+     - 0.80% (5.58 mV)
      - 2.4%
-     - (49.9, 98.5)
+     - (133.6, 98.5)
      - Supply pin of ``u_st_tag1``, the upper ST tag memory above ``u_st_data``
    * - Functional hits
      - VSS
-     - 0.75% (5.25 mV)
+     - 0.75% (5.27 mV)
      - 2.4%
-     - (49.9, 98.2)
+     - (133.6, 98.2)
      - Supply pin of ``u_st_tag1``
    * - Shift
      - VDD

@@ -16,7 +16,10 @@ The RTL was frozen at the RTL of commit ``f9507ad``, and the outline with it (di
 and names it. One change has been made since: the sign-off command's rtl check found 1,812 registers of the fetch
 slots whose next state differed from the RTL, because 29 reads of per-slot arrays used walker numbers wider than
 their index (run record "RTL check of the fetch slots"). Commits ``aba53ea`` and ``b9d7a8e`` read every per-slot
-array through an in-range slot index, and the RTL is frozen at ``b9d7a8e``. The outline did not change.
+array through an in-range slot index, and the RTL is frozen at ``b9d7a8e``. The outline did not change. Release 1.1
+changed the handling of fill responses outside the protocol (Interface, section "Fill port"), and release 2.0 took that
+change into the RTL at commit ``529d28f``. The floorplan of release 2.0 called for no further RTL change, so the RTL of
+release 2.0 is frozen at ``529d28f``.
 
 Units
 -----

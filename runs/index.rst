@@ -136,6 +136,78 @@ rests on typical-only views, so every slack that passes through a memory is an e
      - not read
      - sign-off DRC and routing passed
      - not read
+   * - Release 2.0, baseline: release 1.1's RTL on release 1.x's floorplan
+     - release 1.1's RTL, 81,404 cells
+     - routed, GDS
+     - +27.9 (own, routed database)
+     - 0
+     - +7.7 (own)
+     - 6,731 tracks (global routing)
+     - 0
+     - not read
+   * - Release 2.0, plan A: unit regions held through legalization
+     - the same
+     - detailed placement failed (DPL-0036)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - Release 2.0, plan B: regions released after global placement, miss tracker in a band
+     - the same
+     - global routing
+     - -62.9 (own, after the tree)
+     - not read
+     - not read
+     - 119,016 tracks, 15,516 edges short
+     - not routed
+     - not read
+   * - Release 2.0, plan F: tight small regions, miss tracker in the middle
+     - the same
+     - global routing
+     - +17.5 (own, after the tree)
+     - not read
+     - not read
+     - 159,592 tracks, 20,038 edges short
+     - not routed
+     - not read
+   * - Release 2.0, plan G: ingress under the whole west edge
+     - the same
+     - detailed routing, 972 markers
+     - +13.0 (own, after the tree)
+     - not read
+     - not read
+     - 5,461 tracks
+     - 972 markers
+     - not read
+   * - Release 2.0, plan H: key store with the miss tracker
+     - the same
+     - routed, GDS
+     - +20.0 (own, routed database)
+     - 0
+     - +9.5 (own)
+     - 240 tracks
+     - 0
+     - not read
+   * - Release 2.0, plan J: setup repaired to +60 and +50 ps
+     - the same
+     - routed, GDS
+     - +67.6 (sign-off, ``--only slack,electrical``)
+     - 0
+     - +7.2 at FF (sign-off)
+     - 1,856 tracks
+     - 0
+     - not read
+   * - Release 2.0, plan K: staging memories facing ingress
+     - the same
+     - routed, GDS
+     - +85.5 (sign-off, ``--only slack``)
+     - 0
+     - +8.9 (sign-off)
+     - 115 tracks
+     - 0
+     - not read
 
 The records of checks and measurements that built no new layout:
 
@@ -156,6 +228,9 @@ The records of checks and measurements that built no new layout:
      - Why the rtl check found 1,812 registers differing, the smallest construct that shows it, and the fix
    * - Unit placement on the final layout
      - Where each unit lands against the data flow, and what placement costs the worst paths
+   * - Release 2.0
+     - The runs that decided release 2.0's floorplan, their causes and fixes, the plan against the measured layout
+       for releases 1.1 and 2.0, and the release run
    * - Hand-off views of the final layout
      - The views for chip integration, how each was read back, and the cause of the GDS byte difference
 
