@@ -232,6 +232,21 @@ chains-doc:
 	    --json $(HANDOFF_CHECK_WORK)/chains_doc.json --table $(HANDOFF_CHECK_WORK)/chains_doc.csv \
 	    --rst $(HANDOFF_CHECK_WORK)/test_controller.rst --document doc/integration.rst
 
+# the plan against the final layout (unit places, pin distances, bus lengths, worst paths and congestion), and the
+# spare cells by region; the run record "Release 2.0" and the integration notes take their tables from these
+FLOORPLAN_REPORT_WORK ?= build/floorplan/report
+.PHONY: floorplan-report spare-cells
+floorplan-report: $(FINAL_DEF)
+	python3 scripts/floorplan_report.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) \
+	    --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --libs $(SLOW_LIBS) $(MEMORY_VIEWS) \
+	    --congestion $(REPORTS)/congestion.rpt --route-log $(LOGS)/5_1_grt.log --router '$(PNR_RUN)' \
+	    --threads $(THREADS) --work $(FLOORPLAN_REPORT_WORK) --rst $(FLOORPLAN_REPORT_WORK)/report.rst
+
+spare-cells: $(FINAL_DEF)
+	mkdir -p build/floorplan
+	python3 scripts/spare_cells.py --def $(FINAL_DEF) --odb $(RESULTS)/6_final.odb --router '$(PNR_RUN)' \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) --rst build/floorplan/spare_cells.rst
+
 # checks on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF)
