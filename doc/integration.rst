@@ -10,8 +10,8 @@ The current release is release 2.0: release 1.1's function (fill responses outsi
 logged with cause 8, Interface, section "Fill port") in the RTL, laid out again from the floorplan plan of the
 Specification's section "Floorplan", with spare cells in every unit region. The outline and the edge of every
 interface are release 1.0's; the pins' places along their edges, the memories' places and every cell moved. The
-pin plan, the spare cells, the slacks and the chain description below are release 2.0's, from the release run
-recorded in "Release 2.0". Figures that a table marks as release 1.0's or 1.1's come from those releases' run
+pin plan, the spare cells, the clocks, the power, the drop, the IR maps and the chain description below are release
+2.0's, from the release run recorded in "Release 2.0". Figures that a table marks as release 1.0's or 1.1's come from those releases' run
 records ("Sign-off of the final layout", "ECO of release 1.1"). Coordinates are in micrometres from the die's
 lower-left corner.
 
@@ -106,7 +106,7 @@ chip's clock tree ends at the ``clk`` port. The port budgets count from the cloc
 chip's tree must clock each neighbour's registers at the same time as the block's own, which is the arrival of
 ``clk`` at the port plus the insertion delay below.
 
-.. list-table:: Insertion delay in the functional mode (run record "Sign-off of the final layout", ``make targets``)
+.. list-table:: Insertion delay in the functional mode (run record "Release 2.0", ``make targets``)
    :header-rows: 1
 
    * - Clock
@@ -116,16 +116,16 @@ chip's tree must clock each neighbour's registers at the same time as the block'
      - Mean latency at FF
      - Skew at FF
    * - ``clk``, groups 0 to 3
-     - 19,920
-     - 326 to 328 ps
-     - 22.9 to 36.3 ps
-     - 191 to 197 ps
-     - 15.5 to 26.6 ps
+     - 19,960
+     - 317 to 327 ps
+     - 22.0 to 45.4 ps in a group, 55.1 ps over the four
+     - 189 to 193 ps
+     - 17.0 to 33.6 ps in a group, 35.6 ps over the four
    * - ``reg_clk``
      - 85
-     - 57 ps
-     - 0.6 ps
-     - 37 ps
+     - 63 ps
+     - 1.0 ps
+     - 40 ps
      - 0.9 ps
 
 The memory clock pins are clocked ahead of the registers on purpose (see Memory views and estimates) and are not
@@ -317,8 +317,8 @@ Test controller
    Edit the script, not the text.
 
 The block has full scan in 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The final netlist (``gqr_top.v``)
-holds 20,017 scan flops, and the chains are 1250 to 1259 flops long, 0.71% apart. A lockup latch adds no shift cycle,
-so the longest chain sets a pattern's 1259 shift cycles.
+holds 20,041 scan flops, and the chains are 1252 to 1253 flops long, 0.08% apart. A lockup latch adds no shift cycle,
+so the longest chain sets a pattern's 1253 shift cycles.
 
 Shift groups
 ~~~~~~~~~~~~
@@ -337,19 +337,19 @@ current.
    * - Group 0
      - ``scan_clk0``
      - 0
-     - 4,717
+     - 4,720
    * - Group 1
      - ``scan_clk1``
      - 2.5 ns
-     - 5,072
+     - 5,075
    * - Group 2
      - ``scan_clk2``
      - 5.0 ns
-     - 5,296
+     - 5,299
    * - Group 3
      - ``scan_clk3``
      - 7.5 ns
-     - 4,847
+     - 4,862
    * - Register side
      - ``reg_clk``
      - 7.5 ns, with ``scan_clk3``
@@ -365,8 +365,8 @@ Chains
 The first cell of a chain captures ``scan_in`` on the rising edge of its first clock, and ``scan_out`` changes after
 the rising edge of its last clock. A chain is inverted where ``scan_out`` gives the complement of the bit shifted in
 one chain length earlier. The ASAP7 scan flop has only an inverted output, so the data is inverted once at each flop,
-and inverters that repair placed on a scan path count as well. Chains 0, 9 and 12 are inverted, and the others are
-not.
+and inverters that repair placed on a scan path count as well. Chains 0, 1, 2, 3, 4, 5, 6, 7 and 8 are inverted, and
+the others are not.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,7 @@ not.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1251
+     - 1253
      - ``scan_clk0``
      - ``scan_clk0``
      - None
@@ -390,79 +390,79 @@ not.
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1250
+     - 1253
      - ``scan_clk0``
      - ``scan_clk0``
      - None
-     - No
+     - Yes
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1250
+     - 1253
      - ``scan_clk0``
      - ``scan_clk0``
      - None
-     - No
+     - Yes
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1250
+     - 1253
      - ``scan_clk0``
      - ``scan_clk1``
      - ``scan_lockup_3_0``
-     - No
+     - Yes
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1250
+     - 1253
      - ``scan_clk1``
      - ``scan_clk1``
      - None
-     - No
+     - Yes
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1250
+     - 1253
      - ``scan_clk1``
      - ``scan_clk1``
      - None
-     - No
+     - Yes
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1250
+     - 1253
      - ``scan_clk1``
      - ``scan_clk1``
      - None
-     - No
+     - Yes
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1250
+     - 1253
      - ``scan_clk1``
      - ``scan_clk2``
      - ``scan_lockup_7_0``
-     - No
+     - Yes
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 1250
-     - ``scan_clk2``
-     - ``scan_clk2``
-     - None
-     - No
-   * - 9
-     - ``scan_in[9]``
-     - ``scan_out[9]``
-     - 1259
+     - 1253
      - ``scan_clk2``
      - ``scan_clk2``
      - None
      - Yes
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 1252
+     - ``scan_clk2``
+     - ``scan_clk2``
+     - None
+     - No
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 1250
+     - 1252
      - ``scan_clk2``
      - ``scan_clk2``
      - None
@@ -470,7 +470,7 @@ not.
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 1250
+     - 1252
      - ``scan_clk2``
      - ``scan_clk2``
      - None
@@ -478,15 +478,15 @@ not.
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 1257
+     - 1252
      - ``scan_clk2``
      - ``scan_clk3``
      - ``scan_lockup_12_0``
-     - Yes
+     - No
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 1250
+     - 1252
      - ``scan_clk3``
      - ``scan_clk3``
      - None
@@ -494,7 +494,7 @@ not.
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 1250
+     - 1252
      - ``scan_clk3``
      - ``scan_clk3``
      - None
@@ -502,7 +502,7 @@ not.
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 1250
+     - 1252
      - ``scan_clk3``
      - ``reg_clk``
      - ``scan_lockup_15_0``
@@ -529,29 +529,29 @@ chain into two segments.
    * - 3
      - ``scan_lockup_3_0``
      - ``scan_clk0``
-     - ``u_ingress.prq_entry1[21]$_DFFE_PP_``
-     - 966
-     - 284
+     - ``u_ingress.walker2[0]$_DFFE_PP_``
+     - 961
+     - 292
      - ``scan_clk1``
    * - 7
      - ``scan_lockup_7_0``
      - ``scan_clk1``
-     - ``u_ingress.g_key[86].key_q[4]$_DFF_P_``
-     - 1038
-     - 212
+     - ``u_s2_cache.g_entry[18].tag_page[5]$_DFF_P_``
+     - 1024
+     - 229
      - ``scan_clk2``
    * - 12
      - ``scan_lockup_12_0``
      - ``scan_clk2``
-     - ``u_miss_tracker.g_record[46].queue_q[2]$_DFFE_PP_``
-     - 75
-     - 1182
+     - ``u_miss_tracker.u_fetch_slots.fill_req_addr[5]$_DFFE_PP_``
+     - 61
+     - 1191
      - ``scan_clk3``
    * - 15
      - ``scan_lockup_15_0``
      - ``scan_clk3``
-     - ``u_miss_tracker.g_record[53].queue_q[2]$_DFFE_PP_``
-     - 1165
+     - ``u_miss_tracker.g_record[120].queue_q[1]$_DFFE_PP_``
+     - 1167
      - 85
      - ``reg_clk``
 
@@ -871,7 +871,8 @@ at 2.5 and 7.5 um either side of the pad's centre along each strap, 72 points on
 top row reach past the die's north edge (y 165 to 185 against 176.58), so they have fewer points, and so do the
 pads under which fewer straps of their net pass.
 
-.. list-table:: Rail and feed points of each bump site (run record "Sign-off of the final layout")
+.. list-table:: Rail and feed points of each bump site (run record "Sign-off of the final layout"; the M8 and M9 meshes are
+   unchanged since, and the release run of release 2.0 counts the same 72 and 68 points, ``make targets``)
    :header-rows: 1
    :stub-columns: 1
 
@@ -948,13 +949,13 @@ power is an estimate (see Memory views and estimates).
      - 65.3 mA
      - 1.12 W/mm2
    * - Shift, random scan data
-     - 13.6 mW
-     - 1.6 mW
+     - 14.9 mW
+     - 1.5 mW
      - 2.1 mW
      - 5.8 mW
-     - 4.2 mW
-     - 19.4 mA
-     - 0.33 W/mm2
+     - 5.5 mW
+     - 21.3 mA
+     - 0.36 W/mm2
 
 The whole current of a copy enters through VDD and leaves through VSS, so both rails carry the current in the table,
 which is the power divided by the 0.7 V supply. The density is over the die's 40,868 um2.
@@ -987,16 +988,17 @@ the bumps and its own grid apart from the block's 3%.
      - Supply pin of ``u_st_tag1``
    * - Shift
      - VDD
-     - 0.13% (0.90 mV)
+     - 0.19% (1.31 mV)
      - 2.4%
-     - (206.6, 96.9)
-     - Clock buffers of the ingress unit's gated clocks, in the east half
+     - (36.4, 76.4)
+     - ``clkbuf_0_u_ingress__00519_``, the root buffer of an ingress gated clock, at the east side of the ingress
+       strip
    * - Shift
      - VSS
-     - 0.13% (0.94 mV)
+     - 0.12% (0.84 mV)
      - 2.4%
-     - (206.6, 97.2)
-     - Clock buffers of the ingress unit's gated clocks, in the east half
+     - (40.5, 41.0)
+     - ``clkbuf_2_1__f_u_ingress__00552_``, a buffer of another ingress gated clock
 
 IR maps
 ~~~~~~~
@@ -1004,32 +1006,32 @@ IR maps
 Each map gives the worst drop in every 1.5 um square of the die as a share of the 0.7 V supply, on a scale from 0 to
 the 2.4% limit, with a ring at the worst node. Squares that hold no node of the grid are grey. They cover the memories,
 apart from their supply pins, and the margin outside the core. ``make ir-maps`` draws the maps with
-``scripts/ir_map.py`` from the node voltages of the two sign-off runs (run record "Sign-off of the final layout").
+``scripts/ir_map.py`` from the node voltages of the two sign-off runs (run record "Release 2.0").
 
-VDD in the functional workload at 44.6 mW, worst 0.77% at (49.9, 98.5) um:
+VDD in the functional workload at 45.7 mW, worst 0.80% at (133.6, 98.5) um:
 
 .. image:: ../runs/ir_func_VDD.png
    :alt: Static drop on VDD in the functional hit workload
 
-VSS in the functional workload at 44.6 mW, worst 0.75% at (49.9, 98.2) um:
+VSS in the functional workload at 45.7 mW, worst 0.75% at (133.6, 98.2) um:
 
 .. image:: ../runs/ir_func_VSS.png
    :alt: Static drop on VSS in the functional hit workload
 
-VDD in shift at 13.6 mW, worst 0.13% at (206.6, 96.9) um:
+VDD in shift at 14.9 mW, worst 0.19% at (36.4, 76.4) um:
 
 .. image:: ../runs/ir_shift_VDD.png
    :alt: Static drop on VDD in the shift workload
 
-VSS in shift at 13.6 mW, worst 0.13% at (206.6, 97.2) um:
+VSS in shift at 14.9 mW, worst 0.12% at (40.4, 41.0) um:
 
 .. image:: ../runs/ir_shift_VSS.png
    :alt: Static drop on VSS in the shift workload
 
-The worst functional drop lies on the supply pins of ``u_st_tag1``, where that memory's 1.5 mW enters the grid, about
-35 um from the two nearest bumps of each rail (VDD at (75, 75) and (25, 125), VSS at (25, 75) and (75, 125)). The worst
-shift drop lies in a cluster of clock buffers 24 um from the VDD bump at (75, 175), one of the top-row pads that reach
-past the die's edge. Both are far inside the limit, but they hold only for the bump plan above. A copy placed off the
+The worst functional drop lies on the supply pins of ``u_st_tag1``, where that memory's 1.5 mW enters the grid, 28 um
+from the nearest VDD bump at (125, 125) and 25 um from the nearest VSS bump at (125, 75). The worst shift drop lies
+at the clock buffers of the ingress unit's gated clocks, on the east side of the ingress strip, 39 um from the VDD bump
+at (75, 75) and 37 um from the VSS bump at (25, 75). Both are far inside the limit, but they hold only for the bump plan above. A copy placed off the
 100 um grid, or with a bump missing over it, has other sources and needs its own analysis.
 
 Memory views and estimates
@@ -1051,14 +1053,14 @@ memory, and is an estimate.
        at every corner and in every mode. Among them are the stage-4 compare into the data memories' address pins,
        the stage-9 queue-state write-back, and the stage-2 compare and select into ``u_s2_data``.
      - The memory's clock to output, setup and hold come from its typical view at every corner.
-   * - Memory power, 19.7 mW of the 44.6 mW of the functional workload and 1.6 mW of the 13.6 mW of shift (run record
-       "Sign-off of the final layout")
+   * - Memory power, 19.7 mW of the 45.7 mW of the functional workload and 1.5 mW of the 14.9 mW of shift (run record
+       "Release 2.0")
      - The 1.5 mW a memory is the requirements' estimate, and the leakage comes from the typical views.
    * - Every power figure and every static drop of either workload
      - They include the memory power. The worst functional drop lies at a memory's supply pins.
 
-The memory clock pins are clocked about 60 ps ahead of the registers that drive them, 56 to 58 ps at SS on the final
-layout (run record "Sign-off of the final layout", ``make targets``), so that the memories' 50 ps of hold needs no
+The memory clock pins are clocked about 60 ps ahead of the registers that drive them, 60 to 65 ps at SS on the final
+layout (run record "Release 2.0", ``make targets``), so that the memories' 50 ps of hold needs no
 buffers. That margin rests on the typical hold figure too.
 
 The 64x28 and 128x64 macros come without a simulation model, and the register files with one whose ports do not

@@ -17,16 +17,16 @@ gqr,bench_shift_to_ns,6313.87
 gqr,bench_stall_accepted_late,0
 gqr,bench_waiting_capacity_messages,128
 gqr,bench_workload_window_fetches,0
-gqr,cell_area_um2,15385
+gqr,cell_area_um2,15677.9
 gqr,core_area_um2,39124.4
 gqr,die_area_um2,40868.4
-gqr,excepted_endpoints,172
+gqr,excepted_endpoints,170
 gqr,exceptions,17
-gqr,hold_slack_ns,0.007846
+gqr,hold_slack_ns,0.006462
 gqr,max_delays_ns,1
 gqr,period_ns,1
-gqr,power_mw,13.6053
-gqr,setup_slack_ns,0.033218
+gqr,power_mw,14.8917
+gqr,setup_slack_ns,0.077805
 gqr,synth_cells,81392
-gqr,timed_endpoints,125560
-gqr,wire_length_um,1.0275e+06
+gqr,timed_endpoints,125631
+gqr,wire_length_um,1.17951e+06
