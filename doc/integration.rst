@@ -677,7 +677,7 @@ test ends the block initializes its caches and queue state as after a core reset
 software must program the queues again before it sets ``CTRL.ENABLE``. The registers below 0x800 stay readable while
 the test runs, queue-register accesses and ``INV`` writes wait until it ends, and a core reset stops it at once. The
 bench run ``+test=mbist`` starts the test from the register and checks the block afterwards, and it passed on the
-final netlist in the gatesim check (run record "Sign-off of the final layout").
+final netlist in the gatesim check of every release run, release 2.0's among them (run record "Release 2.0").
 
 Spare cells
 -----------
@@ -1112,15 +1112,17 @@ The block does not do, or does not guarantee, the following, and the chip's logi
 * In the functional mode ``scan_out`` follows the last cell of its chain, and its value carries no meaning.
 * The drop figures cover the block alone, on the bump plan of Placement and bumps, and every figure that rests on the
   memories is an estimate (see Memory views and estimates).
-* The block is signed off: the release run of commit ``07d716d`` gave ``SIGNOFF PASS`` in a whole run with the
-  functional workload and in one with the shift workload (run record "Sign-off of the final layout").
+* The block is signed off: the release run of release 2.0, ``make signoff`` on a clean checkout of commit
+  ``20dafa8``, gave ``SIGNOFF PASS`` in a whole run with the functional workload and in one with the shift workload
+  (run record "Release 2.0").
 
 Hand-off
 --------
 
-The views of release 1.1 come from its release commit (``make eco-handoff`` and ``make eco-handoff-check`` at
-``8471b22``); on main, ``make handoff`` and ``make handoff-check`` write and read back the views of the layout that
-main builds. The rest of this section holds for both.
+The views of release 2.0 come from its release run (``make handoff`` and ``make handoff-check`` on a clean checkout of
+``20dafa8``: 49 of 49 passed, the timing models' port budgets within 0.83 ps of the final database at SS). Those of
+release 1.1 come from its release commit (``make eco-handoff`` and ``make eco-handoff-check`` at ``8471b22``). The rest
+of this section holds for both.
 
 ``make handoff`` writes every view but the IR maps to ``build/handoff/`` from the final database, and
 ``make handoff-check`` reads each one back in the router and the timer (run record "Hand-off views of the final layout"). The timing

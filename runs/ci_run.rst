@@ -102,3 +102,14 @@ sign-off command on the patched sources) with an empty home folder and twelve th
 the release run of release 1.1 ran its single-threaded constraint audits on the same machine. Both configurations
 passed design, bench, coverage and mutants, the reference model's 51 tests and the four-state reset check passed,
 and the early check on the placed design passed.
+
+Run with release 2.0
+--------------------
+
+A ninth run, on a fresh clone of commit ``b919daf`` (release 2.0's records) with an empty home folder and twelve
+threads, with no other run on the machine, passed in 13 min 9 s. The lock check passed 3 of 3, design 14 of 14, bench
+16 of 16, coverage 6 of 6 and mutants 2 of 2 (217 s); the reference model's 51 tests, the specification's tables
+against the plan and both halves of the reset check passed; synthesis, floorplan and placement built the release
+floorplan, the floorplan check met its targets and failed on the planted copy with exactly its three faults (a memory
+0.52 um off, five register-core cells outside their region, two pins closer than two tracks), the placed netlist was
+proved equivalent to the RTL, and the early check's placement, exceptions, constrained and sdc passed (396 s).

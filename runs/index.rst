@@ -208,6 +208,15 @@ rests on typical-only views, so every slack that passes through a memory is an e
      - 115 tracks
      - 0
      - not read
+   * - Release 2.0, release run (plan L, ``make signoff`` on a clean checkout of ``20dafa8``)
+     - release 1.1's RTL, 81,392 cells
+     - signed off, both workloads
+     - +77.8 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 158 tracks
+     - 0
+     - 15,678
 
 The records of checks and measurements that built no new layout:
 
@@ -234,9 +243,10 @@ The records of checks and measurements that built no new layout:
    * - Hand-off views of the final layout
      - The views for chip integration, how each was read back, and the cause of the GDS byte difference
 
-``runs/signoff.csv`` holds the figures of the functional whole run of release 1.1's release run (commit
-``8471b22``, ``make signoff-eco``, ``--record``) and ``runs/signoff_shift.csv`` those of its shift whole run, which
-``make signoff-eco`` moves beside that run's report. Release 1.0's records, from the release run of ``07d716d``, are
-kept as ``runs/signoff_release_1_0.csv`` and ``runs/signoff_shift_release_1_0.csv``; ``make signoff`` writes the
-first of them again. The layout picture shows release 1.1's final layout. The IR maps ``runs/ir_*.png`` are drawn by ``make ir-maps`` (``scripts/ir_map.py``) and the
-layout picture ``runs/layout.png`` by ``make picture`` (``scripts/layout_picture.py``).
+``runs/signoff.csv`` holds the figures of the functional whole run of release 2.0's release run (commit ``20dafa8``,
+``make signoff`` on a clean checkout, ``--record``) and ``runs/signoff_shift.csv`` those of its shift whole run, which
+``make signoff`` renames to it. Release 1.1's records, from the release run of ``8471b22``, are kept as
+``runs/signoff_release_1_1.csv`` and ``runs/signoff_shift_release_1_1.csv``, and release 1.0's, from the release run
+of ``07d716d``, as ``runs/signoff_release_1_0.csv`` and ``runs/signoff_shift_release_1_0.csv``. The layout picture
+and the IR maps show release 2.0's final layout. The IR maps ``runs/ir_*.png`` are drawn by ``make ir-maps``
+(``scripts/ir_map.py``) and the layout picture ``runs/layout.png`` by ``make picture`` (``scripts/layout_picture.py``).

@@ -280,4 +280,220 @@ netlist on release 1.x's floorplan, and the worst functional paths are port path
 Release run
 -----------
 
-To be completed from the release run.
+``make signoff THREADS=12`` ran on a fresh clone of commit ``20dafa8`` whose build folder was linked to an empty one,
+with nothing else running on the machine. It built the layout from the RTL to the GDS, ran the whole sign-off run with
+the functional workload and then the one with the shift workload (each ``--record``), and then the scan shift
+simulation, the reset check, the target script, the IR maps, the hand-off views and their read-back. It exited 0
+after 2 h 33 min. The layout picture that ``make picture`` draws from this build is byte for byte the one drawn from
+the build of the same commit in which the floorplan runs were judged, so the figures above and below describe one
+layout.
+
+Both whole runs ended ``SIGNOFF PASS gqr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``. The functional run's lines::
+
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  coverage     6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  corners      14 of 14 items passed
+    PASS  macros       27 of 27 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  exceptions   3 of 3 items passed, 3941 s
+    PASS  clocks       33 of 33 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          33 of 33 items passed, 3943 s
+    PASS  goals        4 of 4 items passed
+        bench_hit_msgs_per_cycle | 1 (at least 1)
+        bench_hit_latency_cycles | 11 (at most 12)
+        die_area_um2 | 40868 (at most 40869)
+        setup_slack_ns | 0.077805 (at least 0.05)
+
+The shift run passed the same checks, its last after 4,619 s. Its power check gave 14.89 mW on ``+test=shift
++reg_period_ns=10`` and its drop check 0.19% on VDD and 0.12% on VSS.
+
+The slack check's worst paths, functional run:
+
+.. code-block:: text
+
+    setup/func/SS    0.077805 ns  axi_awready to u_axi_writer.address_count[0]
+    setup/func/TT    0.18443 ns   axi_wready to u_axi_writer.axi_wvalid
+    setup/func/FF    0.24134 ns   axi_wready to u_axi_writer.axi_wvalid
+    hold/func/SS     0.024386 ns  u_mbist.even_q to u_mbist.running_q/SI
+    hold/func/FF     0.006463 ns  u_miss_tracker.g_record[55].queue_q[2] to u_miss_tracker.g_record[57].queue_q[2]/SI
+    setup/shift/SS   1.6043 ns    u_miss_tracker.pend_slot[3] to u_miss_tracker.g_record[98].queue_q[4]
+    setup/capture/SS 4.4681 ns    u_reg_port.response_rdata_q[31] to u_reg_port.reg_rdata_q[31]
+
+The project's checks on the same layout in the same make run:
+
+* scan shift simulation: ``SCAN SHIFT PASS`` through all 16 chains (20,041 scan flops, 1,252 and 1,253 a chain, four
+  lockup latches) at both ``reg_clk`` lags;
+* reset check: ``XCHECK PASS`` on the RTL and on the synthesized netlist;
+* ``make targets``: 41 passed, 0 missed;
+* ``make ir-maps``: the four maps drawn from the two runs' node voltages;
+* ``make handoff`` and ``make handoff-check``: 49 passed, 0 failed, and the scan shift through every chain as the
+  hand-off's description gives it passed.
+
+After the make run, on the same build: ``make check-floorplan`` held the placed design to the plan ("floorplan and
+scan targets met", every unit 99.9% to 100.0% inside its region with the check's 3 um), ``make spare-cells`` listed 336 spare
+cells in 24 clusters (0.37% of the cell area) and found every cluster complete, and ``make final-equivalence`` the final netlist equal to the RTL: ``Verdict: EQUIVALENT``,
+with ``scan_en`` held at 0, ``scan_out`` left out and the twelve memories compared at their pins, in 29 s. Release
+1.1's proof of its final netlist against its patched RTL had ended without an answer.
+
+Release 1.1 against release 2.0
+-------------------------------
+
+Release 1.1: the release run of commit ``8471b22`` (``make signoff-eco THREADS=12`` on a clean checkout). Release 2.0:
+the release run above. Sign-off figures come from the two whole runs, the others from ``make targets``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target or figure
+     - Limit
+     - Release 1.1
+     - Release 2.0
+   * - Hit throughput and latency
+     - 1.0 message a cycle, at most 12 cycles
+     - 1.0, 11
+     - 1.0, 11
+   * - Cells in the size check, synthesized, placed
+     - at most 96,000 synthesized
+     - 81,194; 81,392; 98,694
+     - 81,194; 81,392; 103,314
+   * - Cell area, utilization with macros
+     - 56%
+     - 15,385 um2, 55.7%
+     - 15,678 um2, 56.4%
+   * - Die area, aspect
+     - at most 40,869 um2, 1.4:1
+     - 40,868 um2, 1.31:1
+     - 40,868 um2, 1.31:1
+   * - Setup, func, SS / TT / FF (ps)
+     - the release's goal +50 ps at SS
+     - +33.2 / +163.6 / +225.4
+     - +77.8 / +184.4 / +241.3
+   * - Setup, shift, SS / TT / FF (ps)
+     - met
+     - +1,553.7 / +1,845.8 / +1,994.1
+     - +1,604.3 / +1,848.1 / +1,977.6
+   * - Setup, capture, SS / TT / FF (ps)
+     - met
+     - +4,413.2 / +4,582.2 / +4,674.7
+     - +4,468.1 / +4,617.7 / +4,699.6
+   * - Hold, every mode, SS / TT / FF (ps)
+     - met
+     - +20.4 / +16.0 / +7.8
+     - +24.4 / +15.5 / +6.5
+   * - Power, functional workload
+     - none
+     - 44.63 mW
+     - 45.69 mW
+   * - Static drop, functional workload
+     - 2.4% per rail
+     - VDD 0.77%, VSS 0.75%
+     - VDD 0.80% (5.58 mV), VSS 0.75% (5.27 mV)
+   * - Power, shift workload
+     - none
+     - 13.61 mW
+     - 14.89 mW
+   * - Static drop, shift workload
+     - 2.4% per rail
+     - VDD 0.13%, VSS 0.13%
+     - VDD 0.19% (1.31 mV), VSS 0.12% (0.84 mV)
+   * - Wire length
+     - none
+     - 1.028 m
+     - 1.180 m
+   * - SLVT share of instances
+     - at most 35%
+     - 4.1% (4,004 of 98,694)
+     - 9.2% (9,473 of 103,314)
+   * - Hold buffers, both modes
+     - under 8% of cell area
+     - 2.25% (349.7 um2)
+     - 2.77% (438.2 um2; 1.45% func, 1.31% shift)
+   * - Shift groups
+     - 20% to 30% of the flops each
+     - 23.6%, 25.3%, 26.5%, 24.6%
+     - 23.6%, 25.3%, 26.4%, 24.7%
+   * - Chains
+     - 16, within 2% of the longest
+     - 1,250 to 1,259 flops, 4 lockup latches
+     - 1,252 to 1,253 flops, 4 lockup latches
+   * - Coverage, mutants
+     - 90% of lines and branches; 85% of 30, 70% of 20
+     - 100%, 99.57%; 29 of 30, 20 of 20
+     - 100%, 99.57%; 29 of 30, 20 of 20
+   * - Clock skew at the port registers (sign-off)
+     - within 5% of the period or 30 ps
+     - passed
+     - passed, 42.0 ps over the tree, 24.4 ps at the ports
+   * - Units in their planned regions
+     - the floorplan check
+     - no plan
+     - met (the table above)
+   * - Spare cells
+     - about 0.4% of the cell area in every region
+     - none
+     - 336 cells in 24 clusters, 0.37%
+   * - Hand-off views and read-back
+     - all read back
+     - 49 of 49
+     - 49 of 49
+
+Figures that got worse, and their causes
+----------------------------------------
+
+* Hold at FF, -1.3 ps: the worst hold path is a scan path between two records of the miss tracker
+  (``g_record[55]`` to ``g_record[57]``, the ``SI`` pin). Its cause was not read further than the path; the figure
+  passes with 6.5 ps.
+* SLVT share, 4.1% to 9.2%: of the 9,473 SLVT instances, 5,309 are synthesized cells that repair resized, 4,152 of
+  them in the miss tracker; 2,435 are repair buffers; 1,633 are clock-tree buffers. None is a hold buffer or a spare
+  cell. The flow repairs setup to +60 ps after the tree and to +50 ps on the routed database, where release 1.x
+  repaired to 0, so repair works on every path below 60 ps, not on the failing ones alone, and its cheapest move is a
+  faster cell. Run J, the first with these margins, went from run H's worst slack of +20.0 ps to +67.6 ps and the SLVT
+  share to 7.7%; the spare clusters and the review's fixes of run L leave the share at 9.2%. The share is a quarter of
+  its limit.
+* Hold buffers, 2.25% to 2.77%: 786 of the 5,293 hold buffers (71.4 um2, 0.45% of the area) sit on paths from input
+  ports: ``prq_data`` 325, ``cmd_data`` 274, ``fill_rsp_data`` 119, the rest on ``scan_in``, ``fill_rsp_id``,
+  ``axi_b*`` and ``reg_*``. The ports' minimum input delay is 0, and the plan put ingress 23 to 25 um from its pins and
+  the fetch slots 30 um from theirs, where release 1.1 had them 116 to 118 um and 63 um away, so the short wire no
+  longer holds the input past the hold time at FF and repair adds the delay. Without them the share would be 2.32%.
+  Release 1.1's own hold buffers on port paths were not counted, since its build is not at hand in this run.
+* Power, +1.06 mW functional and +1.29 mW shift: by cell kind (the power check's instance list, against release
+  1.0's split, whose totals lie within 0.04 mW of release 1.1's), the logic rises from 5.7 to 6.7 mW in the functional
+  workload and from 4.2 to 5.5 mW in shift, while the memories, the clock trees and the registers stay within
+  0.1 mW. The wire is 15% longer (1.180 m against 1.028 m), because the plan stretches the staging read-out, the lookup
+  keys and the read addresses to 150 to 256 um (the table above), and the repair adds cells (103,314 placed against
+  98,694), so the logic switches more capacitance.
+* Shift drop, 0.13% to 0.19% on VDD: the worst point moved to the root buffer of an ingress gated clock at (36.4,
+  76.4), 39 um from the nearest VDD bump, which the ingress strip on the west edge now holds; it is 8% of the limit.
+* Shift setup at FF, -16.5 ps: the worst path runs from ``u_axi_writer.stall`` to the miss tracker's head pick; its
+  cause was not read, and it holds 1.98 ns.
+
+Open
+----
+
+* The goal "every unit in its planned region" is held by the test command's floorplan check (``make check-floorplan``
+  in CI), not by the sign-off command, which has no figure for it; ``signoff/gqr.toml`` says so at the goal.
+* A trial build with the spare cells before the review's fixes failed the electrical check on the slew at two
+  clock-tree leaves of an ingress clock gate (0.47 ns against 0.32 ns); the release layout passes electrical.
+* The bench's two listed weaknesses stay, since the testbench is locked: the review's case of a response offered
+  before its request is exercised in 5 of 18 attempts, and the "used after reuse" halves of the known limits are not
+  tested.

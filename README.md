@@ -16,16 +16,18 @@ DEF with `scripts/layout_picture.py`.
 ## Status
 
 The current release is **release 2.0**: release 1.1's function in the RTL, laid out again from a floorplan plan
-(Specification, section "Floorplan"), with spare cells in every unit region. Its release run, `make signoff
-THREADS=12` on a clean checkout of commit `20dafa8` with an empty build folder, is in progress; release 2.0 is not yet
-signed off. The figures below are from a first `make signoff` on the same commit that reused the build folder of the
-commit's own flow run: its whole run with the functional workload gave `SIGNOFF PASS` for `gqr` (28 checks passed,
-the release's goal of +50 ps setup among them), and it ended before the whole run with the shift workload finished.
-The record is [runs/release_2_0.rst](runs/release_2_0.rst).
+(Specification, section "Floorplan"), with spare cells in every unit region. It is **signed off** on commit
+`20dafa8`: `make signoff THREADS=12` on a clean checkout with an empty build folder built its layout and gave
+`SIGNOFF PASS` for `gqr` in a whole run with the functional workload (28 checks passed, the release's goal of +50 ps
+setup among them) and in a whole run with the shift workload (28 passed), one after the other with nothing else on
+the machine; the scan shift simulation, the four-state reset check, the target script (41 of 41), the IR maps and the
+hand-off views with their read-back (49 of 49) passed on the same layout, and `make final-equivalence` proved the
+final netlist equal to the RTL. The record is
+[runs/release_2_0.rst](runs/release_2_0.rst); `runs/signoff.csv` and `runs/signoff_shift.csv` are its records.
 
 ## Targets and results
 
-Figures are release 2.0's, from the first `make signoff` on commit `20dafa8` (functional whole run), with release 1.1's from the
+Figures are release 2.0's, from its release run on commit `20dafa8` (`make signoff`), with release 1.1's from the
 release run of commit `8471b22` beside them. Sign-off figures come from the two whole sign-off runs, "own" figures
 from the project's scripts in the same run (`make targets`, `make scan-sim`). The memories have typical views only,
 so slack, power and drop through them are estimates.
@@ -40,14 +42,19 @@ so slack, power and drop through them are estimates.
 | Setup, func | release goal +50 ps at SS | +77.8 ps at SS, +184.4 ps at TT, +241.3 ps at FF | +33.2, +163.6, +225.4 ps | sign-off slack and goals |
 | Setup, shift and capture | met at SS | shift +1,604.3 / +1,848.1 / +1,977.6 ps; capture +4,468.1 / +4,617.7 / +4,699.6 ps at SS / TT / FF | shift +1,553.7 / +1,845.8 / +1,994.1, capture +4,413.2 / +4,582.2 / +4,674.7 ps | sign-off slack |
 | Hold, every mode | met at SS, TT and FF | +24.4 ps at SS, +15.5 ps at TT, +6.5 ps at FF | +20.4, +16.0, +7.8 ps | sign-off slack |
-| Units in their planned regions | the floorplan check on the placed design | every unit and pin group within its plan (run record "Release 2.0") | 0 of 9 regions (no plan) | `make check-floorplan` |
-| Spare cells | in every region, about 0.4% of the cell area | 24 clusters, 336 cells, 58.1 um2 (0.37% of the final cell area) | none | `scripts/spare_cells.py` |
+| Units in their planned regions | the floorplan check on the placed design | every unit and pin group within its plan (run record "Release 2.0") | 0 of 9 regions (no plan) | `make check-floorplan` on the release build and in CI |
+| Spare cells | in every region, about 0.4% of the cell area | 24 clusters, 336 cells, 58.1 um2 (0.37% of the final cell area) | none | `make spare-cells` |
+| SLVT share | at most 35% of instances | 9.2% (9,473 of 103,314) | 4.1% (4,004 of 98,694) | `make targets` |
+| Hold buffers, both modes | under 8% of cell area | 2.77% (1.45% func, 1.31% shift) | 2.25% (1.18% func, 1.07% shift) | `make targets` |
+| Chains | 16, lengths within 2% | 16 of 1,252 and 1,253 flops (20,041 scan flops), 4 lockup latches | 1,250 to 1,259 (20,017) | `make targets`, `make scan-sim` |
+| Shift groups | 20% to 30% of the flops each | 23.6%, 25.3%, 26.4%, 24.7% | 23.6%, 25.3%, 26.5%, 24.6% | `make targets` |
+| Clock skew at the registers, per group | no limit set (50 ps reported) | 22.0 to 45.4 ps at SS, 17.0 to 33.6 ps at FF | 21.9 to 36.3, 15.6 to 26.6 ps | `make targets` |
 | Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.80% (5.58 mV), VSS 0.75% (5.27 mV) at 45.69 mW | VDD 0.77%, VSS 0.75% at 44.63 mW | sign-off, functional workload |
-| Static IR drop, shift workload | 2.4% per rail at the measured power | not yet run | VDD 0.13%, VSS 0.13% at 13.61 mW | sign-off, shift workload |
+| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.19% (1.31 mV), VSS 0.12% (0.84 mV) at 14.89 mW | VDD 0.13%, VSS 0.13% at 13.61 mW | sign-off, shift workload |
 | Coverage | 90% of lines and branches | 100% lines, 99.57% branches | the same | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | Equivalence | equal to the RTL | equiv and rtl passed; the project's proof of the final netlist against the RTL equivalent (`make final-equivalence`) | equiv and rtl passed; the proof against the patched RTL undecided | sign-off, project proof |
-| Hand-off views | load in the router and the timer, port budgets within a few ps | not yet run | 49 of 49 | `make handoff-check` in the release run |
+| Hand-off views | load in the router and the timer, port budgets within a few ps | 49 of 49 checks; models within 0.83 ps at SS | 49 of 49 | `make handoff-check` in the release run |
 
 ## Releases
 
@@ -61,8 +68,8 @@ Each release builds and signs off from its own commit, in a clean checkout with 
 
 A build of commit `d1a1e5a` gave release 1.0's DEF and netlist byte for byte equal to a build of `48ac2b5`. The
 records of release 1.0 are `runs/signoff_release_1_0.csv` and `runs/signoff_shift_release_1_0.csv`, those of release
-1.1 `runs/signoff_release_1_1.csv` and `runs/signoff_shift_release_1_1.csv` (`runs/signoff.csv` and
-`runs/signoff_shift.csv` hold release 1.1's figures too until release 2.0's release run writes its own). Each release contains:
+1.1 `runs/signoff_release_1_1.csv` and `runs/signoff_shift_release_1_1.csv`, and those of release 2.0 `runs/signoff.csv`
+and `runs/signoff_shift.csv`. Each release contains:
 
 - the RTL of every unit with the self-checking testbench, the reference model and the two order models;
 - the constraints of the `func`, `shift` and `capture` modes;
@@ -85,8 +92,9 @@ Before taking the block, a user should know:
   the port is not free of it in the cycle after it, and a response whose id names a slot with a request outstanding
   is used whatever request it answers (the integration notes, "Known limits"). In release 1.0 a fill response with
   an id of `MISS_ENTRIES` or more, or to a slot with no request outstanding, is acted on.
-- The specification, the interface and the integration notes describe release 1.1; the IR maps and the figures of
-  the integration notes other than those it names are release 1.0's (run record "ECO of release 1.1").
+- The specification, the interface and the integration notes describe release 2.0. The integration notes' bump
+  table and the figures that name the run record "Sign-off of the final layout" are release 1.0's; the power grid's
+  meshes and the bumps are the same in release 2.0.
 
 ## What is closed and what is open
 
@@ -95,26 +103,28 @@ the RTL is frozen at `529d28f`); the floorplan plan in the Specification's secti
 `flow/floorplan_plan.json`; its review (design review DR-31 to DR-42, each with its fix and test); the spare cells in
 every region; the flow that builds the plan; the floorplan check that holds the placed design to it, seen to fail on a
 planted copy (`make check-floorplan-fault`); the tables of the specification held to the plan file
-(`tests/floorplan/spec_tables.py`); the functional whole sign-off run with setup at +77.8 ps at SS against the goal of +50 ps; the layout picture.
+(`tests/floorplan/spec_tables.py`); the release run with both whole sign-off runs passing and setup at +77.8 ps at
+SS against the goal of +50 ps; the layout picture, IR maps and integration notes of release 2.0; the
+proof of the final netlist against the RTL. CI passes (run record "The whole CI run").
 
 Open:
 
-- The release run on a clean checkout (both whole runs, the scan shift simulation, the reset check, the target
-  script, the IR maps and the hand-off views) is in progress; the shift workload's figures, the IR maps and the
-  integration notes' shift and chain sections of release 2.0 are not yet there.
 - A check of this project is not a sign-off figure: the goal "every unit in its planned region" stands in the
   sign-off configuration as a comment and is held by the test command's floorplan check, since the sign-off command
   has no figure for it.
 - The spare cells passed the sign-off command's size, equiv, rtl, structure, crossings, placement, drc, lvs and
   constrained checks in a trial build with spares; that build's electrical check failed on the slew at two
   clock-tree leaves of an ingress clock gate (0.47 ns against 0.32 ns). The release layout passes electrical.
-- Hold at FF is +6.5 ps, against +7.8 ps in release 1.1, and the SLVT share rose with the +60 ps repair margin
-  (not yet measured); both are within their limits.
+- Figures that got worse against release 1.1, each within its limit, with their causes in the run record "Release
+  2.0": hold at FF +6.5 ps (+7.8 ps); the SLVT share 9.2% (4.1%), from repairing setup to +60 ps; the hold buffers
+  2.77% (2.25%), of which 0.45 points on input-port paths that the plan made short; power 45.69 and 14.89 mW (44.63 and
+  13.61 mW), from 15% more wire; the shift drop on VDD 0.19% (0.13%).
 - The two weaknesses of the bench that release 1.1 listed stay, since the testbench is locked: the review's case of a
   response offered before its request is exercised in 5 of 18 attempts, and the "used after reuse" halves of the known
   limits are not tested.
-- The integration notes' insertion-delay, bump and hand-off tables that name the run record "Sign-off of the final
-  layout" are release 1.0's.
+- The integration notes' table of feed points a bump site names the run record "Sign-off of the final layout" and is
+  release 1.0's; release 2.0's release run counts the same totals (72 on VDD, 68 on VSS), per site it was not
+  tabulated again.
 
 Release 1.1. Closed: the specification and interface, the review table with the two reviews of the release 1.1 change (DR-18 to
 DR-30), the two order models (`make model`), the RTL of every unit at full size, the self-checking testbench with
