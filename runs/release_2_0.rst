@@ -149,10 +149,11 @@ boxes kept 3 um from the pins, the spare clusters, and text.
 Plan against the layouts
 ------------------------
 
-``scripts/floorplan_report.py`` measured release 1.1's final layout (the ECO's ``6_final.def`` of the release run
-of ``8471b22``) and release 2.0's (the release run below) against the plan. Centroids and extents count a unit's own
-cells and its guests; "inside" counts the cells within 0.02 um of the region on the final layout, after repair has
-moved some (the check holds the placed design, with 3 um). Pin distances and bus lengths are medians.
+``scripts/floorplan_report.py`` measured release 1.1's final layout (the ECO's ``6_final.def`` of the release run of
+``8471b22``) and release 2.0's (``make floorplan-report`` on the build of the release run below) against the plan.
+Centroids and extents count a unit's own cells and its guests; "inside" counts the cells within 0.02 um of the region
+on the final layout, after repair has moved some (the check holds the placed design, with 3 um). Pin distances and bus
+lengths are medians.
 
 .. list-table:: The plan against release 1.1's and release 2.0's final layouts (``scripts/floorplan_report.py``)
    :header-rows: 1
