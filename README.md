@@ -88,10 +88,10 @@ Before taking the block, a user should know:
   it are estimates (the integration notes, "Memory views and estimates").
 - The hand-off GDS differs from another build of the same database in its date stamps only (run record "Hand-off
   views of the final layout").
-- In release 1.1 an unexpected fill response takes one turn of the fill port (two cycles), like a used response, so
-  the port is not free of it in the cycle after it, and a response whose id names a slot with a request outstanding
-  is used whatever request it answers (the integration notes, "Known limits"). In release 1.0 a fill response with
-  an id of `MISS_ENTRIES` or more, or to a slot with no request outstanding, is acted on.
+- In releases 1.1 and 2.0 an unexpected fill response takes one turn of the fill port (two cycles), like a used
+  response, so the port is not free of it in the cycle after it, and a response whose id names a slot with a request
+  outstanding is used whatever request it answers (the integration notes, "Known limits"). In release 1.0 a fill
+  response with an id of `MISS_ENTRIES` or more, or to a slot with no request outstanding, is acted on.
 - The specification, the interface and the integration notes describe release 2.0. The integration notes' bump
   table and the figures that name the run record "Sign-off of the final layout" are release 1.0's; the power grid's
   meshes and the bumps are the same in release 2.0.
@@ -157,6 +157,10 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 | `make scan-sim` | Shift simulation through every chain of the final netlist |
 | `make targets` | The figures that the sign-off command does not measure |
 | `make picture` | The layout picture above |
+| `make final-equivalence` | The proof of the final netlist against the RTL, scan held off |
+| `make check-floorplan` | Holds the placed design to the floorplan plan and the scan targets (`make check-floorplan-fault` shows it failing on a planted copy) |
+| `make floorplan-report` | The plan against the final layout: unit places, pin distances, bus lengths, worst paths and congestion |
+| `make spare-cells` | The spare cells of the final layout by region, and whether every cluster is complete |
 | `make mutant-proof` | The equivalence proof of the one surviving mutant (outside CI) |
 | `make model` | The two Murphi models of the order rules and their fault variants (outside CI) |
 
