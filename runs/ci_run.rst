@@ -113,3 +113,6 @@ against the plan and both halves of the reset check passed; synthesis, floorplan
 floorplan, the floorplan check met its targets and failed on the planted copy with exactly its three faults (a memory
 0.52 um off, five register-core cells outside their region, two pins closer than two tracks), the placed netlist was
 proved equivalent to the RTL, and the early check's placement, exceptions, constrained and sdc passed (396 s).
+
+A tenth run, on a fresh clone of commit ``257f019`` (the release record of release 2.0) with an empty home folder and
+twelve threads, with no other run on the machine, passed in 11 min 3 s with the same checks passing.
