@@ -464,19 +464,68 @@ Figures that got worse, and their causes
 * Hold at FF, -1.3 ps: the worst hold path is a scan path between two records of the miss tracker
   (``g_record[55]`` to ``g_record[57]``, the ``SI`` pin). Its cause was not read further than the path; the figure
   passes with 6.5 ps.
-* SLVT share, 4.1% to 9.2%: of the 9,473 SLVT instances, 5,309 are synthesized cells that repair resized, 4,152 of
-  them in the miss tracker; 2,435 are repair buffers; 1,633 are clock-tree buffers. None is a hold buffer or a spare
-  cell. The flow repairs setup to +60 ps after the tree and to +50 ps on the routed database, where release 1.x
-  repaired to 0, so repair works on every path below 60 ps, not on the failing ones alone, and its cheapest move is a
-  faster cell. Run J, the first with these margins, went from run H's worst slack of +20.0 ps to +67.6 ps and the SLVT
-  share to 7.7%; the spare clusters and the review's fixes of run L leave the share at 9.2%. The share is a quarter of
-  its limit.
-* Hold buffers, 2.25% to 2.77%: 786 of the 5,293 hold buffers (71.4 um2, 0.45% of the area) sit on paths from input
-  ports: ``prq_data`` 325, ``cmd_data`` 274, ``fill_rsp_data`` 119, the rest on ``scan_in``, ``fill_rsp_id``,
-  ``axi_b*`` and ``reg_*``. The ports' minimum input delay is 0, and the plan put ingress 23 to 25 um from its pins and
-  the fetch slots 30 um from theirs, where release 1.1 had them 116 to 118 um and 63 um away, so the short wire no
-  longer holds the input past the hold time at FF and repair adds the delay. Without them the share would be 2.32%.
-  Release 1.1's own hold buffers on port paths were not counted, since its build is not at hand in this run.
+* SLVT share, 4.1% to 9.2%: the instance lists of the two final layouts, release 1.1's rebuilt for this count with
+  ``make eco-gds THREADS=12`` on a clone of ``8471b22``, split by kind:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - SLVT instances
+       - Release 1.1
+       - Release 2.0
+     * - Synthesized cells that repair resized
+       - 1,325 (930 of all SLVT cells in the miss tracker)
+       - 5,309 (4,152 of all SLVT cells in the miss tracker)
+     * - Repair buffers
+       - 835
+       - 2,531
+     * - Clock-tree buffers
+       - 1,844
+       - 1,633
+     * - Hold buffers, spare cells
+       - 0
+       - 0
+
+  The whole rise is in the data paths' repair, and the clock tree has fewer SLVT cells than before. The flow repairs
+  setup to +60 ps after the tree and to +50 ps on the routed database, where release 1.x repaired to 0, so repair
+  works on every path below 60 ps, not on the failing ones alone, and its cheapest move is a faster cell. Most such
+  paths are the miss tracker's pick and resolve logic. Run J, the first with these margins, went from run H's worst
+  slack of +20.0 ps to +67.6 ps and the SLVT share to 7.7%. The share is a quarter of its limit.
+* Hold buffers, 2.25% to 2.77% (349.7 to 438.2 um2): split by the pin that each buffer chain ends at, on the same two
+  instance lists:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Hold buffers ending at
+       - Release 1.1
+       - Release 2.0
+     * - ``SI`` of the ingress key store (``u_ingress.g_key``)
+       - 931, 68.0 um2
+       - 1,464, 108.8 um2
+     * - ``D`` of ingress registers
+       - 89, 7.1 um2
+       - 338, 29.2 um2
+     * - ``D`` of top-level registers
+       - 470, 41.7 um2
+       - 652, 60.0 um2
+     * - ``D`` of the miss tracker
+       - 691, 62.1 um2
+       - 893, 77.5 um2
+     * - ``SI`` of the stage-2 cache
+       - 495, 36.1 um2
+       - 591, 46.6 um2
+     * - All others
+       - 1,600, 134.7 um2
+       - 1,355, 116.1 um2
+
+  Ingress takes 63 of the 88.5 um2 of the rise. The plan moved the key store into the miss tracker's region (its
+  4,864 cells at x 17 to 52 and y 19 to 134 for the middle 90%, centroid (36, 79)), beside the rest of ingress in its
+  strip at x 3 to 14, and its scan-path hold buffers grew most. The clock latencies along those chains were not read,
+  so a wider spread of the ingress gated clocks' leaves over the moved key store is the likely cause, not a measured
+  one. The buffers on paths from input ports grew less: 544 (48.3 um2) in release 1.1, 786 (71.4 um2) in
+  release 2.0, most of them on ``prq_data``, ``cmd_data`` and ``fill_rsp_data``, whose registers the plan put 23 to
+  30 um from their pins where release 1.1 had 63 to 118 um.
 * Power, +1.06 mW functional and +1.29 mW shift: by cell kind (the power check's instance list, against release
   1.0's split, whose totals lie within 0.04 mW of release 1.1's), the logic rises from 5.7 to 6.7 mW in the functional
   workload and from 4.2 to 5.5 mW in shift, while the memories, the clock trees and the registers stay within
