@@ -247,6 +247,11 @@ spare-cells: $(FINAL_DEF)
 	python3 scripts/spare_cells.py --def $(FINAL_DEF) --odb $(RESULTS)/6_final.odb --router '$(PNR_RUN)' \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) --rst build/floorplan/spare_cells.rst
 
+# SLVT instances by kind and hold buffers by the pin that they end at (run record "Release 2.0")
+.PHONY: cell-mix
+cell-mix: $(FINAL_DEF)
+	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(CELL_LEFS)
+
 # checks on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF)

@@ -464,8 +464,9 @@ Figures that got worse, and their causes
 * Hold at FF, -1.3 ps: the worst hold path is a scan path between two records of the miss tracker
   (``g_record[55]`` to ``g_record[57]``, the ``SI`` pin). Its cause was not read further than the path; the figure
   passes with 6.5 ps.
-* SLVT share, 4.1% to 9.2%: the instance lists of the two final layouts, release 1.1's rebuilt for this count with
-  ``make eco-gds THREADS=12`` on a clone of ``8471b22``, split by kind:
+* SLVT share, 4.1% to 9.2%: ``scripts/cell_mix.py`` (``make cell-mix``) split the SLVT instances of the two final
+  DEFs by kind; release 1.1's layout was rebuilt for this count with ``make eco-gds THREADS=12`` on a clone of
+  ``8471b22``, and its 4,004 SLVT instances of 98,694 are the release run's figure:
 
   .. list-table::
      :header-rows: 1
@@ -491,8 +492,8 @@ Figures that got worse, and their causes
   works on every path below 60 ps, not on the failing ones alone, and its cheapest move is a faster cell. Most such
   paths are the miss tracker's pick and resolve logic. Run J, the first with these margins, went from run H's worst
   slack of +20.0 ps to +67.6 ps and the SLVT share to 7.7%. The share is a quarter of its limit.
-* Hold buffers, 2.25% to 2.77% (349.7 to 438.2 um2): split by the pin that each buffer chain ends at, on the same two
-  instance lists:
+* Hold buffers, 2.25% to 2.77% (349.7 to 438.2 um2): split by the pin that each buffer chain ends at, by the same script
+  on the same two DEFs:
 
   .. list-table::
      :header-rows: 1
