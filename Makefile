@@ -252,6 +252,14 @@ spare-cells: $(FINAL_DEF)
 cell-mix: $(FINAL_DEF)
 	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(CELL_LEFS)
 
+# clock skew along the scan chains of one unit in shift at FF (run record "Release 2.0")
+SKEW_PREFIX ?= u_ingress.g_key
+.PHONY: chain-skew
+chain-skew: $(FINAL_DEF)
+	python3 scripts/chain_skew.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	    --libs $(FAST_LIBS) $(MEMORY_VIEWS) --mode shift --prefix '$(SKEW_PREFIX)' --router '$(PNR_RUN)' \
+	    --threads $(THREADS) --work build/chain_skew
+
 # checks on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF)

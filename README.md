@@ -118,8 +118,8 @@ Open:
 - Figures that got worse against release 1.1, each within its limit, with their causes in the run record "Release
   2.0": hold at FF +6.5 ps (+7.8 ps); the SLVT share 9.2% (4.1%), all of the rise in the data paths' repair to +60
   ps; the hold buffers 2.77% (2.25%), 63 of the 88.5 um2 of the rise at ingress, most at the scan inputs of the key
-  store, which the plan moved into the miss tracker's region (the mechanism not measured); power 45.69 and 14.89 mW
-  (44.63 and 13.61 mW), from 15% more wire; the shift drop on VDD 0.19% (0.13%).
+  store, which the plan moved into the miss tracker's region, where its chain links see 2 to 6 ps more clock skew;
+  power 45.69 and 14.89 mW (44.63 and 13.61 mW), from 15% more wire; the shift drop on VDD 0.19% (0.13%).
 - The two weaknesses of the bench that release 1.1 listed stay, since the testbench is locked: the review's case of a
   response offered before its request is exercised in 5 of 18 attempts, and the "used after reuse" halves of the known
   limits are not tested.
