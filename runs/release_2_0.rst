@@ -521,15 +521,16 @@ Figures that got worse, and their causes
        - 1,355, 116.1 um2
 
   Ingress takes 63 of the 88.5 um2 of the rise. The plan moved the key store into the miss tracker's region (its
-  4,864 cells at x 17 to 52 and y 19 to 134 for the middle 90%, centroid (36, 79)), beside the rest of ingress in its
-  strip at x 3 to 14, and its scan-path hold buffers grew most. ``scripts/chain_skew.py`` (``make chain-skew``) read
-  the clock arrivals in shift at FF on the two final databases at every link of the key store's chains (the latest
-  arrival at the capturing flop's clock pin less the earliest at the launching flop's, before the credit for the
-  common clock path, so every link shows the derates' 20-odd ps): 4,605 links in release 1.1 with a median of 25.6 ps,
-  a 90th percentile of 29.1 ps and a maximum of 38.4 ps; 4,602 links in release 2.0 with 27.8, 33.6 and 44.3 ps. The
-  key store's chain links thus see 2 to 6 ps more skew, which each link's hold repair pays for in buffers. The buffers on paths from input ports grew less: 544 (48.3 um2) in release 1.1, 786 (71.4 um2) in
-  release 2.0, most of them on ``prq_data``, ``cmd_data`` and ``fill_rsp_data``, whose registers the plan put 23 to
-  30 um from their pins where release 1.1 had 63 to 118 um.
+  4,864 cells at x 17 to 52 and y 19 to 134 for the middle 90%, centroid (36, 79)), beside the rest of ingress in
+  its strip at x 3 to 14, and its scan-path hold buffers grew most. ``scripts/chain_skew.py`` (``make chain-skew``)
+  read the clock arrivals in shift at FF on the two final databases at every link of the key store's chains (the
+  latest arrival at the capturing flop's clock pin less the earliest at the launching flop's, before the credit for
+  the common clock path, so every link shows the derates' 20-odd ps): 4,605 links in release 1.1 with a median of
+  25.6 ps, a 90th percentile of 29.1 ps and a maximum of 38.4 ps; 4,602 links in release 2.0 with 27.8, 33.6 and
+  44.3 ps. The key store's chain links thus see 2 to 6 ps more skew, which each link's hold repair pays for in
+  buffers. The buffers on paths from input ports, which the same script counts, grew less: 544 (48.3 um2) in release
+  1.1, 786 (71.4 um2) in release 2.0, most of them on ``prq_data``, ``cmd_data`` and ``fill_rsp_data``, whose
+  registers the plan put 23 to 30 um from their pins where release 1.1 had 63 to 118 um.
 * Power, +1.06 mW functional and +1.29 mW shift: by cell kind (the power check's instance list, against release
   1.0's split, whose totals lie within 0.04 mW of release 1.1's), the logic rises from 5.7 to 6.7 mW in the functional
   workload and from 4.2 to 5.5 mW in shift, while the memories, the clock trees and the registers stay within

@@ -151,6 +151,35 @@ def main():
     for key in sorted(area, key=lambda item: -area[item]):
         print(f"  {key[0]:4s} {key[1]:20s} {count[key]:6d} {area[key]:8.1f} um2")
 
+    # the hold buffers on paths from input ports: back from each buffer's input through hold and input buffers
+    driver = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            if instance == "PIN" or pin in ("Y", "QN", "Q"):
+                driver.setdefault(net, (instance, pin))
+
+    def source(buffer, depth=0):
+        net = input_net.get(buffer)
+        if net is None or depth > 50:
+            return None
+        instance, pin = driver.get(net, (None, None))
+        if instance == "PIN":
+            return re.sub(r"\\?\[\d+\\?\]$", "", pin)
+        if instance and instance.startswith(("hold", "input")):
+            return source(instance, depth + 1)
+        return None
+
+    ports = collections.Counter()
+    port_area = 0.0
+    for name, cell in counted.items():
+        if name.startswith("hold"):
+            port = source(name)
+            if port:
+                ports[port] += 1
+                port_area += sizes[cell]
+    print(f"hold buffers on paths from input ports: {sum(ports.values())}, {port_area:.1f} um2; "
+          + ", ".join(f"{port} {number}" for port, number in ports.most_common(6)))
+
 
 if __name__ == "__main__":
     main()
