@@ -528,7 +528,7 @@ Figures that got worse, and their causes
   the common clock path, so every link shows the derates' 20-odd ps): 4,605 links in release 1.1 with a median of
   25.6 ps, a 90th percentile of 29.1 ps and a maximum of 38.4 ps; 4,602 links in release 2.0 with 27.8, 33.6 and
   44.3 ps. The key store's chain links thus see 2 to 6 ps more skew, which each link's hold repair pays for in
-  buffers. The buffers on paths from input ports, which the same script counts, grew less: 544 (48.3 um2) in release
+  buffers. The buffers on paths from input ports, which ``scripts/cell_mix.py`` also counts, grew less: 544 (48.3 um2) in release
   1.1, 786 (71.4 um2) in release 2.0, most of them on ``prq_data``, ``cmd_data`` and ``fill_rsp_data``, whose
   registers the plan put 23 to 30 um from their pins where release 1.1 had 63 to 118 um.
 * Power, +1.06 mW functional and +1.29 mW shift: by cell kind (the power check's instance list, against release
