@@ -116,3 +116,6 @@ proved equivalent to the RTL, and the early check's placement, exceptions, const
 
 A tenth run, on a fresh clone of commit ``257f019`` (the release record of release 2.0) with an empty home folder and
 twelve threads, with no other run on the machine, passed in 11 min 3 s with the same checks passing.
+
+An eleventh run, on a fresh clone of commit ``0f56d4c`` (the Makefile's report targets for the release record) with
+an empty home folder and twelve threads, with no other run on the machine, passed in 10 min 16 s.
