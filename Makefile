@@ -321,6 +321,9 @@ xcheck: $(SYNTH_DIR)/gqr_top.v
 # order models, outside CI
 include model/murphi/Makefile.inc
 
+# release 2.1, the metal-only ECO on release 2.0's routed database
+include eco/eco.mk
+
 # the test command: the sign-off command on lock, design, bench, mutants and coverage, the reference model, the
 # four-state reset check, and the flow through placement with its checks
 PYTHON ?= python3

@@ -22,3 +22,10 @@ gds = "build/flow/results/asap7/gqr/base/6_final.gds"
 figure = "setup_slack_ns"
 min = 0.050
 
+# constant outputs of release 2.0
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_wlast"]
+reason = "every write is one 16-byte beat of INCR burst type at a 16-byte aligned address, with fixed cache, protection and QoS attributes"
+

@@ -79,7 +79,7 @@ from = ["u_reg_port.request_write_q*", "u_reg_port.request_addr_q*", "u_reg_port
         "u_reg_port.response_rdata_q*", "u_reg_port.response_err_q*"]
 reason = "held access and response words, taken only after the synchronized request or acknowledge"
 
-# lockup latches and constant outputs
+# lockup latches and unread inputs
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -90,10 +90,3 @@ what = "unread_input"
 names = ["fill_rsp_data[1]", "fill_rsp_data[2]", "fill_rsp_data[3]", "fill_rsp_data[4]", "fill_rsp_data[5]",
          "fill_rsp_data[6]", "fill_rsp_data[7]"]
 reason = "bits 7:1 of a fetched line can only be bits 7:1 of a descriptor, which are reserved in an ST entry, a stage-2 entry and a CD alike"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos",
-         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_wlast"]
-reason = "every write is one 16-byte beat of INCR burst type at a 16-byte aligned address, with fixed cache, protection and QoS attributes"
-
