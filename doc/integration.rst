@@ -310,6 +310,28 @@ the acknowledge each cross between ``reg_clk`` and ``clk`` through a two-flop sy
 qualified by them, so the chip needs no synchronizer of its own on this port. An access takes a few core cycles plus
 the synchronizer delays in each direction, and longer when it waits for the pipeline or an invalidation.
 
+Release 2.1
+-----------
+
+Release 2.1 corrects the protection of the queue writes. Release 2.0 drove ``axi_awprot`` at 3'b000, so every queue
+write reached the Secure address space, although the guest queues lie in Non-secure memory. In release 2.1 the writes
+are Non-secure after a core reset, with ``axi_awprot`` at 3'b010 (unprivileged, Non-secure, data access).
+
+A system that keeps the queues in Secure memory must set ``CTRL.SECURE`` to 1 while the block is disabled and idle,
+that is with ``CTRL.ENABLE`` at 0, ``STATUS.IDLE`` at 1 and no memory test running, and only then set ENABLE. A write
+of 0b11 to ``CTRL`` in that state sets both bits at once. ``axi_awprot`` is then 3'b000. A write that would change
+SECURE in any other state is answered with ``reg_err`` and leaves SECURE as it was, while ENABLE still takes bit 0
+of the write (Interface, section "Registers"). SECURE is cleared by every core reset, so software sets it again
+after one.
+
+Software tells the releases apart by the revision in bits 7:0 of ``ID``, which is 0x01 in releases 1.0 to 2.0 and
+0x03 in release 2.1. Software that leaves bit 1 of ``CTRL`` at 0 runs unchanged on release 2.1, and its queue
+writes are Non-secure there.
+
+The ports, the pins, the port list of the timing views and every other write attribute (``axi_awcache`` at 4'b0011,
+``axi_awqos`` at 0) are unchanged. ``axi_awprot[1]`` is driven from a register of the write master and is timed
+with the other write master outputs.
+
 Test controller
 ---------------
 
@@ -1096,7 +1118,8 @@ The block does not do, or does not guarantee, the following, and the chip's logi
   response (Specification, section "Drops and invalidation").
 * A slave that holds back more than 127 write responses slows the pipeline.
 * The block is an AXI write master only, with no read channels. Every write is one 16-byte INCR beat with fixed
-  ``axi_awcache``, ``axi_awprot`` and ``axi_awqos``.
+  ``axi_awcache`` and ``axi_awqos``. ``CTRL.SECURE`` makes the writes of every queue Secure or Non-secure alike,
+  and it can change only while the block is disabled and idle.
 * ASID and S1BASE are held with each CD and not used by the block.
 * Descriptor addresses are formed modulo 2\ :sup:`48`, and bits 7:1 of ``fill_rsp_data`` are not read.
 * Which messages see the old and which the new value of a queue register written while messages for that queue are

@@ -7,6 +7,10 @@ master. Descriptors that are not cached are fetched over the fill port. Software
 register port on its own clock. This chapter gives what is seen at the ports and registers, fully enough to verify
 the block from outside.
 
+The chapter describes release 2.1. Release 2.0 differs from it in three points. It drives ``axi_awprot`` at 3'b000 on
+every write, it has no SECURE bit (``CTRL[1]`` reads 0 and is ignored on write, and a write to ``CTRL`` is never
+answered with ``reg_err``), and its ``ID`` reads 0x47515201.
+
 All core-side ports are sampled and driven on the rising edge of ``clk``. The register port is on ``reg_clk``. Every
 valid/ready pair follows the usual rule: a transfer happens in a cycle where both are high, and a source that has
 raised valid keeps it and its payload unchanged until the transfer.
@@ -257,13 +261,44 @@ A message whose descriptors are valid is written into queue ``QUEUE`` of its CD 
    * - ``axi_awlen``, ``axi_awsize``, ``axi_awburst``
      - 0, 4 (16 bytes), INCR
    * - ``axi_awlock``, ``axi_awcache``, ``axi_awprot``, ``axi_awqos``
-     - 0, 4'b0011, 0, 0
+     - As table "Write address attributes"
    * - ``axi_wdata``
      - The message in bits 127:0 when ``axi_awaddr[4]`` is 0, in bits 255:128 when it is 1; the other half is zero
    * - ``axi_wstrb``
      - ``32'h0000FFFF`` or ``32'hFFFF0000`` to match
    * - ``axi_wlast``
      - 1
+
+.. list-table:: Write address attributes
+   :header-rows: 1
+
+   * - Signal
+     - Value
+     - Meaning
+   * - ``axi_awprot[0]``
+     - 0
+     - Unprivileged access
+   * - ``axi_awprot[1]``
+     - 1 after a core reset, 0 while ``CTRL.SECURE`` is 1
+     - 1 for a Non-secure access, 0 for a Secure access
+   * - ``axi_awprot[2]``
+     - 0
+     - Data access
+   * - ``axi_awcache``
+     - 4'b0011
+     - Normal Non-cacheable Bufferable
+   * - ``axi_awqos``
+     - 0
+     - Not part of a QoS scheme
+   * - ``axi_awlock``
+     - 0
+     - Normal access
+
+``axi_awprot`` is therefore 3'b010 after a core reset and 3'b000 while ``CTRL.SECURE`` is 1. The guest queues
+normally lie in Non-secure memory, and the system's interconnect treats an access with ``AxPROT[1]`` = 0 as Secure.
+SECURE changes only while no write can be in flight (see Registers), so every write address beat carries the value
+that SECURE held when its message was accepted, and ``axi_awprot`` never changes while ``axi_awvalid`` is high and
+waits for ``axi_awready``. During a core reset ``axi_awprot`` becomes 3'b010 one cycle after the reset takes effect.
 
 ``WIDX`` is the queue's write index, which counts the writes issued to the queue; it advances by one with each
 write. Write data beats go in the order of their addresses, and a beat is never offered before its address. Each
@@ -386,8 +421,23 @@ The handshake has four phases. The requester raises ``reg_req`` with ``reg_write
 and holds them. The block raises ``reg_ack`` with ``reg_rdata`` and ``reg_err``. The requester then drops
 ``reg_req``, the block drops ``reg_ack``, and only then may the next request start. An access takes a few core
 cycles plus the synchronizer delays in each direction, and an access that must wait for the pipeline or an
-invalidation takes longer. A read of an unmapped address returns zero with ``reg_err``; a write to it is ignored
-and answered with ``reg_err``.
+invalidation takes longer.
+
+.. list-table:: Accesses answered with ``reg_err``
+   :header-rows: 1
+
+   * - Access
+     - Effect
+   * - A read of an unmapped address
+     - Returns zero.
+   * - A write to an unmapped address
+     - None.
+   * - A write to ``MBIST`` with bit 0 set while a memory test cannot start
+     - No test starts (see Registers).
+   * - A write to ``CTRL`` whose bit 1 differs from SECURE while SECURE cannot change
+     - SECURE keeps its value, and ENABLE takes bit 0 (see Registers).
+
+Every other access, a write to a read-only register included, is answered without ``reg_err``.
 
 Registers
 ---------
@@ -405,11 +455,11 @@ registers reset to zero with ``rst_n`` unless listed otherwise.
    * - 0x000
      - ``ID``
      - RO
-     - 0x47515201
+     - 0x47515203. [7:0] is the revision: 0x01 in releases 1.0 to 2.0, 0x03 in release 2.1.
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] ENABLE: ingress accepts messages
+     - [0] ENABLE: ingress accepts messages; [1] SECURE: queue writes are Secure accesses (``axi_awprot[1]`` = 0)
    * - 0x008
      - ``STATUS``
      - RO
@@ -499,8 +549,43 @@ registers reset to zero with ``rst_n`` unless listed otherwise.
      - RO
      - [15:0] write index ``WIDX``: writes issued to the queue
 
-``QBASE`` in the write address is ``{QBASE_HI[15:0], QBASE_LO[31:6]}``. Writes to read-only registers are ignored
-and answered without ``reg_err``. ``INV`` and ``INV_SSID`` read back the last value written.
+``QBASE`` in the write address is ``{QBASE_HI[15:0], QBASE_LO[31:6]}``. Writes to read-only registers are ignored.
+``INV`` and ``INV_SSID`` read back the last value written.
+
+A read of ``CTRL`` returns ``{30'b0, SECURE, ENABLE}``. ENABLE and SECURE are core registers. Both reset to 0 with
+``rst_n``, and a register-side reset alone leaves both as they are. ENABLE takes bit 0 of every ``CTRL`` write. SECURE
+takes bit 1 only while no write can be in flight, under the condition that also lets a memory test start. ENABLE
+must be 0, ``STATUS.IDLE`` must be 1 and no memory test may be running, all judged on the values before the write.
+
+.. list-table:: ``CTRL`` writes
+   :header-rows: 1
+
+   * - At the write
+     - Bit 1 of the write
+     - ENABLE after
+     - SECURE after
+     - ``reg_err``
+   * - ENABLE 0, ``STATUS.IDLE`` 1 and no memory test running
+     - 0 or 1
+     - Bit 0
+     - Bit 1
+     - 0
+   * - Any other state
+     - Equal to SECURE
+     - Bit 0
+     - Unchanged
+     - 0
+   * - Any other state
+     - Different from SECURE
+     - Bit 0
+     - Unchanged
+     - 1
+
+A write of 0b11 while the block is disabled and idle therefore sets both bits. A write that disables the block and
+asks for a new SECURE in one step stops ingress but is refused, and software writes SECURE again once
+``STATUS.IDLE`` reads 1. While the block is enabled, a write that keeps SECURE as it is (for example 0b00 with SECURE
+at 0) is answered normally. Because ``STATUS.IDLE`` can still read 0 as the initialization after a core reset ends, a
+``CTRL`` write that was in progress at the reset and changes SECURE can be refused.
 
 The error log keeps the first error until software clears it. ``ERR_COUNT`` counts every error of causes 1 to 8,
 including one that only sets LOST. A write to ``ERR_LOG0`` clears VALID and LOST only, and the other fields of the
@@ -569,6 +654,10 @@ Requests that meet
      - Every message waiting on that fetch is dropped and logged with cause 4; the descriptor is not cached.
    * - A write response error
      - The write counts as done for ``QPROD`` and is logged with cause 7.
+   * - A ``CTRL`` write that would change SECURE while ENABLE is 1, while ``STATUS.IDLE`` is 0 (a message or a write
+       in flight) or while a memory test runs
+     - SECURE keeps its value and the write is answered with ``reg_err``. ENABLE takes bit 0, so a write that also
+       clears ENABLE stops ingress. Every write in flight keeps the ``axi_awprot`` of the old SECURE.
    * - An unexpected fill response (see Fill port)
      - Discarded in the cycle after it is taken, logged with cause 8 and counted. Nothing else changes, and
        ``fill_rsp_ready`` is high again two cycles after it was taken unless a core reset or a memory test has

@@ -19,7 +19,9 @@ their index (run record "RTL check of the fetch slots"). Commits ``aba53ea`` and
 array through an in-range slot index, and the RTL is frozen at ``b9d7a8e``. The outline did not change. Release 1.1
 changed the handling of fill responses outside the protocol (Interface, section "Fill port"), and release 2.0 took that
 change into the RTL at commit ``529d28f``. The floorplan of release 2.0 called for no further RTL change, so the RTL of
-release 2.0 is frozen at ``529d28f``.
+release 2.0 is frozen at ``529d28f``. Release 2.1 adds ``CTRL.SECURE``, which sets the Non-secure bit of
+``axi_awprot`` (Interface, sections "Queue writes" and "Registers"), as a metal-only ECO on release 2.0's layout. Its
+RTL change is a patch that the build applies to a copy of release 2.0's RTL, which stays as it is.
 
 Units
 -----
@@ -350,8 +352,17 @@ The write master (``gqr_axi_writer``) keeps a write buffer of three entries, eac
 on AW while it is the oldest without an address transfer, and its data beat while it is the oldest without a data
 transfer and its address is offered in the same cycle or has been transferred, so a beat never precedes its address.
 An entry is free when both transfers are done. ``axi_awvalid``, ``axi_wvalid`` and ``axi_wstrb`` come from
-registers, ``axi_awid``, ``axi_awaddr`` and each half of ``axi_wdata`` are one gate level after registers, and the
-other AW fields and ``axi_wlast`` are constants.
+registers, ``axi_awid``, ``axi_awaddr`` and each half of ``axi_wdata`` are one gate level after registers, and
+``axi_awprot[1]`` is the inverse of the register ``write_secure``. The other AW fields and ``axi_wlast`` are
+constants.
+
+``write_secure`` is the write master's registered copy of ``CTRL.SECURE``, loaded on every edge of ``clk``. The copy
+sits beside the port so that the route from the register file ends at a register and not in the output budget. It
+follows SECURE one cycle late and has no reset of its own, so it reads 0 from the second edge of a core reset, long
+before the initialization lets a write out. SECURE changes only while ingress is disabled and the block is idle (see
+Register access). The first write after a change belongs to a message accepted after ENABLE has been set, by the
+same ``CTRL`` write at the earliest, and reaches AW in cycle 11 of that message at the earliest. Every AW beat
+therefore carries the current SECURE, and ``axi_awprot`` is steady while ``axi_awvalid`` waits for ``axi_awready``.
 
 The stall is a register, set for the next cycle when the occupancy plus this cycle's push reaches 3, or when the
 writes without a response plus this cycle's push reach 127. The occupancy is the larger of the two channel counts.
@@ -782,6 +793,13 @@ drop, write response error, unexpected fill response, and sets LOST when more th
 all of them, up to four in a cycle. An unexpected fill response is seen one cycle after it is taken, as a write
 response is in the write master's response register, and both events are registered as they enter, so both reach
 the log three cycles after they are taken.
+
+``CTRL`` is held in two registers of the register file, ENABLE and SECURE, both reset by the core reset. SECURE takes
+bit 1 of a ``CTRL`` write only under the condition that starts a memory test (ENABLE 0 before the write, the block
+idle, and no test or re-initialization in progress), and a write whose bit 1 differs from SECURE at any other time
+is answered with ``reg_err``, as a refused test start is. SECURE drives ``write_secure`` in the write master.
+ENABLE's logic is that of release 2.0, so ENABLE takes bit 0 of every ``CTRL`` write, a refused one included. The
+change is made on release 2.0's spare cells, and leaving ENABLE's logic as it was keeps it within them.
 
 Resets
 ------

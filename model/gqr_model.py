@@ -4,7 +4,7 @@ MASK48 = (1 << 48) - 1
 MISS_ENTRIES = 8
 STAGING_SLOTS = 128
 QUEUES = 64
-ID_VALUE = 0x47515201
+ID_VALUE = 0x47515203
 
 # causes of drops and logged errors
 ST_INVALID = 1
@@ -17,6 +17,10 @@ WRITE_ERROR = 7
 UNEXPECTED_FILL = 8
 QUEUE_FULL = "full"
 FILL_IDS = 32
+
+# axi_awprot
+PROT_NON_SECURE = 0b010
+PROT_SECURE = 0b000
 
 REGISTERS = {
     "ID": 0x000,
@@ -155,6 +159,7 @@ class Write:
     strobe: int
     port: int
     message: int
+    prot: int
 
 
 @dataclass
@@ -191,6 +196,7 @@ class Block:
 
     The model has no cycles: a drain, after which every message is written or dropped and every response is back,
     is a step of its own, and the error log and QPROD move only there.
+    The end of a memory test, with the initialization after it, is a step of its own too.
     """
 
     def __init__(self, memory=None):
@@ -202,6 +208,8 @@ class Block:
     # resets
     def reset(self):
         self.ctrl = 0
+        self.secure = 0
+        self.test_running = False
         self.st_base = 0
         self.inv = 0
         self.inv_ssid = 0
@@ -279,6 +287,8 @@ class Block:
 
     # one message, as the arbiter takes it
     def message(self, port, data):
+        if self.test_running:
+            raise ValueError("ingress accepts no message during a memory test")
         sid = data & 0xFFFF
         ssid = (data >> 16) & 0xFFFFF
         self.msg_count = (self.msg_count + 1) & 0xFFFFFFFF
@@ -300,7 +310,8 @@ class Block:
             address = queue.address()
             upper = (address >> 4) & 1
             write = Write(queue=queue_number, address=address, data=data << (128 * upper),
-                          strobe=0xFFFF0000 if upper else 0x0000FFFF, port=port, message=data)
+                          strobe=0xFFFF0000 if upper else 0x0000FFFF, port=port, message=data,
+                          prot=PROT_SECURE if self.secure else PROT_NON_SECURE)
             queue.widx = (queue.widx + 1) & 0xFFFF
             self.open_writes.append(write)
             self.writes.append(write)
@@ -347,6 +358,20 @@ class Block:
     def busy(self):
         return bool(self.open_writes) or bool(self.group_errors) or bool(self.group_ports)
 
+    def writes_stopped(self):
+        """ENABLE is 0, STATUS.IDLE is 1 and no memory test runs, so no write can be in flight."""
+        return not self.ctrl & 1 and not self.busy() and not self.test_running
+
+    # end of the memory test and the initialization after it
+    def end_memory_test(self, failing=0):
+        failing &= 0xFFF
+        self.test_running = False
+        self.mbist = 0x2 | (0x4 if failing else 0) | (failing << 16)
+        self.queues = [Queue() for _ in range(QUEUES)]
+        self.st_cache.clear()
+        self.cd_cache.clear()
+        self.s2_cache.clear()
+
     # invalidation: waits for every earlier message, then removes the entries
     def invalidate(self, kind, key, ssid):
         self.drain()
@@ -366,6 +391,9 @@ class Block:
     def write_register(self, address, value):
         """Returns reg_err."""
         value &= 0xFFFFFFFF
+        if self.test_running and (address >= 0x800 or address == REGISTERS["INV"]):
+            # queue registers and INV wait until the test ends
+            self.end_memory_test()
         if address >= 0x800:
             queue = self.queues[(address - 0x800) >> 5]
             offset = address & 0x1F
@@ -387,7 +415,12 @@ class Block:
                 return True
             return False
         if address == REGISTERS["CTRL"]:
+            secure = (value >> 1) & 1
+            refused = secure != self.secure and not self.writes_stopped()
+            if not refused:
+                self.secure = secure
             self.ctrl = value & 1
+            return refused
         elif address == REGISTERS["ST_BASE_LO"]:
             self.st_base = (self.st_base & ~0xFFFFFFF0) | (value & 0xFFFFFFF0)
         elif address == REGISTERS["ST_BASE_HI"]:
@@ -402,13 +435,10 @@ class Block:
             self.log.lost = 0
         elif address == REGISTERS["MBIST"]:
             if value & 1:
-                if self.ctrl & 1 or self.busy():
+                if not self.writes_stopped():
                     return True
-                self.mbist = 0x2
-                self.queues = [Queue() for _ in range(QUEUES)]
-                self.st_cache.clear()
-                self.cd_cache.clear()
-                self.s2_cache.clear()
+                self.mbist = 0x1
+                self.test_running = True
         elif address not in REGISTERS.values():
             return True
         return False
@@ -416,6 +446,8 @@ class Block:
     def read_register(self, address):
         """Returns (value, mask of the bits that the specification fixes, reg_err), read after a drain."""
         full = 0xFFFFFFFF
+        if self.test_running and address >= 0x800:
+            self.end_memory_test()
         if address >= 0x800:
             queue = self.queues[(address - 0x800) >> 5]
             offset = address & 0x1F
@@ -434,8 +466,11 @@ class Block:
         if address == REGISTERS["ID"]:
             return ID_VALUE, full, False
         if address == REGISTERS["CTRL"]:
-            return self.ctrl, full, False
+            return (self.secure << 1) | self.ctrl, full, False
         if address == REGISTERS["STATUS"]:
+            if self.test_running:
+                # IDLE is not fixed while the test runs and the block initializes after it
+                return 0x3, full & ~1, False
             return 1, full, False
         if address == REGISTERS["CONFIG"]:
             return (STAGING_SLOTS << 8) | MISS_ENTRIES, full, False

@@ -13,7 +13,7 @@ def number(value):
     return int(value, 0) if isinstance(value, str) else int(value)
 
 
-def stream_block():
+def stream_block(ctrl=1):
     """One stream (SID 5, VMID 0x101) with its CD table at guest page 0x1000, mapped to physical page 0x3001."""
     block = gm.Block()
     block.write_register(gm.REGISTERS["ST_BASE_LO"], 0x40000000)
@@ -22,7 +22,7 @@ def stream_block():
     block.memory.write(0x03001020, 16, gm.cd_entry(1, 3))
     block.write_register(gm.register_address("QBASE_HI", 3), 0xA000)
     block.write_register(gm.register_address("QCFG", 3), (0x101 << 16) | (2 << 4) | 1)
-    block.write_register(gm.REGISTERS["CTRL"], 1)
+    block.write_register(gm.REGISTERS["CTRL"], ctrl)
     return block
 
 
@@ -116,10 +116,12 @@ def test_two_errors_in_one_group_leave_the_log_uncertain():
 
 def test_registers_reset_and_reserved_bits():
     block = gm.Block()
-    assert block.read_register(gm.REGISTERS["ID"])[0] == 0x47515201
+    assert block.read_register(gm.REGISTERS["ID"])[0] == 0x47515203
     assert block.read_register(gm.REGISTERS["CONFIG"])[0] == 0x8008
-    block.write_register(gm.REGISTERS["CTRL"], 0xFFFFFFFE)
+    assert block.write_register(gm.REGISTERS["CTRL"], 0xFFFFFFFC) is False
     assert block.read_register(gm.REGISTERS["CTRL"])[0] == 0
+    assert block.write_register(gm.REGISTERS["CTRL"], 0xFFFFFFFE) is False
+    assert block.read_register(gm.REGISTERS["CTRL"])[0] == 2
     block.write_register(gm.REGISTERS["ST_BASE_LO"], 0xFFFFFFFF)
     block.write_register(gm.REGISTERS["ST_BASE_HI"], 0xFFFFFFFF)
     assert block.st_base == 0xFFFFFFFFFFF0
@@ -153,6 +155,141 @@ def test_fill_error_is_fetched_again():
     assert block.message(0, 5 | (2 << 16)).write is not None
     assert block.fetch_count == 4
 
+
+# CTRL.SECURE and the protection of the writes
+MESSAGE = 5 | (2 << 16)
+CTRL = gm.REGISTERS["CTRL"]
+
+
+def ctrl_of(block):
+    value, mask, err = block.read_register(CTRL)
+    assert (mask, err) == (0xFFFFFFFF, False)
+    return value
+
+
+def test_id_revision():
+    block = gm.Block()
+    value = block.read_register(gm.REGISTERS["ID"])[0]
+    assert value == 0x47515203
+    assert value >> 8 == 0x475152
+    assert value ^ 0x47515201 == 0x2
+
+
+def test_writes_are_non_secure_after_reset():
+    block = stream_block()
+    assert ctrl_of(block) == 1
+    writes = [block.message(0, MESSAGE | (i << 36)).write for i in range(3)]
+    assert [w.prot for w in writes] == [0b010] * 3
+
+
+def test_secure_set_while_disabled_and_idle():
+    block = stream_block(ctrl=0)
+    assert block.write_register(CTRL, 2) is False
+    assert ctrl_of(block) == 2
+    assert block.write_register(CTRL, 3) is False
+    assert ctrl_of(block) == 3
+    writes = [block.message(i & 1, MESSAGE | (i << 36)).write for i in range(3)]
+    assert [w.prot for w in writes] == [0b000] * 3
+
+
+def test_both_bits_in_one_write_while_disabled_and_idle():
+    block = stream_block(ctrl=0)
+    assert block.write_register(CTRL, 3) is False
+    assert ctrl_of(block) == 3
+    assert block.message(0, MESSAGE).write.prot == 0b000
+
+
+def test_secure_refused_while_enabled():
+    block = stream_block()
+    assert not block.busy()
+    assert block.write_register(CTRL, 3) is True
+    assert ctrl_of(block) == 1
+    assert block.write_register(CTRL, 1) is False
+    assert ctrl_of(block) == 1
+    assert block.message(0, MESSAGE).write.prot == 0b010
+
+
+def test_secure_cleared_only_while_disabled():
+    block = stream_block(ctrl=3)
+    assert block.write_register(CTRL, 1) is True
+    assert ctrl_of(block) == 3
+    assert block.message(0, MESSAGE).write.prot == 0b000
+    block.drain()
+    assert block.write_register(CTRL, 2) is False
+    assert block.write_register(CTRL, 0) is False
+    assert ctrl_of(block) == 0
+    assert block.write_register(CTRL, 1) is False
+    assert block.message(0, MESSAGE).write.prot == 0b010
+
+
+def test_secure_refused_while_writes_are_in_flight():
+    block = stream_block()
+    block.message(0, MESSAGE)
+    assert block.write_register(CTRL, 0) is False
+    assert block.busy()
+    assert block.write_register(CTRL, 2) is True
+    assert ctrl_of(block) == 0
+    block.drain()
+    assert block.write_register(CTRL, 2) is False
+    assert ctrl_of(block) == 2
+
+
+def test_secure_refused_during_a_memory_test():
+    block = stream_block(ctrl=0)
+    assert block.write_register(gm.REGISTERS["MBIST"], 1) is False
+    assert block.read_register(gm.REGISTERS["MBIST"])[0] & 3 == 1
+    assert block.read_register(gm.REGISTERS["STATUS"])[:2] == (0x3, 0xFFFFFFFE)
+    assert block.write_register(CTRL, 2) is True
+    assert block.write_register(CTRL, 0) is False
+    assert ctrl_of(block) == 0
+    block.end_memory_test()
+    assert block.read_register(gm.REGISTERS["MBIST"])[0] == 0x2
+    assert block.write_register(CTRL, 2) is False
+    assert ctrl_of(block) == 2
+
+
+def test_enable_follows_a_refused_write():
+    block = stream_block()
+    block.message(0, MESSAGE)
+    block.drain()
+    assert block.write_register(CTRL, 2) is True
+    assert ctrl_of(block) == 0
+    assert block.write_register(CTRL, 2) is False
+    assert ctrl_of(block) == 2
+    assert block.write_register(CTRL, 3) is False
+    assert ctrl_of(block) == 3
+    assert block.message(0, MESSAGE).write.prot == 0b000
+    block.drain()
+    assert block.write_register(CTRL, 0) is True
+    assert ctrl_of(block) == 2
+    assert block.write_register(CTRL, 0) is False
+    assert ctrl_of(block) == 0
+
+
+def test_core_reset_clears_secure():
+    block = stream_block(ctrl=3)
+    block.reset()
+    assert ctrl_of(block) == 0
+    block.write_register(gm.REGISTERS["ST_BASE_LO"], 0x40000000)
+    block.write_register(gm.register_address("QBASE_HI", 3), 0xA000)
+    block.write_register(gm.register_address("QCFG", 3), (0x101 << 16) | (2 << 4) | 1)
+    block.write_register(CTRL, 1)
+    assert block.message(0, MESSAGE).write.prot == 0b010
+
+
+def test_memory_test_refused_while_writes_are_in_flight():
+    block = stream_block()
+    block.message(0, MESSAGE)
+    block.write_register(CTRL, 0)
+    assert block.write_register(gm.REGISTERS["MBIST"], 1) is True
+    block.drain()
+    assert block.write_register(gm.REGISTERS["MBIST"], 1) is False
+    with pytest.raises(ValueError):
+        block.message(0, MESSAGE)
+    assert block.write_register(gm.REGISTERS["MBIST"], 1) is True
+    assert block.read_register(gm.register_address("QCFG", 3))[0] == 0
+    assert not block.test_running
+    assert block.read_register(gm.REGISTERS["MBIST"])[0] == 0x2
 
 # unexpected fill responses
 def seen_outside(block):
