@@ -40,6 +40,7 @@ set table [open $::env(CONNECTIONS)]
 gets $table
 set touched {}
 set changed {}
+set created {}
 while {[gets $table line] >= 0} {
     lassign [split $line \t] inst_name pin net_name
     set inst [$block findInst $inst_name]
@@ -61,6 +62,7 @@ while {[gets $table line] >= 0} {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block $net_name]
+            lappend created $net_name
         }
         $iterm connect $net
         lappend changed $net_name
@@ -103,8 +105,28 @@ foreach name [lsort -unique [concat $changed $touched]] {
 }
 puts "eco: [llength $routed] nets connected anew, [llength $freed] nets freed"
 
-# New wires stay on the lower layers where the routes allow.
-set_net_routing -layers $::env(ECO_LAYERS) [get_nets [lmap name $routed {regsub -all {([][])} $name {\\\1}}]]
+# New wires stay on the layers of ECO_LAYERS. A net that gains or loses a pin may also keep the higher layers that
+# its wires take in the start database (the table of START_NETS), so that the router need not take those wires off.
+lassign [split $::env(ECO_LAYERS) -] bottom top
+set start_top {}
+set start [open $::env(START_NETS)]
+gets $start
+while {[gets $start line] >= 0} {
+    set fields [split $line \t]
+    set highest 0
+    foreach layer [lindex $fields end] {
+        set highest [expr {max($highest, [string range $layer 1 end])}]
+    }
+    dict set start_top [lindex $fields 0] $highest
+}
+close $start
+foreach name $routed {
+    set highest [string range $top 1 end]
+    if {[dict exists $start_top $name]} {
+        set highest [expr {max($highest, [dict get $start_top $name])}]
+    }
+    set_net_routing -layers $bottom-M$highest [get_nets [regsub -all {([][])} $name {\\\1}]]
+}
 set result [follow_edits -detailed -route_args "-skip_antennas"]
 puts "eco: $result"
 set markers [finish_route]
