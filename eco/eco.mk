@@ -50,21 +50,23 @@ eco-plan-equivalence: $(FINAL_DEF) $(ECO)/design.json
 	cd $(call ECO_EQUIV_DIR,plan_equivalence) && $(EQUIV_RUN) job.yaml
 
 # The ECO on release 2.0's final database: the spares take the connections of eco/secure_connections.tsv, the
-# nets that they change are routed again on M2 to M5, and nothing is placed, sized or repaired. Its database is
-# the flow's 6_1_fill.odb of a build of its own, from which the flow's last step writes the final views.
+# new nets are routed on M2 to M5, the nets that gain or lose a pin again where they lay, and nothing is placed,
+# sized or repaired. Its database is the flow's 6_1_fill.odb of a build of its own, from which the flow's last
+# step writes the final views.
 ECO_FLOW := $(ECO)/flow
 ECO_RESULTS := $(ECO_FLOW)/results/asap7/gqr/base
 ECO_LOGS := $(ECO_FLOW)/logs/asap7/gqr/base
 ECO_REPORTS := $(ECO_FLOW)/reports/asap7/gqr/base
 ECO_CONNECTIONS := eco/secure_connections.tsv
 ECO_LAYERS := M2-M5
-$(eval $(call content_stamp,eco_layout,$(FINAL_DEF) $(ECO_CONNECTIONS) $(ECO_SCRIPT_SECURE) $(MODE_SDC),$(ECO_LAYERS),$(FINAL_DEF)))
+$(eval $(call content_stamp,eco_layout,$(FINAL_DEF) $(ECO_CONNECTIONS) $(ECO_SCRIPT_SECURE) scripts/eco_nets.py $(MODE_SDC),$(ECO_LAYERS),$(FINAL_DEF)))
 .PHONY: eco-layout eco-final eco-gds
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DEF) $(STAMPS)/eco_layout.sha
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	python3 scripts/eco_nets.py --table $(ECO_CONNECTIONS) --def $(FINAL_DEF) --routed --existing > $(ECO_RESULTS)/start_nets.tsv
 	SLOW_LIBS='$(SLOW_LIBS) $(MEMORY_VIEWS)' FAST_LIBS='$(FAST_LIBS) $(MEMORY_VIEWS)' THREADS=$(THREADS) \
-	    CONNECTIONS=$(ECO_CONNECTIONS) ECO_LAYERS=$(ECO_LAYERS) ODB_IN=$(RESULTS)/6_final.odb ODB_OUT=$(ECO_RESULTS)/6_0_eco.odb \
+	    CONNECTIONS=$(ECO_CONNECTIONS) START_NETS=$(ECO_RESULTS)/start_nets.tsv ECO_LAYERS=$(ECO_LAYERS) ODB_IN=$(RESULTS)/6_final.odb ODB_OUT=$(ECO_RESULTS)/6_0_eco.odb \
 	    $(PNR_RUN) $(ECO_SCRIPT_SECURE) > $(ECO_LOGS)/6_0_eco.log
 	grep -E '^(eco|before|after):' -A2 $(ECO_LOGS)/6_0_eco.log | grep -v '^--' | tee $(ECO_REPORTS)/6_0_eco.rpt
 	! grep -E '$(UNMATCHED_CONSTRAINT)' $(ECO_LOGS)/6_0_eco.log

@@ -34,12 +34,58 @@ def stamp(record):
     return "{:04d}-{:02d}-{:02d} {:02d}:{:02d}:{:02d}".format(*words[:6])
 
 
+def by_layer(first, second, names):
+    """Shapes of each layer of the two top cells, hierarchy resolved, compared by their XOR."""
+    import klayout.db as db
+
+    layouts = []
+    for path in (first, second):
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+    if layouts[0].dbu != layouts[1].dbu:
+        print(f"database units differ: {layouts[0].dbu} and {layouts[1].dbu}")
+        return 1
+    layers = sorted({(info.layer, info.datatype) for layout in layouts for info in layout.layer_infos()})
+    store = db.DeepShapeStore()
+    differing = 0
+    print(f"{len(layers)} layers compared")
+    for layer, datatype in layers:
+        regions = []
+        for layout in layouts:
+            index = layout.find_layer(layer, datatype)
+            if index is None:
+                regions.append(db.Region())
+            else:
+                regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store))
+        difference = regions[0] ^ regions[1]
+        if difference.is_empty():
+            continue
+        differing += 1
+        area = difference.area() * layouts[0].dbu ** 2
+        label = names.get(f"{layer}/{datatype}", "")
+        print(f"{layer}/{datatype} {label}: {difference.count()} shapes differ, {area:.3f} um2")
+    print("identical layers" if not differing else f"{differing} layers differ")
+    return 1 if differing else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("first")
     parser.add_argument("second")
     parser.add_argument("--dates", action="store_true", help="count a date stamp that differs as a difference too")
+    parser.add_argument("--by-layer", action="store_true",
+                        help="compare the shapes of each layer, hierarchy resolved, and list the layers that differ")
+    parser.add_argument("--layer-names", help="KLayout layer properties file that names the layers")
     args = parser.parse_args()
+    if args.by_layer:
+        names = {}
+        if args.layer_names:
+            import re
+            text = open(args.layer_names).read()
+            for name, source in re.findall(r"<name>([^<]*)</name>.*?<source>([^<@]*)", text, re.S):
+                names[source.strip()] = name.strip()
+        return by_layer(args.first, args.second, names)
 
     counts = collections.Counter()
     differing = collections.Counter()

@@ -16,9 +16,41 @@ synth = "$eco/synth/gqr_top.v"
 def = "$eco/flow/results/asap7/gqr/base/6_final.def"
 gds = "$eco/flow/results/asap7/gqr/base/6_final.gds"
 
+# Release 2.1 is a metal-only change of release 2.0's routed database: the base layers, ports, pins, outline and
+# clock tree stay, and so do the metal layers above the ones that the new wires take.
+[frozen]
+start = "build/flow/results/asap7/gqr/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+
+# release 2.1's own goals
+# setup as release 2.0's goal
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050
+
+# spares take the change: no cell is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the plan's nets: 18 new, 13 existing nets that gain or lose a pin, the port's net and the 21 tie nets that the
+# spares taken free
+[[goal]]
+figure = "nets_rerouted"
+max = 53
 
 # constant outputs of release 2.1
 [[allow]]
