@@ -71,8 +71,8 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# Nets that the edits left with a driver alone are the ties of the spares taken and the port's old tie cell;
-# they go, with their wires.
+# Nets that the edits leave with a driver alone are those of the ties of the spares taken. The ties stay on them,
+# so that every cell keeps a connection, and the router takes their wires off.
 set freed {}
 foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
@@ -86,15 +86,7 @@ foreach name [lsort -unique $touched] {
         }
     }
     if {$loads == 0} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set kept [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $iterm disconnect
-            $inst setDoNotTouch $kept
-        }
         lappend freed $name
-        odb::dbNet_destroy $net
     }
 }
 set routed {}
@@ -103,7 +95,7 @@ foreach name [lsort -unique [concat $changed $touched]] {
         lappend routed $name
     }
 }
-puts "eco: [llength $routed] nets connected anew, [llength $freed] nets freed"
+puts "eco: [llength $routed] nets connected anew, [llength $freed] tie nets left without a load"
 
 # New wires stay on the layers of ECO_LAYERS. A net that gains or loses a pin may also keep the higher layers that
 # its wires take in the start database (the table of START_NETS), so that the router need not take those wires off.

@@ -40,6 +40,63 @@ def tie_latches(netlist, prefix):
     return len(outputs)
 
 
+def tie_spare_flops(netlist, prefix):
+    """Replaces the spare flops of a copy of the netlist whose data input is still on its tie cell by a constant 0 on
+    their outputs. Such a flop feeds only scan inputs (SI, through hold buffers or a lockup latch), which scan_en
+    held at 0 leaves unread; a flop whose output reaches any other pin is kept."""
+    text = netlist.read_text()
+    instances = {}
+    loads = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
+        cell, name, body = match.groups()
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        instances[name] = (cell, pins)
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+
+    def scan_only(net, depth=0):
+        for name, pin in loads.get(net, []):
+            cell, pins = instances[name]
+            if pin in ("QN", "Y", "Q"):
+                continue
+            if pin == "SI" or (cell.startswith("DLL") and pin == "D"):
+                continue
+            if cell.startswith(("BUF", "HB")) and pin == "A" and depth < 8 and scan_only(pins.get("Y", ""), depth + 1):
+                continue
+            return False
+        return True
+
+    outputs = []
+
+    def drop(match):
+        block = match.group(0)
+        data = re.search(r"\.D\(([^)]+)\)", block).group(1).strip()
+        output = re.search(r"\.QN\(([^)]+)\)", block).group(1).strip()
+        if not data.endswith("_low") or not scan_only(output):
+            return block
+        outputs.append(output)
+        return ""
+
+    text = re.sub(rf"^\s*SDFH\w+ {re.escape(prefix)}\w* \(.*?\);\n", drop, text, flags=re.S | re.M)
+    if not outputs:
+        raise SystemExit(f"{netlist}: no unused spare flop named {prefix}*")
+    ties = "".join(f" assign {name} = 1'b0;\n" for name in outputs)
+    netlist.write_text(text.replace("endmodule", ties + "endmodule", 1))
+    return len(outputs)
+
+
+def rename_instances(netlist, table):
+    """Gives instances of a copy of the netlist the names of a table (old and new name on each row)."""
+    text = netlist.read_text()
+    rows = [line.split("\t") for line in table.read_text().splitlines()[1:] if line.strip()]
+    for old, new in rows:
+        text, count = re.subn(rf"^(\s*\w+\s+){re.escape(old)}(\s*\()", rf"\1\\{new} \2", text, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"{netlist}: {count} instances named {old}")
+    netlist.write_text(text)
+    return len(rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Job file of the equivalence check between the RTL and a netlist.")
     parser.add_argument("--dir", required=True, type=pathlib.Path, help="real folder of the check; inputs lie in in/")
@@ -50,6 +107,8 @@ def main():
                         help="the reference is a synthesized netlist with the same register names: compare register "
                              "by register, in mode strict")
     parser.add_argument("--tie-latches", help="instance name prefix of lockup latches to take out of the netlist's copy")
+    parser.add_argument("--rename", type=pathlib.Path, help="table of instances of the netlist to rename in its copy")
+    parser.add_argument("--tie-spare-flops", help="instance name prefix of spare flops whose D is still tied, to take out")
     parser.add_argument("--stages", required=True, help="stages of the synthesis, relative to --dir")
     parser.add_argument("--findings", help="findings of gatesyn ref, relative to --dir")
     parser.add_argument("--libs", nargs="+", required=True)
@@ -65,6 +124,13 @@ def main():
     if arguments.tie_latches:
         tied = tie_latches(folder / arguments.netlist, arguments.tie_latches)
         print(f"{tied} latches {arguments.tie_latches}* taken out of {arguments.netlist}")
+
+    if arguments.rename:
+        renamed = rename_instances(folder / arguments.netlist, arguments.rename)
+        print(f"{renamed} instances of {arguments.netlist} renamed after {arguments.rename}")
+    if arguments.tie_spare_flops:
+        tied = tie_spare_flops(folder / arguments.netlist, arguments.tie_spare_flops)
+        print(f"{tied} unused spare flops {arguments.tie_spare_flops}* taken out of {arguments.netlist}")
 
     held = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in arguments.held))
     libs = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in arguments.libs)
