@@ -19,7 +19,7 @@ spare_reg_core_OAI22x1_0	B1	secure_load
 spare_reg_core_OAI22x1_0	B2	spare_reg_core_SDFHx1_0_qn
 spare_reg_core_OAI22x1_0	Y	secure_hold
 spare_reg_core_AND2x2_0	A	secure_hold
-spare_reg_core_AND2x2_0	B	net7509
+spare_reg_core_AND2x2_0	B	net18095
 spare_reg_core_AND2x2_0	Y	secure_next
 spare_reg_core_SDFHx1_0	D	secure_next
 spare_reg_core_XOR2x1_0	A	_13694_
@@ -60,5 +60,5 @@ spare_cd_cache_BUFx2_0	A	secure_east2
 spare_cd_cache_BUFx2_0	Y	secure_east3
 spare_axi_writer_SDFHx1_0	D	secure_east3
 spare_axi_writer_BUFx2_0	A	spare_axi_writer_SDFHx1_0_qn
-gqr_top_20	L	-
+gqr_top_20	L	gqr_top_20_low
 spare_axi_writer_BUFx2_0	Y	axi_awprot[1]

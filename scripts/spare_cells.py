@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", default=str(floorplan_plan.PLAN))
     parser.add_argument("--rst", help="file for the section; standard output without it")
+    parser.add_argument("--used", help="connection table of an ECO: the spares that it names count as used")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef)
@@ -103,6 +104,16 @@ def main():
     offset = plan["core_offset"]
     short_names = {re.sub(r"^u_", "", unit.split(".")[-1]): unit for unit in plan["units"]}
     faults = []
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            for line in handle:
+                row = dict(zip(header, line.rstrip("\n").split("\t")))
+                if SPARE.match(row["instance"]):
+                    used.add(row["instance"])
+        if not used:
+            raise SystemExit(f"FAIL {arguments.used} names no spare cell")
 
     # spares by unit and cluster
     clusters = {}
@@ -126,8 +137,18 @@ def main():
         if not floorplan_plan.inside(plan["units"][unit]["boxes"], x - offset, y - offset):
             faults.append(f"{name} at ({x:.2f}, {y:.2f}) lies outside the region of {unit}")
 
-        # each tied input on a tie cell that serves this spare alone
+        # each tied input on a tie cell that serves this spare alone; a spare in use has none
         tied = FLOP_TIED if cell == FLOP else view["inputs"]
+        if name in used:
+            tie = "tie_" + name
+            if tie not in components:
+                faults.append(f"{name} is in use and its tie cell {tie} is gone")
+            tie_cells.setdefault(unit, set()).add(tie)
+            for pin in tied:
+                members = nets.get(terminals.get((name, pin)), [])
+                if any(components.get(member[0], ("",))[0] == TIE for member in members):
+                    faults.append(f"{name}/{pin} is in use and still on a tie cell")
+            tied = ()
         for pin in tied:
             net = terminals.get((name, pin))
             members = nets.get(net, [])
@@ -171,13 +192,25 @@ def main():
         ties = len(tie_cells.get(unit, ()))
         area = sum(masters[cell + FLAVOUR]["area"] for cell in cells) + ties * tie_area
         spare_total += area
-        rows.append([plan["units"][unit].get("label", unit), f"``{unit}``", str(len(clusters.get(unit, {}))),
-                     str(gates), str(flops), str(ties), f"{area:.2f}"])
+        row = [plan["units"][unit].get("label", unit), f"``{unit}``", str(len(clusters.get(unit, {}))),
+               str(gates), str(flops), str(ties), f"{area:.2f}"]
+        if used:
+            names = [name for cluster in clusters.get(unit, {}).values() for name in cluster.values()]
+            taken = [name for name in names if name in used]
+            row += [str(len(taken)), f"{sum(SPARE.match(name).group(2) != FLOP for name in names if name not in used)}"
+                    f" and {sum(SPARE.match(name).group(2) == FLOP for name in names if name not in used)}"]
+        rows.append(row)
     share = 100.0 * spare_total / cell_area if cell_area else 0.0
-    rows.append(["Total", "", str(sum(int(row[2]) for row in rows)), str(sum(int(row[3]) for row in rows)),
-                 str(sum(int(row[4]) for row in rows)), str(sum(int(row[5]) for row in rows)), f"{spare_total:.2f}"])
+    total = ["Total", "", str(sum(int(row[2]) for row in rows)), str(sum(int(row[3]) for row in rows)),
+             str(sum(int(row[4]) for row in rows)), str(sum(int(row[5]) for row in rows)), f"{spare_total:.2f}"]
+    if used:
+        left = [row[8].split(" and ") for row in rows]
+        total += [str(len(used)), f"{sum(int(gates) for gates, _ in left)} and {sum(int(flops) for _, flops in left)}"]
+        missing = sorted(name for name in used if name not in components)
+        faults += [f"{name}, named by {arguments.used}, is not in the layout" for name in missing]
+    rows.append(total)
 
-    text = section(rows, share, masters, tie_area, arguments.def_file)
+    text = section(rows, share, masters, tie_area, arguments.def_file, bool(used))
     if arguments.rst:
         pathlib.Path(arguments.rst).write_text(text)
     else:
@@ -202,7 +235,7 @@ def list_table(title, header, rows):
     return lines + [""]
 
 
-def section(rows, share, masters, tie_area, def_file):
+def section(rows, share, masters, tie_area, def_file, with_use=False):
     lines = ["Spare cells", "-----------", ""]
     lines += [
         f"Every unit region holds clusters of spare cells for metal-only fixes, {share:.2f}% of the cell area with "
@@ -223,7 +256,8 @@ def section(rows, share, masters, tie_area, def_file):
     lines += list_table("Cells of one spare cluster", ["Cell", "Tied inputs", "Area (um2)"], cell_rows)
     lines += list_table(f"Spare cells by unit region, tie cells of {tie_area:.4f} um2 each included in the area "
                         f"({pathlib.Path(def_file).name})",
-                        ["Unit", "Instance", "Clusters", "Gates", "Scan flops", "Tie cells", "Area (um2)"], rows)
+                        ["Unit", "Instance", "Clusters", "Gates", "Scan flops", "Tie cells", "Area (um2)"]
+                        + (["In use", "Left (gates and scan flops)"] if with_use else []), rows)
     return "\n".join(lines)
 
 
