@@ -10,7 +10,10 @@ floorplan plan (the Specification's section "Floorplan" and ``flow/floorplan_pla
 the trial layout of run K (run record "Release 2.0") and found DR-31 to DR-42. Three of its cases held: every region's
 density at the end of the flow stayed at or under 0.63 (the miss tracker's region was at 0.60 when placed, the
 placer's target density), the stage-2 lookup met its 710 ps budget with +126.5 ps over 18 um, and the hold buffers
-took 2.55% of the cell area, none on the links where a chain changes group. ``order_messages`` and
+took 2.55% of the cell area, none on the links where a chain changes group. A review of release 2.1's ECO plan (run
+record "Release 2.1", section "ECO plan") worked reset, CTRL writes while writes are in flight and during a memory
+test, the two spare flops in shift and capture, the read-back across the ``reg_clk`` crossing, hold at FF and slew
+and delay at SS on the layout that the ECO built, and found DR-43 to DR-45. ``order_messages`` and
 ``order_pipeline`` are the Murphi models that ``make model`` runs, each also with one rule
 removed at a time.
 
@@ -361,3 +364,29 @@ removed at a time.
      - Minor
      - Fixed: the record holds the runs that decided the floorplan, with those figures.
      - The run index lists the record.
+   * - DR-43
+     - With SECURE at 1, a write to ``ST_BASE_LO`` cleared SECURE one cycle later and the writes turned Non-secure,
+       and with a write waiting for ``axi_awready`` ``axi_awprot`` changed under it. The plan's reset tap
+       ``net7509`` is not the core reset alone: it is the inverse of (a write to word 4 taken in the idle state, or
+       the reset), the hold term of ``st_base[31:4]``.
+     - Major
+     - Fixed: SECURE's reset tap is ``net18095``, a chain of buffers and inverters from the reset's test
+       multiplexer. The taps were found by random evaluation, which had not made that write.
+     - ``make eco-plan-equivalence`` and ``make eco-equivalence``, both equivalent; before the fix the sign-off
+       command's equiv and rtl checks failed on the registers that read SECURE (``access_err``,
+       ``access_rdata[1]``, ``axi_awprot[1]``).
+   * - DR-44
+     - The plan said that each tap was proved by the equivalence proof of the table, while that proof had ended
+       without an answer (no relation between the registers found) and so had missed DR-43.
+     - Minor
+     - Fixed: the proof runs in two steps, the patched RTL against its synthesized netlist and the layout's
+       netlist against that netlist register by register, and the plan states its result.
+     - ``make eco-plan-equivalence`` (exit 0), and ``make eco-equivalence-fault``, in which a copy with one changed
+       connection ends not equivalent.
+   * - DR-45
+     - The layout under review came from a connection table and an ECO script that were not committed, so the plan's
+       counts (32 nets connected anew, tie nets removed with their wires) described another layout.
+     - Minor
+     - Fixed: both committed, and the counts restated for the layout they build (33 nets connected anew, 53 nets
+       whose wires change, every tie kept on its net).
+     - The frozen check's ``nets_rerouted`` figure in the release run.

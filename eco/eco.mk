@@ -148,7 +148,7 @@ eco-picture: $(ECO_RESULTS)/6_final.def
 
 # Sign-off of release 2.1: release 2.0's flow to its final database, the ECO and its GDS, then the whole sign-off
 # run of the ECO's configuration with the functional workload and again with the shift workload, one after the
-# other and each recorded, and the project's own checks on the ECO's layout. runs/signoff.csv keeps the functional
+# other and each recorded, and the project's own checks and proof on the ECO's layout. runs/signoff.csv keeps the functional
 # run's record and runs/signoff_shift.csv the shift run's.
 .PHONY: signoff-eco
 signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_CHAINS) $(ECO_SYNTH)/gqr_top.v
@@ -158,7 +158,8 @@ signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_CHAINS) $(ECO_SYNTH)/gqr_top.v
 	signoff run signoff/gqr_eco.toml -j $(THREADS) -D workload=shift --record --out build/signoff/gqr_eco_shift -v \
 	    || status=1; \
 	mv runs/signoff.csv runs/signoff_shift.csv; cp build/signoff/gqr_eco/signoff.csv runs/signoff.csv; \
-	for check in eco-scan-sim eco-xcheck eco-targets eco-ir-maps eco-handoff eco-handoff-check; do \
+	for check in eco-scan-sim eco-xcheck eco-equivalence eco-equivalence-fault eco-targets eco-ir-maps eco-handoff \
+	    eco-handoff-check; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

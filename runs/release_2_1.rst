@@ -72,16 +72,17 @@ Spare cells
      - SDFHx1 (``write_secure``), BUFx2 (port driver)
      - twelve gates
 
-The 21 cells used free the 21 tie cells of their inputs, whose nets go with their wires. The tie cell
-``gqr_top_20``, which drives ``axi_awprot[1]`` in release 2.0, loses its only pin connection and stays in place. No
-cell is added, removed, moved or resized.
+The 21 cells used free the 21 tie cells of their inputs. Each tie stays on its net, which loses its load and its
+wire, so that every cell keeps a connection. The tie cell ``gqr_top_20``, which drives ``axi_awprot[1]`` in release
+2.0, moves to a net of its own without a load. No cell is added, removed, moved or resized.
 
 Existing nets
 ~~~~~~~~~~~~~
 
-The gates tap these nets of release 2.0's final netlist. Each was found by its function over the registers' outputs
-and checked by the equivalence proof of the table (``make eco-plan-equivalence``). Their setup slack at SS before the
-change was read on release 2.0's final database with its parasitics.
+The gates tap these nets of release 2.0's final netlist. Each was found by its function over the registers'
+outputs, and the table applied to release 2.0's netlist is proved equal to release 2.1's RTL before any layout change
+(``make eco-plan-equivalence``, section "Equivalence"). Their setup slack at SS before the change was read on release
+2.0's final database with its parasitics.
 
 .. list-table:: Taps
    :header-rows: 1
@@ -110,10 +111,10 @@ change was read on release 2.0's final database with its parasitics.
      - write data bit 1 (the inverse of the QN of ``u_reg_port.access_wdata_q[1]``)
      - INVx1
      - +257 ps
-   * - ``net7509``
+   * - ``net18095``
      - the core's synchronous reset, 1 outside reset
-     - INVx2 of the reset tree
-     - +477 ps
+     - INVx1 at the end of a chain of buffers and inverters from the reset's test multiplexer
+     - +476 ps
    * - ``u_reg_core._1282_``
      - release 2.0's next value of ``access_err``, cut from the flop's D
      - AO32x1
@@ -193,12 +194,13 @@ Layers
 The new nets route on M2 to M5, with M1 for pin access. A net that gains or loses a pin is routed on M2 to M5 too,
 or up to the highest layer of its wires in release 2.0 where that is higher, so that the router can keep those
 wires. Of the existing nets only the QN net of ``write_secure``'s flop has M6 wire. The taps were chosen among
-nets with the same function for wires below M6 (the reset net ``net7509`` and the capture net
+nets with the same function for wires below M6 (the reset net ``net18095`` and the capture net
 ``u_reg_core._0539_`` in place of nets with M6 wire, and the write data bit taken true and inverted in the
 cluster). The frozen check keeps M6 to M9 and the vias from V5 up as release 2.0's.
 
 Counts
 ~~~~~~
 
-The change connects 32 nets anew (18 new nets, 13 existing nets that gain or lose a pin and the port's net) and
-frees 21 tie nets, 53 nets in all: the sign-off configuration's bound on ``nets_rerouted``.
+The change connects 33 nets anew: 19 new nets, 13 existing nets that gain or lose a pin, and the port's net. 32 of
+them are routed, since the net of the port's old tie has no load. The 21 tie nets lose their wires. That makes 53
+nets whose wires change, the sign-off configuration's bound on ``nets_rerouted``.

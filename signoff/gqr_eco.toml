@@ -46,7 +46,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the plan's nets: 18 new, 13 existing nets that gain or lose a pin, the port's net and the 21 tie nets that the
+# the plan's nets: 18 routed new nets, 13 existing nets that gain or lose a pin, the port's net and the 21 tie nets that the
 # spares taken free
 [[goal]]
 figure = "nets_rerouted"
