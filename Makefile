@@ -242,6 +242,14 @@ floorplan-report: $(FINAL_DEF)
 	    --congestion $(REPORTS)/congestion.rpt --route-log $(LOGS)/5_1_grt.log --router '$(PNR_RUN)' \
 	    --threads $(THREADS) --work $(FLOORPLAN_REPORT_WORK) --rst $(FLOORPLAN_REPORT_WORK)/report.rst
 
+# the bump sites' rails and feed points, for the integration notes
+.PHONY: bump-table
+bump-table: $(RESULTS)/2_floorplan.odb
+	mkdir -p build/floorplan
+	python3 scripts/bump_sources.py $(RESULTS)/2_floorplan.def --supply 0.63 --vsrc-dir build/floorplan/sources \
+	    --toml build/floorplan/power.toml --rst build/floorplan/bumps.rst
+	cmp build/floorplan/power.toml signoff/gqr_power.toml
+
 spare-cells: $(FINAL_DEF)
 	mkdir -p build/floorplan
 	python3 scripts/spare_cells.py --def $(FINAL_DEF) --odb $(RESULTS)/6_final.odb --router '$(PNR_RUN)' \

@@ -893,8 +893,7 @@ at 2.5 and 7.5 um either side of the pad's centre along each strap, 72 points on
 top row reach past the die's north edge (y 165 to 185 against 176.58), so they have fewer points, and so do the
 pads under which fewer straps of their net pass.
 
-.. list-table:: Rail and feed points of each bump site (run record "Sign-off of the final layout"; the M8 and M9 meshes are
-   unchanged since, and the release run of release 2.0 counts the same 72 and 68 points, ``make targets``)
+.. list-table:: Rail and feed points of each bump site of releases 2.0 and 2.1 (``make bump-table`` on release 2.0's floorplan, which release 2.1 keeps)
    :header-rows: 1
    :stub-columns: 1
 

@@ -54,14 +54,17 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="volts on the power net, for the router's sources")
     parser.add_argument("--vsrc-dir", type=pathlib.Path, required=True, help="folder for the router's source files")
     parser.add_argument("--toml", type=pathlib.Path, required=True, help="sign-off power sources")
+    parser.add_argument("--rst", type=pathlib.Path, help="also a table of each bump site's rail and feed points")
     arguments = parser.parse_args()
 
     die, straps = read_def(arguments.def_file, arguments.layer)
     sources = {"VDD": [], "VSS": []}
     pads = {"VDD": [], "VSS": []}
+    sites = {}
     for column, row, x, y in bumps(die):
         net = "VDD" if (column + row) % 2 == 0 else "VSS"
         pads[net].append((x, y))
+        before = len(sources[net])
         for left, right, bottom, top in straps.get(net, []):
             low, high = max(left, x - PAD / 2), min(right, x + PAD / 2)
             if low >= high:
@@ -69,6 +72,7 @@ def main():
             for offset in FEED_OFFSETS:
                 if bottom <= y + offset <= top:
                     sources[net].append(((low + high) / 2, y + offset))
+        sites[(x, y)] = (net, len(sources[net]) - before)
     for net, points in sources.items():
         if not points:
             raise SystemExit(f"{arguments.def_file}: no {arguments.layer} strap of {net} under its bumps")
@@ -88,6 +92,16 @@ def main():
     arguments.toml.write_text("\n".join(lines) + "\n")
     for net in sources:
         print(f"{net}: {len(pads[net])} bumps, {len(sources[net])} feed points")
+    if arguments.rst:
+        columns = sorted({x for x, _ in sites})
+        rows = sorted({y for _, y in sites}, reverse=True)
+        lines = [f".. list-table:: Rail and feed points of each bump site (scripts/bump_sources.py on "
+                 f"{arguments.def_file.name})", "   :header-rows: 1", "   :stub-columns: 1", "",
+                 "   * - Bump centre y (um)"] + [f"     - x {x:.0f}" for x in columns]
+        for y in rows:
+            lines.append(f"   * - {y:.0f}")
+            lines += [f"     - {sites[(x, y)][0]}, {sites[(x, y)][1]}" for x in columns]
+        arguments.rst.write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":
