@@ -6,14 +6,16 @@ I/O root-complex group. Each copy has a core clock, a register clock, two resets
 a scan interface for the chip's test controller. The Interface chapter gives the behaviour at every port and the
 register map, and the Specification chapter gives the design behind them.
 
-The current release is release 2.0: release 1.1's function (fill responses outside the protocol are discarded and
-logged with cause 8, Interface, section "Fill port") in the RTL, laid out again from the floorplan plan of the
-Specification's section "Floorplan", with spare cells in every unit region. The outline and the edge of every
-interface are release 1.0's; the pins' places along their edges, the memories' places and every cell moved. The
-pin plan, the spare cells, the clocks, the power, the drop, the IR maps and the chain description below are release
-2.0's, from the release run recorded in "Release 2.0". Figures that a table marks as release 1.0's or 1.1's come from those releases' run
-records ("Sign-off of the final layout", "ECO of release 1.1"). Coordinates are in micrometres from the die's
-lower-left corner.
+The current release is release 2.1: release 2.0's layout with one change made in the metal layers on its spare
+cells (section "Release 2.1"). Release 2.0 is release 1.1's function (fill responses outside the protocol are
+discarded and logged with cause 8, Interface, section "Fill port") in the RTL, laid out again from the floorplan plan
+of the Specification's section "Floorplan", with spare cells in every unit region. The outline and the edge of every
+interface are release 1.0's; the pins' places along their edges, the memories' places and every cell moved in
+release 2.0, and release 2.1 moves none. The pin plan, the clocks and the chain description below are release 2.0's
+and hold for release 2.1, which keeps its cells, pins and clock tree; the spare cells, the power, the drop and the IR
+maps are release 2.1's, from the release run recorded in "Release 2.1". Figures that a table marks as release 1.0's
+or 1.1's come from those releases' run records ("Sign-off of the final layout", "ECO of release 1.1"). Coordinates
+are in micrometres from the die's lower-left corner.
 
 Outline
 -------
@@ -755,7 +757,7 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - D
      - 0.3645
 
-.. list-table:: Spare cells by unit region, tie cells of 0.0437 um2 each included in the area (6_final.def)
+.. list-table:: Spare cells by unit region, tie cells of 0.0437 um2 each included in the area in release 2.1's layout (``make eco-spare-cells``, 6_final.def)
    :header-rows: 1
 
    * - Unit
@@ -765,6 +767,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - Scan flops
      - Tie cells
      - Area (um2)
+     - In use
+     - Left (gates and scan flops)
    * - ingress
      - ``u_ingress``
      - 1
@@ -772,6 +776,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 1
      - 14
      - 2.42
+     - 0
+     - 13 and 1
    * - ST cache
      - ``u_st_cache``
      - 1
@@ -779,6 +785,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 1
      - 14
      - 2.42
+     - 1
+     - 12 and 1
    * - CD cache
      - ``u_cd_cache``
      - 1
@@ -786,6 +794,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 1
      - 14
      - 2.42
+     - 1
+     - 12 and 1
    * - miss tracker
      - ``u_miss_tracker``
      - 13
@@ -793,6 +803,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 13
      - 182
      - 31.46
+     - 5
+     - 164 and 13
    * - fetch slots
      - ``u_miss_tracker.u_fetch_slots``
      - 3
@@ -800,6 +812,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 3
      - 42
      - 7.26
+     - 0
+     - 39 and 3
    * - stage-2 cache
      - ``u_s2_cache``
      - 2
@@ -807,6 +821,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 2
      - 28
      - 4.84
+     - 0
+     - 26 and 2
    * - queue writer
      - ``u_queue_writer``
      - 1
@@ -814,6 +830,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 1
      - 14
      - 2.42
+     - 0
+     - 13 and 1
    * - register file and register port
      - ``u_reg_core``
      - 1
@@ -821,6 +839,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 1
      - 14
      - 2.42
+     - 12
+     - 2 and 0
    * - write master
      - ``u_axi_writer``
      - 1
@@ -828,6 +848,8 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 1
      - 14
      - 2.42
+     - 2
+     - 12 and 0
    * - Total
      - 
      - 24
@@ -835,6 +857,34 @@ Every unit region holds clusters of spare cells for metal-only fixes, 0.37% of t
      - 24
      - 336
      - 58.09
+     - 21
+     - 293 and 22
+
+Release 2.1 uses 21 of the 336 spare cells and frees their 21 tie cells, which stay on their nets without a load
+(run record "Release 2.1", section "ECO plan"). The spares that remain stay as release 2.0 left them.
+
+.. list-table:: Spare cells in use in release 2.1
+   :header-rows: 1
+
+   * - Cluster
+     - Cells in use
+     - Function
+   * - ``spare_reg_core_*_0``
+     - SDFHx1, NAND2x1, NAND2x2, NOR2x1, NOR2x2, OR2x2, OAI22x1, AND2x2, XOR2x1, AOI22x1, INVx1, INVx2
+     - SECURE and its next state, the refusal of a CTRL write with ``reg_err``
+   * - ``spare_miss_tracker_*_11``
+     - AOI22x1, NAND2x1, INVx1, OAI22x1, INVx2
+     - bit 1 of the read-back of ``ID`` and ``CTRL``, the first repeater of SECURE
+   * - ``spare_st_cache_*_0``, ``spare_cd_cache_*_0``
+     - BUFx2 each
+     - repeaters of SECURE towards the write master
+   * - ``spare_axi_writer_*_0``
+     - SDFHx1, BUFx2
+     - ``write_secure`` and the driver of ``axi_awprot[1]``
+
+The next implementation's spare plan answers the use of the register file's cluster, which keeps only an XOR2x2 and a
+BUFx2: the register file and the write master, whose region holds one cluster each, are the regions that register
+changes reach first, and a second cluster in each would keep a like fix within its own region.
 
 Placement and bumps
 -------------------

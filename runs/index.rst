@@ -217,6 +217,33 @@ rests on typical-only views, so every slack that passes through a memory is an e
      - 158 tracks
      - 0
      - 15,678
+   * - Release 2.1, first ECO build (all changed nets on M2 to M5)
+     - release 2.0's layout with the table's connections
+     - ECO routed, frozen check failed (five M5-M6 vias gone)
+     - +78.3 (sign-off, ``--only slack``)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0 (ECO session)
+     - 0
+     - 15,678
+   * - Release 2.1, ECO builds with the reset tap ``net7509``
+     - the same, tie nets destroyed, then kept
+     - routed; ``cells_removed`` 22, then equiv and rtl failed (DR-43)
+     - +78.3 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0
+     - 15,678
+   * - Release 2.1, release run (``make signoff-eco`` on a clean checkout of ``484b597``)
+     - release 2.0's layout with the ECO, 21 spare cells in use
+     - signed off, both workloads
+     - +78.3 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0 (ECO session)
+     - 0
+     - 15,678
 
 The records of checks and measurements that built no new layout:
 
@@ -242,11 +269,15 @@ The records of checks and measurements that built no new layout:
        for releases 1.1 and 2.0, and the release run
    * - Hand-off views of the final layout
      - The views for chip integration, how each was read back, and the cause of the GDS byte difference
+   * - Release 2.1
+     - The ECO plan on release 2.0's spare cells, the three ECO builds that failed a check and why, the plan against
+       the built layout, the GDS layers that differ, the proof, the testbench and the release run
 
-``runs/signoff.csv`` holds the figures of the functional whole run of release 2.0's release run (commit ``20dafa8``,
-``make signoff`` on a clean checkout, ``--record``) and ``runs/signoff_shift.csv`` those of its shift whole run, which
-``make signoff`` renames to it. Release 1.1's records, from the release run of ``8471b22``, are kept as
+``runs/signoff.csv`` holds the figures of the functional whole run of release 2.1's release run (commit ``484b597``,
+``make signoff-eco`` on a clean checkout, ``--record``) and ``runs/signoff_shift.csv`` those of its shift whole run,
+which ``make signoff-eco`` renames to it. Release 2.0's records, from the release run of ``20dafa8``, are kept as
+``runs/signoff_release_2_0.csv`` and ``runs/signoff_shift_release_2_0.csv``. Release 1.1's records, from the release run of ``8471b22``, are kept as
 ``runs/signoff_release_1_1.csv`` and ``runs/signoff_shift_release_1_1.csv``, and release 1.0's, from the release run
 of ``07d716d``, as ``runs/signoff_release_1_0.csv`` and ``runs/signoff_shift_release_1_0.csv``. The layout picture
-and the IR maps show release 2.0's final layout. The IR maps ``runs/ir_*.png`` are drawn by ``make ir-maps``
+and the IR maps show release 2.1's final layout. The IR maps ``runs/ir_*.png`` are drawn by ``make ir-maps``
 (``scripts/ir_map.py``) and the layout picture ``runs/layout.png`` by ``make picture`` (``scripts/layout_picture.py``).

@@ -204,3 +204,245 @@ Counts
 The change connects 33 nets anew: 19 new nets, 13 existing nets that gain or lose a pin, and the port's net. 32 of
 them are routed, since the net of the port's old tie has no load. The 21 tie nets lose their wires. That makes 53
 nets whose wires change, the sign-off configuration's bound on ``nets_rerouted``.
+
+ECO as built
+------------
+
+The ECO stage (``make eco-layout``, the script in ``tools/``) reads release 2.0's final database, makes the
+connections of the table and routes the changed nets in one session of the router, with no placement, sizing or
+repair. On 12 threads it takes under a minute. Its report (``build/eco/flow/reports/asap7/gqr/base/6_0_eco.rpt``)::
+
+    eco: 33 nets connected anew, 21 tie nets left without a load
+    eco: overflow 0.0 edges 0 violations 0 setup 74.78762817382812 hold 6.9696044921875 tns 0.0
+    [INFO DRT-9905] check_wiring: 0 faults.
+
+Three builds came before it, and each failed a check:
+
+- The first routed every changed net on M2 to M5. The frozen check then found five M5-M6 vias gone, on existing
+  nets whose wires had reached M6 (``_01070_``, ``net19195``, ``u_reg_core._0540_``, ``u_reg_core._0926_`` and the
+  QN net of ``write_secure``'s flop). Unrestricted, the router took M6 and M7 for new branches. The fix was the
+  layer rule of the plan and taps with the same function whose wires stay below M6.
+- The second destroyed the freed tie nets. The sign-off command counts a cell without any connection as removed,
+  so ``cells_removed`` read 22. The ties now stay on their nets.
+- The third used ``net7509`` as the reset and cleared SECURE on a write to ``ST_BASE_LO`` (design review DR-43). The
+  sign-off command's equiv and rtl checks failed on ``access_err``, ``access_rdata[1]`` and ``axi_awprot[1]``.
+
+.. list-table:: Plan against the built layout (``scripts/eco_nets.py --routed`` on the ECO's final DEF)
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Built
+   * - Spare cells used
+     - 21 in five clusters
+     - 21, the table's, no cell added, removed, moved or resized (frozen check)
+   * - Nets connected anew
+     - 33 (19 new, 13 existing, the port's net)
+     - 33
+   * - Nets rerouted
+     - 53
+     - 53 (``nets_rerouted``)
+   * - ``secure_east1``, ``secure_east2``, ``secure_east3``
+     - 54, 54 and 89 um
+     - 54.5, 112.9 and 88.9 um routed (the second detours round the stream-table memories)
+   * - ``axi_awprot[1]``
+     - 34 um
+     - 33.9 um
+   * - Layers of the new wires
+     - M2 to M5, M1 for pins
+     - M1 to M5; M6 to M9 and V5 to V8 unchanged (frozen check, 0 changes each)
+
+Timing of the new paths in the ECO stage's own report (func, both corners in one session):
+
+.. list-table:: New paths after the ECO
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at SS
+     - Hold at FF
+   * - SECURE (``spare_reg_core_SDFHx1_0``)
+     - +344.3 ps
+     - +72.7 ps
+   * - ``access_err``
+     - +139.1 ps
+     - +73.6 ps
+   * - ``access_rdata[1]``
+     - +119.9 ps
+     - +84.8 ps
+   * - ``write_secure`` (``spare_axi_writer_SDFHx1_0``)
+     - +378.7 ps
+     - +187.8 ps
+   * - ``axi_awprot[1]`` (550 ps output budget)
+     - +185.8 ps
+     - +61.0 ps
+
+The slews at the loads of the long nets at SS are 101, 161 and 135 ps on ``secure_east1`` to ``secure_east3`` and
+115 ps on ``axi_awprot[1]``, against the library's 320 ps, with at most 17.4 fF on a driver (design review's
+working of the built layout).
+
+GDS layers
+~~~~~~~~~~
+
+``scripts/gds_compare.py --by-layer`` compares every layer of release 2.0's and release 2.1's GDS, hierarchy
+resolved, by the XOR of their shapes. The layers whose shapes differ are the masks that a fab makes again:
+
+.. list-table:: GDS layers whose shapes differ, release 2.0 against release 2.1 (42 layers compared)
+   :header-rows: 1
+
+   * - Layer
+     - Shapes that differ
+     - Area of the difference (um2)
+   * - M2 (20/0)
+     - 319
+     - 1.776
+   * - V1 (21/0)
+     - 98
+     - 0.032
+   * - V2 (25/0)
+     - 138
+     - 0.045
+   * - M3 (30/0)
+     - 349
+     - 1.282
+   * - V3 (35/0)
+     - 98
+     - 0.042
+   * - M4 (40/0)
+     - 339
+     - 9.597
+   * - V4 (45/0)
+     - 129
+     - 0.074
+   * - M5 (50/0)
+     - 192
+     - 4.121
+
+Eight masks change: M2 to M5 and V1 to V4. Every base layer, M1 and M6 to M9 with their vias are release 2.0's. The
+two GDS files compared are those of one build; the release run's ECO GDS differs from that build's in its date stamps
+only (``scripts/gds_compare.py``).
+
+Equivalence
+-----------
+
+The project's proof of release 2.1 is made in two steps, each of which passes only with exit 0:
+
+.. list-table:: Proof of release 2.1
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Patched RTL against its synthesized netlist (``make eco-synth-equivalence``), mode replace with the synthesis
+       stages as hints
+     - EQUIVALENT, 20 s
+   * - Connection table on release 2.0's netlist against that netlist (``make eco-plan-equivalence``), register by
+       register
+     - EQUIVALENT, 74 s in all
+   * - ECO's final netlist against that netlist (``make eco-equivalence``), register by register
+     - EQUIVALENT, 67 s in all (42 s of proof)
+   * - The same on a copy with the XOR2 of the refusal fed from the inverted write data bit
+       (``make eco-equivalence-fault``, ``tests/cases/eco_fault_connection.tsv``)
+     - NOT-EQUIVALENT (exit 1), as it must be
+
+The second step reads a copy of the netlist in which the two spare flops carry the names of the registers they hold
+(``eco/secure_registers.tsv``), and in which the four lockup latches and the 22 unused spare flops, whose outputs
+reach only scan inputs, give 0. A single-step proof of the layout's netlist against the RTL, in the mode of release
+2.0's proof with release 2.0's synthesis stages as hints, ended without an answer ("no relation between the registers
+was found") on the table with the wrong reset tap, and was stopped after 11 minutes without an answer on the
+corrected one. With the 2.1 synthesis stages as hints it also ended without an answer. The sign-off command's equiv
+and rtl checks pass on the layout.
+
+Testbench
+---------
+
+``eco/secure_tb.patch`` adds the test ``+secure`` (run with ``+test=registers`` and alone) and checks of
+``axi_awprot`` in every cycle. On release 2.0's RTL every one of the 12 runs fails, first on "axi_awprot 000 with
+CTRL.SECURE 0" 17.5 ns after reset; with that check turned off in a local copy, ``+test=secure`` and
+``+test=registers`` fail on ID 0x47515201, CTRL reads without bit 1, refused writes without ``reg_err`` and writes
+without 3'b010. The two weaknesses that release 1.1 listed are closed: each of the 18 attempts of the early response
+now holds ``axi_awready`` until ingress stays closed, so that the response waits, and fails when it is not used (18
+of 18 used, against 5 of 18 in release 2.0's bench), and ``tb/gqr_tb_reuse.svh`` tests the "used after reuse" halves
+of the known limits. Neither found a fault in the RTL.
+
+``eco/run_mutants.sh`` runs ``+test=secure`` on each of the 11 mutants of ``eco/mutants`` and kills 11 of 11 (6 min
+50 s at 4 jobs); a run with a comment-only and an empty mutant exits 1 with "0 of 2 faults killed". The sign-off
+command's own mutants on release 2.1 kill 29 of 30, 20 of 20 in control, none of them in the new logic. Coverage is
+100% of 1,564 lines and 99.57% of branches (700 of 703), the three missed branches being release 2.0's in
+``gqr_cache_sweep``.
+
+Release run
+-----------
+
+``make signoff-eco THREADS=12`` on a fresh clone of ``484b597`` with an empty build folder, nothing else heavy on the
+machine, exit 0 after 2 h 12 min (11:44 to 13:56). It built release 2.0's layout (its DEF and netlist byte for byte
+equal to the development build's), applied the ECO (the same DEF as the development build's) and ran:
+
+.. list-table:: Release run of release 2.1
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Whole sign-off run, functional workload
+     - ``SIGNOFF PASS gqr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+   * - Whole sign-off run, shift workload
+     - ``SIGNOFF PASS gqr: 29 passed``, the same
+   * - Frozen check and goals
+     - 14 of 14 items, ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=53``;
+       ``setup_slack_ns`` 0.0783 against 0.050
+   * - Scan shift simulation
+     - ``SCAN SHIFT PASS``, 20,041 scan flops in 16 chains
+   * - Reset check
+     - ``rtl: XCHECK PASS``, ``netlist: XCHECK PASS``
+   * - Project proof and planted fault
+     - both steps EQUIVALENT; the planted copy NOT-EQUIVALENT (exit 1)
+   * - Target script
+     - 41 of 41
+   * - IR maps, hand-off views and read-back
+     - drawn; 49 of 49 checks
+
+.. list-table:: Before and after, release 2.0 (release run of ``20dafa8``) against release 2.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Setup func SS / TT / FF
+     - +77.8 / +184.4 / +241.3 ps
+     - +78.3 / +184.1 / +240.3 ps
+   * - Hold SS / TT / FF, every mode
+     - +24.4 / +15.5 / +6.5 ps
+     - +24.4 / +15.5 / +6.5 ps
+   * - Setup shift, capture at SS
+     - +1,604.3, +4,468.1 ps
+     - +1,604.3, +4,468.0 ps
+   * - Power func, shift
+     - 45.69, 14.89 mW
+     - 45.69, 14.89 mW
+   * - Drop func VDD / VSS, shift VDD / VSS
+     - 0.80 / 0.75%, 0.19 / 0.12%
+     - 0.80 / 0.75%, 0.19 / 0.12%
+   * - Cells synthesized, placed
+     - 81,392, 103,314
+     - 81,367 (release 2.1's RTL), 103,314 (release 2.0's cells)
+   * - SLVT, hold buffers
+     - 9.2%, 2.77%
+     - 9.2%, 2.77%
+   * - Chains, groups, skew
+     - 16 of 1,252 and 1,253; 23.6 to 26.4%; 22.0 to 45.4 ps at SS
+     - the same
+   * - Coverage, mutants
+     - 100% and 99.57%; 29 of 30, 20 of 20
+     - 100% and 99.57%; 29 of 30, 20 of 20, and 11 of 11 of the change
+   * - Spare cells
+     - 336 free
+     - 21 in use, 315 free
+
+Setup moved by +0.5 ps at SS and hold not at all, since no cell moved and only the 53 nets changed. Not run in the
+release run: ``make check-floorplan`` (no cell moved, so the placed design is release 2.0's) and the CI flow.
+
+Open
+----
+
+- The proof is in two steps, and a single-step proof against the RTL ended without an answer (section
+  "Equivalence").
+- ``eco/run_mutants.sh`` takes about 7 minutes at 4 jobs.
+- The register file's cluster keeps only an XOR2x2 and a BUFx2 (integration notes, "Spare cells").

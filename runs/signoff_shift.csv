@@ -25,8 +25,8 @@ gqr,exceptions,17
 gqr,hold_slack_ns,0.006462
 gqr,max_delays_ns,1
 gqr,period_ns,1
-gqr,power_mw,14.8917
-gqr,setup_slack_ns,0.077805
-gqr,synth_cells,81392
-gqr,timed_endpoints,125631
-gqr,wire_length_um,1.17951e+06
+gqr,power_mw,14.8946
+gqr,setup_slack_ns,0.078349
+gqr,synth_cells,81367
+gqr,timed_endpoints,125640
+gqr,wire_length_um,1.18018e+06
