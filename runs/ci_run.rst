@@ -119,3 +119,11 @@ twelve threads, with no other run on the machine, passed in 11 min 3 s with the 
 
 An eleventh run, on a fresh clone of commit ``0f56d4c`` (the Makefile's report targets for the release record) with
 an empty home folder and twelve threads, with no other run on the machine, passed in 10 min 16 s.
+
+Run with release 2.1
+--------------------
+
+A twelfth run, on a fresh clone of commit ``ded1105`` (release 2.1's records) with an empty home folder and twelve
+threads, with no other run on the machine, passed in 17 min 34 s. Besides the checks of release 2.0 it ran release
+2.1's patched copy through the sign-off command's lock, design, bench, mutants and coverage, ``eco/run_mutants.sh``
+(11 of 11 faults killed) and the reset check of release 2.1's RTL and synthesized netlist.

@@ -117,7 +117,7 @@ the release 2.1 testbench (`eco/secure_tb.patch`), which fails on release 2.0's 
 release 1.1 listed closed (the early-response case made in 18 of 18 attempts, the "used after reuse" halves of the
 known limits tested) and 11 mutants of the changed logic, all killed; the release run with both whole sign-off runs
 passing; the IR maps, layout picture and integration notes of release 2.1. CI runs release 2.0's and release 2.1's
-bench, mutants and coverage (run record "The whole CI run").
+bench, mutants and coverage (run record "The whole CI run": 17 min 34 s on a fresh clone of `ded1105`).
 
 Release 2.1. Open:
 
