@@ -329,25 +329,17 @@ xcheck: $(SYNTH_DIR)/gqr_top.v
 # order models, outside CI
 include model/murphi/Makefile.inc
 
-# release 2.1, the metal-only ECO on release 2.0's routed database
-include eco/eco.mk
-
-# the test command: the sign-off command on lock, design, bench, mutants and coverage of release 2.0 and of release
-# 2.1 (the patched copy), the mutants of release 2.1's change, the reference model, the four-state reset check of
-# both releases, and the flow through placement with its checks
+# the test command: the sign-off command on lock, design, bench, mutants and coverage, the reference model and the
+# specification's tables; CI adds the four-state reset check and the flow through placement with its checks
 PYTHON ?= python3
 .PHONY: test ci picture
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
-	$(MAKE) eco-src
-	signoff run signoff/gqr_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/gqr_eco_test
-	JOBS=$(THREADS) eco/run_mutants.sh
 	$(PYTHON) -m pytest -q model
 	python3 tests/floorplan/spec_tables.py
 
 ci: test
 	$(MAKE) xcheck
-	$(MAKE) eco-xcheck
 	$(MAKE) ci-flow
 
 # the layout picture of the README, from the final design

@@ -82,7 +82,7 @@
       "+test=resets",
       "+test=spacing",
       "+test=backpressure",
-      "+test=registers",
+      "+test=registers +secure",
       "+test=mbist",
       "+test=shift",
       "+test=review",

@@ -6,6 +6,7 @@ module gqr_axi_writer #(
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic         initialized,
+  input  logic         secure,
 
   // pipeline side
   output logic         stall,
@@ -72,6 +73,9 @@ module gqr_axi_writer #(
   logic                  push;
   logic                  address_pop;
   logic                  data_pop;
+
+  // protection of the write address channel
+  logic                  write_secure;
 
   // writes without a response
   logic [7:0]            pending;
@@ -185,8 +189,13 @@ module gqr_axi_writer #(
   assign axi_awburst = 2'd1;
   assign axi_awlock = 1'b0;
   assign axi_awcache = 4'b0011;
-  assign axi_awprot = 3'd0;
+  assign axi_awprot = {1'b0, !write_secure, 1'b0};
   assign axi_awqos = 4'd0;
+
+  // SECURE from the register file, registered beside the port for the output budget
+  always_ff @(posedge clk) begin
+    write_secure <= secure;
+  end
 
   // data channel
   assign axi_wdata = {data_high, data_low};

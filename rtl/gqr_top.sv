@@ -123,6 +123,7 @@ module gqr_top #(
   logic stall;
   logic replay_go;
   logic enable;
+  logic secure;
   logic mbist_active;
   logic init_done;
   logic front_init_done;
@@ -767,6 +768,7 @@ module gqr_top #(
     .reset_n             (core_reset_n),
     .scan_en             (scan_en),
     .initialized         (core_initialized),
+    .secure              (secure),
     .stall               (stall),
     .axi_idle            (axi_idle),
     .write_valid         (write_valid),
@@ -1050,6 +1052,7 @@ module gqr_top #(
     .access_rdata      (access_rdata),
     .access_err        (access_err),
     .enable            (enable),
+    .secure            (secure),
     .st_base           (st_base),
     .inv_start         (inv_start),
     .inv_kind          (inv_kind),

@@ -14,18 +14,25 @@ synth = "build/synth/gqr_top.v"
 def = "build/flow/results/asap7/gqr/base/6_final.def"
 gds = "build/flow/results/asap7/gqr/base/6_final.gds"
 
-# release 2.0's own goals
-# The floorplan laid out from the data flow is to buy 5% of the period: setup at least +50 ps at SS in every mode
-# (release 1.1 had +33.2 ps). Its other goal, every unit in its planned region, is no figure of this run: the
-# floorplan check of the test command holds the placed design to flow/floorplan_plan.json.
+# release 3.0's own goals
+# The 1.1 GHz speed grade: the locked limit gives the longest period (1.0 ns), and this grade runs clk at 0.909 ns
+# at SS, 0.63 V, 100 C (the specification's "Clocks and resets").
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+# Setup at least +20 ps at SS in every mode: the margin that the grade keeps for the flat timing of the chip, where a
+# block's paths read a few picoseconds worse than alone.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.050
+min = 0.020
 
-# constant outputs of release 2.0
+# The floorplan's other goal, every unit in its planned region, is no figure of this run: the floorplan check of the
+# test command holds the placed design to flow/floorplan_plan.json.
+
+# constant outputs of release 2.1 and later
 [[allow]]
 what = "constant_output"
-names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos",
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot[0]", "axi_awprot[2]", "axi_awqos",
          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_wlast"]
-reason = "every write is one 16-byte beat of INCR burst type at a 16-byte aligned address, with fixed cache, protection and QoS attributes"
-
+reason = "every write is one 16-byte beat of INCR burst type at a 16-byte aligned address, with fixed cache and QoS attributes; of the protection bits only bit 1 (Non-secure) follows CTRL.SECURE"

@@ -104,6 +104,12 @@ module gqr_tb;
   logic core_judge = 1'b0;
   logic reg_judge = 1'b0;
 
+  // CTRL.SECURE as the bench wrote it; awprot may show either value while a write that changes it is in progress,
+  // and in the first four cycles of a core reset
+  bit secure = 1'b0;
+  bit secure_changing = 1'b0;
+  logic secure_known;
+
   gqr_top dut (
     .clk,
     .rst_n,
@@ -196,6 +202,8 @@ module gqr_tb;
     .clk,
     .rst_n,
     .judge(core_judge),
+    .secure,
+    .secure_known,
     .axi_awvalid,
     .axi_awready,
     .axi_awid,
@@ -268,6 +276,7 @@ module gqr_tb;
   bit mbist_window = 1'b0;
   bit run_ready = 1'b0;
   bit stray_after = 1'b0;
+  bit secure_after = 1'b0;
 
   // acceptance record
   longint unsigned accepted [2];
@@ -278,6 +287,8 @@ module gqr_tb;
   bit core_initializing = 1'b1;
   int reg_fall_cycles = 0;
   bit quiet_reported = 1'b0;
+
+  assign secure_known = !secure_changing && (rst_n || core_fall_cycles >= 4);
 
   // writes captured for the directed cases
   bit capture = 1'b0;
@@ -319,6 +330,8 @@ module gqr_tb;
   `include "gqr_tb_cases.svh"
   `include "gqr_tb_case_runner.svh"
   `include "gqr_tb_stray.svh"
+  `include "gqr_tb_reuse.svh"
+  `include "gqr_tb_secure.svh"
 
   // cycle counts
   always @(posedge clk)
@@ -436,6 +449,7 @@ module gqr_tb;
     if ($value$plusargs("seed=%d", value))
       seed = value;
     stray_after = $test$plusargs("stray");
+    secure_after = $test$plusargs("secure");
     random_state = next_random(seed ^ 64'h5DEE_CE66_D1CE_4E5B);
     u_cmd.random_state = next_random(seed ^ 64'h1111);
     u_prq.random_state = next_random(seed ^ 64'h2222);
@@ -445,7 +459,7 @@ module gqr_tb;
     accepted[1] = 0;
     $display("BENCH run %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "miss", "errors", "resets", "spacing", "backpressure", "registers", "mbist",
-                            "shift", "review", "cases", "random", "stray"})) begin
+                            "shift", "review", "cases", "random", "stray", "secure"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -557,6 +571,14 @@ module gqr_tb;
     end
   end
 
+  initial begin
+    wait (run_ready);
+    if (test_name == "secure") begin
+      test_secure();
+      finish_run();
+    end
+  end
+
   task automatic finish_run();
     // +stray follows the selected test with the unexpected fill responses
     if (stray_after && total_errors() == 0) begin
@@ -567,6 +589,14 @@ module gqr_tb;
         program_world();
         stray_responses();
       end
+    end
+    // +secure follows it with the SECURE checks, which start from a core reset
+    if (secure_after && total_errors() == 0) begin
+      secure_after = 1'b0;
+      if (test_mode)
+        fail("+secure: the block is in test mode when the test ends");
+      else
+        secure_steps();
     end
     // every queue that the run wrote keeps its drop count and overflow flag as the scoreboard has them
     if (total_errors() == 0 && rst_n && !test_mode && !core_initializing)

@@ -2,6 +2,8 @@ module gqr_tb_axi (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         judge,
+  input  logic         secure,
+  input  logic         secure_known,
   input  logic         axi_awvalid,
   output logic         axi_awready,
   input  logic [5:0]   axi_awid,
@@ -75,12 +77,21 @@ module gqr_tb_axi (
   longint unsigned aw_count = 0;
   longint unsigned w_count = 0;
   longint unsigned b_count = 0;
+  longint unsigned aw_secure = 0;
+  longint unsigned aw_non_secure = 0;
   int writes_open = 0;
   longint unsigned aw_first_cycle = 0;
   logic last_aw_wait = 1'b0;
   logic last_w_wait = 1'b0;
   logic [5:0] last_awid = '0;
   logic [47:0] last_awaddr = '0;
+  logic [7:0] last_awlen = '0;
+  logic [2:0] last_awsize = '0;
+  logic [1:0] last_awburst = '0;
+  logic last_awlock = 1'b0;
+  logic [3:0] last_awcache = '0;
+  logic [2:0] last_awprot = '0;
+  logic [3:0] last_awqos = '0;
   logic [255:0] last_wdata = '0;
   logic [31:0] last_wstrb = '0;
   logic [5:0] b_queue = '0;
@@ -178,15 +189,24 @@ module gqr_tb_axi (
           fail("axi_awvalid unknown");
         if (axi_wvalid !== 1'b0 && axi_wvalid !== 1'b1)
           fail("axi_wvalid unknown");
-        if (last_aw_wait && (axi_awvalid !== 1'b1 || axi_awid !== last_awid || axi_awaddr !== last_awaddr))
-          fail("write address withdrawn or changed before axi_awready");
+        if (last_aw_wait && (axi_awvalid !== 1'b1 || axi_awid !== last_awid || axi_awaddr !== last_awaddr
+                             || axi_awlen !== last_awlen || axi_awsize !== last_awsize || axi_awburst !== last_awburst
+                             || axi_awlock !== last_awlock || axi_awcache !== last_awcache
+                             || axi_awprot !== last_awprot || axi_awqos !== last_awqos))
+          fail($sformatf("write address withdrawn or changed before axi_awready (prot %0d, then %0d)", last_awprot,
+                         axi_awprot));
         if (last_w_wait && (axi_wvalid !== 1'b1 || axi_wdata !== last_wdata || axi_wstrb !== last_wstrb))
           fail("write data withdrawn or changed before axi_wready");
-        // the attributes and wlast are constant, so they are held to their values in every cycle
+        // the attributes and wlast are held to their values in every cycle, and the protection bits to the value
+        // that CTRL.SECURE gives: Non-secure (bit 1) unless SECURE is 1
         if (axi_awlen !== 8'd0 || axi_awsize !== 3'd4 || axi_awburst !== 2'd1 || axi_awlock !== 1'b0
-            || axi_awcache !== 4'b0011 || axi_awprot !== 3'd0 || axi_awqos !== 4'd0 || axi_wlast !== 1'b1)
-          fail($sformatf("write attributes len %0d size %0d burst %0d lock %0d cache %0d prot %0d qos %0d last %0d",
-                         axi_awlen, axi_awsize, axi_awburst, axi_awlock, axi_awcache, axi_awprot, axi_awqos, axi_wlast));
+            || axi_awcache !== 4'b0011 || axi_awqos !== 4'd0 || axi_wlast !== 1'b1)
+          fail($sformatf("write attributes len %0d size %0d burst %0d lock %0d cache %0d qos %0d last %0d",
+                         axi_awlen, axi_awsize, axi_awburst, axi_awlock, axi_awcache, axi_awqos, axi_wlast));
+        if (secure_known && axi_awprot !== {1'b0, !secure, 1'b0})
+          fail($sformatf("axi_awprot %b with CTRL.SECURE %0d", axi_awprot, secure));
+        if (!secure_known && axi_awprot !== 3'b000 && axi_awprot !== 3'b010)
+          fail($sformatf("axi_awprot %b while CTRL.SECURE changes", axi_awprot));
         if (axi_awvalid === 1'b1 && axi_awaddr[3:0] !== 4'd0)
           fail($sformatf("write address %h not 16-byte aligned", axi_awaddr));
       end
@@ -208,6 +228,10 @@ module gqr_tb_axi (
         addresses.push_back(entry);
         aw_count <= aw_count + 1;
         writes_open++;
+        if (axi_awprot === 3'b000)
+          aw_secure++;
+        else
+          aw_non_secure++;
       end
       if (w_take) begin
         beat_t beat;
@@ -245,6 +269,13 @@ module gqr_tb_axi (
       last_w_wait <= judge && axi_wvalid === 1'b1 && !wready_q;
       last_awid <= axi_awid;
       last_awaddr <= axi_awaddr;
+      last_awlen <= axi_awlen;
+      last_awsize <= axi_awsize;
+      last_awburst <= axi_awburst;
+      last_awlock <= axi_awlock;
+      last_awcache <= axi_awcache;
+      last_awprot <= axi_awprot;
+      last_awqos <= axi_awqos;
       last_wdata <= axi_wdata;
       last_wstrb <= axi_wstrb;
 

@@ -23,6 +23,7 @@ module gqr_tb_fill (
   bit hold_line_active = 1'b0;
   logic [42:0] hold_line = '0;
   bit held_lines [logic [42:0]];
+  bit hold_all = 1'b0;
   bit read_at_request = 1'b0;
 
   // fetch slots as seen from the port
@@ -55,7 +56,7 @@ module gqr_tb_fill (
 
   // unexpected responses, offered between the normal ones: a given id, a slot with no request outstanding, the
   // response just taken once more, the slot of a request that still waits for fill_req_ready, the last response of
-  // that slot once more, or a given id with given data
+  // that slot once more, or a given id with given data; and given data for a slot whose request has been taken
   int stray_kind [$];
   logic [4:0] stray_id [$];
   logic [255:0] stray_data [$];
@@ -82,6 +83,7 @@ module gqr_tb_fill (
   longint unsigned judged_request = 0;
   bit early_offered = 1'b0;
   bit early_armed = 1'b0;
+  bit ready_low_1 = 1'b0;
   bit next_released = 1'b0;
   logic [4:0] next_id = '0;
   bit release_requests = 1'b0;
@@ -168,7 +170,14 @@ module gqr_tb_fill (
   endfunction
 
   function automatic bit judged_head();
-    return stray_kind.size() > 0 && stray_kind[0] >= RESPONSE_EARLY;
+    return stray_kind.size() > 0 && stray_kind[0] >= RESPONSE_EARLY && stray_kind[0] <= RESPONSE_NEXT_CYCLE;
+  endfunction
+
+  function automatic void push_stale(logic [4:0] id, logic [255:0] data, bit error);
+    stray_kind.push_back(RESPONSE_STALE);
+    stray_id.push_back(id);
+    stray_data.push_back(data);
+    stray_error.push_back(error);
   endfunction
 
   function automatic void offer_real(logic [4:0] id, logic [42:0] line, int kind);
@@ -182,10 +191,12 @@ module gqr_tb_fill (
   endfunction
 
   // 0: nothing offered, a normal response may go; 1: offered; 2: the port stays empty for a cycle
-  function automatic int offer_judged(bit took_normal);
+  // An early response goes while a used response waits in the block's response register (fill_rsp_ready low in this
+  // cycle and the one before), so that fill_rsp_ready can still be low when its request is let go.
+  function automatic int offer_judged();
     case (stray_kind[0])
       RESPONSE_EARLY: begin
-        if (!took_normal || !request_waiting())
+        if (fill_rsp_ready !== 1'b0 || !ready_low_1 || !request_waiting())
           return 0;
         offer_real(fill_req_id, fill_req_addr, RESPONSE_EARLY);
         early_offered = 1'b1;
@@ -253,6 +264,8 @@ module gqr_tb_fill (
   endfunction
 
   function automatic bit response_due();
+    if (hold_all)
+      return 1'b0;
     for (int i = 0; i < slot_count; i++)
       if (busy[i] && slot_due[i] <= cycle && !(hold_line_active && slot_line[i] == hold_line)
           && !held_lines.exists(slot_line[i]))
@@ -309,6 +322,17 @@ module gqr_tb_fill (
         data = stray_data[0];
         error = stray_error[0];
       end
+      RESPONSE_STALE: begin
+        if (!busy[id])
+          return 1'b0;
+        rsp_valid_q <= 1'b1;
+        rsp_id_q <= id;
+        rsp_slot <= id;
+        rsp_data_q <= stray_data[0];
+        rsp_err_q <= stray_error[0];
+        pop_stray();
+        return 1'b1;
+      end
       default: begin
         if (id < MISS_ENTRIES && busy[id])
           return 1'b0;
@@ -329,7 +353,7 @@ module gqr_tb_fill (
     int eligible;
     choice = -1;
     eligible = 0;
-    for (int i = 0; i < slot_count; i++) begin
+    for (int i = 0; i < slot_count && !hold_all; i++) begin
       if (busy[i] && slot_due[i] <= cycle && !(hold_line_active && slot_line[i] == hold_line)
           && !held_lines.exists(slot_line[i])) begin
         eligible++;
@@ -370,6 +394,7 @@ module gqr_tb_fill (
       rsp_judged_q <= 1'b0;
       early_offered = 1'b0;
       early_armed = 1'b0;
+      ready_low_1 <= 1'b0;
       next_released = 1'b0;
       release_requests = 1'b0;
       stray_last <= 1'b0;
@@ -451,7 +476,7 @@ module gqr_tb_fill (
         rsp_stray_q <= 1'b0;
         rsp_judged_q <= 1'b0;
         stray_last <= 1'b0;
-        judged = judged_head() ? offer_judged(taken && !fill_rsp_stray) : 0;
+        judged = judged_head() ? offer_judged() : 0;
         if (judged == 2)
           rsp_valid_q <= 1'b0;
         else if (judged == 1)
@@ -463,13 +488,14 @@ module gqr_tb_fill (
         else
           pick_response();
       end
-      // An early response follows a used one, so requests go while none is outstanding.
+      // An early response follows a used response, so requests go while none is outstanding.
       if (hold_requests || early_offered || (stray_kind.size() > 0 && stray_kind[0] == STRAY_AGAIN)
           || (judged_head() && !(stray_kind[0] == RESPONSE_EARLY && outstanding == 0)))
         req_ready_q <= 1'b0;
       if (release_requests)
         req_ready_q <= 1'b1;
       release_requests = 1'b0;
+      ready_low_1 <= fill_rsp_ready === 1'b0;
       outstanding_sum <= outstanding_sum + 64'(outstanding);
     end
   end

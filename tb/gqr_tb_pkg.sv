@@ -5,7 +5,7 @@ package gqr_tb_pkg;
   localparam int STAGING_SLOTS = 128;
   localparam int QUEUES = 64;
   localparam int GUESTS = 8;
-  localparam logic [31:0] ID_VALUE = 32'h4751_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4751_5203;
 
   // register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -55,6 +55,9 @@ package gqr_tb_pkg;
   localparam int RESPONSE_EARLY = 6;
   localparam int RESPONSE_SAME_CYCLE = 7;
   localparam int RESPONSE_NEXT_CYCLE = 8;
+
+  // a response with given data for a slot whose request has been taken, used as that request's response
+  localparam int RESPONSE_STALE = 9;
 
   // the outcome of one message as the specification gives it
   typedef struct packed {

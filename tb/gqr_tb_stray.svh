@@ -98,16 +98,91 @@
                      count - u_fill.judged_done, limit));
   endtask
 
-  // real responses offered while their request waits behind a used response, in its handshake cycle and in the
-  // cycle after it
+  // real responses offered in their request's handshake cycle and in the cycle after it
   task automatic judged_responses(string what);
     longint unsigned start;
     start = u_fill.judged_done;
-    u_fill.push_stray(RESPONSE_EARLY, 5'd0);
     u_fill.push_stray(RESPONSE_SAME_CYCLE, 5'd0);
-    u_fill.push_stray(RESPONSE_EARLY, 5'd0);
     u_fill.push_stray(RESPONSE_NEXT_CYCLE, 5'd0);
-    wait_judged(start + 4, 2000, what);
+    wait_judged(start + 2, 2000, what);
+  endtask
+
+  // A response for the slot of a request that waits on fill_req_ready, offered while fill_rsp_ready is low and taken
+  // after that request. The write address channel is held until ingress stops, so that the pipeline stalls: of two
+  // CD responses then taken, the second waits in the response register behind the first one's install, and
+  // fill_rsp_ready stays low until the request has been let go, in every attempt. A stage-2 fill needs no pipeline
+  // operation, so a CD of each page is fetched first to bring its stage-2 entry back into the cache.
+  int early_attempts = 0;
+
+  task automatic early_response(string what);
+    logic [19:0] ssid;
+    logic [42:0] waiting_line;
+    longint unsigned start;
+    int used;
+    int closed;
+    int waited;
+    early_attempts++;
+    used = u_fill.early_used;
+    start = u_fill.judged_done;
+    drain(what);
+
+    // two CD fetches of guests 1 and 3 with their responses held, and a request of guest 2 held back
+    for (int g = 1; g <= 3; g += 2) begin
+      ssid = stray_cold_key(g, 1'b0);
+      send(g % 2, stray_stream[g], ssid);
+    end
+    drain(what);
+    u_fill.hold_all = 1'b1;
+    for (int g = 1; g <= 3; g += 2) begin
+      ssid = stray_cold_key(g, 1'b0);
+      send(g % 2, stray_stream[g], ssid);
+    end
+    wait_outstanding(2, 1000, what);
+    u_fill.req_ready_percent = 0;
+    ssid = stray_cold_key(2, 1'b0);
+    send(0, stray_stream[2], ssid);
+    waited = 0;
+    while (fill_req_valid !== 1'b1 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fill_req_valid !== 1'b1)
+      fail($sformatf("%s: no request to hold back", what));
+    waiting_line = fill_req_addr;
+
+    // hits of other guests until ingress has stayed closed for 20 cycles
+    u_axi.aw_ready_percent = 0;
+    for (int i = 0; i < 40; i++)
+      send(i % 2, stray_hit_sid[i % stray_hit_sid.size()], stray_hit_ssid[i % stray_hit_sid.size()]);
+    closed = 0;
+    waited = 0;
+    while (closed < 20 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+      if (cmd_ready === 1'b0 && prq_ready === 1'b0 && u_cmd.backlog() > 0 && u_prq.backlog() > 0)
+        closed++;
+      else
+        closed = 0;
+    end
+    if (closed < 20)
+      fail($sformatf("%s: ingress did not stop behind the held write addresses", what));
+
+    // the two held responses are taken, the early one follows them and its request is let go
+    u_fill.push_stray(RESPONSE_EARLY, 5'd0);
+    u_fill.hold_all = 1'b0;
+    waited = 0;
+    while (!u_fill.busy_line(waiting_line) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!u_fill.busy_line(waiting_line))
+      fail($sformatf("%s: the request held back was not taken", what));
+    u_axi.aw_ready_percent = 100;
+    wait_judged(start + 1, 2000, what);
+    u_fill.req_ready_percent = 100;
+    if (u_fill.early_used == used)
+      fail($sformatf("%s: the response offered before its request was taken before it (attempt %0d)", what,
+                     early_attempts));
   endtask
 
   // a response for the slot of a request that fill_req_ready holds back, which is not outstanding yet
@@ -434,6 +509,8 @@
       u_fill.push_stray(STRAY_IDLE, 5'd0);
       u_fill.push_stray(STRAY_REPEAT, 5'd0);
       wait_strays(start + 6, 2000, $sformatf("round %0d", round));
+      early_response($sformatf("round %0d", round));
+      early_response($sformatf("round %0d", round));
     end
     drain("unexpected responses in mid-traffic");
     stray_watch = 1'b0;
@@ -450,7 +527,11 @@
     check_counters("keys sent again after unexpected responses");
     clear_log();
 
-    // strays back to back while both ports hit: the port takes one every second cycle and the hits go on
+    // strays back to back while both ports hit: the port takes one every second cycle and the hits go on; the hit
+    // keys go once more alone first, since the keys sent with them can evict one of their descriptors
+    for (int k = 0; k < stray_hit_sid.size(); k++)
+      send(k % 2, stray_hit_sid[k], stray_hit_ssid[k]);
+    drain("hit keys before back-to-back strays");
     for (int i = 0; i < 160; i++)
       send(i % 2, stray_hit_sid[i % stray_hit_sid.size()], stray_hit_ssid[i % stray_hit_sid.size()]);
     cycles(20);
@@ -571,17 +652,23 @@
       u_fill.push_stray(STRAY_ID, ids[23 - round]);
       u_fill.push_stray(STRAY_REPEAT, 5'd0);
       wait_strays(start + 4, 2000, $sformatf("round %0d", round));
+      early_response($sformatf("round %0d", round));
+      early_response($sformatf("round %0d", round));
     end
     drain("unexpected responses after the core reset");
     check_counters("unexpected responses after the core reset");
     clear_log();
     check_counters("unexpected responses end");
+    reuse_responses();
 
     // each response offered around its request's handshake, as it was taken
     $display("BENCH note: early responses %0d used %0d discarded, same-cycle %0d discarded %0d taken later, %s",
              u_fill.early_used, u_fill.early_discarded, u_fill.same_discarded, u_fill.same_late,
              $sformatf("next-cycle %0d used %0d taken later", u_fill.next_used, u_fill.next_late));
-    if (u_fill.early_used < 3 || u_fill.same_discarded < 3 || u_fill.next_used < 3)
+    if (u_fill.early_used != early_attempts || u_fill.early_discarded > 0)
+      fail($sformatf("%0d of %0d responses offered before their request were taken after it", u_fill.early_used,
+                     early_attempts));
+    if (u_fill.same_discarded < 3 || u_fill.next_used < 3)
       fail("fewer than 3 responses of a kind were taken around their request's handshake as intended");
 
     stray_after_memory_test();

@@ -30,7 +30,10 @@
       endcase
     end else begin
       case (address)
-        REG_CTRL: enabled = data[0];
+        REG_CTRL: begin
+          enabled = data[0];
+          secure = data[1];
+        end
         REG_ST_BASE_LO: tables.st_base[31:4] = data[31:4];
         REG_ST_BASE_HI: tables.st_base[47:32] = data[15:0];
         REG_INV: inv_value = data & 32'hFFFF_0003;
@@ -62,7 +65,7 @@
     end
     case (address)
       REG_ID: value = ID_VALUE;
-      REG_CTRL: value = {31'd0, enabled};
+      REG_CTRL: value = {30'd0, secure, enabled};
       REG_STATUS: begin
         value = 32'd1;
         mask = 32'hFFFF_FFFD;
@@ -120,7 +123,13 @@
   task automatic run_register_job();
     logic [31:0] value;
     logic [31:0] mask;
+    bit changing;
+    changing = job_kind == JOB_WRITE && job_address == REG_CTRL && job_wdata[1] != secure;
+    if (changing)
+      secure_changing = 1'b1;
     u_reg.access(job_write, job_address, job_wdata, job_rdata, job_err);
+    if (changing)
+      secure_changing = 1'b0;
     if (u_reg.aborted)
       return;
     case (job_kind)
@@ -301,6 +310,7 @@
     rst_n = 1'b0;
     tables.st_base = '0;
     enabled = 1'b0;
+    secure = 1'b0;
     inv_value = '0;
     inv_ssid_value = '0;
     mbist_value = '0;
@@ -370,8 +380,9 @@
       program_queue(q, queue_base(q), 4'd15, guest_vmid[guest_of_queue(q)], 1'b1);
   endtask
 
+  // SECURE is written with its own value, which every write of CTRL may do
   task automatic set_enable(bit value);
-    write_register(REG_CTRL, {31'd0, value});
+    write_register(REG_CTRL, {30'd0, secure, value});
   endtask
 
   // the standard set-up: tables, every queue and ingress open

@@ -85,11 +85,20 @@
     return 6'(g + GUESTS * draw(QUEUES / GUESTS / 4));
   endfunction
 
+  // outcomes that a response used for another request gives, by the message's {SSID, SID}
+  outcome_t stale_route [logic [35:0]];
+
   function automatic void predict(int port, logic [127:0] data);
     int cause;
     logic [5:0] queue;
     logic [15:0] vmid;
-    tables.predict(data, cause, queue, vmid);
+    if (stale_route.exists(data[35:0])) begin
+      cause = int'(stale_route[data[35:0]].cause);
+      queue = stale_route[data[35:0]].queue;
+      vmid = stale_route[data[35:0]].vmid;
+    end else begin
+      tables.predict(data, cause, queue, vmid);
+    end
     u_board.expect_message(port, data, cycle, cause, queue, vmid);
   endfunction
 
