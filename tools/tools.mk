@@ -47,6 +47,3 @@ log-classes:
 	python3 tools/log_classes.py --per-log --baseline tools/log_classes_router.txt \
 	    $(LOG_STAGES:%=$(LOG_FLOW)/%.log) || status=1; \
 	exit $$status
-
-# release 2.1's ECO on spare cells, with the router's session of edits
-ECO_SCRIPT_SECURE := tools/eco_secure.tcl
