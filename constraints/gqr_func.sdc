@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+create_clock -name clk -period 909 -waveform {0 454.5} [get_ports clk]
 create_clock -name reg_clk -period 5000 -waveform {0 2500} [get_ports reg_clk]
 
 # mode
