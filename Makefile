@@ -255,6 +255,18 @@ spare-cells: $(FINAL_DEF)
 	python3 scripts/spare_cells.py --def $(FINAL_DEF) --odb $(RESULTS)/6_final.odb --router '$(PNR_RUN)' \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) --rst build/floorplan/spare_cells.rst
 
+# setup paths of the functional mode by class (run record "Release 3.0"): on the placed design with ideal clocks and
+# estimated wires (CLASS_STAGE=3_place), or on the final database with its parasitics
+CLASS_STAGE ?= 6_final
+CLASS_FROM ?= $(RESULTS)
+CLASS_WORK ?= build/path_classes/$(CLASS_STAGE)
+.PHONY: path-classes
+path-classes:
+	python3 scripts/path_classes.py --odb $(CLASS_FROM)/$(CLASS_STAGE).odb --def $(CLASS_FROM)/$(CLASS_STAGE).def \
+	    $(if $(filter 3_place,$(CLASS_STAGE)),--tree-built 0,--tree-built 1 --spef $(CLASS_FROM)/6_final.spef) \
+	    --libs $(SLOW_LIBS) $(MEMORY_VIEWS) --router '$(PNR_RUN)' --threads $(THREADS) --work $(CLASS_WORK) \
+	    --label '$(CLASS_STAGE) of $(CLASS_FROM)' | tee $(CLASS_WORK).tsv
+
 # SLVT instances by kind and hold buffers by the pin that they end at (run record "Release 2.0")
 .PHONY: cell-mix
 cell-mix: $(FINAL_DEF)
