@@ -50,12 +50,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_release.tcl
 
 # spare cells: a share of each region's cell area
 export GQR_SPARE_AREA_PCT = 0.4
+# register changes reach these regions first, and one cluster each was nearly used up by one fix
+export GQR_SPARE_TWO_CLUSTERS = reg_core axi_writer
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export TNS_END_PERCENT = 100
 
-# placement checks: drop at the slow corner's supply, 1.5 mW in every memory, against 2.4% of the supply
+# placement checks: drop at the slow corner's supply, 1.65 mW in every memory (1.1 GHz), against 2.4% of the supply
 export GQR_SUPPLY_V = $(WC_VOLTAGE)
-export GQR_MEMORY_POWER_W = 1.5e-3
+export GQR_MEMORY_POWER_W = 1.65e-3
 export GQR_IR_LIMIT_PCT = 2.4
 export GQR_SOURCES_DIR = $(PROJECT_DIR)/build/flow/sources
 

@@ -216,6 +216,9 @@ foreach region [$block getRegions] {
     }
     set clock_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]]
     set count [expr {max(1, int(round($share * $area / $cluster_area)))}]
+    if {$short in $::env(GQR_SPARE_TWO_CLUSTERS)} {
+        set count [expr {max(2, $count)}]
+    }
     set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
 
     # clusters: the flop first, then the gates, each right of its tie
