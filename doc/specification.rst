@@ -7,9 +7,10 @@ of 64 guest queues in memory. Descriptors that miss are fetched over a fill port
 other guests that hit go on. Software controls the block through a register port on its own 200 MHz clock. The server
 processor carries eight copies, one for each I/O root-complex group, so area counts.
 
-The block is hardened flat as one sign-off level, ``gqr``, whose top module is ``gqr_top``. It is built in ASAP7 for
-a 1.0 GHz core clock at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports and registers is specified in
-the Interface chapter, and this chapter does not repeat it.
+The block is hardened flat as one sign-off level, ``gqr``, whose top module is ``gqr_top``. It is built in ASAP7.
+Release 3.0 runs its core clock at 1.1 GHz (0.909 ns) at the slow corner (SS, 0.63 V, 100 C), and releases 1.0 to 2.1
+run it at 1.0 GHz. What is seen at the ports and registers is specified in the Interface chapter, and this chapter
+does not repeat it.
 
 The RTL was frozen at the RTL of commit ``f9507ad``, and the outline with it (die 231.444 x 176.58 um, core 227.124 x
 172.26 um). A later change to either needs a reason from a sign-off or run report, a review finding or a failing test,
@@ -20,8 +21,11 @@ array through an in-range slot index, and the RTL is frozen at ``b9d7a8e``. The 
 changed the handling of fill responses outside the protocol (Interface, section "Fill port"), and release 2.0 took that
 change into the RTL at commit ``529d28f``. The floorplan of release 2.0 called for no further RTL change, so the RTL of
 release 2.0 is frozen at ``529d28f``. Release 2.1 adds ``CTRL.SECURE``, which sets the Non-secure bit of
-``axi_awprot`` (Interface, sections "Queue writes" and "Registers"), as a metal-only ECO on release 2.0's layout. Its
-RTL change is a patch that the build applies to a copy of release 2.0's RTL, which stays as it is.
+``axi_awprot`` (Interface, sections "Queue writes" and "Registers"), as a metal-only ECO on release 2.0's layout. In
+release 2.1 that change was a patch that the build applied to a copy of release 2.0's RTL. Release 3.0 takes release
+2.1's RTL into the source tree at commit ``ad6d334`` with no further change, so its function and its ``ID`` value
+(0x47515203) are those of release 2.1. It is the 1.1 GHz speed grade of release 2.1, laid out again with the same
+outline and pin positions.
 
 Units
 -----
@@ -163,11 +167,15 @@ of setup and hold, so every figure that depends on a macro's timing or power is 
 macros come without a simulation model, and the register files with a model whose ports do not match their LEF, so
 the project writes its own models from the LEF pins.
 
+A memory enabled every cycle is taken to spend 1.5 pJ an access, which is 1.5 mW at 1.0 GHz, the figure of releases
+1.0 to 2.1. At release 3.0's 1.1 GHz the same energy gives 1.5 pJ x 1.1 GHz = 1.65 mW. An idle memory draws its
+leakage alone. Like every other figure that rests on the memories, both are estimates.
+
 The platform's views charge 1.345 pJ on every rising and falling clock edge whether or not the memory is enabled. That
-is 2.69 mW a clock pin at 1 GHz and 43 mW for the 16 clock pins, against 1.5 mW for a memory enabled every cycle and
-leakage alone for an idle one. The build therefore makes run-time copies of the six views, outside the repository, with
-the clock-pin energy removed and the timing unchanged. The flow and sign-off read these copies. The functional power run
-adds 1.5 mW for every memory, because its workload reads every cache each cycle, and the shift run adds nothing.
+is 2.96 mW a clock pin at 1.1 GHz and 47 mW for the 16 clock pins, against 1.65 mW for a memory enabled every cycle.
+The build therefore makes run-time copies of the six views, outside the repository, with the clock-pin energy removed
+and the timing unchanged. The flow and sign-off read these copies. The functional power run adds 1.65 mW for every
+memory, because its workload reads every cache each cycle, and the shift run adds nothing.
 
 The wrappers share one timing rule. The macro samples its enables, address and write data on the rising edge of its
 clock. The wrapper's output register captures the macro's output on every edge at which ``hold`` is low. A read whose
@@ -259,7 +267,7 @@ cycle inside the limit of 12.
      - ``axi_awvalid`` and ``axi_wvalid`` high from the buffer
      -
 
-Every SRAM output is registered before any compare. Two paths in the table end at SRAM pins and have the 710 ps
+Every SRAM output is registered before any compare. Two paths in the table end at SRAM pins and have the 620 ps
 budget: the stage-4 path from the registered tags through the compare and way select into the data macros' address
 pins, and the stage-9 path from the queue-state output through the bypass select and the full check into the
 queue-state write pins. The payload is written into the staging buffer once, and only its slot number travels with
@@ -426,7 +434,7 @@ with a request outstanding is used as that slot's response.
 
 The stage-2 cache is looked up only on this path. Its 32 comparators of about 52 bits each take one key, which is
 registered four times, once for each group of eight entries, to split the fan-out, and the compare and select drive the
-address of ``u_s2_data`` in the same cycle, within the 710 ps budget. Each entry's tag sits behind its own clock
+address of ``u_s2_data`` in the same cycle, within the 620 ps budget. Each entry's tag sits behind its own clock
 gate. The result (hit, PPN and the key looked up) returns three cycles after the miss tracker's request register,
 and lookups leave at most every second cycle, so each result is seen before the next lookup's merge search. A
 stage-2 fill compares first and writes only an absent entry.
@@ -776,7 +784,7 @@ The register side's acknowledge and busy synchronizers reset to one, and every t
 reset ends in a flush state that waits until the core shows neither acknowledge nor busy. A new request is taken only
 on a second idle sample. Both signals are checked because their two synchronizers can resolve on different edges.
 This protection relies on the core taking up a request within about one ``reg_clk`` cycle, so ``clk`` must run at
-least twice as fast as ``reg_clk``. At 1 GHz against 200 MHz the margin is about 2.5 times.
+least twice as fast as ``reg_clk``. At 1.1 GHz against 200 MHz the ratio is 5.5, a margin of 2.75 times.
 
 The register file (``gqr_reg_core``) handles one access at a time. A register below offset 0x800 is answered in the
 cycle after the access arrives. A queue register waits until the core is ready and no memory test runs, then asks
@@ -855,7 +863,7 @@ Clocks and modes
      - ``shift``
    * - ``clk``
      - ``clk``
-     - 1.000 ns
+     - 0.909 ns
      - 10.0 ns, rising at 0
      - Not selected
    * - ``reg_clk``
@@ -869,9 +877,11 @@ Clocks and modes
      - Not selected
      - 10.0 ns, rising at 0, 2.5, 5.0 and 7.5 ns
 
-Every clock has a 50% duty cycle, 30 ps of setup uncertainty and 8 ps of hold uncertainty. Timing uses 5% OCV on
-cells and nets and 10% on the SRAMs, whose views are typical only. Setup and hold are met in every mode at SS, and
-hold also at FF.
+The longest ``clk`` period at which the block may be signed off is 1.0 ns. Release 3.0 is the 1.1 GHz speed grade and is
+signed off at 0.909 ns, with at least +20 ps of setup slack at SS in every mode, and releases 1.0 to 2.1 were signed off
+at 1.0 ns. The other clocks are the same in every release. Every clock has a 50% duty cycle, 30 ps of setup uncertainty
+and 8 ps of hold uncertainty. Timing uses 5% OCV on cells and nets and 10% on the SRAMs, whose views are typical only.
+Setup and hold are met in every mode at SS, and hold also at FF.
 
 .. list-table::
    :header-rows: 1
@@ -907,7 +917,10 @@ then captures a value launched by the other clock's earlier edge.
 Crossings between ``reg_clk`` and ``clk`` use a four-phase request and acknowledge, each passed through a two-flop
 synchronizer, with the held data qualified by them. Each crossing path is bounded by ``set_max_delay`` of 1.0 ns with
 ``-ignore_clock_latency`` and has its hold check cut by a hold-only false path. The reset ports are timed from the
-clock edge with the same bound and no hold check, since they enter through synchronizers.
+clock edge with the same bound and no hold check, since they enter through synchronizers. The bound is the
+specification's crossing limit and does not follow the core clock. The held fields are launched with the request
+and taken into ``clk`` registers at least two ``clk`` cycles later, 1.818 ns at 1.1 GHz, after the request has
+passed both synchronizer stages, so they have settled within the 1.0 ns bound.
 
 Constraints
 ~~~~~~~~~~~
@@ -923,7 +936,7 @@ derate on the memories, a ``BUFx4_ASAP7_75t_R`` driver on every input and 10 fF 
      - Held by case analysis
      - Ports
    * - ``func``
-     - ``clk`` at 1 ns, ``reg_clk`` at 5 ns
+     - ``clk`` at 0.909 ns, ``reg_clk`` at 5 ns
      - ``scan_en`` and ``test_mode`` at 0, scan clocks low
      - The interface budgets on ``clk`` and ``reg_clk``
    * - ``shift``
@@ -940,8 +953,8 @@ In shift the functional inputs serve no chain, and an input that feeds several g
 the tester holds them steady. Each scan port is timed against the clock of the register at its end of the chain, at
 40% of that clock's period. The layout times the functional and shift clocks in one session, with ``scan_en`` and
 ``test_mode`` free and the two sets of clocks physically exclusive behind the group multiplexers, so that repair
-covers both modes. There ``scan_en`` and ``test_mode`` are bounded at five cycles of ``clk`` into either domain and
-have no hold check, because they change only while the tester holds the clocks. The layout keeps the hold check of
+covers both modes. There ``scan_en`` and ``test_mode`` are bounded at 5.0 ns into either domain and have no hold
+check, because they change only while the tester holds the clocks. The layout keeps the hold check of
 the reset ports, which the capture mode times, and asks 15 ps more hold at the functional and scan inputs than the
 modes do. With both corners loaded, one reference register serves the port budgets at both corners, and at the fast
 corner alone, as sign-off times it, that reference can arrive a few picoseconds earlier.
@@ -1077,7 +1090,7 @@ Memory BIST
 ``gqr_mbist`` runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) on each memory, first with a solid
 background and then with a checkerboard in which bit j of word a is inverted when j and a differ in their lowest bit.
 It tests the memories one after another in the order of the failing-memory mask, with 20 operations a word, so a run
-takes 31,420 cycles (31.4 us at 1 GHz) and overwrites every memory. Software starts it through the ``MBIST`` register
+takes 31,420 cycles (28.6 us at 1.1 GHz) and overwrites every memory. Software starts it through the ``MBIST`` register
 with ingress disabled and the block idle, and reads a pass or fail result and the mask, as the Interface chapter
 gives. A start while a run is in progress is ignored, and a core reset stops a run at once.
 
@@ -1106,12 +1119,13 @@ the one given above.
 Floorplan
 ---------
 
-The floorplan of release 2.0 is laid out from the data flow. Messages enter on the west edge, the lookups run
-through the memories in the south half, misses leave and fills return on the north edge, and the writes leave on the
-east edge. Each unit has a region in that order, each memory stands beside the logic that its pins serve, and the pins
-of each edge are ordered by interface and bit to match the units behind them. The plan's coordinates, regions and pin
-order are kept in ``flow/floorplan_plan.json``, which the flow, the floorplan check and the floorplan report read.
-Every coordinate in this section is measured from the core's lower-left corner.
+The floorplan of release 2.0 is laid out from the data flow, and release 3.0 is laid out again on the same plan.
+Messages enter on the west edge, the lookups run through the memories in the south half, misses leave and fills return
+on the north edge, and the writes leave on the east edge. Each unit has a region in that order, each memory stands
+beside the logic that its pins serve, and the pins of each edge are ordered by interface and bit to match the units
+behind them. The plan's coordinates, regions and pin order are kept in ``flow/floorplan_plan.json``, which the flow, the
+floorplan check and the floorplan report read. Every coordinate in this section is measured from the core's lower-left
+corner.
 
 Utilization is the area of the standard cells (taps included, fill and decap not) and macros over the core area, and
 it is planned at 56% (run K of the plan: 54.3% placed, 56.2% routed). The outline is that of release 1.0 and stays fixed: a die of 231.444 x 176.58 um, and
@@ -1179,7 +1193,7 @@ above the core's edge, so that a pin at a memory's edge can be reached.
 ``u_st_data`` abuts ``u_cd_data0``, ``u_cd_data1`` abuts ``u_qs0``, and the ST tags are aligned with the east edge
 of ``u_st_data`` so that they abut ``u_cd_tag0``. Release 1.x kept all four register files in one column on the east
 side. The staging memories moved to the west edge, between ingress and the miss tracker. Both sides carry 128 bits per
-message, but the write from ingress ends at the memories' pins with the 710 ps budget of a path into an SRAM, while
+message, but the write from ingress ends at the memories' pins with the 620 ps budget of a path into an SRAM, while
 the read-out to the write master runs from the wrapper's output register to the write buffer, register to register.
 The move makes the read-out and the queue writer's read address the long buses of the block (section "Buses").
 
@@ -1276,16 +1290,16 @@ Buses
 The connections between units that the plan makes long, or that are widest, are given below with their planned
 length. A bit's length runs from its driver to its farthest load, and the floorplan check measures a bus as the
 median over the nets that leave its first end and reach the other through cells without a unit name (select and
-control nets included, so the count is not always the bit count). Paths that end at SRAM pins have the 710 ps budget
-of the section "Budgets"; the others are register to register, with about 850 ps of logic and wire once the clock
+control nets included, so the count is not always the bit count). Paths that end at SRAM pins have the 620 ps budget
+of the section "Budgets"; the others are register to register, with about 760 ps of logic and wire once the clock
 uncertainty, the clock-to-output time and the derate are taken.
 
 Repair builds these routes from RVT and LVT buffers and inverters 60 to 100 um apart, at slews up to 150 ps, because
 it stops at its margin. At SS a BUFx4 in RVT takes 55 ps for 60 um of M4, and in the trial layout of the plan (run K
 of the run record "Release 2.0") the long routes cost 1.0 to 2.4 ps/um. The staging buffer's read-out, the longest,
 then spends about 540 ps of its cycle in wire and buffers and keeps +214 ps, and the lookup keys reach the CD data
-memory's address pins 273 um away with +156 ps. Every bus kept more than 150 ps of slack there, so none has a
-register stage at 1.0 GHz.
+memory's address pins 273 um away with +156 ps. Every bus kept more than 150 ps of slack there at 1.0 GHz. The
+1.1 GHz period is 91 ps shorter, which leaves each of them more than 59 ps, so none has a register stage.
 
 .. list-table::
    :header-rows: 1
@@ -1431,15 +1445,19 @@ Spare cells
 ~~~~~~~~~~~
 
 Every unit region holds clusters of spare cells for metal-only fixes. A cluster holds one each of ``NAND2x1``,
-``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``AOI22x1``, ``OAI22x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``XOR2x2``,
-``INVx1``, ``INVx2`` and ``BUFx2`` in RVT, and one scan flop (``SDFHx1``). Each region gets clusters for 0.4% of its
-cells' area, at least one, spread on a grid over its boxes. ``flow/spares.tcl`` places them on free sites before the
-first global placement and fixes them, so that placement and repair work around them. Every spare input is tied low
-by a tie cell of its own, which a fix disconnects, and the gates and ties are dont_touch. The spare flop hangs on the
-region's group clock ahead of any clock gate and on a scan chain, with only its data input tied, so that a fix needs
-no change to the clock tree or the chains. Instances are named ``spare_<unit>_<cell>_<cluster>`` and their ties
-``tie_spare_<unit>_<cell>_<cluster>``. The integration notes list them by region, from the final layout
-(``scripts/spare_cells.py``).
+``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``AOI22x1``, ``OAI22x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``XOR2x2``, ``INVx1``,
+``INVx2`` and ``BUFx2`` in RVT, and one scan flop (``SDFHx1``). Each region gets clusters for 0.4% of its cells' area,
+at least one, spread on a grid over its boxes. The regions of the register file and of the write master get at least
+two. A change to a register's function reaches these two regions first, and release 2.1's change used 12 of the 14 cells
+of the register file's one cluster and the scan flop of the write master's (Integration notes, section "Spare cells"). A
+second cluster in each keeps a like change within its own region. A cluster takes 2.42 um2 with its tie cells, so the
+second one adds 0.6% to the cell area of the register file's region and 0.3% to that of the write master's.
+``flow/spares.tcl`` places them on free sites before the first global placement and fixes them, so that placement and
+repair work around them. Every spare input is tied low by a tie cell of its own, which a fix disconnects, and the gates
+and ties are dont_touch. The spare flop hangs on the region's group clock ahead of any clock gate and on a scan chain,
+with only its data input tied, so that a fix needs no change to the clock tree or the chains. Instances are named
+``spare_<unit>_<cell>_<cluster>`` and their ties ``tie_spare_<unit>_<cell>_<cluster>``. The integration notes list them
+by region, from the final layout (``scripts/spare_cells.py``).
 
 Planned figures
 ~~~~~~~~~~~~~~~
@@ -1495,17 +1513,17 @@ alternate.
      - Mesh, with the bump pads
 
 The rails are thin, about 50 ohm/um, so the M5 straps stand 2.16 um apart and no cell is more than about a micron of
-rail from a strap. A sheet estimate at 1.6 W/mm2 gives about 3% drop on VSS with a stock mesh of 1.6 um straps at
-10.8 um. M8 and M9 therefore carry twice that metal for each micron of width, which halves their sheet resistance.
-M8 is at its 2 um width limit and takes a shorter pitch instead. The grid is proved at placement with the router's
-static analysis on the bump sources, at the slow corner's supply with 1.5 mW in every memory, against the 2.4% limit
-and before the clock tree is built. The table below is release 1.x's trial placement (run record "Trial synthesis
-and placement"), which drew 36 mW in that analysis, 18 mW of it in the memories, with the router's default activity,
-so the drops are estimates. With the memories in release 2.0's places, run K's placement dropped 8.16 mV (1.30%) on
-VDD and 8.51 mV (1.35%) on VSS, both at the four clock multiplexers beside the clock pins, which drive the whole
-unbuffered group clocks until the tree is built. The worst memory was ``u_st_tag0`` at 5.16 mV (0.82%) on VDD and
-``u_s2_data`` at 4.78 mV (0.76%) on VSS. ``u_stg0`` now stands 53 um from its nearest VSS bump, against 9 um before,
-and every memory still takes at least three M5 straps of each net.
+rail from a strap. A sheet estimate at 1.6 W/mm2 gives about 3% drop on VSS with a stock mesh of 1.6 um straps at 10.8
+um. M8 and M9 therefore carry twice that metal for each micron of width, which halves their sheet resistance. M8 is at
+its 2 um width limit and takes a shorter pitch instead. The grid is proved at placement with the router's static
+analysis on the bump sources, at the slow corner's supply with the power of a memory enabled every cycle in every memory
+(1.65 mW in release 3.0), against the 2.4% limit and before the clock tree is built. The table below is release 1.x's
+trial placement (run record "Trial synthesis and placement"), which drew 36 mW in that analysis, 18 mW of it in the
+memories, with the router's default activity, so the drops are estimates. With the memories in release 2.0's places, run
+K's placement dropped 8.16 mV (1.30%) on VDD and 8.51 mV (1.35%) on VSS, both at the four clock multiplexers beside the
+clock pins, which drive the whole unbuffered group clocks until the tree is built. The worst memory was ``u_st_tag0`` at
+5.16 mV (0.82%) on VDD and ``u_s2_data`` at 4.78 mV (0.76%) on VSS. ``u_stg0`` now stands 53 um from its nearest VSS
+bump, against 9 um before, and every memory still takes at least three M5 straps of each net.
 
 .. list-table::
    :header-rows: 1
@@ -1975,8 +1993,8 @@ Timing
      - Between flops (ps)
      - Into a SRAM pin (ps)
    * - Clock period
-     - 1,000
-     - 1,000
+     - 909
+     - 909
    * - Setup uncertainty
      - -30
      - -30
@@ -1993,19 +2011,20 @@ Timing
      - about -80
      - about -80
    * - Logic
-     - about 780
-     - about 710
+     - about 690
+     - about 620
 
-The stage-2 compare and select into ``u_s2_data`` must fit the 710 ps. The SRAMs' 50 ps hold would need buffers on
-1,257 macro input pins, so the SRAM clock pins are clocked about 60 ps ahead of the registers that drive them. That
-turns the hold requirement into margin, and costs the 60 ps in the table on the paths into the SRAMs.
+The table gives release 3.0's terms at 0.909 ns. Releases 1.0 to 2.1 ran at 1.0 ns, with 91 ps more logic in each column
+(about 780 and 710 ps). The stage-2 compare and select into ``u_s2_data`` must fit the 620 ps. The SRAMs' 50 ps hold
+would need buffers on 1,257 macro input pins, so the SRAM clock pins are clocked about 60 ps ahead of the registers that
+drive them. That turns the hold requirement into margin, and costs the 60 ps in the table on the paths into the SRAMs.
 
 Hold buffers, counted over both modes, must stay under 8% of the cell area, about 1,260 um2 at the 15,700 um2 that
 the outline leaves for cells at 56%. SLVT cells must make up at most 35% of the instances.
 
-At placement the worst setup slack should be no worse than -50 ps, about 5% of the period, to leave room for the
+At placement the worst setup slack should be no worse than -45 ps, about 5% of the period, to leave room for the
 clock tree. The placement with eight fetch slots and the RTL timing fixes (run record "Placement after the RTL timing
-fixes") was timed with ideal clocks at SS.
+fixes") was timed with ideal clocks at SS and a 1.0 ns period.
 
 .. list-table::
    :header-rows: 1
