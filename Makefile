@@ -395,8 +395,9 @@ ir-maps:
 # and the project's own checks; outside CI
 # The two whole runs go one after the other and nothing heavy runs beside them (each holds about 30 GB at its
 # peak). Both record their figures (--record writes runs/signoff.csv): the functional workload's record stays as
-# runs/signoff.csv and the shift workload's becomes runs/signoff_shift.csv. The chain shift and the reset check run
-# after them; the target script, the IR maps and the hand-off views need both runs' results.
+# runs/signoff.csv and the shift workload's becomes runs/signoff_shift.csv. The chain shift, the reset check, the
+# floorplan check, the proof of the final netlist and the spare cells' table run after them; the target script, the
+# IR maps and the hand-off views need both runs' results.
 .PHONY: signoff
 signoff: gds
 	status=0; \
@@ -404,5 +405,7 @@ signoff: gds
 	cp runs/signoff.csv build/signoff/gqr/signoff.csv; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D workload=shift --record --out build/signoff/gqr_shift -v || status=1; \
 	mv runs/signoff.csv runs/signoff_shift.csv; cp build/signoff/gqr/signoff.csv runs/signoff.csv; \
-	for check in scan-sim xcheck targets ir-maps handoff handoff-check; do $(MAKE) $$check || status=1; done; \
+	for check in scan-sim xcheck check-floorplan final-equivalence spare-cells targets ir-maps handoff handoff-check; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
 	exit $$status
