@@ -7,13 +7,16 @@ master. Descriptors that are not cached are fetched over the fill port. Software
 register port on its own clock. This chapter gives what is seen at the ports and registers, fully enough to verify
 the block from outside.
 
-The chapter describes release 2.1. Release 2.0 differs from it in three points. It drives ``axi_awprot`` at 3'b000 on
-every write, it has no SECURE bit (``CTRL[1]`` reads 0 and is ignored on write, and a write to ``CTRL`` is never
-answered with ``reg_err``), and its ``ID`` reads 0x47515201.
+The chapter describes release 3.0. It has the ports, registers and behaviour of release 2.1 and runs ``clk`` at
+1.1 GHz, where releases 1.0 to 2.1 run it at 1.0 GHz. Every figure that this chapter gives in cycles holds for both
+clocks. Release 2.0 differs from releases 2.1 and 3.0 in three points. It drives ``axi_awprot`` at 3'b000 on every
+write, it has no SECURE bit (``CTRL[1]`` reads 0 and is ignored on write, and a write to ``CTRL`` is never answered
+with ``reg_err``), and its ``ID`` reads 0x47515201.
 
 All core-side ports are sampled and driven on the rising edge of ``clk``. The register port is on ``reg_clk``. Every
 valid/ready pair follows the usual rule: a transfer happens in a cycle where both are high, and a source that has
-raised valid keeps it and its payload unchanged until the transfer.
+raised valid keeps it and its payload unchanged until the transfer. The timing budget of every port is given in
+picoseconds in the Integration chapter, section "Ports and budgets", and is the same at both clocks.
 
 Clocks and resets
 -----------------
@@ -26,7 +29,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.0 GHz in functional mode.
+     - Core clock, 1.1 GHz in functional mode (1.0 GHz in releases 1.0 to 2.1).
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous at the port. Resets the core and every core-clock interface.
@@ -455,7 +458,7 @@ registers reset to zero with ``rst_n`` unless listed otherwise.
    * - 0x000
      - ``ID``
      - RO
-     - 0x47515203. [7:0] is the revision: 0x01 in releases 1.0 to 2.0, 0x03 in release 2.1.
+     - 0x47515203. [7:0] is the revision: 0x01 in releases 1.0 to 2.0, 0x03 in releases 2.1 and 3.0.
    * - 0x004
      - ``CTRL``
      - RW
