@@ -17,6 +17,11 @@ maps are release 2.1's, from the release run recorded in "Release 2.1". Figures 
 or 1.1's come from those releases' run records ("Sign-off of the final layout", "ECO of release 1.1"). Coordinates
 are in micrometres from the die's lower-left corner.
 
+Release 3.0, in progress, is the 1.1 GHz speed grade of release 2.1. It keeps release 2.1's function, outline and pin
+positions and is laid out again with ``clk`` at 0.909 ns (section "Release 3.0"). The figures of its layout, its power
+and its drop come from its own release run. Until that run, every table of this chapter that names a release gives
+that release's figures.
+
 Outline
 -------
 
@@ -89,7 +94,7 @@ Every clock that the block uses enters as a port of its own, and the block divid
      - Source
      - Relation
    * - ``clk``
-     - 1.0 GHz in the functional mode, 100 MHz in capture, held low in shift
+     - 1.1 GHz in the functional mode (1.0 GHz in releases 1.0 to 2.1), 100 MHz in capture, held low in shift
      - The chip's core clock tree in the functional mode, the test controller in test
      - The clock of the ``cmd_*``, ``prq_*``, ``fill_*`` and ``axi_*`` interfaces, shared with their neighbours
    * - ``reg_clk``
@@ -134,8 +139,8 @@ The memory clock pins are clocked ahead of the registers on purpose (see Memory 
 counted in the skew.
 
 In the functional mode ``clk`` must run at least twice as fast as ``reg_clk``, because the register port's protection
-against a register-side reset relies on the core taking up a request within about one ``reg_clk`` cycle. At 1 GHz
-against 200 MHz the margin is about 2.5 times.
+against a register-side reset relies on the core taking up a request within about one ``reg_clk`` cycle. At 1.1 GHz
+against 200 MHz the ratio is 5.5, a margin of 2.75 times.
 
 Resets
 ------
@@ -187,6 +192,11 @@ The port budgets count from the mean clock arrival at the block's port registers
 port paths to be clocked within 5% of the period or 30 ps of that mean. Every input is timed with a
 ``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load, so a weaker driver or a larger load on the chip is not
 covered by the block's timing.
+
+The budgets are given in picoseconds, not as shares of the period, and are the same in every release. They stand for
+the wire and logic outside the block. At release 3.0's period of 0.909 ns the neighbour therefore keeps its share of
+each port path, and the block's own share is 91 ps shorter than at 1.0 ns. Inside the block an input path has the
+period less its input delay, which is 509 ps at ingress, 409 ps at the fill port and 359 ps at the write master.
 
 .. list-table:: Functional budgets, maximum delay outside the block (minimum 0 in every row)
    :header-rows: 1
@@ -241,25 +251,28 @@ block's (see Clocks).
      - Block's outputs valid at the port after the edge, at most
      - Wire, logic and setup after the block, at most
    * - Ingress
-     - 1.0 ns
+     - 0.909 ns
      - 400 ps
-     - 600 ps
+     - 509 ps
      - 400 ps
    * - Fill port
-     - 1.0 ns
+     - 0.909 ns
      - 500 ps
-     - 550 ps
+     - 459 ps
      - 450 ps
    * - Write master
-     - 1.0 ns
+     - 0.909 ns
      - 550 ps
-     - 450 ps
+     - 359 ps
      - 550 ps
    * - Register port
      - 5.0 ns
      - 2.0 ns
      - 3.0 ns
      - 2.0 ns
+
+The table gives release 3.0 at 1.1 GHz. In releases 1.0 to 2.1, at 1.0 ns, the block had 91 ps more for its outputs
+in each core-clock row (600, 550 and 450 ps), and the other columns were as above.
 
 The minimum delays are zero in both directions. An input must hold its value until the clock edge at the block's
 registers, and an output changes no earlier than that edge, so the neighbour's register must need no more hold time
@@ -333,6 +346,34 @@ writes are Non-secure there.
 The ports, the pins, the port list of the timing views and every other write attribute (``axi_awcache`` at 4'b0011,
 ``axi_awqos`` at 0) are unchanged. ``axi_awprot[1]`` is driven from a register of the write master and is timed
 with the other write master outputs.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.1 GHz speed grade of release 2.1. Its function, register map, ``ID`` value (0x47515203), outline,
+pin positions and port list are those of release 2.1. It is laid out again from the same floorplan plan and signed
+off with ``clk`` at 0.909 ns at SS, 0.63 V and 100 C. Software cannot tell it from release 2.1 and needs no change.
+
+What changes for the chip:
+
+* ``clk`` runs at 1.1 GHz in the functional mode. ``reg_clk`` stays at 200 MHz, so the ratio of the two clocks is
+  5.5, and the shift and capture clocks, the shift stagger and the tester sequence are unchanged.
+* The port budgets keep their values in picoseconds, and the neighbours keep their share of each port path. The
+  block's share is 91 ps shorter (section "Ports and budgets").
+* The timing views, the clock trees' insertion delay, the chain description and the spare cells are those of release
+  3.0's own layout and netlist. Test patterns are generated again from its chain description.
+* The regions of the register file and of the write master hold a second spare cluster each (section "Spare
+  cells").
+* A memory test takes 31,420 cycles as before, 28.6 us at 1.1 GHz.
+* A copy draws more power in the functional workload than release 2.1, because its logic switches 1.1 times as often
+  and each memory that reads every cycle draws 1.65 mW where it drew 1.5 mW. The twelve memories add 19.8 mW where
+  they added 18.0 mW. The current in each rail rises with the power, and each bump site carries its share of that
+  current. The chip's supply and bump plan must therefore be checked against release 3.0's power and rail current in
+  section "Power and IR drop", and against the feed points of its bump sites in the table of section "Bumps", which
+  ``make bump-table`` writes from release 3.0's floorplan. The shift workload runs at the same clocks as before.
+
+The ports, the pins, the outline, the rules of the bump plan, the reset behaviour and the limits on hold, drop and
+chain lengths are unchanged.
 
 Test controller
 ---------------
@@ -641,8 +682,8 @@ scan flops form four groups, each on its own shift clock (``scan_clk0`` to ``sca
 ``reg_clk``, as the section "Test controller" gives with the chains and the tester sequence.
 
 The memory BIST runs in the functional mode and is controlled through the register port. It runs March C- with a
-solid and a checkerboard background over the memories one after another, in 31,420 cycles of ``clk`` (31.4 us at
-1 GHz), and overwrites every memory.
+solid and a checkerboard background over the memories one after another, in 31,420 cycles of ``clk`` (28.6 us at
+1.1 GHz), and overwrites every memory.
 
 .. list-table:: Starting the test and reading its result
    :header-rows: 1
@@ -882,9 +923,10 @@ Release 2.1 uses 21 of the 336 spare cells and frees their 21 tie cells, which s
      - SDFHx1, BUFx2
      - ``write_secure`` and the driver of ``axi_awprot[1]``
 
-The next implementation's spare plan answers the use of the register file's cluster, which keeps only an XOR2x2 and a
-BUFx2: the register file and the write master, whose region holds one cluster each, are the regions that register
-changes reach first, and a second cluster in each would keep a like fix within its own region.
+Release 3.0's spare plan answers the use of the register file's cluster, which keeps only an XOR2x2 and a BUFx2. The
+register file and the write master, whose regions hold one cluster each in release 2.1, are the regions that register
+changes reach first, so release 3.0 places a second cluster in each, and a like fix stays within its own region
+(Specification, section "Spare cells").
 
 Placement and bumps
 -------------------
@@ -990,15 +1032,16 @@ bump plan must keep these properties over every copy, or the block's drop figure
 Power and IR drop
 -----------------
 
-Power is computed by the sign-off command at the typical corner, with the typical libraries and the typical
-extraction, and the static drop with a nominal supply of 0.7 V. Timing is signed off at SS and 0.63 V, so the drop
-figures are not taken at the timing corner's supply. The functional workload is the bench run ``+test=workload``, a
-sustained hit workload in which every cache reads each cycle, at 1 GHz on ``clk`` and 200 MHz on ``reg_clk``. The shift
-workload is the bench run ``+test=shift`` with random scan data at the staggered shift clocks and ``reg_clk`` at 10 ns.
+Power is computed by the sign-off command at the typical corner, with the typical libraries and the typical extraction,
+and the static drop with a nominal supply of 0.7 V. Timing is signed off at SS and 0.63 V, so the drop figures are not
+taken at the timing corner's supply. The functional workload is the bench run ``+test=workload``, a sustained hit
+workload in which every cache reads each cycle, at the release's ``clk`` (1.1 GHz in release 3.0, 1.0 GHz before) and
+200 MHz on ``reg_clk``. The shift workload is the bench run ``+test=shift`` with random scan data at the staggered shift
+clocks and ``reg_clk`` at 10 ns.
 
-The memories' own views give leakage alone, 1.5 mW for the twelve. The functional run adds 1.5 mW for every memory,
-the figure that the requirements set for a memory enabled every cycle, and the shift run adds nothing. That memory
-power is an estimate (see Memory views and estimates).
+The memories' own views give leakage alone, 1.5 mW for the twelve. The functional run adds for every memory the
+specification's power of a memory enabled every cycle, 1.5 pJ an access, which is 1.65 mW at 1.1 GHz and 1.5 mW at
+1.0 GHz, and the shift run adds nothing. That memory power is an estimate (see Memory views and estimates).
 
 .. list-table:: Power of one copy (run record "Release 2.0", the power check's figures)
    :header-rows: 1
@@ -1112,8 +1155,8 @@ The twelve memories are the platform's macros of six types. Each type has one Li
 with 218 ps from clock to output and 50 ps of setup and hold, and no slow or fast view. Timing at SS and FF therefore
 uses the typical view for the memories, with 10% OCV on their arcs where the cells have 5%. The build makes run-time
 copies of the six views with the clock-pin energy removed and the timing unchanged, and the flow and sign-off read
-these copies. Every figure in the table below rests on these views or on the 1.5 mW that the requirements set for a
-memory, and is an estimate.
+these copies. Every figure in the table below rests on these views or on the specification's power of a memory
+enabled every cycle, and is an estimate.
 
 .. list-table:: Figures that are estimates because of the memories
    :header-rows: 1
@@ -1126,7 +1169,8 @@ memory, and is an estimate.
      - The memory's clock to output, setup and hold come from its typical view at every corner.
    * - Memory power, 19.7 mW of the 45.7 mW of the functional workload and 1.5 mW of the 14.9 mW of shift (run record
        "Release 2.0")
-     - The 1.5 mW a memory is the requirements' estimate, and the leakage comes from the typical views.
+     - The power of a memory enabled every cycle is the specification's estimate, and the leakage comes from the
+       typical views.
    * - Every power figure and every static drop of either workload
      - They include the memory power. The worst functional drop lies at a memory's supply pins.
 
@@ -1184,9 +1228,10 @@ The block does not do, or does not guarantee, the following, and the chip's logi
 * In the functional mode ``scan_out`` follows the last cell of its chain, and its value carries no meaning.
 * The drop figures cover the block alone, on the bump plan of Placement and bumps, and every figure that rests on the
   memories is an estimate (see Memory views and estimates).
-* The block is signed off: the release run of release 2.0, ``make signoff`` on a clean checkout of commit
-  ``20dafa8``, gave ``SIGNOFF PASS`` in a whole run with the functional workload and in one with the shift workload
-  (run record "Release 2.0").
+* Each release is signed off by its own release run. For release 2.0, ``make signoff`` on a clean checkout of commit
+  ``20dafa8`` gave ``SIGNOFF PASS`` in a whole run with the functional workload and in one with the shift workload
+  (run record "Release 2.0"). For release 2.1, ``make signoff-eco`` on a clean checkout of commit ``484b597`` did the
+  same (run record "Release 2.1").
 
 Hand-off
 --------
