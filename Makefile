@@ -409,3 +409,25 @@ signoff: gds
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# review cases of release 3.0: the register port's resets and clock ratio, a core reset just after a register write,
+# the testbench's log sweep at several clock ratios, and the shift groups of the final netlist; review-port-timing
+# tabulates each port group's worst slack in the functional mode on an existing final database
+REVIEW_WORK ?= build/review
+.PHONY: review review-port-timing
+review:
+	SIMULATOR='$(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -nospecify' KIT_CELLS=$(KIT_CELLS) \
+	    WORK=$(REVIEW_WORK) NETLIST=$(RESULTS)/6_final.v CHAINS=$(CHAINS) tests/review/run.sh
+
+review-port-timing:
+	@for file in $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef; do \
+	    [ -s $$file ] || { echo "review-port-timing: $$file is missing; build the final layout first"; exit 1; }; \
+	done
+	mkdir -p $(REVIEW_WORK)
+	for corner in slow fast; do \
+	    libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+	    LIBS="$$libs $(MEMORY_VIEWS)" ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
+	    REPORT=$(REVIEW_WORK)/port_timing_$$corner.tsv $(PNR_RUN) -threads $(THREADS) tests/review/port_timing.tcl \
+	    > $(REVIEW_WORK)/port_timing_$$corner.log || exit 1; \
+	    column -t -s "$$(printf '\t')" $(REVIEW_WORK)/port_timing_$$corner.tsv | sed "s/^/$$corner /"; \
+	done
