@@ -17,6 +17,20 @@ and delay at SS on the layout that the ECO built, and found DR-43 to DR-45. ``or
 ``order_pipeline`` are the Murphi models that ``make model`` runs, each also with one rule
 removed at a time.
 
+A review of release 3.0, the 1.1 GHz speed grade of release 2.1, worked resets of each domain in mid-traffic with
+``clk`` at 0.909 ns against ``reg_clk`` at 5 ns, the register crossing at that ratio of 5.5 cycle by cycle, the
+shift groups of the flops new since release 2.0, the port budgets with 91 ps less inside the block, and the hit
+pipeline, and found DR-46 to DR-48. These cases held. Every bench run but ``+test=errors +stray`` passed at 0.909 ns
+in the sign-off command's bench check, ``+test=resets`` among them, with a hit latency of 11 cycles and 1.0 message
+a cycle. No RTL path was re-pipelined. The held fields of the register crossing were taken correctly with a 1.0 ns
+delay on them at 0.909 ns, and taken wrongly only below 0.5 ns. In the layout that the flow built from commit
+``cc05185``, SECURE (``u_reg_core``) and the second register-file spare flop are in shift group 3, and
+``write_secure`` and the second write-master spare flop in group 1, all on ``clk`` in the functional mode. The 16
+chains change group four times, each time through one lockup latch on the launching group's clock. On the same
+layout every port group met setup and hold at SS and FF with the flow's extraction. The least setup slack at SS was
++37.3 ps from ``axi_wready``, +49.6 ps from ``fill_rsp_id`` and +64.1 ps from ``prq_valid``, against the release
+goal of +20 ps (``make review-port-timing``). The register port's budget is on ``reg_clk``, which did not change.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -390,3 +404,47 @@ removed at a time.
      - Fixed: both committed, and the counts restated for the layout they build (33 nets connected anew, 53 nets
        whose wires change, every tie kept on its net).
      - The frozen check's ``nets_rerouted`` figure in the release run.
+   * - DR-46
+     - The ratio rule of DR-5 (``clk`` at least twice as fast as ``reg_clk``) is short, and the case that needs it is
+       a core reset, not a register-side reset. ``rst_n`` takes effect a few cycles after the core has raised the
+       acknowledge of access A, which the register side has caught. The register side answers A and lowers its
+       request, and the core, out of reset, samples the request just before it falls and takes A again. Its busy
+       must reach the register side by the second idle sample, one ``reg_clk`` period after the answer, or access B
+       is taken, answered with A's acknowledge and never carried out. With the request and busy each crossing in up
+       to the 1.0 ns bound, two ``clk`` periods, 2.0 ns and about 0.1 ns must fit in 5 ns, so ``clk`` must run at
+       690 MHz or faster (ratio 3.45). Release 3.0 holds with 1.1 ns to spare.
+     - Major
+     - Open: the rule and its case are restated in the Specification, section "Register access", and twice in the
+       integration notes. At 1.1 GHz no change is needed.
+     - ``make review``: the register port with a model of the core and random resets of both domains (40,000
+       accesses a run) passes at 0.909 ns with and without 1.0 ns on every crossing (four seeds each) and at 1.5 ns,
+       and fails at 1.6 ns and 2.0 ns with 1.0 ns crossings. It also fails on copies with the acknowledge and busy
+       synchronizers reset to 0 and with busy left out of the idle test.
+   * - DR-47
+     - A register write that the core has finished when ``rst_n`` falls, before ``reg_ack`` rises, is lost. The
+       register side has caught the acknowledge, so it answers the write, and the core reset then clears the
+       register. ``ST_BASE_LO`` written and ``rst_n`` falling 0 to 18 core cycles after the core's acknowledge
+       reads 0 after the initialization at 0.909 ns (19 cycles at 1.0 ns, so release 2.1 has it too). The
+       Interface, section "Clocks and resets", and the Specification, section "Resets", state that an access in
+       progress at a core reset is not lost but carried out on the reset state.
+     - Minor
+     - Open: the text states the exception, an access finished by the core shortly before the reset that is
+       acknowledged with its answer from before it and lost, and software writes again after the initialization
+       what it wrote while a core reset could fall. No RTL change, because the register side does not see the core
+       reset.
+     - ``make review``, ``reset_after_write_0.909ns`` on the whole block, which fails as a listed miss until the
+       text changes (19 writes acknowledged and lost). The register port run above counts 2,247 such accesses in
+       40,000.
+   * - DR-48
+     - The bench run ``+test=errors +stray`` fails at 0.909 ns ("a stray pushed 0 cycles after an ERR_LOG0 write
+       taken -3 cycles after reg_req, not -4", then ``ERR_LOG0`` reads VALID 1 after a write that it judged later
+       than the stray). Its log sweep finds the core cycle in which a read acts and expects a later write to act in
+       the same cycle, which holds only while ``clk`` and ``reg_clk`` keep one phase at a whole ratio. At 5.5 the
+       crossing takes one cycle more or less from access to access, which the Interface allows (the cycle is free
+       within one).
+     - Major
+     - Open: the bench is locked. Its sweep must take the cycle from each access's own crossing, or accept either
+       outcome within one cycle, and until then the run is a listed miss of the bench. The RTL is not at fault,
+       since the same RTL passes with ``clk`` at 1.0 ns and ``reg_clk`` at 4, 5 or 6 ns and fails at 5.5 ns.
+     - The sign-off command's bench check at 0.909 ns (15 of 16 items passed), and ``make review``, which runs the
+       bench's errors run at 0.909 ns (a listed miss) and at the four other ratios above.
