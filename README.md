@@ -68,8 +68,9 @@ Each release builds and signs off from its own commit, in a clean checkout with 
 |---|---|---|---|
 | 1.0 | The RTL of commit `b9d7a8e` with the layout that the flow of commit `c89b9ba` builds from it; release run of commit `07d716d` ([runs/signoff.rst](runs/signoff.rst)) | `ae69a3d` (or `07d716d`) | `make gds`, then `make signoff THREADS=12` |
 | 1.1 | Release 1.0's routed database with an all-layer functional ECO (fill responses outside the protocol); release run of commit `8471b22` ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)) | `ae69a3d` (or `8471b22`) | `make eco-gds`, then `make signoff-eco THREADS=12` |
-| 2.0 | Release 1.1's function in the RTL, laid out again from the data flow with spare cells; release run of commit `20dafa8` ([runs/release_2_0.rst](runs/release_2_0.rst)) | main (or `20dafa8`) | `make gds`, then `make signoff THREADS=12` |
-| 2.1 | Release 2.0's routed database with a metal-only ECO on its spare cells (`CTRL.SECURE`, Non-secure queue writes, ID revision 0x03); release run of commit `484b597` ([runs/release_2_1.rst](runs/release_2_1.rst)) | main (or `484b597`) | `make eco-gds`, then `make signoff-eco THREADS=12` (which also builds the GDS) |
+| 2.0 | Release 1.1's function in the RTL, laid out again from the data flow with spare cells; release run of commit `20dafa8` ([runs/release_2_0.rst](runs/release_2_0.rst)) | `20dafa8` | `make gds`, then `make signoff THREADS=12` |
+| 2.1 | Release 2.0's routed database with a metal-only ECO on its spare cells (`CTRL.SECURE`, Non-secure queue writes, ID revision 0x03); release run of commit `484b597` ([runs/release_2_1.rst](runs/release_2_1.rst)) | `484b597` | `make eco-gds`, then `make signoff-eco THREADS=12` (which also builds the GDS) |
+| 3.0 | Release 2.1's function in the RTL, laid out again with the same outline and pins for `clk` at 1.1 GHz (0.909 ns), with a second spare cluster in the register file's and the write master's regions; in progress, no release run yet | main | `make signoff THREADS=12` (which also builds the GDS) |
 
 A build of commit `d1a1e5a` gave release 1.0's DEF and netlist byte for byte equal to a build of `48ac2b5`. The
 records of release 1.0 are `runs/signoff_release_1_0.csv` and `runs/signoff_shift_release_1_0.csv`, those of release
@@ -84,9 +85,9 @@ and `runs/signoff_shift.csv`. Each release contains:
   description) and their read-back;
 - the integration notes in [doc/integration.rst](doc/integration.rst), with the IR maps of both workloads.
 
-The outline is a die of 231.444 x 176.58 um (40,868 um2) with the core 2.16 um inside it on every side. The modes
-are `func` at 1.0 GHz and `shift` and `capture` at 100 MHz, each timed at SS (0.63 V, 100 C), TT and FF, with static
-IR drop in the functional and the shift workloads.
+The outline is a die of 231.444 x 176.58 um (40,868 um2) with the core 2.16 um inside it on every side. The modes are
+`func` at 1.0 GHz (1.1 GHz in release 3.0) and `shift` and `capture` at 100 MHz, each timed at SS (0.63 V, 100 C), TT
+and FF, with static IR drop in the functional and the shift workloads.
 
 Before taking the block, a user should know:
 
@@ -94,16 +95,19 @@ Before taking the block, a user should know:
   it are estimates (the integration notes, "Memory views and estimates").
 - The hand-off GDS differs from another build of the same database in its date stamps only (run record "Hand-off
   views of the final layout").
-- Release 2.1 drives `axi_awprot` = 3'b010 after reset, where release 2.0 drives 3'b000: a system whose queues lie in
-  Secure memory must set `CTRL.SECURE` while the block is disabled and idle (the integration notes, "Release 2.1").
-- In releases 1.1 to 2.1 an unexpected fill response takes one turn of the fill port (two cycles), like a used
+- Releases 2.1 and 3.0 drive `axi_awprot` = 3'b010 after reset, where release 2.0 drives 3'b000: a system whose queues
+  lie in Secure memory must set `CTRL.SECURE` while the block is disabled and idle (the integration notes, "Release
+  2.1").
+- In releases 1.1 to 3.0 an unexpected fill response takes one turn of the fill port (two cycles), like a used
   response, so the port is not free of it in the cycle after it, and a response whose id names a slot with a request
   outstanding is used whatever request it answers (the integration notes, "Known limits"). In release 1.0 a fill
   response with an id of `MISS_ENTRIES` or more, or to a slot with no request outstanding, is acted on.
-- The specification, the interface, the integration notes and the reference model describe release 2.1. The
-  integration notes' figures that name the run record "Sign-off of the final layout" are release 1.0's; the power
-  grid's meshes and the bumps are the same in releases 2.0 and 2.1, and the bump table is generated from release
-  2.0's floorplan (`make bump-table`).
+- The specification, the interface, the integration notes and the reference model describe release 3.0, which has
+  release 2.1's function and `ID` with `clk` at 1.1 GHz. The reference model holds no clock figure, so it serves both.
+  Until release 3.0's release run, the integration notes' layout, power and drop figures are those of the release that
+  each table names. The integration notes' figures that name the run record "Sign-off of the final layout" are release
+  1.0's; the power grid's meshes and the bumps are the same in releases 2.0 and 2.1, and the bump table is generated
+  from release 2.0's floorplan (`make bump-table`).
 
 ## What is closed and what is open
 
