@@ -138,9 +138,10 @@ chip's tree must clock each neighbour's registers at the same time as the block'
 The memory clock pins are clocked ahead of the registers on purpose (see Memory views and estimates) and are not
 counted in the skew.
 
-In the functional mode ``clk`` must run at least twice as fast as ``reg_clk``, because the register port's protection
-against a register-side reset relies on the core taking up a request within about one ``reg_clk`` cycle. At 1.1 GHz
-against 200 MHz the ratio is 5.5, a margin of 2.75 times.
+In the functional mode ``clk`` must run at 690 MHz or faster, 3.45 times ``reg_clk`` at 200 MHz. After a core reset
+the core can take up again an access that the register side has just answered, and its busy must reach the register
+side within one ``reg_clk`` period, or the next access is answered without being carried out (Specification, section
+"Register access"). At 1.1 GHz the ratio is 5.5, and 1.1 ns of that period is left.
 
 Resets
 ------
@@ -1217,7 +1218,7 @@ The block does not do, or does not guarantee, the following, and the chip's logi
 * Descriptor addresses are formed modulo 2\ :sup:`48`, and bits 7:1 of ``fill_rsp_data`` are not read.
 * Which messages see the old and which the new value of a queue register written while messages for that queue are
   in flight is free (Interface, section "Register accesses that reach the pipeline").
-* ``clk`` must run at least twice as fast as ``reg_clk`` in the functional mode.
+* ``clk`` must run at 690 MHz or faster, 3.45 times ``reg_clk`` at 200 MHz, in the functional mode.
 * Every neighbour on a core-clock interface must be reset with ``rst_n``. Transfers in flight at a core reset are
   abandoned, and nothing issued before it is answered after it.
 * The memory test overwrites every memory and leaves every queue disabled, so software programs the queues again

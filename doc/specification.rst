@@ -783,8 +783,16 @@ same way, with the read data and error copied into ``reg_clk`` registers enabled
 The register side's acknowledge and busy synchronizers reset to one, and every transfer and every register-side
 reset ends in a flush state that waits until the core shows neither acknowledge nor busy. A new request is taken only
 on a second idle sample. Both signals are checked because their two synchronizers can resolve on different edges.
-This protection relies on the core taking up a request within about one ``reg_clk`` cycle, so ``clk`` must run at
-least twice as fast as ``reg_clk``. At 1.1 GHz against 200 MHz the ratio is 5.5, a margin of 2.75 times.
+
+This protection sets a lower bound on ``clk``. The case that needs it is a core reset that takes effect a few cycles
+after the core has raised the acknowledge of an access that the register side has caught. The register side answers
+the access and lowers its request, and the core, out of reset, can sample the request just before it falls and take
+the access again. Its busy must then reach the register side by the second idle sample, one ``reg_clk`` period after
+the answer, or the next access is taken, answered with the old acknowledge and never carried out. The request and
+the busy each cross within the 1.0 ns bound, the core spends two ``clk`` periods between them, and about 0.1 ns more
+is needed, so two ``clk`` periods and 2.1 ns must fit in the 5 ns of ``reg_clk``. ``clk`` must therefore run at
+690 MHz or faster, 3.45 times ``reg_clk``. At 1.1 GHz the sum is 3.92 ns, which leaves 1.1 ns (design review
+DR-46).
 
 The register file (``gqr_reg_core``) handles one access at a time. A register below offset 0x800 is answered in the
 cycle after the access arrives. A queue register waits until the core is ready and no memory test runs, then asks
