@@ -50,6 +50,10 @@ every core-clock interface, so the command fetcher, the root complex, the fill r
 with the core. Transfers in flight at the reset are abandoned on both sides, and nothing issued before the reset is
 answered after it. The register side keeps running. A register access that is in progress when the core is reset
 is not lost: it is carried out on the core's reset state once the core has been initialized, and then acknowledged.
+The exception is an access that the core has already finished when ``rst_n`` falls and that ``reg_ack`` has not yet
+answered. It is acknowledged with its answer from before the reset, and a write of that kind is then cleared by the
+reset (up to about 20 core cycles after the core's acknowledge). Software must therefore write again, after the
+initialization, any register that it wrote while a core reset could fall.
 
 ``reg_rst_n`` alone resets the register side and leaves the core running. ``reg_ack`` falls. A core access that was
 in progress finishes in the core, but its acknowledge is discarded. After the reset the register side takes no new

@@ -839,7 +839,8 @@ With ``test_mode`` high the synchronizer output is the port itself.
        200 cycles. The register side keeps running. A register access in progress is held by the register side,
        issued again once the core is ready, carried out on the reset state and acknowledged. An access that the core
        takes in the first cycle of the reset completes on the edge that resets both sides, and nothing of it is
-       kept.
+       kept. An access that the core has finished before the reset, while its acknowledge is still crossing to the
+       register side, is answered with that acknowledge, and a write of that kind is lost to the reset.
    * - ``reg_rst_n`` alone
      - The register side is reset and ``reg_ack`` falls. The core keeps running, and a core access in progress
        finishes there, but its acknowledge is discarded. The register side raises no new request until the core
