@@ -38,7 +38,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}[mean_arrival clk] -max 400 $test_controls
 set_input_delay {*}[mean_arrival clk] -min 0 $test_controls
-# scan_en and test_mode change only while the tester holds the clocks, so their trees get five cycles
-# of clk into either domain and no hold check. Every sign-off mode holds both constant.
+# scan_en and test_mode change only while the tester holds the clocks, so their trees get one reg_clk period
+# (5.5 cycles of clk) into either domain and no hold check. Every sign-off mode holds both constant.
 set_max_delay 5000 -ignore_clock_latency -from $test_controls
 set_false_path -hold -from $test_controls

@@ -16,7 +16,7 @@ gds = "build/flow/results/asap7/gqr/base/6_final.gds"
 
 # release 3.0's own goals
 # The 1.1 GHz speed grade: the locked limit gives the longest period (1.0 ns), and this grade runs clk at 0.909 ns
-# at SS, 0.63 V, 100 C (the specification's "Clocks and resets").
+# at SS, 0.63 V, 100 C (the specification's "Clocks and modes").
 [[goal]]
 figure = "period_ns"
 max = 0.909
