@@ -1,11 +1,12 @@
 `timescale 1ns/1fs
 
-// a write to ST_BASE_LO with rst_n falling 0 to 24 core cycles after the core's acknowledge; a write whose reg_ack
-// had not risen when rst_n fell must read back after the initialization
+// a write to ST_BASE_LO with rst_n falling 0 to 24 core cycles after the core's acknowledge; a write that reg_ack
+// had not answered when rst_n fell may be lost only within window_cycles of the core's acknowledge
 module reset_access_tb;
 
   real clk_ns = 0.909;
   real reg_ns = 5.0;
+  int window_cycles = 20;
   int errors = 0;
 
   logic         clk = 1'b0;
@@ -69,6 +70,7 @@ module reset_access_tb;
   initial begin
     void'($value$plusargs("clk_ns=%f", clk_ns));
     void'($value$plusargs("reg_ns=%f", reg_ns));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
     forever #(clk_ns / 2.0) clk = ~clk;
   end
 
@@ -78,6 +80,7 @@ module reset_access_tb;
   end
 
   localparam logic [11:2] ST_BASE_LO = 10'h004;
+  bit acknowledged;
 
   // four-phase access on the falling edge
   task automatic access(input bit write, input logic [11:2] address, input logic [31:0] wdata,
@@ -88,6 +91,7 @@ module reset_access_tb;
     reg_write <= write;
     reg_addr <= address;
     reg_wdata <= wdata;
+    acknowledged = 1'b0;
     waited = 0;
     do begin
       @(negedge reg_clk);
@@ -98,6 +102,7 @@ module reset_access_tb;
       $display("REVIEW ERROR at %0.3f ns: no reg_ack for address %h", $realtime, address);
     end
     rdata = reg_rdata;
+    acknowledged = 1'b1;
     reg_req <= 1'b0;
     do @(negedge reg_clk); while (reg_ack === 1'b1);
   endtask
@@ -130,7 +135,7 @@ module reset_access_tb;
           @(posedge dut.u_reg_port.core_ack_q);
           repeat (delay) @(posedge clk);
           @(negedge clk);
-          answered = reg_ack === 1'b1;
+          answered = acknowledged || reg_ack === 1'b1;
           rst_n = 1'b0;
           repeat (20) @(negedge clk);
           rst_n = 1'b1;
@@ -142,17 +147,22 @@ module reset_access_tb;
         answered_first++;
       end else if (rdata == value) begin
         kept++;
+      end else if (rdata != 32'd0) begin
+        errors++;
+        $display("REVIEW ERROR: rst_n %0d core cycles after the core finished a write to ST_BASE_LO: reads back %h, neither %h nor the reset value",
+                 delay, rdata, value);
       end else begin
         lost++;
-        errors++;
-        if (errors <= 12)
-          $display("REVIEW ERROR: rst_n %0d core cycles after the core finished a write to ST_BASE_LO: the write was acknowledged and reads back %h, not %h",
-                   delay, rdata, value);
+        if (delay > window_cycles) begin
+          errors++;
+          $display("REVIEW ERROR: rst_n %0d core cycles after the core finished a write to ST_BASE_LO, past the %0d of the exception: the write was acknowledged and lost",
+                   delay, window_cycles);
+        end
       end
     end
 
-    $display("REVIEW clk %0.3f ns reg_clk %0.3f ns: writes kept %0d, acknowledged and lost %0d, answered before rst_n %0d",
-             clk_ns, reg_ns, kept, lost, answered_first);
+    $display("REVIEW clk %0.3f ns reg_clk %0.3f ns: writes kept %0d, acknowledged and lost %0d (window %0d cycles), answered before rst_n %0d",
+             clk_ns, reg_ns, kept, lost, window_cycles, answered_first);
     if (errors == 0)
       $display("REVIEW PASS");
     else

@@ -67,6 +67,10 @@ models=(rtl/macros/fakeram7_128x64.sv rtl/macros/fakeram7_64x28.sv rtl/macros/fa
 cells=("$KIT_CELLS"/asap7sc7p5t_*_RVT_*.v)
 run reset_after_write_0.909ns PASS $SIMULATOR --top reset_access_tb "${cells[@]}" "${rtl[@]}" "${models[@]}" \
     tests/review/reset_access_tb.sv +clk_ns=0.909
+run reset_after_write_1.0ns PASS $SIMULATOR --top reset_access_tb "${cells[@]}" "${rtl[@]}" "${models[@]}" \
+    tests/review/reset_access_tb.sv +clk_ns=1.0
+run reset_after_write_short_window FAIL $SIMULATOR --top reset_access_tb "${cells[@]}" "${rtl[@]}" "${models[@]}" \
+    tests/review/reset_access_tb.sv +clk_ns=0.909 +window_cycles=10
 
 # the testbench's log sweep beside strays at release 3.0's clocks; the other ratios are printed for the record
 bench=(tb/gqr_tb_pkg.sv tb/gqr_tb_source.sv tb/gqr_tb_fill.sv tb/gqr_tb_axi.sv tb/gqr_tb_reg.sv tb/gqr_tb_board.sv tb/gqr_tb.sv)
