@@ -414,8 +414,9 @@ goal of +20 ps (``make review-port-timing``). The register port's budget is on `
        to the 1.0 ns bound, two ``clk`` periods, 2.0 ns and about 0.1 ns must fit in 5 ns, so ``clk`` must run at
        690 MHz or faster (ratio 3.45). Release 3.0 holds with 1.1 ns to spare.
      - Major
-     - Open: the rule and its case are restated in the Specification, section "Register access", and twice in the
-       integration notes. At 1.1 GHz no change is needed.
+     - Fixed in the text. The Specification, section "Register access", and the integration notes give the bound
+       of the core-reset case (690 MHz or faster against 200 MHz, 1.1 ns left at 1.1 GHz). The design needs no
+       change at 1.1 GHz.
      - ``make review``: the register port with a model of the core and random resets of both domains (40,000
        accesses a run) passes at 0.909 ns with and without 1.0 ns on every crossing (four seeds each) and at 1.5 ns,
        and fails at 1.6 ns and 2.0 ns with 1.0 ns crossings. It also fails on copies with the acknowledge and busy
@@ -423,18 +424,18 @@ goal of +20 ps (``make review-port-timing``). The register port's budget is on `
    * - DR-47
      - A register write that the core has finished when ``rst_n`` falls, before ``reg_ack`` rises, is lost. The
        register side has caught the acknowledge, so it answers the write, and the core reset then clears the
-       register. ``ST_BASE_LO`` written and ``rst_n`` falling 0 to 18 core cycles after the core's acknowledge
-       reads 0 after the initialization at 0.909 ns (19 cycles at 1.0 ns, so release 2.1 has it too). The
+       register. ``ST_BASE_LO`` written and ``rst_n`` falling 0 to 11 core cycles after the core's acknowledge
+       reads 0 after the initialization at 0.909 ns (0 to 9 cycles at 1.0 ns, so release 2.1 has it too). The
        Interface, section "Clocks and resets", and the Specification, section "Resets", state that an access in
        progress at a core reset is not lost but carried out on the reset state.
      - Minor
-     - Open: the text states the exception, an access finished by the core shortly before the reset that is
-       acknowledged with its answer from before it and lost, and software writes again after the initialization
-       what it wrote while a core reset could fall. No RTL change, because the register side does not see the core
-       reset.
-     - ``make review``, ``reset_after_write_0.909ns`` on the whole block, which fails as a listed miss until the
-       text changes (19 writes acknowledged and lost). The register port run above counts 2,247 such accesses in
-       40,000.
+     - Fixed in the text. The Interface, section "Clocks and resets", and the Specification, section "Resets",
+       state the exception (up to about 20 core cycles after the core's acknowledge), and software writes again
+       after the initialization what it wrote while a core reset could fall. No RTL change, because the register
+       side does not see the core reset.
+     - ``make review``, ``reset_after_write`` on the whole block at 0.909 ns and 1.0 ns (12 and 10 writes
+       acknowledged and lost, all within the stated window). It failed on the text before the fix and fails with
+       the window set to 10 cycles. The register port run above counts 2,247 such accesses in 40,000.
    * - DR-48
      - The bench run ``+test=errors +stray`` fails at 0.909 ns ("a stray pushed 0 cycles after an ERR_LOG0 write
        taken -3 cycles after reg_req, not -4", then ``ERR_LOG0`` reads VALID 1 after a write that it judged later
