@@ -341,14 +341,23 @@ xcheck: $(SYNTH_DIR)/gqr_top.v
 # order models, outside CI
 include model/murphi/Makefile.inc
 
-# the test command: the sign-off command on lock, design, bench, mutants and coverage, the reference model and the
-# specification's tables; CI adds the four-state reset check and the flow through placement with its checks
+# the test command: the sign-off command on lock, design, bench, mutants and coverage, the same at a whole clock ratio,
+# the reference model and the specification's tables; CI adds the four-state reset check and the flow through placement with its checks
 PYTHON ?= python3
 .PHONY: test ci picture
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
+	$(MAKE) function-whole-ratio
 	$(PYTHON) -m pytest -q model
 	python3 tests/floorplan/spec_tables.py
+
+# the bench, coverage and mutants with reg_clk at five periods of clk, standing in while the bench's errors run is
+# open at the silicon's ratio of 5.5 (tb/pending)
+.PHONY: function-whole-ratio
+function-whole-ratio:
+	python3 scripts/whole_ratio_design.py $(DESIGN) --out build/whole_ratio/design.json
+	signoff run signoff/gqr_whole_ratio.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
+	    --out build/signoff/whole_ratio
 
 ci: test
 	$(MAKE) xcheck
