@@ -24,7 +24,7 @@ pipeline, and found DR-46 to DR-48. These cases held. Every bench run but ``+tes
 in the sign-off command's bench check, ``+test=resets`` among them, with a hit latency of 11 cycles and 1.0 message
 a cycle. No RTL path was re-pipelined. The held fields of the register crossing were taken correctly with a 1.0 ns
 delay on them at 0.909 ns, and taken wrongly only below 0.5 ns. In the layout that the flow built from commit
-``cc05185``, SECURE (``u_reg_core``) and the second register-file spare flop are in shift group 3, and
+``cc05185``, whose RTL, flow and constraints are those of ``4cc84c4`` but for one comment, SECURE (``u_reg_core``) and the second register-file spare flop are in shift group 3, and
 ``write_secure`` and the second write-master spare flop in group 1, all on ``clk`` in the functional mode. The 16
 chains change group four times, each time through one lockup latch on the launching group's clock. On the same
 layout every port group met setup and hold at SS and FF with the flow's extraction. The least setup slack at SS was
