@@ -18,18 +18,19 @@ and delay at SS on the layout that the ECO built, and found DR-43 to DR-45. ``or
 removed at a time.
 
 A review of release 3.0, the 1.1 GHz speed grade of release 2.1, worked resets of each domain in mid-traffic with
-``clk`` at 0.909 ns against ``reg_clk`` at 5 ns, the register crossing at that ratio of 5.5 cycle by cycle, the
-shift groups of the flops new since release 2.0, the port budgets with 91 ps less inside the block, and the hit
-pipeline, and found DR-46 to DR-48. These cases held. Every bench run but ``+test=errors +stray`` passed at 0.909 ns
-in the sign-off command's bench check, ``+test=resets`` among them, with a hit latency of 11 cycles and 1.0 message
-a cycle. No RTL path was re-pipelined. The held fields of the register crossing were taken correctly with a 1.0 ns
-delay on them at 0.909 ns, and taken wrongly only below 0.5 ns. In the layout that the flow built from commit
-``cc05185``, whose RTL, flow and constraints are those of ``4cc84c4`` but for one comment, SECURE (``u_reg_core``) and the second register-file spare flop are in shift group 3, and
-``write_secure`` and the second write-master spare flop in group 1, all on ``clk`` in the functional mode. The 16
-chains change group four times, each time through one lockup latch on the launching group's clock. On the same
-layout every port group met setup and hold at SS and FF with the flow's extraction. The least setup slack at SS was
-+37.3 ps from ``axi_wready``, +49.6 ps from ``fill_rsp_id`` and +64.1 ps from ``prq_valid``, against the release
-goal of +20 ps (``make review-port-timing``). The register port's budget is on ``reg_clk``, which did not change.
+``clk`` at 0.909 ns against ``reg_clk`` at 5 ns, the register crossing at that ratio of 5.5 cycle by cycle, the shift
+groups of the flops new since release 2.0, the port budgets with 91 ps less inside the block, and the hit pipeline,
+and found DR-46 to DR-48. These cases held. Every bench run but ``+test=errors +stray`` passed at 0.909 ns in the
+sign-off command's bench check, ``+test=resets`` among them, with a hit latency of 11 cycles and 1.0 message a cycle.
+No RTL path was re-pipelined. The held fields of the register crossing were taken correctly with a 1.0 ns delay on
+them at 0.909 ns, and taken wrongly only below 0.5 ns. In the layout that the flow built from commit ``cc05185``,
+whose RTL, flow and constraints are those of ``4cc84c4`` but for one comment, SECURE (``u_reg_core``) and the second
+register-file spare flop are in shift group 3, and ``write_secure`` and the second write-master spare flop in group 1,
+all on ``clk`` in the functional mode. The 16 chains change group four times, each time through one lockup latch on
+the launching group's clock. On the same layout every port group met setup and hold at SS and FF with the flow's
+extraction. The least setup slack at SS was +37.3 ps from ``axi_wready``, +49.6 ps from ``fill_rsp_id`` and +64.1 ps
+from ``prq_valid``, against the release goal of +20 ps (``make review-port-timing``). The register port's budget is on
+``reg_clk``, which did not change.
 
 .. list-table::
    :header-rows: 1
