@@ -142,6 +142,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
 }
 
+# A reset synchronizer's first stage may feed nothing but its second stage, so the second stage follows it in
+# the chain.
+set ::reset_synchronizers {u_core_reset u_reg_reset}
+proc reset_first_stage {inst} {
+    foreach prefix $::reset_synchronizers {
+        if {[string match "${prefix}.stage1*" [string map {\\ ""} [$inst getName]]]} {
+            return $prefix
+        }
+    }
+    return ""
+}
+proc reset_second_stage {prefix order} {
+    foreach inst $order {
+        if {[string match "${prefix}.stage2*" [string map {\\ ""} [$inst getName]]]} {
+            return $inst
+        }
+    }
+    utl::error FLW 925 "no second stage of $prefix among the scan flops"
+}
+foreach inst $order {
+    set prefix [reset_first_stage $inst]
+    if {$prefix eq ""} {
+        continue
+    }
+    set second [reset_second_stage $prefix $order]
+    set order [lsearch -all -inline -not -exact $order $second]
+    set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
+}
+
 # No chain may end on a synchronizer's first stage, which would then feed the scan output too: such a
 # flop changes places with the nearest earlier flop of its group in the same chain.
 set end -1
@@ -164,6 +193,24 @@ foreach length $lengths {
     }
     if {!$swapped} {
         utl::error FLW 923 "chain ending at [$last getName] can't avoid a synchronizer's first stage"
+    }
+}
+
+# the chain ends kept each reset synchronizer's stages together
+set end -1
+set ends {}
+foreach length $lengths {
+    set end [expr {$end + $length}]
+    lappend ends $end
+}
+foreach inst $order {
+    set prefix [reset_first_stage $inst]
+    if {$prefix eq ""} {
+        continue
+    }
+    set index [lsearch -exact $order $inst]
+    if {$index in $ends || [lindex $order [expr {$index + 1}]] ne [reset_second_stage $prefix $order]} {
+        utl::error FLW 926 "[$inst getName] is not followed by its second stage in its chain"
     }
 }
 
