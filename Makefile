@@ -250,6 +250,13 @@ bump-table: $(RESULTS)/2_floorplan.odb
 	    --toml build/floorplan/power.toml --rst build/floorplan/bumps.rst
 	cmp build/floorplan/power.toml signoff/gqr_power.toml
 
+# the current that each bump site feeds in both workloads, from the whole sign-off runs' static IR solutions; it
+# fails when the sites' sum is more than 2% from the rail current of the run's power
+.PHONY: bump-currents
+bump-currents:
+	mkdir -p build/floorplan
+	python3 scripts/bump_currents.py $(TARGETS_IR_RUNS) --rst build/floorplan/bump_currents.rst
+
 spare-cells: $(FINAL_DEF)
 	mkdir -p build/floorplan
 	python3 scripts/spare_cells.py --def $(FINAL_DEF) --odb $(RESULTS)/6_final.odb --router '$(PNR_RUN)' \
