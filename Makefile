@@ -421,7 +421,7 @@ signoff: gds
 	cp runs/signoff.csv build/signoff/gqr/signoff.csv; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D workload=shift --record --out build/signoff/gqr_shift -v || status=1; \
 	mv runs/signoff.csv runs/signoff_shift.csv; cp build/signoff/gqr/signoff.csv runs/signoff.csv; \
-	for check in scan-sim xcheck check-floorplan final-equivalence spare-cells targets ir-maps handoff handoff-check; do \
+	for check in scan-sim xcheck check-floorplan final-equivalence spare-cells targets ir-maps bump-currents handoff handoff-check; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
