@@ -20,8 +20,9 @@ if {$::env(SIDE) eq "database"} {
     read_liberty $::env(MODEL)
     read_verilog $::env(WRAPPER)
     link_design gqr_wrapper
-    create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
-    create_clock -name reg_clk -period 5000 -waveform {0 2500} [get_ports reg_clk]
+    create_clock -name clk -period $::env(CLK_PERIOD) -waveform [list 0 [expr {$::env(CLK_PERIOD) / 2.0}]] [get_ports clk]
+    create_clock -name reg_clk -period $::env(REG_CLK_PERIOD) -waveform [list 0 [expr {$::env(REG_CLK_PERIOD) / 2.0}]] \
+        [get_ports reg_clk]
     set_clock_groups -asynchronous -group clk -group reg_clk
     set_clock_uncertainty -setup 30 [all_clocks]
     set_clock_uncertainty -hold 8 [all_clocks]

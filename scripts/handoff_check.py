@@ -133,8 +133,9 @@ PORT_DECLARATION = re.compile(r"^ (input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);
 EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 GRID_LAYERS = ["M8", "M9"]
-# the clocks of the comparison, as both sides of it set them
-CLOCK_PERIODS_PS = {"clk": 1000.0, "reg_clk": 5000.0}
+# the clocks of the comparison: the functional mode's periods, which both sides of it set
+CREATE_CLOCK = re.compile(r"^create_clock -name (\S+) -period ([0-9.]+)", re.M)
+CLOCK_PERIODS_PS = {}
 SETUP_UNCERTAINTY_PS = 30.0
 HOLD_UNCERTAINTY_PS = 8.0
 BUDGET_TOLERANCE_PS = 3.0
@@ -393,6 +394,10 @@ def check_views(args):
         for sdc in pathlib.Path(args.constraints).glob("*.sdc"):
             kept = [line for line in sdc.read_text().splitlines(keepends=True) if not line.startswith("set_driving_cell")]
             (model_sdc / sdc.name).write_text("".join(kept))
+        periods = dict(CREATE_CLOCK.findall((pathlib.Path(args.constraints) / "gqr_func.sdc").read_text()))
+        if set(periods) != {"clk", "reg_clk"}:
+            raise SystemExit(f"handoff_check: clocks of the functional constraints are {sorted(periods)}")
+        CLOCK_PERIODS_PS.update({name: float(value) for name, value in periods.items()})
         for corner in CORNERS:
             sessions[f"budgets database {corner}"] = (router, {
                 "SIDE": "database", "LIBS": " ".join(corner_libs[corner]), "ODB_FILE": args.odb,
@@ -400,6 +405,7 @@ def check_views(args):
                 "PORTS": str(work / "ports.txt")}, budget_script)
             sessions[f"budgets model {corner}"] = (["sta", "-no_splash", "-exit"], {
                 "SIDE": "model", "LIBS": "", "MODEL": str(views / f"gqr_top_{corner}.lib"), "WRAPPER": str(wrapper),
+                "CLK_PERIOD": periods["clk"], "REG_CLK_PERIOD": periods["reg_clk"],
                 "PORTS": str(work / "ports.txt")}, budget_script)
 
     outputs = {}
