@@ -17,10 +17,11 @@ maps are release 2.1's, from the release run recorded in "Release 2.1". Figures 
 or 1.1's come from those releases' run records ("Sign-off of the final layout", "ECO of release 1.1"). Coordinates
 are in micrometres from the die's lower-left corner.
 
-Release 3.0, in progress, is the 1.1 GHz speed grade of release 2.1. It keeps release 2.1's function, outline and pin
-positions and is laid out again with ``clk`` at 0.909 ns (section "Release 3.0"). The figures of its layout, its power
-and its drop come from its own release run. Until that run, every table of this chapter that names a release gives
-that release's figures.
+Release 3.0 is the 1.1 GHz speed grade of release 2.1 and is current for the 1.1 GHz part. It keeps release 2.1's
+function, outline and pin positions and is laid out again with ``clk`` at 0.909 ns (section "Release 3.0"). Its
+power, drop, bump currents and IR maps come from its release run (run record "Release 3.0"), and its hand-off views
+are written from its own layout. Its sign-off is open on one testbench run (section "Known limits"). Every other table
+of this chapter that names a release gives that release's figures.
 
 Outline
 -------
@@ -1044,6 +1045,244 @@ The memories' own views give leakage alone, 1.5 mW for the twelve. The functiona
 specification's power of a memory enabled every cycle, 1.5 pJ an access, which is 1.65 mW at 1.1 GHz and 1.5 mW at
 1.0 GHz, and the shift run adds nothing. That memory power is an estimate (see Memory views and estimates).
 
+.. list-table:: Power of one copy in release 3.0 at 1.1 GHz (run record "Release 3.0", the power check's figures)
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Memories
+     - Clock trees
+     - Registers
+     - Logic
+     - Current in each rail at 0.7 V
+     - Density over the die
+   * - Functional hits
+     - 51.0 mW
+     - 21.5 mW, 19.8 mW of it added
+     - 8.1 mW
+     - 13.4 mW
+     - 8.0 mW
+     - 72.9 mA
+     - 1.25 W/mm2
+   * - Shift, random scan data
+     - 15.0 mW
+     - 1.5 mW
+     - 2.1 mW
+     - 5.8 mW
+     - 5.5 mW
+     - 21.4 mA
+     - 0.37 W/mm2
+
+.. list-table:: Worst static drop in release 3.0 (run record "Release 3.0")
+   :header-rows: 1
+
+   * - Workload
+     - Rail
+     - Worst drop
+     - Limit
+     - At (um)
+     - Where
+   * - Functional hits
+     - VDD
+     - 0.86% (6.02 mV)
+     - 2.4%
+     - (133.6, 98.5)
+     - Supply pin of ``u_st_tag1``
+   * - Functional hits
+     - VSS
+     - 0.81% (5.69 mV)
+     - 2.4%
+     - (133.6, 98.2)
+     - Supply pin of ``u_st_tag1``
+   * - Shift
+     - VDD
+     - 0.15% (1.04 mV)
+     - 2.4%
+     - (34.1, 86.1)
+     - ``clkbuf_0_u_ingress__00529_``, the root buffer of an ingress gated clock
+   * - Shift
+     - VSS
+     - 0.12% (0.85 mV)
+     - 2.4%
+     - (227.7, 127.4)
+     - ``output1361``, a port buffer on the east edge
+
+Each bump site feeds the current below into its rail. ``make bump-currents`` (``scripts/bump_currents.py``) writes the
+table from the static solutions of release 3.0's two whole sign-off runs, and each rail's sites sum to its current in
+the power table. A pad is named by its centre.
+
+.. This table is written by scripts/bump_currents.py (make bump-currents); edit the script, not the table.
+
+.. list-table:: Current a bump site feeds in release 3.0, static, at TT
+   :header-rows: 1
+
+   * - Workload
+     - Rail
+     - Pad centre (um)
+     - Current (mA)
+   * - func
+     - VDD
+     - (25, 25)
+     - 9.57
+   * - func
+     - VDD
+     - (25, 125)
+     - 6.34
+   * - func
+     - VDD
+     - (75, 75)
+     - 8.70
+   * - func
+     - VDD
+     - (75, 175)
+     - 2.21
+   * - func
+     - VDD
+     - (125, 25)
+     - 9.69
+   * - func
+     - VDD
+     - (125, 125)
+     - 7.76
+   * - func
+     - VDD
+     - (175, 75)
+     - 12.00
+   * - func
+     - VDD
+     - (175, 175)
+     - 3.56
+   * - func
+     - VDD
+     - (225, 25)
+     - 7.26
+   * - func
+     - VDD
+     - (225, 125)
+     - 5.80
+   * - func
+     - VSS
+     - (25, 75)
+     - 10.58
+   * - func
+     - VSS
+     - (25, 175)
+     - 2.99
+   * - func
+     - VSS
+     - (75, 25)
+     - 9.09
+   * - func
+     - VSS
+     - (75, 125)
+     - 5.68
+   * - func
+     - VSS
+     - (125, 75)
+     - 11.90
+   * - func
+     - VSS
+     - (125, 175)
+     - 3.04
+   * - func
+     - VSS
+     - (175, 25)
+     - 11.72
+   * - func
+     - VSS
+     - (175, 125)
+     - 9.06
+   * - func
+     - VSS
+     - (225, 75)
+     - 6.58
+   * - func
+     - VSS
+     - (225, 175)
+     - 2.25
+   * - shift
+     - VDD
+     - (25, 25)
+     - 2.55
+   * - shift
+     - VDD
+     - (25, 125)
+     - 3.09
+   * - shift
+     - VDD
+     - (75, 75)
+     - 3.28
+   * - shift
+     - VDD
+     - (75, 175)
+     - 1.30
+   * - shift
+     - VDD
+     - (125, 25)
+     - 1.93
+   * - shift
+     - VDD
+     - (125, 125)
+     - 3.01
+   * - shift
+     - VDD
+     - (175, 75)
+     - 2.08
+   * - shift
+     - VDD
+     - (175, 175)
+     - 1.23
+   * - shift
+     - VDD
+     - (225, 25)
+     - 1.21
+   * - shift
+     - VDD
+     - (225, 125)
+     - 1.73
+   * - shift
+     - VSS
+     - (25, 75)
+     - 3.58
+   * - shift
+     - VSS
+     - (25, 175)
+     - 1.46
+   * - shift
+     - VSS
+     - (75, 25)
+     - 2.65
+   * - shift
+     - VSS
+     - (75, 125)
+     - 3.23
+   * - shift
+     - VSS
+     - (125, 75)
+     - 2.38
+   * - shift
+     - VSS
+     - (125, 175)
+     - 1.49
+   * - shift
+     - VSS
+     - (175, 25)
+     - 1.83
+   * - shift
+     - VSS
+     - (175, 125)
+     - 2.58
+   * - shift
+     - VSS
+     - (225, 75)
+     - 1.37
+   * - shift
+     - VSS
+     - (225, 175)
+     - 0.83
+
+The tables that follow are release 2.0's and 2.1's, at 1.0 GHz.
+
 .. list-table:: Power of one copy (run record "Release 2.0", the power check's figures)
    :header-rows: 1
 
@@ -1121,33 +1360,34 @@ IR maps
 Each map gives the worst drop in every 1.5 um square of the die as a share of the 0.7 V supply, on a scale from 0 to
 the 2.4% limit, with a ring at the worst node. Squares that hold no node of the grid are grey. They cover the memories,
 apart from their supply pins, and the margin outside the core. ``make ir-maps`` draws the maps with
-``scripts/ir_map.py`` from the node voltages of the two sign-off runs (run record "Release 2.0").
+``scripts/ir_map.py`` from the node voltages of the two sign-off runs. The maps are release 3.0's (run record "Release 3.0").
 
-VDD in the functional workload at 45.7 mW, worst 0.80% at (133.6, 98.5) um:
+VDD in the functional workload at 51.0 mW, worst 0.86% at (133.6, 98.5) um:
 
 .. image:: ../runs/ir_func_VDD.png
    :alt: Static drop on VDD in the functional hit workload
 
-VSS in the functional workload at 45.7 mW, worst 0.75% at (133.6, 98.2) um:
+VSS in the functional workload at 51.0 mW, worst 0.81% at (133.6, 98.2) um:
 
 .. image:: ../runs/ir_func_VSS.png
    :alt: Static drop on VSS in the functional hit workload
 
-VDD in shift at 14.9 mW, worst 0.19% at (36.4, 76.4) um:
+VDD in shift at 15.0 mW, worst 0.15% at (34.1, 86.1) um:
 
 .. image:: ../runs/ir_shift_VDD.png
    :alt: Static drop on VDD in the shift workload
 
-VSS in shift at 14.9 mW, worst 0.12% at (40.4, 41.0) um:
+VSS in shift at 15.0 mW, worst 0.12% at (227.7, 127.4) um:
 
 .. image:: ../runs/ir_shift_VSS.png
    :alt: Static drop on VSS in the shift workload
 
-The worst functional drop lies on the supply pins of ``u_st_tag1``, where that memory's 1.5 mW enters the grid, 28 um
-from the nearest VDD bump at (125, 125) and 25 um from the nearest VSS bump at (125, 75). The worst shift drop lies
-at the clock buffers of the ingress unit's gated clocks, on the east side of the ingress strip, 39 um from the VDD bump
-at (75, 75) and 37 um from the VSS bump at (25, 75). Both are far inside the limit, but they hold only for the bump plan above. A copy placed off the
-100 um grid, or with a bump missing over it, has other sources and needs its own analysis.
+In release 3.0 the worst functional drop lies on the supply pins of ``u_st_tag1``, where that memory's 1.65 mW enters
+the grid, 28 um from the nearest VDD bump at (125, 125) and 25 um from the nearest VSS bump at (125, 75). The worst
+shift drop on VDD lies at the root buffer of an ingress gated clock, 42 um from the VDD bump at (75, 75), and on VSS at
+a port buffer on the east edge, 48 um from the VSS bump at (225, 175). Both are far inside the limit, but they hold
+only for the bump plan above. A copy placed off the 100 um grid, or with a bump missing over it, has other sources
+and needs its own analysis.
 
 Memory views and estimates
 --------------------------
@@ -1187,6 +1427,14 @@ Known limits
 ------------
 
 The block does not do, or does not guarantee, the following, and the chip's logic and software must allow for it.
+
+* Release 3.0 is not signed off with every check passing. The locked testbench's run ``+test=errors +stray`` fails at
+  the ratio of 5.5 between ``clk`` and ``reg_clk`` on its own assumption of a fixed phase (design review DR-48), so
+  the sign-off command leaves its bench, gate simulation, coverage and mutant checks open. The same testbench,
+  coverage and mutants pass at a whole ratio. Every layout, timing, power and equivalence check passed.
+* A register write that the core finished just before ``rst_n`` falls, with its acknowledge still crossing to the
+  register side, is answered and then lost to the reset (design review DR-47). Software must write again, after the
+  initialization, any register that it wrote while a core reset could fall.
 
 * An unexpected fill response takes one turn of the fill port, two cycles, as a response that is used at once does:
   ``fill_rsp_ready`` is low in the cycle after it is taken, so an expected response offered then waits one cycle.

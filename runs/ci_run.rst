@@ -127,3 +127,14 @@ A twelfth run, on a fresh clone of commit ``ded1105`` (release 2.1's records) wi
 threads, with no other run on the machine, passed in 17 min 34 s. Besides the checks of release 2.0 it ran release
 2.1's patched copy through the sign-off command's lock, design, bench, mutants and coverage, ``eco/run_mutants.sh``
 (11 of 11 faults killed) and the reset check of release 2.1's RTL and synthesized netlist.
+
+Run with release 3.0
+--------------------
+
+A thirteenth run, on a fresh clone of commit ``f912d52`` (release 3.0's flow and test command) with an empty home
+folder and twelve threads, passed in 18 min 51 s. It ran at low priority beside the single-threaded constraint audit
+of a whole sign-off run. The sign-off command's lock, design, bench, mutants and coverage at 0.909 ns gave
+``SIGNOFF PARTIAL`` with bench, coverage and mutants open on the rows of ``tb/pending``, and the same checks at the
+whole clock ratio (``make function-whole-ratio``) passed 5 of 5. The reference model's tests, the specification's
+tables, the reset check, the flow to placement, the floorplan check and its planted copy, the placed netlist's proof
+and the early check passed.

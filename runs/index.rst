@@ -244,6 +244,42 @@ rests on typical-only views, so every slack that passes through a memory is an e
      - 0 (ECO session)
      - 0
      - 15,678
+   * - Release 3.0, release 2.1's RTL at 0.909 ns on release 2.0's flow (``ce01f97``)
+     - synthesis of release 2.1's RTL, 80,744 cells
+     - routed (the measurement)
+     - -215.0 placed, +56.6 routed (own)
+     - 0 routed
+     - +8.0 (own)
+     - 294 tracks
+     - 0
+     - not taken
+   * - Release 3.0, second spare clusters (``cc05185``)
+     - the same
+     - routed
+     - +57.8 (own)
+     - 0
+     - +5.0 (own)
+     - not read
+     - 0
+     - not taken
+   * - Release 3.0, release run of ``4cc84c4``
+     - the same
+     - routed, crossings failed (reset synchronizer stage before a lockup latch), stopped
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - not judged
+     - not taken
+   * - Release 3.0, release run (``make signoff`` on a clean checkout of ``b3ac02b``)
+     - the same, 80,552 cells in the size check
+     - ``SIGNOFF OPEN`` in both workloads, the bench's errors run open (DR-48)
+     - +73.6 (sign-off)
+     - 0
+     - +8.6 at FF (sign-off)
+     - 99 tracks
+     - 0
+     - 15,829
 
 The records of checks and measurements that built no new layout:
 
@@ -272,12 +308,16 @@ The records of checks and measurements that built no new layout:
    * - Release 2.1
      - The ECO plan on release 2.0's spare cells, the three ECO builds that failed a check and why, the plan against
        the built layout, the GDS layers that differ, the proof, the testbench and the release run
+   * - Release 3.0
+     - The paths by class at 0.909 ns before any change, the repair plan, the runs that decided the release, the
+       testbench at the new clock ratio, the release run and the figures against release 2.1
 
-``runs/signoff.csv`` holds the figures of the functional whole run of release 2.1's release run (commit ``484b597``,
-``make signoff-eco`` on a clean checkout, ``--record``) and ``runs/signoff_shift.csv`` those of its shift whole run,
-which ``make signoff-eco`` renames to it. Release 2.0's records, from the release run of ``20dafa8``, are kept as
+``runs/signoff.csv`` holds the figures of the functional whole run of release 3.0's release run (commit ``b3ac02b``,
+``make signoff`` on a clean checkout, ``--record``) and ``runs/signoff_shift.csv`` those of its shift whole run,
+which ``make signoff`` renames to it. Release 2.1's records, from the release run of ``484b597``, are kept as
+``runs/signoff_release_2_1.csv`` and ``runs/signoff_shift_release_2_1.csv``. Release 2.0's records, from the release run of ``20dafa8``, are kept as
 ``runs/signoff_release_2_0.csv`` and ``runs/signoff_shift_release_2_0.csv``. Release 1.1's records, from the release run of ``8471b22``, are kept as
 ``runs/signoff_release_1_1.csv`` and ``runs/signoff_shift_release_1_1.csv``, and release 1.0's, from the release run
 of ``07d716d``, as ``runs/signoff_release_1_0.csv`` and ``runs/signoff_shift_release_1_0.csv``. The layout picture
-and the IR maps show release 2.1's final layout. The IR maps ``runs/ir_*.png`` are drawn by ``make ir-maps``
+and the IR maps show release 3.0's final layout. The IR maps ``runs/ir_*.png`` are drawn by ``make ir-maps``
 (``scripts/ir_map.py``) and the layout picture ``runs/layout.png`` by ``make picture`` (``scripts/layout_picture.py``).

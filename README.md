@@ -15,50 +15,51 @@ DEF with `scripts/layout_picture.py`.
 
 ## Status
 
-The current release is **release 2.1**: release 2.0's routed database with one functional change made in the metal
-layers alone on release 2.0's spare cells. The queue writes are Non-secure after reset (`axi_awprot` = 3'b010),
-`CTRL.SECURE` makes them Secure, and `ID` reads revision 0x03. Its RTL is release 2.0's RTL with
-`eco/secure_rtl.patch`, and its testbench release 2.0's with `eco/secure_tb.patch`; `make eco-src` applies both to a
-copy in `build/eco/src`, and main's `rtl/` and `tb/` stay release 2.0's so that `make` rebuilds release 2.0's
-database. It is **signed off** on commit `484b597`: `make signoff-eco THREADS=12` on a clean checkout with an empty
-build folder built release 2.0's layout, applied the ECO and gave `SIGNOFF PASS` for `gqr` in a whole run with the
-functional workload (29 checks passed, the frozen check and the goals of no cell added, removed, moved or
-resized among them) and in a whole run with the shift workload (29 passed), one after the other; the scan shift
-simulation, the reset check, the project's equivalence proof and its planted-fault run, the target script, the IR
-maps and the hand-off views with their read-back passed on the same layout. The record is
-[runs/release_2_1.rst](runs/release_2_1.rst); `runs/signoff.csv` and `runs/signoff_shift.csv` are its records.
+The current release is **release 3.0**, the 1.1 GHz speed grade of release 2.1: release 2.1's function (the SECURE
+change folded into the RTL and the testbench), laid out again on the same outline and pin positions with `clk` at
+0.909 ns at SS. It is **not signed off**: `make signoff THREADS=12` on a clean checkout of commit `b3ac02b` with an
+empty build folder gave `SIGNOFF OPEN` for `gqr` in the whole run with the functional workload (24 checks passed,
+the goals `period_ns` at most 0.909 and `setup_slack_ns` at least +20 ps met) and `SIGNOFF OPEN` in the whole run
+with the shift workload (24 passed). What stays open is the locked testbench's run `+test=errors +stray`,
+which fails at the silicon's clock ratio of 5.5 on its own phase assumption (design review DR-48). With it open the
+bench, gatesim, coverage and mutants checks cannot pass, and `tb/pending` lists the four. The same bench, coverage and
+mutants pass at the nearest whole clock ratio (`make function-whole-ratio`). Every other check passed. The scan
+shift simulation, the reset check, the floorplan check, the project's proof of the final netlist against the RTL, the
+target script, the IR maps, the bump currents and the hand-off views with their read-back passed on the same
+layout. The record is [runs/release_3_0.rst](runs/release_3_0.rst); `runs/signoff.csv` and `runs/signoff_shift.csv`
+are its records.
 
 ## Targets and results
 
-Figures are release 2.1's, from its release run on commit `484b597` (`make signoff-eco`), with release 2.0's from the
-release run of commit `20dafa8` beside them. Sign-off figures come from the two whole sign-off runs, "own" figures
-from the project's scripts in the same run (`make eco-targets`, `make eco-scan-sim`). The memories have typical views
-only, so slack, power and drop through them are estimates.
+Figures are release 3.0's, from its release run on commit `b3ac02b` (`make signoff`), with release 2.1's from the
+release run of commit `484b597` beside them. Sign-off figures come from the two whole sign-off runs, "own" figures
+from the project's scripts in the same make run. The memories have typical views only, so slack, power and drop
+through them are estimates.
 
-| Target | Limit | Release 2.1 | Release 2.0 | Run |
+| Target | Limit | Release 3.0 (1.1 GHz) | Release 2.1 (1.0 GHz) | Run |
 |---|---|---|---|---|
+| Clock `clk` | release 3.0: 0.909 ns at SS (goal), the specification's longest 1.0 ns | 0.909 ns | 1.0 ns | sign-off goals |
 | Hit throughput, both ports | at least 1.0 message a cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Hit latency, acceptance to write address | at most 12 cycles | 11 | 11 | bench `+test=workload` |
-| Cells | at most 96,000 synthesized (the specification's limit) | 81,124 in the size check (81,367 synthesized, release 2.1's RTL); 103,314 placed without fill, release 2.0's | 81,194 in the size check (81,392 synthesized); 103,314 placed without fill | sign-off size check |
-| Die area | at most 40,869 um2 (locked goal) | 40,868 um2, die 231.444 x 176.58 um, unchanged | 40,868 um2 | sign-off goals |
-| Utilization, aspect | 56%, at most 1.4:1 | 56.4% with macros (sign-off 56.35%), die 1.31:1 | 56.4% with macros, die 1.31:1 | sign-off placement |
-| Metal-only change | no cell added, removed, moved or resized; base layers, pins, clock tree and M6 to M9 kept (release 2.1's goals) | 0, 0, 0, 0 cells; 53 nets rerouted; frozen check 14 of 14 | (not a change) | sign-off frozen and goals |
-| Setup, func | release goal +50 ps at SS | +78.3 ps at SS, +184.1 ps at TT, +240.3 ps at FF | +77.8, +184.4, +241.3 ps | sign-off slack and goals |
-| Setup, shift and capture | met at SS | shift +1,604.3 / +1,848.1 / +1,977.6 ps; capture +4,468.0 / +4,617.7 / +4,699.5 ps at SS / TT / FF | shift +1,604.3 / +1,848.1 / +1,977.6 ps; capture +4,468.1 / +4,617.7 / +4,699.6 ps | sign-off slack |
-| Hold, every mode | met at SS, TT and FF | +24.4 ps at SS, +15.5 ps at TT, +6.5 ps at FF | +24.4, +15.5, +6.5 ps | sign-off slack |
-| Units in their planned regions | the floorplan check on the placed design | release 2.0's placement, no cell moved | every unit and pin group within its plan | `make check-floorplan` (release 2.0), frozen check |
-| Spare cells | in every region, about 0.4% of the cell area | 21 of 336 in use, 293 gates and 22 scan flops left in 24 clusters | 24 clusters, 336 cells, 58.1 um2 (0.37%) | `make eco-spare-cells` |
-| SLVT share | at most 35% of instances | 9.2% (9,473 of 103,314) | 9.2% (9,473 of 103,314) | `make eco-targets` |
-| Hold buffers, both modes | under 8% of cell area | 2.77% (1.45% func, 1.31% shift) | 2.77% (1.45% func, 1.31% shift) | `make eco-targets` |
-| Chains | 16, lengths within 2% | 16 of 1,252 and 1,253 flops (20,041 scan flops), 4 lockup latches | 16 of 1,252 and 1,253 flops (20,041 scan flops), 4 lockup latches | `make eco-targets`, `make eco-scan-sim` |
-| Shift groups | 20% to 30% of the flops each | 23.6%, 25.3%, 26.4%, 24.7% | 23.6%, 25.3%, 26.4%, 24.7% | `make eco-targets` |
-| Clock skew at the registers, per group | no limit set (50 ps reported) | 22.0 to 45.4 ps at SS, 17.0 to 33.6 ps at FF | 22.0 to 45.4 ps at SS, 17.0 to 33.6 ps at FF | `make eco-targets` |
-| Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.80% (5.58 mV), VSS 0.75% (5.27 mV) at 45.69 mW | VDD 0.80% (5.58 mV), VSS 0.75% (5.27 mV) at 45.69 mW | sign-off, functional workload |
-| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.19% (1.31 mV), VSS 0.12% (0.84 mV) at 14.89 mW | VDD 0.19% (1.31 mV), VSS 0.12% (0.84 mV) at 14.89 mW | sign-off, shift workload |
-| Coverage | 90% of lines and branches | 100% lines (1,564), 99.57% branches (700 of 703) | 100% lines, 99.57% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; 11 of 11 of the change (`eco/run_mutants.sh`) | 29 of 30, 20 of 20 | sign-off mutants |
-| Equivalence | equal to the RTL | equiv and rtl passed; the project's two-step proof equivalent (`make eco-equivalence`) | equiv and rtl passed; the project's proof equivalent | sign-off, project proof |
-| Hand-off views | load in the router and the timer, port budgets within a few ps | 49 of 49 checks | 49 of 49; models within 0.83 ps at SS | `make eco-handoff-check` in the release run |
+| Cells | at most 96,000 synthesized (the specification's limit) | 80,552 in the size check | 81,124 in the size check | sign-off size check |
+| Die area | at most 40,869 um2 (locked goal) | 40,868 um2, die 231.444 x 176.58 um, pins as release 2.1 | 40,868 um2 | sign-off goals |
+| Setup, func | release 3.0 goal +20 ps at SS (release 2.1: +50 ps) | +73.6 ps at SS, +150.1 ps at TT, +186.8 ps at FF | +78.3, +184.1, +240.3 ps | sign-off slack and goals |
+| Setup, shift and capture | met at SS | shift +1,661.6 / +1,893.3 / +2,007.5 ps; capture +4,513.2 / +4,649.6 / +4,722.4 ps at SS / TT / FF | shift +1,604.3 / +1,848.1 / +1,977.6 ps; capture +4,468.0 / +4,617.7 / +4,699.5 ps | sign-off slack |
+| Hold, every mode | met at SS, TT and FF | +24.9 ps at SS, +15.2 ps at TT, +8.6 ps at FF | +24.4, +15.5, +6.5 ps | sign-off slack |
+| Port skew, `clk` | within 5% of the period at every corner (45.45 ps) | 11.1 ps at SS, 8.7 ps at TT | within 50 ps | sign-off clocks |
+| Units in their planned regions | the floorplan check on the placed design | every unit 100% inside its region, 12 of 12 memories as planned, pins on their planned edges | release 2.0's placement | `make check-floorplan` |
+| Spare cells | in every region, about 0.4% of the cell area; two clusters in the register file's and the write master's regions | 26 clusters, 364 cells, 62.9 um2 (0.40% of 15,829 um2 of cells), every cluster complete | 21 of 336 in use, 24 clusters | `make spare-cells` |
+| SLVT share | at most 35% of instances | 12.0% (12,489 of 104,446) | 9.2% | `make targets` |
+| Hold buffers, both modes | under 8% of cell area | 3.24% (1.64% func, 1.59% shift) | 2.77% | `make targets` |
+| Chains | 16, lengths within 2% | 16 of 1,252 and 1,253 flops (20,045 scan flops), 4 lockup latches | 16 of 1,252 and 1,253 flops (20,041), 4 lockup latches | `make targets`, `make scan-sim` |
+| Shift groups | 20% to 30% of the flops each | 23.5%, 25.3%, 26.4%, 24.7% | 23.6%, 25.3%, 26.4%, 24.7% | `make targets` |
+| Static IR drop, functional workload | 2.4% per rail at the measured power | VDD 0.86% (6.02 mV), VSS 0.81% (5.69 mV) at 51.02 mW | VDD 0.80%, VSS 0.75% at 45.69 mW | sign-off, functional workload |
+| Static IR drop, shift workload | 2.4% per rail at the measured power | VDD 0.15% (1.04 mV), VSS 0.12% (0.85 mV) at 14.99 mW | VDD 0.19%, VSS 0.12% at 14.89 mW | sign-off, shift workload |
+| Coverage | 90% of lines and branches | open at 0.909 ns (DR-48); 100% lines (1,564), 99.57% branches (700 of 703) at the whole ratio | 100% lines, 99.57% branches | sign-off coverage; `make function-whole-ratio` |
+| Mutants | 85% of 30, 70% of 20 in control | open at 0.909 ns (DR-48); 29 of 30, 20 of 20 at the whole ratio | 29 of 30, 20 of 20 | sign-off mutants; `make function-whole-ratio` |
+| Bench and gate simulation | every run passes | 11 of 12 runs (15 of 16 items), 22 of 24 on the netlists; the errors run open (DR-48) | 12 of 12 runs, 24 of 24 | sign-off bench and gatesim |
+| Equivalence | equal to the RTL | equiv and rtl passed; the project's proof of the final netlist equivalent (`make final-equivalence`) | passed | sign-off, `make final-equivalence` |
+| Hand-off views | load in the router and the timer, port budgets within a few ps | 49 of 49 checks after the clock fix; models within 0.54 ps at SS | 49 of 49 checks | `make handoff-check` |
 
 ## Releases
 
@@ -70,12 +71,13 @@ Each release builds and signs off from its own commit, in a clean checkout with 
 | 1.1 | Release 1.0's routed database with an all-layer functional ECO (fill responses outside the protocol); release run of commit `8471b22` ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)) | `ae69a3d` (or `8471b22`) | `make eco-gds`, then `make signoff-eco THREADS=12` |
 | 2.0 | Release 1.1's function in the RTL, laid out again from the data flow with spare cells; release run of commit `20dafa8` ([runs/release_2_0.rst](runs/release_2_0.rst)) | `20dafa8` | `make gds`, then `make signoff THREADS=12` |
 | 2.1 | Release 2.0's routed database with a metal-only ECO on its spare cells (`CTRL.SECURE`, Non-secure queue writes, ID revision 0x03); release run of commit `484b597` ([runs/release_2_1.rst](runs/release_2_1.rst)) | `484b597` | `make eco-gds`, then `make signoff-eco THREADS=12` (which also builds the GDS) |
-| 3.0 | Release 2.1's function in the RTL, laid out again with the same outline and pins for `clk` at 1.1 GHz (0.909 ns), with a second spare cluster in the register file's and the write master's regions; in progress, no release run yet | main | `make signoff THREADS=12` (which also builds the GDS) |
+| 3.0 | Release 2.1's function in the RTL, laid out again with the same outline and pins for `clk` at 1.1 GHz (0.909 ns), with a second spare cluster in the register file's and the write master's regions; release run of commit `b3ac02b` ([runs/release_3_0.rst](runs/release_3_0.rst)), `SIGNOFF OPEN` with the testbench's errors run listed | `b3ac02b` (main) | `make signoff THREADS=12` (which also builds the GDS) |
 
 A build of commit `d1a1e5a` gave release 1.0's DEF and netlist byte for byte equal to a build of `48ac2b5`. The
 records of release 1.0 are `runs/signoff_release_1_0.csv` and `runs/signoff_shift_release_1_0.csv`, those of release
 1.1 `runs/signoff_release_1_1.csv` and `runs/signoff_shift_release_1_1.csv`, those of release 2.0
-`runs/signoff_release_2_0.csv` and `runs/signoff_shift_release_2_0.csv`, and those of release 2.1 `runs/signoff.csv`
+`runs/signoff_release_2_0.csv` and `runs/signoff_shift_release_2_0.csv`, those of release 2.1
+`runs/signoff_release_2_1.csv` and `runs/signoff_shift_release_2_1.csv`, and those of release 3.0 `runs/signoff.csv`
 and `runs/signoff_shift.csv`. Each release contains:
 
 - the RTL of every unit with the self-checking testbench, the reference model and the two order models;
@@ -104,14 +106,44 @@ Before taking the block, a user should know:
   response with an id of `MISS_ENTRIES` or more, or to a slot with no request outstanding, is acted on.
 - The specification, the interface, the integration notes and the reference model describe release 3.0, which has
   release 2.1's function and `ID` with `clk` at 1.1 GHz. The reference model holds no clock figure, so it serves both.
-  Until release 3.0's release run, the integration notes' layout, power and drop figures are those of the release that
-  each table names. The integration notes' figures that name the run record "Sign-off of the final layout" are release
-  1.0's; the power grid's meshes and the bumps are the same in releases 2.0 and 2.1, and the bump table is generated
-  from release 2.0's floorplan (`make bump-table`).
+  The integration notes give release 3.0's power, drop and bump currents from its release run, and keep the
+  earlier releases' tables under their names. The power grid's meshes and the bumps are the same in releases 2.0 to
+  3.0 (`make bump-table`).
+- A write that the core has finished just before `rst_n` falls, while its acknowledge is still crossing, is answered
+  and then lost to the reset, in every release (design review DR-47); software writes again after the initialization.
 
 ## What is closed and what is open
 
-Release 2.1, from commit `484b597`. Closed: the RTL change (`eco/secure_rtl.patch`) and the specification, interface,
+Release 3.0, from commit `b3ac02b` (the figures above; the hand-off check's clock fix is commit `950df52`). Closed:
+release 2.1's RTL and testbench folded into `rtl/` and `tb/` (the testbench equal to the locked one, `signoff lock`
+passes); `clk` at 0.909 ns in the constraints and the design description with the port budgets in picoseconds;
+the measurement by path class before any change and the repair plan for the new period (run record "Release 3.0":
+every class closed at the tree stage's repair, so no RTL path was re-pipelined, the hit latency stays 11 cycles and
+the floorplan plan is release 2.0's); the second spare clusters; the chains' reset synchronizer stages kept together;
+the goals `period_ns` at most 0.909 and `setup_slack_ns` at least +20 ps met (+73.6 ps at SS); hold at every corner
+(+8.6 ps at FF); 24 checks passed in each whole run; the scan shift simulation, the reset check, the floorplan check,
+the proof of the final netlist and the spare cells on the release layout; the review of the change (design review
+DR-46 to DR-48, `make review`: 20 cases as expected on the release layout, the errors run its one listed miss); the
+per-site bump currents (`make bump-currents`); the specification, interface and integration notes at 1.1 GHz. CI
+passes (run record "The whole CI run": 18 min 51 s on a fresh clone of `f912d52`).
+
+Release 3.0. Open:
+
+- The locked testbench's run `+test=errors +stray` fails at the silicon's clock ratio ("a stray pushed 0 cycles after
+  an ERR_LOG0 write taken -3 cycles after reg_req, not -4"). Its log sweep assumes that `clk` and `reg_clk` keep one
+  phase, which holds only at a whole ratio, and the RTL is not at fault (design review DR-48). With one run failing,
+  the sign-off command cannot run coverage or mutants, and gatesim fails the same run on both netlists, so bench,
+  gatesim, coverage and mutants stand in `tb/pending` and both whole runs end `SIGNOFF OPEN`, not `SIGNOFF PASS`. The
+  bench is locked for this release, so the fix (a sweep that takes each access's own crossing cycle, or accepts
+  either cycle) waits for a new lock. `make function-whole-ratio` runs the same bench, coverage and mutants with
+  `reg_clk` at 4.55 ns, five of the simulator's 0.910 ns `clk` periods: 12 of 12 runs (16 of 16 items), 100% of lines, 99.57% of
+  branches, 29 of 30 mutants and 20 of 20 in control logic. That run is not the sign-off.
+- The hand-off check failed in the release run of `b3ac02b`, because its model side timed the ports at a fixed
+  1.0 ns clock; with the fix of `950df52` it was run again on the same build (49 of 49 passed, the models' port timing within 0.54 ps at SS, 0.34 ps at FF and 0.40 ps at TT, and every chain shifted as the description gives it).
+- The goal "every unit in its planned region" is held by the floorplan check, not by the sign-off command.
+- The shortest period that the design meets is not measured; setup at SS has +73.6 ps at 0.909 ns.
+
+Release 2.1, from commit `484b597`, whose `eco/` folder holds the files named here. Closed: the RTL change (`eco/secure_rtl.patch`) and the specification, interface,
 integration notes and reference model of release 2.1; the ECO plan in the run record "Release 2.1" and its review
 (design review DR-43 to DR-45, each with its fix and test); the connection table `eco/secure_connections.tsv` on 21
 spare cells of five clusters and the scripted ECO stage that routes only the nets it changes; the frozen check on the
@@ -184,13 +216,13 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage of release 2.0 and of release 2.1, the mutants of release 2.1's change, the reference model's tests, the four-state reset check of both releases, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
+| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, the same at a whole clock ratio (`make function-whole-ratio`), the reference model's tests, the specification's tables, the four-state reset check, and the flow through placement with its floorplan, scan, equivalence and early constraint checks |
 | `make` | The flow from synthesis to the GDS into `build/` |
-| `make signoff` | The flow, a whole sign-off run with the functional workload and then one with the shift workload (each `--record`, one after the other), the scan shift simulation, the reset check, the target script, the IR maps, and the hand-off views with their read-back (outside CI; each whole run about an hour at 12 threads) |
-| `make signoff-eco` | Release 2.1: release 2.0's flow, the ECO and its GDS, both whole sign-off runs of `signoff/gqr_eco.toml`, and the project's checks and proof on the ECO's layout (outside CI) |
-| `make eco-src`, `make eco-gds` | Release 2.1's patched sources in `build/eco/src`; the ECO on release 2.0's final database and its GDS in `build/eco/flow` |
-| `make eco-plan-equivalence`, `make eco-equivalence`, `make eco-equivalence-fault` | The proof of the connection table on release 2.0's netlist, of the ECO's final netlist, and the proof seen to fail on a copy with one changed connection |
-| `make eco-spare-cells` | The spare cells of the ECO's layout by region, in use and left |
+| `make signoff` | The flow, a whole sign-off run with the functional workload and then one with the shift workload (each `--record`, one after the other), the scan shift simulation, the reset check, the floorplan check, the proof of the final netlist, the spare cells, the target script, the IR maps, the bump currents, and the hand-off views with their read-back (outside CI; each whole run about 80 minutes at 12 threads) |
+| `make path-classes` | Setup paths of the functional mode by class, on the final database or on the placed one (`CLASS_STAGE=3_place`) |
+| `make function-whole-ratio` | The bench, coverage and mutants with `reg_clk` at five periods of `clk` (`signoff/gqr_whole_ratio.toml`), standing in while the errors run is open |
+| `make review`, `make review-port-timing` | The design review's cases on the final layout, and each port group's worst slack at SS and FF |
+| `make bump-currents` | The current each bump site feeds in both workloads, from the whole sign-off runs |
 | `make bump-table` | Each bump site's rail and feed points, for the integration notes |
 | `make handoff` | The views for chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, FF and TT, netlists with and without physical cells, SPEF, the SDC of each mode, the chain description and notes |
 | `make handoff-check` | Reads every hand-off view back in the router and the timer, compares the models' port timing with the final database, and shifts every chain as the description gives it |
