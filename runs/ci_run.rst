@@ -138,3 +138,6 @@ of a whole sign-off run. The sign-off command's lock, design, bench, mutants and
 whole clock ratio (``make function-whole-ratio``) passed 5 of 5. The reference model's tests, the specification's
 tables, the reset check, the flow to placement, the floorplan check and its planted copy, the placed netlist's proof
 and the early check passed.
+
+A fourteenth run, on a fresh clone of commit ``f043cf5`` (release 3.0's records) with an empty home folder and
+twelve threads, with no other run on the machine, passed in 16 min 10 s with the same checks.

@@ -125,7 +125,7 @@ the goals `period_ns` at most 0.909 and `setup_slack_ns` at least +20 ps met (+7
 the proof of the final netlist and the spare cells on the release layout; the review of the change (design review
 DR-46 to DR-48, `make review`: 20 cases as expected on the release layout, the errors run its one listed miss); the
 per-site bump currents (`make bump-currents`); the specification, interface and integration notes at 1.1 GHz. CI
-passes (run record "The whole CI run": 18 min 51 s on a fresh clone of `f912d52`).
+passes (run record "The whole CI run": 16 min 10 s on a fresh clone of `f043cf5`).
 
 Release 3.0. Open:
 
