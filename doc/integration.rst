@@ -149,8 +149,8 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released asynchronously. Each is shifted into two
 flops of its own clock, so its clock must run while the port is low. A reset takes effect within three cycles of its
-clock and ends two to three cycles after the port rises. At power-up each port must be held low for at least three
-cycles of its running clock.
+clock and ends two to three cycles after the port rises. Each reset port must be held low for at least three cycles
+of its clock, at power-up and at every later reset.
 
 ``rst_n`` is the reset of the core and of every core-clock interface. The command-queue fetcher on ``cmd_*``, the
 root complex on ``prq_*``, the fill responder on ``fill_*`` and the AXI slave on ``axi_*`` must be reset by the same
@@ -739,12 +739,13 @@ solid and a checkerboard background over the memories one after another, in 31,4
      - 0x0nnn_0006
 
 Mask bits 16 to 27 stand for ``u_st_tag0``, ``u_st_tag1``, ``u_st_data``, ``u_cd_tag0``, ``u_cd_tag1``,
-``u_cd_data0``, ``u_cd_data1``, ``u_s2_data``, ``u_qs0``, ``u_qs1``, ``u_stg0`` and ``u_stg1``, in that order. When the
-test ends the block initializes its caches and queue state as after a core reset, so every queue is disabled and
+``u_cd_data0``, ``u_cd_data1``, ``u_s2_data``, ``u_qs0``, ``u_qs1``, ``u_stg0`` and ``u_stg1``, in that order. When
+the test ends the block initializes its caches and queue state as after a core reset, so every queue is disabled and
 software must program the queues again before it sets ``CTRL.ENABLE``. The registers below 0x800 stay readable while
-the test runs, queue-register accesses and ``INV`` writes wait until it ends, and a core reset stops it at once. The
-bench run ``+test=mbist`` starts the test from the register and checks the block afterwards, and it passed on the
-final netlist in the gatesim check of every release run, release 2.0's among them (run record "Release 2.0").
+the test runs, queue-register accesses and ``INV`` writes wait until it ends, every register access made during the
+initialization after it waits until that ends, and a core reset stops the test at once. The bench run ``+test=mbist``
+starts the test from the register and checks the block afterwards, and it passed on the final netlist in the gatesim
+check of every release run, release 2.0's among them (run record "Release 2.0").
 
 Spare cells
 -----------
@@ -1449,8 +1450,11 @@ The block does not do, or does not guarantee, the following, and the chip's logi
   acknowledge. Every other unexpected response (an id of ``MISS_ENTRIES`` or more, a slot with no request
   outstanding, a response in the cycle in which its request is taken) is discarded and logged with cause 8
   (Interface, sections "Fill port" and "Requests that meet").
-* Miss throughput is at most eight fetches per fill latency, because the block keeps at most eight fill requests
-  outstanding.
+* Miss throughput is at most eight fetches per slot round trip, because the block keeps at most eight fill requests
+  outstanding. A slot's round trip is the responder's latency, from the handshake of a fill request to that of its
+  response, plus about 31 cycles in the block when every miss needs only its CD, and about 17 cycles a fetch on
+  average over walks of ST, stage-2 and CD (Specification, section "Units"). Throughput is also at most one ST or CD
+  fetch every four cycles, the rate at which fills pass the pipeline.
 * Invalid and failed descriptors are not cached, so every later message that needs one fetches it again.
 * The order of two messages for one queue that arrive on the two ingress ports is free. Only messages from one port
   keep their acceptance order (Interface, section "Order").

@@ -41,7 +41,8 @@ Clocks and resets
      - Register-side reset, active low, asynchronous at the port.
 
 Each reset passes a two-flop synchronizer of its own clock and then acts synchronously. A reset takes effect within
-three cycles of its clock after the port falls, and ends two to three cycles after the port rises.
+three cycles of its clock after the port falls, and ends two to three cycles after the port rises. Each reset port
+must be held low for at least three cycles of its clock, at power-up and at every later reset.
 
 ``rst_n`` alone resets the core: the pipeline, the wait lists, the fetch slots, the staging buffer, the error log,
 the counters and every core register. After it ends, the core clears the three caches and the queue state of all 64
@@ -61,9 +62,10 @@ request until the core shows that no access is in progress, so the acknowledge o
 is never taken for a new one. A request raised in the first cycle after the reset ends therefore waits until that
 older access has finished.
 
-No port accepts a transfer while the logic behind it is in reset. While ``rst_n`` is low, and during the
-initialization after it, ``cmd_ready``, ``prq_ready``, ``fill_rsp_ready`` and ``axi_bready`` are low and
-``fill_req_valid``, ``axi_awvalid`` and ``axi_wvalid`` are low. While ``reg_rst_n`` is low ``reg_ack`` is low.
+No port accepts a transfer while the logic behind it is in reset. From the cycle in which ``rst_n`` takes effect
+until the initialization after it ends, ``cmd_ready``, ``prq_ready``, ``fill_rsp_ready`` and ``axi_bready`` are low
+and ``fill_req_valid``, ``axi_awvalid`` and ``axi_wvalid`` are low. From the cycle in which ``reg_rst_n`` takes
+effect until the reset ends, ``reg_ack`` is low.
 
 Ingress
 -------
@@ -312,7 +314,8 @@ write. Write data beats go in the order of their addresses, and a beat is never 
 write gets one response on ``axi_bid``, and responses of one queue return in order because they share an ID. The
 queue's producer index ``QPROD`` advances by one with each response of that queue, so software sees only entries
 whose writes have completed. A response with ``axi_bresp`` other than OKAY still advances ``QPROD`` and is logged
-(cause 7). ``axi_bready`` is high whenever the core is out of reset and initialized.
+(cause 7). ``axi_bready`` is high while the core is out of reset and initialized, and low from the start of a memory
+test until the initialization after it ends.
 
 A message accepted without contention, whose descriptors hit, presents its write address (``axi_awvalid`` high)
 within 12 cycles of the cycle in which it was accepted. Back-pressure on ``axi_awready`` or ``axi_wready`` stalls
@@ -591,14 +594,15 @@ must be 0, ``STATUS.IDLE`` must be 1 and no memory test may be running, all judg
 A write of 0b11 while the block is disabled and idle therefore sets both bits. A write that disables the block and
 asks for a new SECURE in one step stops ingress but is refused, and software writes SECURE again once
 ``STATUS.IDLE`` reads 1. While the block is enabled, a write that keeps SECURE as it is (for example 0b00 with SECURE
-at 0) is answered normally. Because ``STATUS.IDLE`` can still read 0 as the initialization after a core reset ends, a
-``CTRL`` write that was in progress at the reset and changes SECURE can be refused.
+at 0) is answered normally. Because ``STATUS.IDLE`` can still read 0 as the initialization after a core reset or a
+memory test ends, a ``CTRL`` write that waited through it and changes SECURE can be refused.
 
 The error log keeps the first error until software clears it. ``ERR_COUNT`` counts every error of causes 1 to 8,
 including one that only sets LOST. A write to ``ERR_LOG0`` clears VALID and LOST only, and the other fields of the
 log are meaningful only while VALID is 1 and only for the causes listed with them. ``STATUS.IDLE`` does not depend
-on ``CTRL.ENABLE``. It follows the units' idle signals two cycles late and reads 0 while the block initializes after a core reset,
-so a read answered as initialization ends can still return 0 although the block holds no message.
+on ``CTRL.ENABLE``. It follows the units' idle signals two cycles late and reads 0 while the block initializes after
+a core reset or a memory test, so a read answered as initialization ends can still return 0 although the block holds
+no message.
 
 Writing ``QCFG``, ``QBASE_LO``, ``QBASE_HI`` or ``QCONS`` never changes ``QWIDX``, ``QPROD`` or ``QSTAT``. Only a core
 reset and the end of a memory test clear them.
@@ -616,19 +620,20 @@ queue-state stage afterwards.
 ``INV`` stops ingress, waits until every message accepted before the write has its write response or has been
 dropped and no fetch is outstanding, and then removes the selected entries from the caches: every ST, CD and
 stage-2 entry for kind 0, the ST entry of SID and every CD of SID for kind 1, the CD of SID and SSID for kind 2, and
-every stage-2 entry of VMID for kind 3. The write is acknowledged when that is done, and ingress then opens again.
+every stage-2 entry of VMID for kind 3. The write is acknowledged when that is done. Ingress opens again when the
+core acknowledges the write, a few core cycles before ``reg_ack`` rises.
 So once software sees the acknowledge, no message uses an old descriptor and no fetch from before the command can
 install one. Fills that were outstanding at the command are used by the messages that wait on them and removed with
 the rest.
 
 ``MBIST`` starts the memory test only when ``CTRL.ENABLE`` is 0, ``STATUS.IDLE`` is 1 and no test is running;
 otherwise a write with bit 0 set is answered with ``reg_err`` and nothing starts. A write with bit 0 clear does
-nothing. The test runs a March test over all twelve memories, one after
-another, and overwrites them. When it ends the caches and queue state are initialized as after a core reset,
-``MBIST.DONE`` rises and ``MBIST.FAIL`` and the failing-memory mask show the result. Queue register accesses and
-``INV`` writes made during the test wait until it ends. Memory index order in the mask (bits 16 upward): ST tag 0,
-ST tag 1, ST data, CD tag 0, CD tag 1, CD data 0, CD data 1, stage-2 data, queue state 0, queue state 1, staging 0,
-staging 1.
+nothing. The test runs a March test over all twelve memories, one after another, and overwrites them. When it ends the
+caches and queue state are initialized as after a core reset, ``MBIST.DONE`` rises and ``MBIST.FAIL`` and the
+failing-memory mask show the result. Queue register accesses and ``INV`` writes made during the test wait until it
+ends. Every register access made during the initialization after the test waits until it ends. Memory index order in
+the mask (bits 16 upward): ST tag 0, ST tag 1, ST data, CD tag 0, CD tag 1, CD data 0, CD data 1, stage-2 data, queue
+state 0, queue state 1, staging 0, staging 1.
 
 Requests that meet
 ------------------

@@ -97,7 +97,14 @@ master the per-queue counts of writes without a response (``gqr_pending_writes``
 ``MISS_ENTRIES`` is 8. It moves the size of the block more than any other parameter, and values from 8 to 24 are
 allowed. The trial synthesis put the block far above the first estimate of its size, so the lowest value was
 chosen, and the planned size is now the synthesized one (table "Cells by unit" under Budgets). Miss throughput
-follows from it as ``MISS_ENTRIES`` fetches per fill latency.
+follows from it as ``MISS_ENTRIES`` fetches per slot round trip. A slot's round trip is the responder's latency, from
+the handshake of a fill request to that of its response, plus the cycles in the block from that response to the
+slot's next request: about 15 after an ST entry, 5 after a stage-2 entry, and 31 after a CD when the slot goes on to
+a message that waited for a slot. While every miss needs only its CD, a fetch therefore takes a slot for the latency
+plus about 31 cycles, and over walks of ST, stage-2 and CD for the latency plus about 17 cycles on average. These
+cycles were read from the fill port's handshakes in the bench run ``+test=miss``, whose responder answers 101 cycles
+after each request, handshake to handshake. Throughput is also at most one ST or CD fetch every four cycles, the
+rate at which fills pass the pipeline (section "Fills").
 
 Clock multiplexers, clock gates, synchronizers and every SRAM sit behind wrappers. ``gqr_clock_mux`` selects a group
 clock (``u_clock_mux0`` to ``u_clock_mux3``). ASAP7 has no two-input multiplexer cell, so it is an ``AO22x2`` cell
@@ -378,10 +385,10 @@ Pops are left out of the rule so that the ready inputs reach only the pointers, 
 stall is low the occupancy after the edge is at most 2, so the next push fits. With a slave that is always ready an
 entry lives one cycle, the stall never rises and writes go out at one a cycle.
 
-``axi_bready`` is a register, high from the cycle after both the queue state and the caches are initialized until
-the next core reset. ``axi_bvalid``, ``axi_bid`` and ``axi_bresp`` are registered at the port, and in the next cycle
-a response lowers its queue's pending count and is reported to the register file. Any non-zero ``axi_bresp`` is
-logged as cause 7.
+``axi_bready`` is a register, high from the cycle after both the queue state and the caches are initialized until the
+next core reset or the start of a memory test. ``axi_bvalid``, ``axi_bid`` and ``axi_bresp`` are registered at the
+port, and in the next cycle a response lowers its queue's pending count and is reported to the register file. Any
+non-zero ``axi_bresp`` is logged as cause 7.
 
 The producer index is not stored. ``QPROD`` is WIDX less the queue's pending writes, counted per queue in
 ``gqr_pending_writes`` (64 counts of 7 bits, each behind its own clock gate), raised by a push into the buffer and
@@ -561,9 +568,10 @@ for every guest until the slowest outstanding fill and write response have retur
    * - 3, stage-2 by VMID
      - The stage-2 entries of VMID are invalidated in one cycle.
 
-The command is acknowledged when the sweep ends, and ingress reopens once the request falls. Fetches outstanding
-when the command arrives are used by the messages that wait on them and removed with the rest, so no message uses an
-old descriptor after the acknowledge and no fetch from before the command installs one.
+The command is acknowledged when the sweep ends. Ingress opens again when the core acknowledges the write, a few core
+cycles before ``reg_ack`` rises. Fetches outstanding when the command arrives are used by the messages that wait on
+them and removed with the rest, so no message uses an old descriptor after the acknowledge and no fetch from before
+the command installs one.
 
 After a core reset and after the memory test the sweep writes zero into every ST and CD tag word (128 operations,
 with the ST words written for indexes below 64) and clears the stage-2 valid bits, which takes about 130 cycles.
@@ -800,15 +808,15 @@ stage 1 for a pipeline slot and is answered when it returns from stage 10. An ``
 in the same way, starts the invalidation and is answered when the sweep ends.
 
 A memory test starts from a ``MBIST`` write only when ingress is disabled, the block is idle and no test or
-re-initialization is in progress. The memories belong to the test from its start until the test's busy signal has risen
-and fallen, and registers below 0x800 stay readable meanwhile. The core then stays not ready for four cycles and until
-both the queue state and the caches are initialized again, and only then does ``MBIST.DONE`` rise. ``STATUS.IDLE`` is
-taken from the front and back idle signals on two cycles in a row. The counters take their events through a register, so
-they lag the events by two cycles. The error log records the first error of a cycle in the order queue-check drop, front
-drop, write response error, unexpected fill response, and sets LOST when more than one arrives. ``ERR_COUNT`` adds
-all of them, up to four in a cycle. An unexpected fill response is seen one cycle after it is taken, as a write
-response is in the write master's response register, and both events are registered as they enter, so both reach
-the log three cycles after they are taken.
+re-initialization is in progress. The memories belong to the test from its start until the test's busy signal has
+risen and fallen, and registers below 0x800 stay readable meanwhile. The core then stays not ready, so that every
+register access waits, for four cycles and until both the queue state and the caches are initialized again, and only
+then does ``MBIST.DONE`` rise. ``STATUS.IDLE`` is taken from the front and back idle signals on two cycles in a row.
+The counters take their events through a register, so they lag the events by two cycles. The error log records the
+first error of a cycle in the order queue-check drop, front drop, write response error, unexpected fill response, and
+sets LOST when more than one arrives. ``ERR_COUNT`` adds all of them, up to four in a cycle. An unexpected fill
+response is seen one cycle after it is taken, as a write response is in the write master's response register, and both
+events are registered as they enter, so both reach the log three cycles after they are taken.
 
 ``CTRL`` is held in two registers of the register file, ENABLE and SECURE, both reset by the core reset. SECURE takes
 bit 1 of a ``CTRL`` write only under the condition that starts a memory test (ENABLE 0 before the write, the block
